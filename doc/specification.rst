@@ -1,0 +1,455 @@
+Sandbar-RXMD specification
+==========================
+
+Sandbar-RXMD is the receive mode decoder of one eight-lane chord-signaling
+chip-to-chip port. Each lane is a group of four wires that carries three bits
+per symbol on an orthogonal Hadamard code at 3.75 GBd. A lane partition
+(``rxmd_lane``), hardened once and placed eight times, turns the front end's
+samples into 12 decided bits per recovered-clock cycle and moves them into the
+core clock. The top (``rxmd_top``) aligns the eight lanes on the far end's
+alignment markers, stores 96 data bits and 8 flags per word in a 128-entry
+receive buffer and sends them to the link layer as a valid/ready stream at
+90 Gb/s. Registers are on APB. Ports and registers are listed in
+:doc:`interface`.
+
+Numbers in this document are exact unless marked as estimates. Symbols are
+numbered from 0, oldest first, and signed values are two's complement.
+
+Line code
+---------
+
+The far end sends three data bits ``b0``, ``b1``, ``b2`` per symbol. With
+``B(i) = +1`` for ``bi = 1`` and ``-1`` for ``bi = 0``, the level on wire ``w``
+is
+
+.. math::
+
+   x_w = 16 \sum_{i=0}^{2} B(i)\, H_{i+1,w}
+
+where ``H`` is the 4x4 Sylvester Hadamard matrix
+
+====  ====  ====  ====  ====
+row   w0    w1    w2    w3
+====  ====  ====  ====  ====
+0     +1    +1    +1    +1
+1     +1    -1    +1    -1
+2     +1    +1    -1    -1
+3     +1    -1    -1    +1
+====  ====  ====  ====  ====
+
+The wire levels are therefore -48, -16, +16 and +48, and their sum is zero.
+Row 0 is the common mode and rows 1 to 3 carry modes 0 to 2. A clean
+symbol gives each mode the value ``64 B(i)`` after the transform below, so
+the nominal reference level is 64.
+
+The front end delivers four samples of the four wires every recovered-clock
+cycle, 7 bits each. Sample ``s`` of wire ``w`` is
+``fe_sample[(4*s+w)*7 +: 7]``. Sample 0 is the oldest.
+
+A lane word is four symbols. Bit ``3*s+i`` of the 12-bit word is ``bi`` of
+symbol ``s``.
+
+Alignment marker
+~~~~~~~~~~~~~~~~
+
+Every ``MARKER_PERIOD`` words the far end sends the marker word ``12'h547``
+(symbols 7, 0, 5, 2) on all eight lanes at once. The lanes arrive with up to
+20 symbols of skew between them. Marker words are data to the stream: they
+pass through to ``ll_data`` unchanged.
+
+Lane datapath
+-------------
+
+Everything in this section runs on the lane's recovered clock, four samples
+wide. The stage numbers below count registers from the sample pin. A value
+named in a stage is the content of that stage's register.
+
+======  ==================  ==========================================================
+stage   unit                register content
+======  ==================  ==========================================================
+1       ``rxmd_capture``    the 112 sample bits, taken on the falling edge and again on the rising edge
+2       ``rxmd_hadamard``   modes ``m0..m2`` (9 bits) and the common-mode flag, per sample
+3       ``rxmd_decouple``   the 24 decoupling products
+4       ``rxmd_decouple``   decoupled modes ``u0..u2`` (10 bits)
+5       ``rxmd_ffe``        ``u`` delayed by one word, for the pre-cursor tap
+6       ``rxmd_ffe``        the FFE products
+7       ``rxmd_ffe``        equalized modes ``v0..v2`` (11 bits)
+8       ``rxmd_dfe``        speculative compares
+9       ``rxmd_dfe``        decisions, error signs, invalid flags
+10      ``rxmd_adapt``      LMS votes
+11      ``rxmd_adapt``      coefficient accumulators
+12      ``rxmd_adapt``      coefficients and DFE thresholds in use
+======  ==================  ==========================================================
+
+The front end launches the samples on the rising edge of ``rclk`` at its
+pin, and they are valid from 430 ps to 40 ps after the next rising edge.
+The lane captures them on the falling edge of its balanced ``rclk`` tree,
+about 533 ps plus the insertion delay after the pin's edge, which lies
+inside that window with margin on both sides at every insertion delay the
+tree can have. A rising-edge register takes them half a cycle later. The
+falling-edge register is not a stage of its own: stage 1 is taken on the
+same rising edge as a rising-edge capture would be, so the loop keeps its
+length. An early clock branch for the capture registers is not used,
+because it would break the 80 ps skew limit of the recovered-clock domain.
+
+The adaptation loop runs from the sample pin through stages 1 to 12 and
+closes at the multipliers of stages 3 and 6 and the compares of stage 8. It
+is 12 registers long, which is the bound. No stage can be added inside it.
+
+Hadamard transform
+~~~~~~~~~~~~~~~~~~
+
+For each sample, with ``x0..x3`` the four wire samples sign-extended to 9 bits:
+
+* ``m0 = x0 - x1 + x2 - x3``
+* ``m1 = x0 + x1 - x2 - x3``
+* ``m2 = x0 - x1 - x2 + x3``
+* ``c = x0 + x1 + x2 + x3``
+
+The common-mode flag of the sample is set when ``c > 47`` or ``c < -48``.
+
+Decoupling matrix
+~~~~~~~~~~~~~~~~~
+
+The matrix has a unit diagonal and six adaptive terms ``c01, c02, c10, c12,
+c20, c21``, 10-bit signed with eight fraction bits. Stage 3 holds the
+products ``p_ij = (c_ij * m_j) >>> 8`` (11 bits, ``>>>`` is an arithmetic
+shift, so the result is rounded toward minus infinity). Stage 4 holds
+
+``u_i = sat10(m_i + p_ij + p_ik)``
+
+where ``j`` and ``k`` are the other two modes and ``sat10`` saturates to
+-512 and 511.
+
+FFE
+~~~
+
+Each mode has ``FFE_TAPS`` adaptive taps around a fixed unit main cursor.
+Tap 0 is the pre-cursor (``u[n+1]``), tap 1 the third post-cursor
+(``u[n-3]``) and tap 2 the fourth (``u[n-4]``). The first and second
+post-cursors belong to the DFE. ``FFE_TAPS`` is 1, 2 or 3 and keeps the
+lowest-numbered taps. Stage 5 delays ``u`` by one word so that the pre-cursor
+of sample 3 (sample 0 of the next word) is at hand. With ``f_it`` the 10-bit
+signed tap ``t`` of mode ``i``, stage 6 holds ``q_it[n] = (f_it * u_i[n+o_t])
+>>> 8`` (12 bits) with ``o = (+1, -3, -4)``, and stage 7 holds
+
+``v_i[n] = sat11(u_i[n] + sum of q_it[n])``
+
+which saturates to -1024 and 1023. Samples from earlier words come from
+stage-5 registers, so the words before the first after release read as zero.
+
+Speculative DFE and slicer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mode has two DFE taps ``h_i1`` and ``h_i2`` and a reference level
+``r_i``, all 10-bit signed. With ``d[n]`` the decision (+1 or -1) of sample
+``n``, the equalized value is
+
+``z_i[n] = v_i[n] - h_i1 d_i[n-1] - h_i2 d_i[n-2]``
+
+For each of the four outcomes ``(a, b)`` of ``(d[n-1], d[n-2])``, with
+``T = a h_1 + b h_2`` and the half level ``g = r >>> 1``, stage 12 holds five
+12-bit signed thresholds per outcome and mode, and stage 8 holds the five
+compares of each sample against them:
+
+* ``D = v >= T``
+* ``EP = v >= T + r``
+* ``EN = v >= T - r``
+* ``GP = v >= T + g``
+* ``GN = v >= T - g``
+
+The outcome index is ``2*[d[n-2] > 0] + [d[n-1] > 0]``. In stage 9 the decisions resolve along the
+word, from the last two decisions of the previous word: sample 0 selects its
+outcome with ``d[-1]`` and ``d[-2]`` (samples 3 and 2 of the previous word),
+sample 1 with ``d[0]`` and ``d[-1]``, and so on. The selected compares give
+
+* the decision ``d = D ? +1 : -1``, which is data bit ``bi``
+* the error sign ``e = (d > 0 ? EP : EN) ? +1 : -1``, the sign of ``z - d r``
+* the dead-zone flag ``!GP & GN``, set when ``-g <= z < g``
+
+Decisions before the first word after release are taken as +1.
+
+Invalid codewords
+~~~~~~~~~~~~~~~~~
+
+Every combination of three decisions is one of the eight codewords, so a
+symbol maps to no codeword only when it is ambiguous. A symbol is invalid
+when any of its three modes is in the dead zone or its common-mode flag is
+set. The flag travels with the symbol through the rotation below.
+
+Adaptation
+~~~~~~~~~~
+
+All 24 coefficients adapt by sign-sign decision-directed LMS. Stage 10 holds
+one vote per coefficient and word, the sum over the word's four symbols of
+the products below (each +1 or -1, so the vote lies in -4 to +4):
+
+==================  =====================================  ===========
+coefficient         product for symbol ``n``               update
+==================  =====================================  ===========
+``c_ij``            ``e_i[n] d_j[n]``                      subtract
+``f_i0``            ``e_i[n-1] d_i[n]``                    subtract
+``f_i1``            ``e_i[n] d_i[n-3]``                    subtract
+``f_i2``            ``e_i[n] d_i[n-4]``                    subtract
+``h_i1``            ``e_i[n] d_i[n-1]``                    add
+``h_i2``            ``e_i[n] d_i[n-2]``                    add
+``r_i``             ``e_i[n] d_i[n]``                      add
+==================  =====================================  ===========
+
+The pre-cursor vote pairs each decision with the error of the symbol before
+it, so it uses the previous word's last error and needs no later symbol.
+Stage 11 holds a 16-bit signed accumulator per coefficient, updated as
+``acc = sat16(acc +/- (vote << step))`` with ``step`` from ``adapt_cfg``. The
+coefficient in use (stage 12) is ``acc[15:6]``. Adaptation of a group stops
+when its enable in ``adapt_cfg`` is low or the lane is frozen.
+
+While the recovered-clock domain is in reset, every accumulator loads
+``{shadow, 6'b0}`` from the coefficient shadow, and stage 12 loads the shadow
+too, so the first word after release is equalized with the loaded set.
+
+Coefficient set
+~~~~~~~~~~~~~~~
+
+A set is 32 bytes, byte ``a`` being bits ``[8a +: 8]`` of a 256-bit vector,
+or 64-bit word ``a/8`` of the coefficient store. Coefficient ``k`` is bits
+``[10k +: 10]``:
+
+=======  ==================================
+k        coefficient
+=======  ==================================
+0 to 5   ``c01, c02, c10, c12, c20, c21``
+6 to 14  ``f_it`` at ``6 + 3*i + t``
+15 to 20 ``h_i1`` at ``15 + 2*i``, ``h_i2`` at ``16 + 2*i``
+21 to 23 ``r_i`` at ``21 + i``
+=======  ==================================
+
+Bits 240 to 255 and the slots of absent FFE taps are stored and read back
+as written into the store, and the lane ignores them. The default set is all
+zero except ``r_i = 64``.
+
+Symbol rotation and the buffer word
+-----------------------------------
+
+The lane rotates its symbols by ``sym_rot`` (0 to 3) so that a marker that
+starts at symbol ``sym_rot`` of a word leaves as a whole word: output symbol
+``j`` is symbol ``sym_rot + j`` of the stream, taken from the previous word
+when ``sym_rot + j < 4`` and from the current one otherwise. The four symbol
+flags of the rotated word are then ORed into one flag, so a word's flag
+covers exactly its own four symbols. The 12 data bits and the flag form one
+13-bit buffer word.
+
+``sym_rot`` crosses into the recovered clock as a quasi-static value. The
+lane detects a change on its registered copy and toggles a strobe that goes
+through ``rxmd_sync``; the recovered-clock side takes the new value on the
+toggle. While the recovered-clock domain is in reset it takes ``sym_rot``
+every cycle. ``sym_rot`` must be held for 16 core cycles after a change, and
+the first 32 words that the top reads after a change may be rotated either
+way.
+
+Elastic buffer
+--------------
+
+``rxmd_eb`` is a 16-entry FIFO of 13-bit words with 5-bit pointers. The
+write side runs on the recovered clock and writes one word every cycle once
+it is enabled. The read side runs on the core clock. Each pointer crosses as
+a registered Gray code through a two-stage ``rxmd_sync``.
+
+Write side. The read side's reset state crosses into the recovered clock
+through ``rxmd_sync``. While it shows the read side in reset, the write
+pointer is held at zero and the overrun flag is cleared, and nothing is
+written. Otherwise a word is written when the buffer, as the write side sees
+it, is not full. A word that meets a full buffer is dropped and sets the
+sticky overrun flag, which reaches ``eb_overrun`` through ``rxmd_sync`` and
+the boundary register.
+
+Read side. ``eb_pop`` is a read request. A request in core cycle ``t`` is
+registered at the boundary, reads the head entry and returns it on
+``eb_data`` and ``eb_flag`` with ``eb_valid`` high in cycle ``t + 2``, for one
+cycle. ``eb_level`` in cycle ``t`` is the occupancy that the read side sees,
+with every request of cycles up to ``t - 2`` taken off. A request that finds
+the buffer empty is dropped and returns nothing, so the top must count its
+requests in flight: in cycle ``t`` it may request only if ``eb_level`` exceeds
+the number of its requests in cycles ``t - 1`` and ``t``.
+
+While the read side is in reset, its pointer is zero, requests are dropped,
+and ``eb_valid`` and ``eb_level`` are low.
+
+Occupancy
+~~~~~~~~~
+
+The reader is faster than the writer (1.0 GHz against 937.5 MHz at most
++300 ppm), so the buffer holds only what the top leaves in it. Entries that
+the read side does not yet see are the word written in the current
+recovered-clock cycle, the Gray register, two synchronizer stages, the
+``eb_level`` register and the top's two requests in flight: at most seven
+entries with a running reader. A lane that is ahead by up to 20 symbols,
+plus up to three symbols of rotation, is held back by up to six words. The
+peak is therefore 13 of 16 entries, with three to spare.
+
+Clocks, resets and crossings
+----------------------------
+
+============  ===============  ===========  ======================================
+clock         source           period       domain
+============  ===============  ===========  ======================================
+core_clk      ``core_clk``     1.000 ns     top logic, memories, lane read sides
+rclk0..7      ``rclk0..7``     1.066 ns     lane datapath to buffer write side
+pclk          ``pclk``         10 ns        APB slave and bridge
+scan_clk      ``scan_clk``     10 ns        every flop in shift mode
+============  ===============  ===========  ======================================
+
+The recovered clocks are 937.5 MHz nominal and are timed at +300 ppm. All
+clocks are asynchronous to each other. ``rxmd_clock_mux`` selects
+``scan_clk`` when ``test_mode`` is high: at the top for ``core_clk`` and
+``pclk``, and in each lane for ``rclk``.
+
+Resets
+~~~~~~
+
+Every flop takes a synchronous reset from its own domain's reset, except the
+reset synchronizers themselves. A reset synchronizer (``rxmd_reset_sync``) is
+cleared at once by its request, without a clock, and releases through its
+stages on its own clock. Its asynchronous clear is held inactive while
+``test_mode`` is high, so that shifting through the chains never clears it.
+
+========================  ==========================  ====================================  ============================
+domain                    request                     release                               minimum length
+========================  ==========================  ====================================  ============================
+core                      ``rst_n`` low                see below                             100 ns of ``rst_n``
+pclk                      ``presetn`` low              two pclk stages                       4 pclk cycles
+lane recovered clock      ``rclk_rst_req_n`` low       12 rclk stages, then ``rclk_rst_ack``  set by the sequencer
+lane buffer read side     ``eb_rd_rst_n`` low          next core cycle                       16 core cycles
+========================  ==========================  ====================================  ============================
+
+Core reset. ``rst_n`` goes through a two-stage synchronizer on ``core_clk``
+and then a 40-stage delay line before it clears the core reset synchronizer
+(two stages). The core domain therefore enters reset 42 to 43 core cycles
+after ``rst_n`` falls. In that time the APB side has seen ``rst_n`` through
+its own two-stage synchronizer on pclk and lowered ``apb_pready`` (at most
+30 ns), so ``apb_pready`` is never high while the core is in reset. The
+release of ``rst_n`` passes the same path without the delay line.
+
+Release order. After the core reset is released, ``rxmd_coef_store`` writes
+the default set into all 256 words of the coefficient store. Then
+``rxmd_reset_seq`` brings each lane up, all lanes side by side:
+
+1. ``rclk_rst_req_n`` and ``eb_rd_rst_n`` are low from the core reset on.
+2. The lane's selected set is loaded into its coefficient shadow.
+3. ``rclk_rst_req_n`` is released. The recovered-clock domain leaves reset
+   after 12 edges of a running ``rclk``, and its last synchronizer stage comes
+   back as ``rclk_rst_ack``.
+4. Once ``rclk_rst_ack`` is seen high, ``eb_rd_rst_n`` is released.
+5. The write side sees the read side released and starts writing.
+
+A lane whose ``rclk`` never runs stays in step 3. A retrain, requested by
+register, lowers both requests of its lane alone and repeats steps 2 to 5.
+Other lanes and their flow of words are not touched. The top drops its
+alignment while a lane is down (see below).
+
+A retrain waits for a save of its own lane that already has the freeze
+acknowledge, because that save needs only the core clock to finish. It
+cancels a save that is still waiting for the acknowledge, before any word is
+written. A saved set is therefore either complete or unchanged.
+
+Crossings
+~~~~~~~~~
+
+===========================================  =========================================================================
+crossing                                     scheme
+===========================================  =========================================================================
+buffer write and read pointers               5-bit Gray code through ``rxmd_sync``; words qualified by the pointers
+``rclk_rst_req_n`` into the recovered clock  reset synchronizer, 12 stages
+``rclk_rst_ack`` back to the core            ``rxmd_sync`` on the last reset stage
+read-side reset state into the recovered     ``rxmd_sync``
+clock
+``sym_rot``                                  quasi-static, taken on a synchronized toggle
+coefficient shadow                           static while the recovered-clock domain is in reset
+``adapt_cfg`` bits 6 to 0                    quasi-static, taken while the synchronized freeze is high or in reset
+freeze and its acknowledge                   ``rxmd_sync`` each way
+live coefficients read back                  static while the freeze acknowledge is high
+``eb_overrun``                               ``rxmd_sync`` of a sticky flag
+APB request and acknowledge                  four-phase handshake, each level through ``rxmd_sync``
+``rst_n`` into pclk                          ``rxmd_sync``
+===========================================  =========================================================================
+
+Every Gray pointer bit has at most 600 ps from its launch flop to its first
+synchronizer flop, and the bits of one bus arrive within 150 ps of each
+other.
+
+Top
+---
+
+Reset sequencer
+~~~~~~~~~~~~~~~
+
+``rxmd_reset_seq`` runs the release order above for each lane. A lane is
+*up* from step 4 until its next retrain or core reset. It also pulses
+``eb_rd_rst_n`` of all up lanes for 16 cycles when the aligner asks for a
+drain.
+
+Alignment
+~~~~~~~~~
+
+``rxmd_align`` reads the lanes through their elastic buffers. Each up lane
+goes through three states of its own:
+
+* Search. Words are read as they come and dropped. The aligner looks for
+  the marker at each of the four symbol offsets of the last two words
+  (``{previous, current}``). When it finds it at offset ``q`` it adds ``q``
+  to the lane's ``sym_rot`` (modulo 4) and ignores the next 32 words. A
+  marker at offset 0 moves the lane to verify.
+* Verify. Words are read and dropped. The lane is locked when the marker
+  word comes again at exactly ``MARKER_PERIOD`` words, else it returns to
+  search.
+* Locked. The lane is read in step with the others as below.
+
+When all eight lanes are up and locked, the aligner deskews: a lane that
+returns its marker word is no longer read, and its marker is held until
+every lane holds one. The held markers then leave as one aligned word, and
+all eight lanes are read together from then on. A hold is bounded at
+seven words (8 core cycles from the first held marker). When it runs out,
+the held words are dropped and the deskew starts again at the next marker.
+
+Aligned, the aligner reads all eight lanes in the same cycle, and only when
+each one has a word to give. It checks every marker: each lane must return
+the marker word exactly every ``MARKER_PERIOD`` words, all in the same
+aligned word. Alignment is dropped when a marker is missing, a lane reports
+an overrun, a lane goes down, or no aligned read happens for 12 core cycles
+(a stopped recovered clock). On a drop the aligner stops writing the receive
+buffer, asks the sequencer to drain all lanes and searches again on all
+eight. Words already in the receive buffer still leave.
+
+With all lanes at one far-end rate within 300 ppm of nominal, alignment
+holds with 20 symbols of skew between lanes.
+
+Receive buffer and stream
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rxmd_rbuf`` stores aligned words in 128 entries of 104 bits, in two
+``fakeregfile_128x64`` (low: ``ll_data[63:0]``, high: ``ll_data[95:64]``
+and ``ll_flag``, its top 24 bits unused). Lane ``k`` gives
+``ll_data[12k +: 12]`` and ``ll_flag[k]``. A prefetch register lets a word
+leave in every cycle in which ``ll_ready`` is high. A word that meets a full
+buffer is dropped and counted in ``RBUF_DROPS``. The stream carries one word
+per recovered-clock cycle, 96 bits at 937.5 MHz or 90 Gb/s. ``ll_valid`` is
+low while the core is in reset.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+``rxmd_coef_store`` keeps eight sets per lane in a ``fakeram_256x64`` at word
+address ``{lane, set, word}``. After a core reset it writes the default set
+into all 256 words, and nothing else reaches the memory until that is done.
+It then serves three kinds of request, one at a time, each as a whole:
+
+* a load, which reads the four words of the lane's load set and writes the
+  32 bytes into the lane's shadow;
+* a save, which freezes the lane's adaptation, waits for ``adapt_frozen``,
+  reads the 32 live bytes and writes the four words of the lane's save set,
+  then lifts the freeze;
+* an APB read or write of one word.
+
+When requests meet, loads go first, then saves, then APB accesses, and lanes
+in order of number. A request that is being served is finished before the
+next starts, so an APB write to a set is entirely before or after a load or
+save of that set. The memory is busy with a save only for its four writes.
