@@ -414,8 +414,12 @@ Aligned, the aligner reads all eight lanes in the same cycle, and only when
 each one has a word to give. It checks every marker: each lane must return
 the marker word exactly every ``MARKER_PERIOD`` words, all in the same
 aligned word. Alignment is dropped when a marker is missing, a lane reports
-an overrun, a lane goes down, or no aligned read happens for 12 core cycles
-(a stopped recovered clock). On a drop the aligner stops writing the receive
+an overrun, a lane goes down, a lane's ``eb_level`` reaches 11, or no
+aligned read happens for 12 core cycles. The level bound catches a stopped
+recovered clock on another lane in time: aligned, an early lane shows at
+most seven entries, and about three more are on their way through the
+synchronizers, so a level of 11 leaves two entries before an overrun, where
+the 12-cycle timer alone would let the early lanes overrun. On a drop the aligner stops writing the receive
 buffer, asks the sequencer to drain all lanes and searches again on all
 eight. Words already in the receive buffer still leave.
 
