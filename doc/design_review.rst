@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part
+in it. Each row is a failing case that they worked through, the fix that the
+plan and this specification carry, and the test or run that covers it. Rows
+R2-1 to R2-5 come from a second reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - DR-1
+     - After ``rst_n`` each lane loads its set from the coefficient store
+       before software has written it. The memory returns X, the LMS loop
+       never clears an X, and the stream and counters stay X.
+     - serious
+     - ``rxmd_coef_store`` writes the default set (zero terms, reference
+       level 64) into all 256 words after the core reset and before the
+       first load.
+     - ``tests/xprop.sh`` (Icarus, four-state, memories X from time zero);
+       bench runs ``test=dr1,ppm=300`` and ``test=dr1,ppm=-300``.
+   * - DR-2
+     - After a retrain the writer fills the buffer while the read side is
+       still in reset, so ``eb_level`` is not zero after the read release.
+     - serious
+     - The read side's reset state crosses into the recovered clock and the
+       writer writes nothing until it sees the read side released.
+     - lane bench run ``test=read_release``: read release 1 to 40 core
+       cycles after the recovered-clock domain, both ppm limits.
+   * - DR-3
+     - A clock-alive detector is either held by the reset it gates or stays
+       X. A late ``rclk`` leaves the pipeline in reset for only four cycles.
+     - serious
+     - A 12-stage reset synchronizer, cleared at once by the request, whose
+       last stage is the domain's reset and comes back as ``rclk_rst_ack``.
+     - ``tests/xprop.sh`` with ``rclk5`` 200 ns late; bench run
+       ``test=late_clock``.
+   * - DR-4
+     - The lane ORed its symbol flags before the top rotated, so an invalid
+       symbol was charged to the wrong word or to two words.
+     - serious
+     - The lane rotates by ``sym_rot`` before the flag OR and the buffer
+       write.
+     - bench run ``test=flags``: all four offsets, an invalid codeword at
+       every symbol position of every lane, ``ll_flag`` against the model.
+   * - DR-5
+     - A 46 um column holds the three SRAMs and the top logic at 96%
+       utilization, with no pin edge facing logic.
+     - serious
+     - The column is sized from the macros and the top's cells, regfiles
+       stacked on one side facing the coefficient RAM across a logic strip.
+     - ``make check-floorplan`` on the placed top; top global placement
+       density picture in runs/.
+   * - DR-6
+     - 3,000 scan flops and 19,000 other cells put a 46 x 98 um lane at 67%.
+     - moderate
+     - The lane outline is derived from the synthesized cell area.
+     - first synthesis of ``rxmd_lane`` with cell, flop and area report;
+       ``make check-floorplan`` in CI.
+   * - DR-7
+     - With a registered level and request, a buffer holding one word sees
+       three requests before the level drops, and underflows.
+     - moderate
+     - ``eb_pop`` is a request with a fixed two-cycle return, and the top
+       counts its requests in flight. The peak occupancy is derived in the
+       specification.
+     - lane bench run ``test=full_rate``: every word once and in order, no
+       underflow, peak occupancy asserted, both ppm limits.
+   * - DR-8
+     - A corrupted marker on one lane holds the other seven for a whole
+       marker period and overruns their buffers.
+     - moderate
+     - A hold is bounded at seven words. While a lane is down the others
+       are read and their words dropped.
+     - bench run ``test=marker_loss``: one corrupted marker, and ``rclk6``
+       stopped for 1 us while aligned.
+   * - DR-9
+     - Registered ``scan_en`` and ``test_mode`` at the lane boundary join a
+       chain and switch the clock muxes while shifting.
+     - moderate
+     - Clocks, ``test_mode``, ``scan_en`` and the chain ends are not
+       registered at the lane boundary.
+     - ``make check-floorplan`` (no flop drives a scan enable, a clock
+       gate's test enable or a clock mux select); scan shift simulation of
+       both netlists.
+   * - DR-10
+     - A core reset just after a register write is acknowledged lets
+       ``apb_pready`` rise in the middle of the reset.
+     - moderate
+     - The APB side sees the core reset and holds a request through it.
+     - bench run ``test=apb_reset``: ``rst_n`` at each core cycle of an APB
+       read, write and store access, random pclk phase.
+   * - R2-1
+     - Words lost from one lane after lock are joined with words sent six or
+       more words apart and leave as valid.
+     - serious
+     - Every marker is checked after alignment. A missing marker, an
+       overrun, a lane going down or a stalled read drops the alignment,
+       stops the receive buffer's writes and drains all lanes.
+     - bench run ``test=marker_loss``.
+   * - R2-2
+     - A core reset next to a pclk edge clears part of the APB bridge and
+       hangs it, and ``apb_pready`` can stay high into the core reset.
+     - serious
+     - ``rst_n`` reaches the pclk side through a two-stage synchronizer and
+       only that affects the bridge. The core enters reset 42 core cycles
+       after ``rst_n`` falls, once ``apb_pready`` is low.
+     - bench run ``test=apb_reset``.
+   * - R2-3
+     - A retrain during a save resets the live coefficients halfway through
+       the reads and stores a mixed set.
+     - serious
+     - A retrain waits for a save that has its freeze acknowledge and
+       cancels one that has not.
+     - bench run ``test=apb``.
+   * - R2-4
+     - An early branch for the capture registers that avoids delay cells
+       breaks the 80 ps skew limit, and one that meets it needs 220 ps of
+       delay cells on each of the 112 sample bits.
+     - serious
+     - ``rxmd_capture`` takes the samples on the falling edge of the
+       balanced tree and again on the next rising edge, with no early
+       branch and no loop cycle added.
+     - lane timing at placement (``fe_sample`` setup and hold against the
+       rclk pin); the clock report of the routed lane is still to come.
+   * - R2-5
+     - Shifting a zero through the flop that drives a reset request clears
+       a reset synchronizer and loses the pattern bits in it.
+     - serious
+     - The asynchronous clear of every reset synchronizer is held off while
+       ``test_mode`` is high. The synchronizer flops are not scannable in
+       this kit and are left out of the chains.
+     - scan shift simulation of both netlists.

@@ -1,0 +1,1368 @@
+`timescale 1ns/1ps
+
+module rxmd_top_tb;
+
+  localparam int LANES = 8;
+  localparam int FFE_TAPS = 2;
+  localparam int STREAM_SYMBOLS = 2048;
+  localparam int STREAM_WORDS = STREAM_SYMBOLS / 4;
+  localparam int MARKER_PERIOD = 64;
+  localparam real NOMINAL_PERIOD = 1.066;
+  localparam logic [11:0] MARKER = 12'h547;
+  localparam logic [95:0] MARKER_WORD = {LANES{MARKER}};
+
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_RETRAIN = 12'h008;
+  localparam logic [11:0] ADDR_STATUS = 12'h00C;
+  localparam logic [11:0] ADDR_MARKER_PERIOD = 12'h010;
+  localparam logic [11:0] ADDR_OVERRUN = 12'h014;
+  localparam logic [11:0] ADDR_RBUF_DROPS = 12'h018;
+  localparam logic [11:0] ADDR_ALIGN_DROPS = 12'h01C;
+  localparam logic [11:0] ADDR_SAVE = 12'h020;
+  localparam logic [11:0] ADDR_FROZEN = 12'h024;
+  localparam logic [11:0] ADDR_INVALID = 12'h040;
+  localparam logic [11:0] ADDR_LANE_CFG = 12'h060;
+  localparam logic [11:0] ADDR_COEF_ADDR = 12'h080;
+  localparam logic [11:0] ADDR_COEF_DATA_LO = 12'h084;
+  localparam logic [11:0] ADDR_COEF_DATA_HI = 12'h088;
+  localparam logic [11:0] ADDR_COEF_CMD = 12'h08C;
+
+  localparam logic [63:0] DEFAULT_WORD3 = (64'd64 << 18) | (64'd64 << 28) | (64'd64 << 38);
+
+  // ports
+  logic core_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [LANES-1:0] rclk_bus = '0;
+  logic [111:0] sample_bus [LANES];
+  logic ll_ready = 1'b0;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = '0;
+  logic scan_clk = 1'b0;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+
+  wire [95:0] ll_data;
+  wire [7:0] ll_flag;
+  wire ll_valid;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire [15:0] scan_out;
+
+  rxmd_top dut (
+    .core_clk    (core_clk),
+    .rst_n       (rst_n),
+    .rclk0       (rclk_bus[0]),
+    .rclk1       (rclk_bus[1]),
+    .rclk2       (rclk_bus[2]),
+    .rclk3       (rclk_bus[3]),
+    .rclk4       (rclk_bus[4]),
+    .rclk5       (rclk_bus[5]),
+    .rclk6       (rclk_bus[6]),
+    .rclk7       (rclk_bus[7]),
+    .fe_sample0  (sample_bus[0]),
+    .fe_sample1  (sample_bus[1]),
+    .fe_sample2  (sample_bus[2]),
+    .fe_sample3  (sample_bus[3]),
+    .fe_sample4  (sample_bus[4]),
+    .fe_sample5  (sample_bus[5]),
+    .fe_sample6  (sample_bus[6]),
+    .fe_sample7  (sample_bus[7]),
+    .ll_data     (ll_data),
+    .ll_flag     (ll_flag),
+    .ll_valid    (ll_valid),
+    .ll_ready    (ll_ready),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_clk    (scan_clk),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  string run_name = "";
+  int seed = 1;
+  bit trace = 1'b0;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s at %0t", run_name, message, $realtime);
+    $error("BENCH FAIL %s: %s", run_name, message);
+    $finish;
+  endtask
+
+  task automatic step(input string text);
+    $display("%0.1f ns: %s", $realtime, text);
+  endtask
+
+  // clocks
+  always #0.5 core_clk = ~core_clk;
+
+  realtime pclk_phase = 0.0;
+  realtime pclk_stretch = 0.0;
+  bit clocks_go = 1'b0;
+
+  initial begin
+    wait (clocks_go);
+    #(pclk_phase);
+    forever begin
+      pclk = 1'b1;
+      #5.0;
+      pclk = 1'b0;
+      #(5.0 + pclk_stretch);
+      pclk_stretch = 0.0;
+    end
+  end
+
+  // vectors
+  logic [35:0] stream [0:LANES*STREAM_SYMBOLS-1];
+  logic [63:0] fixed_sets [0:4*LANES-1];
+
+  function automatic int wrap_symbol(input longint position);
+    return int'(((position % STREAM_SYMBOLS) + STREAM_SYMBOLS) % STREAM_SYMBOLS);
+  endfunction
+
+  function automatic int wrap_word(input int word);
+    return ((word % STREAM_WORDS) + STREAM_WORDS) % STREAM_WORDS;
+  endfunction
+
+  function automatic logic [12:0] expected_lane_word(input int lane, input int word);
+    logic [12:0] value;
+    logic [35:0] entry;
+    value = '0;
+    for (int position = 0; position < 4; position++) begin
+      entry = stream[lane * STREAM_SYMBOLS + wrap_symbol(4 * wrap_word(word) + position)];
+      value[3*position +: 3] = entry[30:28];
+      value[12] = value[12] | entry[31];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [11:0] sent_lane_word(input int lane, input int word);
+    logic [11:0] value;
+    logic [35:0] entry;
+    for (int position = 0; position < 4; position++) begin
+      entry = stream[lane * STREAM_SYMBOLS + wrap_symbol(4 * wrap_word(word) + position)];
+      value[3*position +: 3] = entry[34:32];
+    end
+    return value;
+  endfunction
+
+  // recovered clocks: every lane counts edges at its own rate from its own
+  // phase whether or not its clock toggles, so a stopped clock loses the
+  // words that pass meanwhile
+  realtime lane_period [LANES];
+  realtime lane_phase [LANES];
+  bit lane_clock_on [LANES];
+  int lane_skew [LANES];
+  longint lane_edge [LANES];
+  int corrupt_lane = -1;
+  longint corrupt_symbol = -1;
+  realtime corrupt_time = 0.0;
+
+  function automatic logic [27:0] clean_levels(input logic [2:0] symbol);
+    logic [27:0] packed_levels;
+    int level;
+    int hadamard [4][4] = '{'{1, 1, 1, 1}, '{1, -1, 1, -1}, '{1, 1, -1, -1}, '{1, -1, -1, 1}};
+    for (int wire_index = 0; wire_index < 4; wire_index++) begin
+      level = 0;
+      for (int bit_index = 0; bit_index < 3; bit_index++)
+        level += 16 * (symbol[bit_index] ? 1 : -1) * hadamard[bit_index + 1][wire_index];
+      packed_levels[7*wire_index +: 7] = 7'(level);
+    end
+    return packed_levels;
+  endfunction
+
+  function automatic logic [111:0] lane_samples(input int lane, input longint edge_number);
+    logic [111:0] word;
+    longint symbol;
+    logic [35:0] entry;
+    for (int position = 0; position < 4; position++) begin
+      symbol = 4 * edge_number + lane_skew[lane] + position;
+      entry = stream[lane * STREAM_SYMBOLS + wrap_symbol(symbol)];
+      if (lane == corrupt_lane && symbol == corrupt_symbol) begin
+        word[28*position +: 28] = clean_levels(entry[34:32] ^ 3'b001);
+        corrupt_time = $realtime;
+      end
+      else
+        word[28*position +: 28] = entry[27:0];
+    end
+    return word;
+  endfunction
+
+  bit drivers_go = 1'b0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : driver
+    realtime next_edge = 0.0;
+    initial begin
+      wait (drivers_go);
+      next_edge = lane_phase[lane];
+      lane_edge[lane] = 0;
+      sample_bus[lane] = lane_samples(lane, 0);
+      forever begin
+        #(next_edge - $realtime);
+        if (lane_clock_on[lane])
+          rclk_bus[lane] = 1'b1;
+        lane_edge[lane] = lane_edge[lane] + 1;
+        // samples change 200 ps after the rising edge, inside the window of 40 to 430 ps
+        #0.2;
+        sample_bus[lane] = lane_samples(lane, lane_edge[lane]);
+        next_edge = next_edge + lane_period[lane] / 2.0;
+        #(next_edge - $realtime);
+        rclk_bus[lane] = 1'b0;
+        next_edge = next_edge + lane_period[lane] / 2.0;
+      end
+    end
+  end
+
+  // core cycle: inputs are driven and outputs sampled 0.1 ns after the edge
+  int cycle = 0;
+
+  task automatic core_cycles(input int count);
+    repeat (count) begin
+      @(posedge core_clk);
+      #0.1;
+    end
+  endtask
+
+  task automatic wait_ns(input realtime duration);
+    #(duration);
+  endtask
+
+  // stream check
+  localparam int STREAM_WAIT_MARKER = 0;
+  localparam int STREAM_PENDING = 1;
+  localparam int STREAM_TRACK = 2;
+
+  int ready_mode = 1;
+  int stream_state = STREAM_WAIT_MARKER;
+  int stream_word = 0;
+  int stream_checked = 0;
+  int stream_accepted = 0;
+  int stream_alignments = 0;
+  int stream_gaps = 0;
+  int stream_gap_words = 0;
+  bit stream_gap_allowed = 1'b0;
+  bit stream_checking = 1'b1;
+  int stream_gap_pending = -1;
+  int designed_words = 0;
+  int flagged_words [LANES];
+  realtime last_alignment_time = 0.0;
+  realtime pending_marker_time = 0.0;
+  int last_alignment_marker = -1;
+  realtime first_measure_time = 0.0;
+  realtime last_accept_time = 0.0;
+  int measure_words = 0;
+  bit measuring = 1'b0;
+  bit previous_stall = 1'b0;
+  logic [103:0] previous_word = '0;
+  int reset_low_cycles = 0;
+  bit core_reset_seen = 1'b0;
+
+  function automatic bit word_matches(input int word, input logic [95:0] data, input logic [7:0] flags);
+    logic [12:0] expected;
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected = expected_lane_word(lane, word);
+      if (expected[11:0] != data[12*lane +: 12] || expected[12] != flags[lane])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string mismatch_text(input int word, input logic [95:0] data, input logic [7:0] flags);
+    string text;
+    logic [12:0] expected;
+    text = $sformatf("aligned word %0d:", word);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected = expected_lane_word(lane, word);
+      if (expected[11:0] != data[12*lane +: 12] || expected[12] != flags[lane])
+        text = {text, $sformatf(" lane %0d %0b/%03h model %0b/%03h sent %03h", lane, flags[lane], data[12*lane +: 12],
+                               expected[12], expected[11:0], sent_lane_word(lane, word))};
+    end
+    return text;
+  endfunction
+
+  task automatic accept_word(input logic [95:0] data, input logic [7:0] flags);
+    int found;
+    stream_accepted++;
+    if (!stream_checking)
+      return;
+    if (measuring) begin
+      measure_words++;
+      last_accept_time = $realtime;
+    end
+    case (stream_state)
+      STREAM_WAIT_MARKER: begin
+        if (data != MARKER_WORD || flags != 8'h00)
+          fail($sformatf("first word after alignment is %024h/%02h, not the marker word", data, flags));
+        stream_state = STREAM_PENDING;
+        stream_alignments++;
+        last_alignment_time = $realtime;
+        last_alignment_marker = -1;
+      end
+      STREAM_PENDING: begin
+        found = -1;
+        for (int marker = 0; marker < STREAM_WORDS; marker += MARKER_PERIOD)
+          if (word_matches(marker + 1, data, flags))
+            found = marker + 1;
+        if (found < 0)
+          fail($sformatf("word after an aligned marker %024h/%02h matches no marker period", data, flags));
+        // a marker inside a gap-free stream is no new alignment
+        if (stream_gap_pending >= 0 && wrap_word(found - 1 - stream_gap_pending) != 0) begin
+          stream_gaps++;
+          stream_gap_words += wrap_word(found - 1 - stream_gap_pending);
+          stream_alignments++;
+          last_alignment_time = pending_marker_time;
+          last_alignment_marker = wrap_word(found - 1);
+          if (trace)
+            $display("%0t new alignment after word %0d", $realtime, stream_gap_pending);
+        end
+        stream_gap_pending = -1;
+        if (last_alignment_marker < 0)
+          last_alignment_marker = wrap_word(found - 1);
+        stream_word = found + 1;
+        stream_checked += 2;
+        stream_state = STREAM_TRACK;
+      end
+      default: begin
+        if (stream_gap_allowed && data == MARKER_WORD && flags == 8'h00) begin
+          stream_gap_pending = stream_word;
+          pending_marker_time = $realtime;
+          stream_state = STREAM_PENDING;
+        end
+        else if (word_matches(stream_word, data, flags)) begin
+          stream_word = wrap_word(stream_word + 1);
+          stream_checked++;
+        end
+        else if (stream_gap_allowed) begin
+          found = -1;
+          for (int word = 0; word < STREAM_WORDS; word++)
+            if (word_matches(word, data, flags))
+              found = word;
+          if (found < 0)
+            fail({"word after a gap is not in the stream, ", mismatch_text(stream_word, data, flags)});
+          stream_gaps++;
+          stream_gap_words += wrap_word(found - stream_word);
+          stream_word = wrap_word(found + 1);
+          stream_checked++;
+        end
+        else
+          fail(mismatch_text(stream_word, data, flags));
+      end
+    endcase
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (flags[lane])
+        flagged_words[lane]++;
+    end
+    if (stream_state == STREAM_TRACK && data != sent_data(wrap_word(stream_word - 1)))
+      designed_words++;
+  endtask
+
+  function automatic logic [95:0] sent_data(input int word);
+    logic [95:0] value;
+    for (int lane = 0; lane < LANES; lane++)
+      value[12*lane +: 12] = sent_lane_word(lane, word);
+    return value;
+  endfunction
+
+  int ready_stall_cycles = 0;
+
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #0.1;
+      cycle++;
+      case (ready_mode)
+        0: ll_ready = 1'b0;
+        1: ll_ready = 1'b1;
+        default: begin
+          // short stalls, few enough that the receive buffer never fills
+          if (ready_stall_cycles > 0)
+            ready_stall_cycles--;
+          else if ($urandom_range(99) == 0)
+            ready_stall_cycles = $urandom_range(8, 1);
+          ll_ready = (ready_stall_cycles == 0);
+        end
+      endcase
+
+      if (!rst_n) begin
+        reset_low_cycles++;
+        core_reset_seen = 1'b1;
+      end
+      else begin
+        reset_low_cycles = 0;
+      end
+      // the core enters reset 42 to 43 cycles after rst_n falls
+      if (reset_low_cycles >= 44 && ll_valid)
+        fail("ll_valid high while the core is in reset");
+      if (core_reset_seen && rst_n) begin
+        stream_state = STREAM_WAIT_MARKER;
+        stream_gap_pending = -1;
+        core_reset_seen = 1'b0;
+        previous_stall = 1'b0;
+      end
+
+      if (previous_stall && reset_low_cycles < 40) begin
+        if (!ll_valid || {ll_flag, ll_data} != previous_word)
+          fail("ll_valid or the word changed before the word moved");
+      end
+      if (ll_valid && ll_ready && reset_low_cycles < 42)
+        accept_word(ll_data, ll_flag);
+      previous_stall = ll_valid && !ll_ready;
+      previous_word = {ll_flag, ll_data};
+      if (trace && ll_valid)
+        $display("%0t ll %024h/%02h ready %0b next %0d", $realtime, ll_data, ll_flag, ll_ready, stream_word);
+    end
+  end
+
+  task automatic show_state();
+    logic [31:0] status;
+    logic [31:0] overrun;
+    logic [31:0] align_drops;
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_OVERRUN, overrun);
+    apb_read(ADDR_ALIGN_DROPS, align_drops);
+    $display("STATUS %08h OVERRUN %02h ALIGN_DROPS %0d", status, overrun[7:0], align_drops);
+  endtask
+
+  task automatic wait_stream_words(input int count, input realtime limit);
+    realtime start;
+    start = $realtime;
+    while (stream_checked < count) begin
+      core_cycles(1);
+      if ($realtime - start > limit)
+        fail($sformatf("only %0d of %0d stream words checked in %0.0f ns", stream_checked, count, limit));
+    end
+  endtask
+
+  task automatic wait_realigned(input int alignments, input realtime limit);
+    realtime start;
+    start = $realtime;
+    while (stream_alignments < alignments || stream_state != STREAM_TRACK) begin
+      core_cycles(1);
+      if ($realtime - start > limit) begin
+        show_state();
+        fail($sformatf("no alignment within %0.0f ns (%0d alignments, stream state %0d)", limit, stream_alignments,
+                       stream_state));
+      end
+    end
+  endtask
+
+  // APB master
+  realtime rst_fall_time = -1.0e9;
+  realtime rst_rise_time = -1.0e9;
+  realtime presetn_fall_time = -1.0e9;
+  realtime presetn_rise_time = -1.0e9;
+  realtime last_pready_time = 0.0;
+  realtime access_end_time = 0.0;
+  realtime access_start_time = 0.0;
+
+  always @(negedge rst_n)
+    rst_fall_time = $realtime;
+  always @(posedge rst_n)
+    rst_rise_time = $realtime;
+  always @(negedge presetn)
+    presetn_fall_time = $realtime;
+  always @(posedge presetn)
+    presetn_rise_time = $realtime;
+
+  // pready checks, sampled mid-cycle
+  initial begin
+    forever begin
+      @(negedge pclk);
+      if (apb_pready) begin
+        if (!rst_n && $realtime - rst_fall_time > 30.0)
+          fail("apb_pready high while the core is in reset");
+        if (!presetn && $realtime - presetn_fall_time > 10.0)
+          fail("apb_pready high while presetn is low");
+        if (!apb_psel || !apb_penable)
+          fail($sformatf("apb_pready outside an access phase (psel %0b penable %0b, presetn rose %0.1f ns ago)",
+                         apb_psel, apb_penable, $realtime - presetn_rise_time));
+        last_pready_time = $realtime;
+      end
+    end
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error);
+    int waited;
+    @(posedge pclk);
+    #1.0;
+    apb_psel = 1'b1;
+    access_start_time = $realtime;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write_data;
+    @(posedge pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    waited = 0;
+    read_data = '0;
+    error = 1'b0;
+    forever begin
+      @(negedge pclk);
+      // presetn ends the transfer on both sides
+      if (!presetn && !apb_pready)
+        break;
+      if (apb_pready) begin
+        read_data = apb_prdata;
+        error = apb_pslverr;
+        access_end_time = $realtime;
+        break;
+      end
+      waited++;
+      if (waited > 3000)
+        fail($sformatf("APB access to %03h never ended", address));
+    end
+    if (trace)
+      $display("%0t apb %s %03h %08h -> %08h error %0b", $realtime, write ? "write" : "read", address, write_data,
+               read_data, error);
+    @(posedge pclk);
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    apb_access(1'b1, address, data, unused, error);
+    if (error)
+      fail($sformatf("apb_pslverr on a write to %03h", address));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_access(1'b0, address, 32'h0, data, error);
+    if (error)
+      fail($sformatf("apb_pslverr on a read of %03h", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if (data != expected)
+      fail($sformatf("%s reads %08h, %08h expected", name, data, expected));
+  endtask
+
+  task automatic store_write(input logic [7:0] address, input logic [63:0] data);
+    apb_write(ADDR_COEF_ADDR, {24'h0, address});
+    apb_write(ADDR_COEF_DATA_LO, data[31:0]);
+    apb_write(ADDR_COEF_DATA_HI, data[63:32]);
+    apb_write(ADDR_COEF_CMD, 32'd1);
+  endtask
+
+  task automatic store_read(input logic [7:0] address, output logic [63:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    apb_write(ADDR_COEF_ADDR, {24'h0, address});
+    apb_write(ADDR_COEF_CMD, 32'd2);
+    apb_read(ADDR_COEF_DATA_LO, low);
+    apb_read(ADDR_COEF_DATA_HI, high);
+    data = {high, low};
+  endtask
+
+  function automatic logic [7:0] store_address(input int lane, input int set, input int word);
+    return {3'(lane), 3'(set), 2'(word)};
+  endfunction
+
+  task automatic store_read_set(input int lane, input int set, output logic [255:0] vector);
+    logic [63:0] word;
+    for (int index = 0; index < 4; index++) begin
+      store_read(store_address(lane, set, index), word);
+      vector[64*index +: 64] = word;
+    end
+  endtask
+
+  task automatic store_write_set(input int lane, input int set, input logic [255:0] vector);
+    for (int index = 0; index < 4; index++)
+      store_write(store_address(lane, set, index), vector[64*index +: 64]);
+  endtask
+
+  // bits of a set that the lane keeps: absent FFE taps and bits 255:240 left out
+  function automatic logic [255:0] live_mask();
+    logic [255:0] mask;
+    mask = '0;
+    for (int index = 0; index < 24; index++)
+      if (!(index >= 6 && index < 15 && (index - 6) % 3 >= FFE_TAPS))
+        mask[10*index +: 10] = 10'h3FF;
+    return mask;
+  endfunction
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input realtime limit);
+    logic [31:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      apb_read(ADDR_STATUS, status);
+      if ((status & mask) == value)
+        return;
+      if ($realtime - start > limit)
+        fail($sformatf("STATUS %08h, %08h under mask %08h expected", status, value, mask));
+    end
+  endtask
+
+  task automatic wait_register_zero(input logic [11:0] address, input logic [31:0] mask, input realtime limit,
+                                    input string name);
+    logic [31:0] data;
+    realtime start;
+    start = $realtime;
+    forever begin
+      apb_read(address, data);
+      if ((data & mask) == 0)
+        return;
+      if ($realtime - start > limit)
+        fail($sformatf("%s stays %08h", name, data));
+    end
+  endtask
+
+  // resets
+  task automatic pulse_rst_n(input realtime length);
+    rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_presetn(input int pclk_cycles);
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b0;
+    repeat (pclk_cycles) @(posedge pclk);
+    #1.0;
+    presetn = 1'b1;
+  endtask
+
+  task automatic check_reset_values();
+    expect_register(ADDR_ID, 32'h52584D44, "ID");
+    expect_register(ADDR_MARKER_PERIOD, 32'd64, "MARKER_PERIOD");
+    expect_register(ADDR_OVERRUN, 32'd0, "OVERRUN");
+    expect_register(ADDR_RBUF_DROPS, 32'd0, "RBUF_DROPS");
+    expect_register(ADDR_ALIGN_DROPS, 32'd0, "ALIGN_DROPS");
+    expect_register(ADDR_SAVE, 32'd0, "SAVE");
+    expect_register(ADDR_COEF_ADDR, 32'd0, "COEF_ADDR");
+    expect_register(ADDR_COEF_DATA_LO, 32'd0, "COEF_DATA_LO");
+    expect_register(ADDR_COEF_DATA_HI, 32'd0, "COEF_DATA_HI");
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_register(ADDR_LANE_CFG + 12'(4 * lane), 32'h7C, $sformatf("LANE_CFG%0d", lane));
+      expect_register(ADDR_INVALID + 12'(4 * lane), 32'd0, $sformatf("INVALID%0d", lane));
+    end
+  endtask
+
+  task automatic expect_no_overrun(input logic [7:0] lanes);
+    logic [31:0] data;
+    apb_read(ADDR_OVERRUN, data);
+    if ((data[7:0] & lanes) != 0) begin
+      show_state();
+      fail($sformatf("OVERRUN reads %02h", data[7:0]));
+    end
+  endtask
+
+  // setup
+  task automatic set_lane_clocks(input int ppm);
+    int lane_ppm;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_ppm = ppm;
+      void'($value$plusargs($sformatf("ppm%0d=%%d", lane), lane_ppm));
+      lane_period[lane] = NOMINAL_PERIOD / (1.0 + real'(lane_ppm) * 1.0e-6);
+      lane_phase[lane] = lane_period[lane] * real'($urandom_range(999)) / 1000.0;
+    end
+  endtask
+
+  task automatic load_case(input string name);
+    for (int lane = 0; lane < LANES; lane++)
+      $readmemh($sformatf("tests/cases/top_%s_lane%0d.hex", name, lane), stream, lane * STREAM_SYMBOLS,
+                (lane + 1) * STREAM_SYMBOLS - 1);
+  endtask
+
+  task automatic start_bench(input string name, input int ppm);
+    int skews [LANES] = '{0, 20, 7, 13, 2, 17, 11, 5};
+    load_case(name);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_skew[lane] = skews[lane];
+      lane_clock_on[lane] = 1'b1;
+      flagged_words[lane] = 0;
+    end
+    set_lane_clocks(ppm);
+    pclk_phase = real'($urandom_range(9999)) / 1000.0;
+    clocks_go = 1'b1;
+    drivers_go = 1'b1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(100.0);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+  endtask
+
+  // adaptation off and the given load set on every lane, then a retrain so
+  // that every lane starts from exactly that set
+  task automatic restart_lanes_fixed(input int load_set, input int save_set);
+    for (int lane = 0; lane < LANES; lane++)
+      apb_write(ADDR_LANE_CFG + 12'(4 * lane), 32'(load_set << 8) | 32'(save_set << 12));
+    stream_checking = 1'b0;
+    apb_write(ADDR_RETRAIN, 32'hFF);
+    wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
+    // no lane has found its marker yet, so the next word out starts the new alignment
+    stream_state = STREAM_WAIT_MARKER;
+    stream_gap_pending = -1;
+    stream_checking = 1'b1;
+  endtask
+
+  // words from an event at the lane pins (stream word event_word at time
+  // event_time) to the marker word that starts the next alignment; the word
+  // count modulo the stream length comes from the data, the wraps from time
+  function automatic int relock_words(input longint event_word, input realtime event_time);
+    int distance;
+    real elapsed_words;
+    distance = wrap_word(last_alignment_marker - int'(event_word % STREAM_WORDS));
+    elapsed_words = (last_alignment_time - event_time) / NOMINAL_PERIOD;
+    while (real'(distance) + real'(STREAM_WORDS) / 2.0 < elapsed_words)
+      distance += STREAM_WORDS;
+    return distance;
+  endfunction
+
+  // runs
+
+  task automatic run_align(input int ppm);
+    logic [31:0] status;
+    start_bench("isi", ppm);
+    wait_stream_words(1500, 6000.0);
+    apb_read(ADDR_STATUS, status);
+    if (status[17:0] != 18'h3FFFF)
+      fail($sformatf("STATUS %08h with the stream running", status));
+    expect_no_overrun(8'hFF);
+    expect_register(ADDR_ALIGN_DROPS, 32'd0, "ALIGN_DROPS");
+    expect_register(ADDR_RBUF_DROPS, 32'd0, "RBUF_DROPS");
+    wait_stream_words(stream_checked + 500, 2000.0);
+    $display("%0d aligned words checked at %0d ppm, first alignment at %0.1f ns", stream_checked, ppm,
+             last_alignment_time);
+  endtask
+
+  task automatic run_workload();
+    realtime span;
+    real gbps;
+    start_bench("isi", 0);
+    wait_stream_words(300, 6000.0);
+    measure_words = 0;
+    measuring = 1'b1;
+    wait_stream_words(stream_checked + 1, 100.0);
+    first_measure_time = last_accept_time;
+    measure_words = 0;
+    wait_ns(4000.0);
+    measuring = 1'b0;
+    span = last_accept_time - first_measure_time;
+    gbps = 96.0 * real'(measure_words) / span;
+    $display("FIGURE stream_gbps %0.2f", gbps);
+    $display("%0d words in %0.1f ns", measure_words, span);
+    expect_no_overrun(8'hFF);
+    expect_register(ADDR_ALIGN_DROPS, 32'd0, "ALIGN_DROPS");
+    if (gbps < 89.9)
+      fail($sformatf("stream at %0.2f Gb/s, at least 89.9 required", gbps));
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    bit error;
+    int alignments;
+    start_bench("clean", 0);
+    wait_stream_words(400, 6000.0);
+
+    step("presetn alone");
+    apb_write(ADDR_MARKER_PERIOD, 32'd64);
+    pulse_presetn(4);
+    apb_access(1'b0, ADDR_ID, 32'h0, data, error);
+    if (data != 32'h52584D44 || error)
+      fail($sformatf("ID reads %08h in the first access after presetn", data));
+    expect_register(ADDR_LANE_CFG + 12'd4, 32'h7C, "LANE_CFG1 after presetn");
+    wait_stream_words(stream_checked + 300, 1000.0);
+
+    step("retrain of lane 3");
+    stream_gap_allowed = 1'b1;
+    alignments = stream_alignments;
+    apb_write(ADDR_RETRAIN, 32'h08);
+    apb_read(ADDR_RETRAIN, data);
+    $display("RETRAIN reads %02h right after the request", data[7:0]);
+    wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
+    apb_access(1'b0, ADDR_STATUS, 32'h0, data, error);
+    if (data[3] != 1'b1 || error)
+      fail($sformatf("STATUS %08h in the first access after the retrain", data));
+    wait_realigned(alignments + 1, 3000.0);
+    wait_stream_words(stream_checked + 300, 1000.0);
+    expect_no_overrun(8'hFF);
+
+    step("rst_n alone, 100 ns");
+    alignments = stream_alignments;
+    apb_write(ADDR_MARKER_PERIOD, 32'd48);
+    apb_write(ADDR_LANE_CFG, 32'h0000_3100);
+    stream_gap_allowed = 1'b0;
+    pulse_rst_n(100.0);
+    apb_access(1'b0, ADDR_MARKER_PERIOD, 32'h0, data, error);
+    if (data != 32'd64 || error)
+      fail($sformatf("MARKER_PERIOD reads %08h in the first access after rst_n", data));
+    if (last_pready_time < rst_rise_time)
+      fail("the access ended before the core left reset");
+    check_reset_values();
+    wait_realigned(alignments + 1, 3000.0);
+    wait_stream_words(stream_checked + 300, 1000.0);
+
+    step("rst_n and presetn together");
+    alignments = stream_alignments;
+    fork
+      pulse_rst_n(100.0);
+      pulse_presetn(4);
+    join
+    wait (rst_n && presetn);
+    apb_access(1'b1, ADDR_MARKER_PERIOD, 32'd80, data, error);
+    if (error)
+      fail("pslverr on the first access after both resets");
+    expect_register(ADDR_MARKER_PERIOD, 32'd80, "MARKER_PERIOD after both resets");
+    apb_write(ADDR_MARKER_PERIOD, 32'd64);
+    check_reset_values_but_marker();
+    wait_realigned(alignments + 1, 3000.0);
+    wait_stream_words(stream_checked + 300, 1000.0);
+    expect_no_overrun(8'hFF);
+  endtask
+
+  task automatic check_reset_values_but_marker();
+    expect_register(ADDR_ID, 32'h52584D44, "ID");
+    expect_register(ADDR_RBUF_DROPS, 32'd0, "RBUF_DROPS");
+    expect_register(ADDR_ALIGN_DROPS, 32'd0, "ALIGN_DROPS");
+    expect_register(ADDR_LANE_CFG, 32'h7C, "LANE_CFG0");
+  endtask
+
+  // DR-10: rst_n alone at every core cycle of an APB read, write and store access
+  task automatic reset_during_access(input int kind, input int offset, inout int outcome_before,
+                                     inout int outcome_after);
+    logic [31:0] data;
+    logic [63:0] word;
+    bit error;
+    realtime ended;
+    logic [7:0] coef_address;
+    coef_address = store_address(2, 5, 3);
+    pclk_stretch = real'($urandom_range(9999)) / 1000.0;
+    if (kind == 2) begin
+      apb_write(ADDR_COEF_ADDR, {24'h0, coef_address});
+      apb_write(ADDR_COEF_DATA_LO, 32'h1234_5678);
+      apb_write(ADDR_COEF_DATA_HI, 32'h9ABC_DEF0);
+      // the store is idle, past the default fill and the lanes' loads
+      wait_status(32'h0002_0000, 32'h0002_0000, 2000.0);
+      wait_ns(100.0);
+    end
+    if (kind == 0)
+      apb_write(ADDR_MARKER_PERIOD, 32'd48);
+    fork
+      begin
+        if (kind == 0)
+          apb_access(1'b0, ADDR_MARKER_PERIOD, 32'h0, data, error);
+        else if (kind == 1)
+          apb_access(1'b1, ADDR_MARKER_PERIOD, 32'd40 + 32'(offset % 16), data, error);
+        else
+          apb_access(1'b1, ADDR_COEF_CMD, 32'd1, data, error);
+        ended = access_end_time;
+      end
+      begin
+        @(posedge apb_psel);
+        @(posedge core_clk);
+        repeat (offset) @(posedge core_clk);
+        #0.1;
+        pulse_rst_n(100.0);
+      end
+    join
+    if (error)
+      fail("pslverr on an access that met a core reset");
+    wait (rst_n);
+    if (ended < rst_fall_time + 30.0) begin
+      outcome_before++;
+      if (kind == 0 && data != 32'd48)
+        fail($sformatf("read that ended before the reset returned %08h", data));
+    end
+    else begin
+      outcome_after++;
+      if (ended < rst_rise_time)
+        fail("access ended while rst_n was low");
+      if (kind == 0 && data != 32'd64)
+        fail($sformatf("read carried out after the reset returned %08h", data));
+    end
+    // the register and store afterwards
+    if (kind == 1) begin
+      apb_read(ADDR_MARKER_PERIOD, data);
+      if (ended < rst_fall_time + 30.0 ? data != 32'd64 : data != 32'd40 + 32'(offset % 16))
+        fail($sformatf("MARKER_PERIOD reads %08h after a write that met a reset", data));
+    end
+    if (kind == 2) begin
+      apb_read(ADDR_COEF_DATA_LO, data);
+      if (data != 0)
+        fail($sformatf("COEF_DATA_LO reads %08h after a core reset", data));
+      if (offset % 8 == 0) begin
+        store_read(coef_address, word);
+        if (word != DEFAULT_WORD3)
+          fail($sformatf("store word %02h reads %016h after the default fill", coef_address, word));
+      end
+    end
+  endtask
+
+  task automatic run_reset_transfer();
+    int outcome_before;
+    int outcome_after;
+    logic [31:0] data;
+    bit error;
+    int span_cycles;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_skew[lane] = 0;
+      lane_clock_on[lane] = 1'b0;
+    end
+    load_case("clean");
+    set_lane_clocks(0);
+    pclk_phase = real'($urandom_range(9999)) / 1000.0;
+    clocks_go = 1'b1;
+    drivers_go = 1'b1;
+    #(100.0);
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    expect_register(ADDR_ID, 32'h52584D44, "ID");
+
+    for (int kind = 0; kind < 3; kind++) begin
+      // length of the access in core cycles, from psel to apb_pready
+      if (kind == 0)
+        apb_read(ADDR_MARKER_PERIOD, data);
+      else if (kind == 1)
+        apb_write(ADDR_MARKER_PERIOD, 32'd64);
+      else begin
+        wait_status(32'h0002_0000, 32'h0002_0000, 2000.0);
+        wait_ns(100.0);
+        apb_write(ADDR_COEF_CMD, 32'd2);
+      end
+      span_cycles = int'(access_end_time - access_start_time) + 2;
+      outcome_before = 0;
+      outcome_after = 0;
+      for (int offset = 0; offset < span_cycles; offset++)
+        reset_during_access(kind, offset, outcome_before, outcome_after);
+      $display("access kind %0d over %0d core cycles: %0d ended before the reset, %0d carried out after", kind,
+               span_cycles, outcome_before, outcome_after);
+      if (outcome_after == 0)
+        fail("no access was carried out after a reset");
+    end
+    check_reset_values_but_marker();
+
+    // presetn alone at every pclk cycle of an access, then an access at once
+    for (int offset = 0; offset < 8; offset++) begin
+      apb_write(ADDR_COEF_DATA_LO, 32'hA5A5_0000);
+      fork
+        begin
+          apb_access(1'b1, ADDR_COEF_DATA_LO, 32'h0000_5A5A + 32'(offset), data, error);
+        end
+        begin
+          @(posedge apb_psel);
+          repeat (offset) @(posedge pclk);
+          #2.0;
+          if (trace)
+            $display("%0t presetn at pclk cycle %0d of the access", $realtime, offset);
+          pulse_presetn(4);
+        end
+      join
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_access(1'b0, ADDR_COEF_DATA_LO, 32'h0, data, error);
+      if (error || (data != 32'hA5A5_0000 && data != 32'h0000_5A5A + 32'(offset)))
+        fail($sformatf("COEF_DATA_LO reads %08h after presetn at pclk cycle %0d of a write", data, offset));
+      expect_register(ADDR_ID, 32'h52584D44, "ID after presetn");
+      pclk_stretch = real'($urandom_range(9999)) / 1000.0;
+    end
+  endtask
+
+  task automatic run_retrain();
+    logic [31:0] status;
+    int alignments;
+    start_bench("clean", 300);
+    step("rclk5 starts 200 ns late");
+    lane_clock_on[5] = 1'b0;
+    wait_ns(200.0);
+    lane_clock_on[5] = 1'b1;
+    wait_stream_words(400, 6000.0);
+    expect_no_overrun(8'hFF);
+
+    step("retrain of lane 2");
+    stream_gap_allowed = 1'b1;
+    alignments = stream_alignments;
+    apb_write(ADDR_RETRAIN, 32'h04);
+    apb_read(ADDR_STATUS, status);
+    if (status[7:0] != 8'hFB && status[7:0] != 8'hFF)
+      fail($sformatf("STATUS %08h during the retrain of lane 2", status));
+    wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
+    wait_realigned(alignments + 1, 3000.0);
+    wait_stream_words(stream_checked + 300, 1000.0);
+    expect_no_overrun(8'hFF);
+
+    step("rclk4 stopped during a retrain of lane 4");
+    lane_clock_on[4] = 1'b0;
+    alignments = stream_alignments;
+    apb_write(ADDR_RETRAIN, 32'h10);
+    wait_ns(500.0);
+    apb_read(ADDR_STATUS, status);
+    if (status[7:0] != 8'hEF)
+      fail($sformatf("STATUS %08h with rclk4 stopped in a retrain", status));
+    apb_read(ADDR_RETRAIN, status);
+    if (status[7:0] != 8'h10)
+      fail($sformatf("RETRAIN %08h with rclk4 stopped", status));
+    expect_no_overrun(8'hEF);
+    lane_clock_on[4] = 1'b1;
+    wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
+    wait_realigned(alignments + 1, 3000.0);
+    wait_stream_words(stream_checked + 300, 1000.0);
+    expect_no_overrun(8'hFF);
+    wait_status(32'h0003_FFFF, 32'h0003_FFFF, 2000.0);
+  endtask
+
+  task automatic run_rbuf_drops();
+    logic [31:0] drops;
+    int gap_words;
+    start_bench("clean", -300);
+    wait_stream_words(400, 6000.0);
+    step("ll_ready at random");
+    ready_mode = 2;
+    wait_stream_words(stream_checked + 600, 3000.0);
+    ready_mode = 1;
+    wait_stream_words(stream_checked + 100, 1000.0);
+    expect_register(ADDR_RBUF_DROPS, 32'd0, "RBUF_DROPS");
+
+    step("ll_ready low until RBUF_DROPS counts");
+    ready_mode = 0;
+    drops = 0;
+    while (drops == 0)
+      apb_read(ADDR_RBUF_DROPS, drops);
+    stream_gap_allowed = 1'b1;
+    gap_words = stream_gap_words;
+    // the count stops as soon as the buffer takes words again
+    ready_mode = 1;
+    wait_ns(20.0);
+    apb_read(ADDR_RBUF_DROPS, drops);
+    // the backlog of 128 words drains at the difference of the two rates
+    wait_ns(2500.0);
+    wait_stream_words(stream_checked + 300, 2000.0);
+    if (stream_gaps != 1)
+      fail($sformatf("%0d gaps in the stream after the stall", stream_gaps));
+    if (stream_gap_words - gap_words != int'(drops))
+      fail($sformatf("%0d words missing from the stream, RBUF_DROPS %0d", stream_gap_words - gap_words, drops));
+    $display("RBUF_DROPS %0d, the stream skips %0d words", drops, stream_gap_words - gap_words);
+    apb_write(ADDR_RBUF_DROPS, 32'h0);
+    expect_register(ADDR_RBUF_DROPS, 32'd0, "RBUF_DROPS after the clear");
+    expect_register(ADDR_ALIGN_DROPS, 32'd0, "ALIGN_DROPS");
+    stream_gap_allowed = 1'b0;
+    wait_stream_words(stream_checked + 300, 1000.0);
+  endtask
+
+  // a set that keeps a clean channel clean, every field distinct from the default
+  function automatic logic [255:0] small_set();
+    logic [255:0] vector;
+    vector = '0;
+    for (int index = 0; index < 15; index++)
+      vector[10*index +: 10] = 10'($signed($urandom_range(6)) - 3);
+    for (int index = 15; index < 21; index++)
+      vector[10*index +: 10] = 10'($signed($urandom_range(4)) - 2);
+    for (int index = 21; index < 24; index++)
+      vector[10*index +: 10] = 10'(60 + $urandom_range(8));
+    vector[255:240] = 16'($urandom);
+    return vector;
+  endfunction
+
+  task automatic run_apb_coef();
+    logic [31:0] data;
+    logic [63:0] word;
+    bit error;
+    logic [255:0] set_a;
+    logic [255:0] set_b;
+    logic [255:0] live;
+    logic [255:0] saved;
+    logic [255:0] mask;
+    logic [11:0] unmapped [6] = '{12'h004, 12'h028, 12'h03C, 12'h0A0, 12'h090, 12'hFFC};
+    start_bench("clean", 0);
+    wait_stream_words(100, 6000.0);
+
+    // registers
+    check_reset_values_but_marker();
+    expect_register(ADDR_MARKER_PERIOD + 12'd3, 32'd64, "MARKER_PERIOD at byte 3");
+    apb_write(ADDR_MARKER_PERIOD, 32'hFFFF_FFFF);
+    expect_register(ADDR_MARKER_PERIOD, 32'h0000_FFFF, "MARKER_PERIOD");
+    apb_write(ADDR_MARKER_PERIOD, 32'd64);
+    apb_write(ADDR_LANE_CFG + 12'd28, 32'hFFFF_FFFF);
+    expect_register(ADDR_LANE_CFG + 12'd28, 32'h0000_77FF, "LANE_CFG7");
+    apb_write(ADDR_LANE_CFG + 12'd28, 32'h0000_007C);
+    apb_write(ADDR_ID, 32'h0);
+    expect_register(ADDR_ID, 32'h52584D44, "ID after a write");
+    apb_write(ADDR_COEF_ADDR, 32'hFFFF_FFFF);
+    expect_register(ADDR_COEF_ADDR, 32'h0000_00FF, "COEF_ADDR");
+    apb_write(ADDR_COEF_DATA_HI, 32'hDEAD_BEEF);
+    expect_register(ADDR_COEF_DATA_HI, 32'hDEAD_BEEF, "COEF_DATA_HI");
+    foreach (unmapped[index]) begin
+      apb_access(1'b0, unmapped[index], 32'h0, data, error);
+      if (!error || data != 0)
+        fail($sformatf("read of unmapped %03h: pslverr %0b data %08h", unmapped[index], error, data));
+      apb_access(1'b1, unmapped[index], 32'hFFFF_FFFF, data, error);
+      if (!error)
+        fail($sformatf("write to unmapped %03h without pslverr", unmapped[index]));
+    end
+    expect_register(ADDR_MARKER_PERIOD, 32'd64, "MARKER_PERIOD after unmapped writes");
+    expect_register(ADDR_ALIGN_DROPS, 32'd0, "ALIGN_DROPS");
+
+    // the store holds the default set after the fill
+    store_read_set(6, 7, live);
+    if (live != {16'h0, 30'(64) << 20 | 30'(64) << 10 | 30'(64), 210'h0})
+      fail($sformatf("default set reads %064h", live));
+
+    // store round trip over distinct addresses
+    for (int index = 0; index < 6; index++) begin
+      word = {$urandom, $urandom};
+      store_write(8'(37 * index + 5), word);
+      store_read(8'(37 * index + 5), set_b[63:0]);
+      if (set_b[63:0] != word)
+        fail($sformatf("store word %02h reads %016h, %016h written", 37 * index + 5, set_b[63:0], word));
+    end
+
+    // sets A and B, adaptation off so the live set is the loaded one
+    set_a = small_set();
+    set_b = small_set();
+    mask = live_mask();
+    for (int lane = 0; lane < LANES; lane++)
+      store_write_set(lane, 2, set_a);
+    restart_lanes_fixed(2, 3);
+    wait_realigned(stream_alignments + 1, 3000.0);
+    // every retrain below drops the alignment
+    stream_gap_allowed = 1'b1;
+
+    step("load of lane 1 against an APB write");
+    apb_write(ADDR_COEF_ADDR, {24'h0, store_address(1, 2, 0)});
+    apb_write(ADDR_COEF_DATA_LO, set_b[31:0]);
+    apb_write(ADDR_COEF_DATA_HI, set_b[63:32]);
+    apb_write(ADDR_RETRAIN, 32'h02);
+    apb_write(ADDR_COEF_CMD, 32'd1);
+    wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
+    apb_write(ADDR_SAVE, 32'h02);
+    wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+    store_read_set(1, 3, saved);
+    if ((saved & mask) == (set_a & mask))
+      $display("load before the APB write");
+    else if ((saved & mask) == ({set_a[255:64], set_b[63:0]} & mask))
+      $display("load after the APB write");
+    else
+      fail($sformatf("lane 1 loaded %064h, neither set A nor A with word 0 of B", saved));
+    live = saved;
+
+    step("save of lane 1 against an APB write");
+    store_write_set(1, 3, set_b);
+    apb_write(ADDR_COEF_ADDR, {24'h0, store_address(1, 3, 2)});
+    apb_write(ADDR_COEF_DATA_LO, 32'h0BAD_F00D);
+    apb_write(ADDR_COEF_DATA_HI, 32'h0BAD_F00D);
+    apb_write(ADDR_SAVE, 32'h02);
+    apb_write(ADDR_COEF_CMD, 32'd1);
+    wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+    store_read_set(1, 3, saved);
+    if (saved[191:128] == 64'h0BAD_F00D_0BAD_F00D)
+      $display("save before the APB write");
+    else if ((saved[191:128] & mask[191:128]) == (live[191:128] & mask[191:128]))
+      $display("save after the APB write");
+    else
+      fail($sformatf("saved word 2 reads %016h", saved[191:128]));
+    saved[191:128] = live[191:128];
+    if ((saved & mask) != (live & mask))
+      fail($sformatf("saved set %064h is not the live set %064h", saved, live));
+
+    step("save of lane 4 against an APB read");
+    store_write_set(4, 3, set_b);
+    apb_write(ADDR_COEF_ADDR, {24'h0, store_address(4, 3, 1)});
+    apb_write(ADDR_SAVE, 32'h10);
+    apb_write(ADDR_COEF_CMD, 32'd2);
+    apb_read(ADDR_COEF_DATA_LO, data);
+    word[31:0] = data;
+    apb_read(ADDR_COEF_DATA_HI, data);
+    word[63:32] = data;
+    wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+    if (word != set_b[127:64] && (word & mask[127:64]) != (set_a[127:64] & mask[127:64]))
+      fail($sformatf("read during a save returned %016h", word));
+
+    step("save and retrain of lane 5");
+    store_write_set(5, 3, set_b);
+    apb_write(ADDR_SAVE, 32'h20);
+    apb_write(ADDR_RETRAIN, 32'h20);
+    wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
+    wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+    store_read_set(5, 3, saved);
+    if (saved == set_b)
+      $display("save cancelled by the retrain");
+    else if ((saved & mask) == (set_a & mask))
+      $display("save completed before the retrain");
+    else
+      fail($sformatf("save met by a retrain left %064h", saved));
+
+    // W1S bits written while running are ignored, FROZEN falls after a save
+    expect_register(ADDR_FROZEN, 32'h0, "FROZEN");
+    wait_realigned(stream_alignments, 3000.0);
+    wait_stream_words(stream_checked + 200, 2000.0);
+  endtask
+
+  task automatic run_invalid();
+    logic [31:0] data;
+    int before_clear [LANES];
+    int after_clear [LANES];
+    int before_read;
+    stream_checking = 1'b0;
+    start_bench("invalid", 0);
+    wait_status(32'hFF, 32'hFF, 3000.0);
+    step("lanes up, adaptation off and a retrain");
+    restart_lanes_fixed(0, 0);
+    wait_realigned(stream_alignments + 1, 3000.0);
+    stream_gap_allowed = 1'b0;
+    designed_words = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      flagged_words[lane] = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      before_clear[lane] = flagged_words[lane];
+      apb_write(ADDR_INVALID + 12'(4 * lane), 32'h0);
+      after_clear[lane] = flagged_words[lane];
+    end
+    wait_stream_words(stream_checked + 2 * STREAM_WORDS + 50, 4000.0);
+    // a few flagged words sit in the receive buffer, counted but not yet out
+    for (int lane = 0; lane < LANES; lane++) begin
+      before_read = flagged_words[lane];
+      apb_read(ADDR_INVALID + 12'(4 * lane), data);
+      if (int'(data) < before_read - after_clear[lane] - 3 || int'(data) > flagged_words[lane] - before_clear[lane] + 3)
+        fail($sformatf("INVALID%0d reads %0d, %0d flagged words seen", lane, data,
+                       flagged_words[lane] - after_clear[lane]));
+    end
+    $display("%0d aligned words checked, %0d of them differ from what was sent", stream_checked, designed_words);
+    for (int lane = 0; lane < LANES; lane++)
+      $display("lane %0d: %0d flagged words", lane, flagged_words[lane]);
+    if (designed_words == 0)
+      fail("no designed invalid word reached the stream");
+  endtask
+
+  task automatic run_fixed();
+    logic [255:0] saved;
+    logic [255:0] loaded;
+    logic [255:0] mask;
+    // the default set cannot open the eye, so the stream is checked only after the load
+    stream_checking = 1'b0;
+    start_bench("fixed", -150);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int index = 0; index < 4; index++)
+        store_write(store_address(lane, 1, index), fixed_sets[4 * lane + index]);
+    step("sets written, adaptation off and a retrain");
+    restart_lanes_fixed(1, 2);
+    wait_realigned(1, 3000.0);
+    stream_gap_allowed = 1'b0;
+    // the live sets are saved first, so a set that moved is told apart from a word that differs
+    mask = live_mask();
+    for (int lane = 0; lane < LANES; lane += 2) begin
+      apb_write(ADDR_SAVE, 32'(1 << lane));
+      wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+      store_read_set(lane, 2, saved);
+      loaded = {fixed_sets[4*lane+3], fixed_sets[4*lane+2], fixed_sets[4*lane+1], fixed_sets[4*lane]};
+      if ((saved & mask) != (loaded & mask))
+        fail($sformatf("lane %0d saved %064h, loaded %064h", lane, saved, loaded));
+    end
+    wait_stream_words(stream_checked + 2 * STREAM_WORDS + 50, 4000.0);
+    $display("%0d aligned words checked, %0d of them differ from what was sent", stream_checked, designed_words);
+    wait_stream_words(stream_checked + 200, 2000.0);
+  endtask
+
+  task automatic run_marker_stop();
+    logic [31:0] data;
+    realtime restart_time;
+    longint restart_word;
+    int relock;
+    int alignments;
+    start_bench("clean", 0);
+    wait_stream_words(400, 6000.0);
+
+    step("corrupted marker on lane 3");
+    stream_gap_allowed = 1'b1;
+    alignments = stream_alignments;
+    // symbol 1 of the marker after next
+    corrupt_symbol = (4 * lane_edge[3] + lane_skew[3]) / (4 * MARKER_PERIOD);
+    corrupt_symbol = (corrupt_symbol + 2) * 4 * MARKER_PERIOD + 1;
+    corrupt_lane = 3;
+    wait_realigned(alignments + 1, 3000.0);
+    relock = relock_words(corrupt_symbol / 4, corrupt_time);
+    $display("FIGURE relock_after_marker_words %0d", relock);
+    $display("aligned marker out %0.1f ns after the corrupted marker reached the pins",
+             last_alignment_time - corrupt_time);
+    expect_register(ADDR_ALIGN_DROPS, 32'd1, "ALIGN_DROPS after a corrupted marker");
+    if (relock > 3 * MARKER_PERIOD)
+      fail($sformatf("aligned again on the marker %0d words after the corrupted one, more than three periods",
+                     relock));
+    wait_stream_words(stream_checked + 300, 1000.0);
+
+    step("rclk6 stopped for 1 us");
+    alignments = stream_alignments;
+    lane_clock_on[6] = 1'b0;
+    wait_ns(1000.0);
+    lane_clock_on[6] = 1'b1;
+    restart_time = $realtime;
+    restart_word = (4 * lane_edge[6] + lane_skew[6]) / 4;
+    expect_no_overrun(8'hBF);
+    wait_realigned(alignments + 1, 3000.0);
+    relock = relock_words(restart_word, restart_time);
+    $display("FIGURE relock_after_clock_stop_words %0d", relock);
+    wait_stream_words(stream_checked + 300, 1000.0);
+    expect_no_overrun(8'hBF);
+    apb_read(ADDR_OVERRUN, data);
+    $display("OVERRUN %02h after the clock stop", data[7:0]);
+    if (relock > 3 * MARKER_PERIOD)
+      fail($sformatf("aligned again on the marker %0d words after rclk6 restarted, more than three periods", relock));
+  endtask
+
+  initial begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      sample_bus[lane] = '0;
+      lane_period[lane] = NOMINAL_PERIOD;
+      lane_phase[lane] = 0.0;
+      lane_clock_on[lane] = 1'b0;
+      lane_skew[lane] = 0;
+      lane_edge[lane] = 0;
+      flagged_words[lane] = 0;
+    end
+    $readmemh("tests/cases/top_fixed_sets.hex", fixed_sets);
+    if (!$value$plusargs("run=%s", run_name))
+      run_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    trace = $test$plusargs("trace");
+    $display("run %s seed %0d", run_name, seed);
+
+    case (run_name)
+      "align_m300": run_align(-300);
+      "align_p300": run_align(300);
+      "workload": run_workload();
+      "resets": run_resets();
+      "reset_transfer": run_reset_transfer();
+      "retrain": run_retrain();
+      "rbuf_drops": run_rbuf_drops();
+      "apb_coef": run_apb_coef();
+      "invalid": run_invalid();
+      "fixed": run_fixed();
+      "marker_stop": run_marker_stop();
+      default: fail($sformatf("unknown run %s", run_name));
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    #(200us);
+    fail("watchdog");
+  end
+
+endmodule

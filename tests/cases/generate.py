@@ -1,0 +1,362 @@
+#!/usr/bin/env python3
+"""Writes the sample streams and expected results read by the testbenches.
+
+Run from anywhere: python3 tests/cases/generate.py [--ffe-taps N]
+"""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+import rxmd_model as rx  # noqa: E402
+from align import Aligner, LaneStream  # noqa: E402
+from channel import Channel, pack_symbol_samples, pack_word_samples, symbol_levels, words_from_symbols  # noqa: E402
+
+LANES = 8
+MARKER_PERIOD = 64
+STREAM_WORDS = 512
+STREAM_SYMBOLS = 4 * STREAM_WORDS
+DEFAULT_SKEWS = (0, 20, 7, 13, 2, 17, 11, 5)
+BANNER = "// written by tests/cases/generate.py"
+
+
+def write_hex(name, values, digits, note=""):
+    path = os.path.join(HERE, name)
+    with open(path, "w") as handle:
+        handle.write(BANNER + (" " + note if note else "") + "\n")
+        for value in values:
+            handle.write(format(value, "0{}x".format(digits)) + "\n")
+
+
+# transmitted data
+
+def marker_positions(symbols):
+    found = []
+    for start in range(len(symbols)):
+        window = tuple(symbols[(start + p) % len(symbols)] for p in range(4))
+        if window == rx.MARKER_SYMBOLS:
+            found.append(start)
+    return found
+
+
+def data_stream(generator):
+    """Random symbols with the marker word every MARKER_PERIOD words and the
+    marker pattern nowhere else, so that alignment takes one search."""
+    symbols = generator.integers(0, 8, STREAM_SYMBOLS)
+    marker_starts = set(range(0, STREAM_SYMBOLS, 4 * MARKER_PERIOD))
+    for start in marker_starts:
+        symbols[start:start + 4] = rx.MARKER_SYMBOLS
+    while True:
+        false_starts = [start for start in marker_positions(symbols) if start not in marker_starts]
+        if not false_starts:
+            return symbols
+        for start in false_starts:
+            for position in range(4):
+                index = (start + position) % STREAM_SYMBOLS
+                if all(index - marker not in range(4) for marker in marker_starts):
+                    symbols[index] = generator.integers(0, 8)
+                    break
+
+
+def check_unique_words(streams):
+    """Two aligned words in a row must be unique so that the bench can place
+    the stream after a gap."""
+    seen = set()
+    for word in range(STREAM_WORDS):
+        key = tuple(tuple(np.roll(stream, -4 * word)[:8]) for stream in streams)
+        if key in seen:
+            raise SystemExit("aligned word {} repeats".format(word))
+        seen.add(key)
+
+
+# per-symbol expectation with fixed coefficients
+
+def symbol_expectation(samples, shadow, adapt_cfg, ffe_taps):
+    """Decided symbols and flags of a cyclic stream with adaptation off.
+    The result must not depend on where the lane's words start."""
+    results = []
+    for start in range(4):
+        tripled = np.concatenate([samples, samples, samples])
+        words = words_from_symbols(tripled, start)
+        lane = rx.LaneModel(shadow, adapt_cfg, ffe_taps)
+        result = lane.run(words)
+        decided = result.symbols()
+        flags = result.invalid
+        offset = STREAM_SYMBOLS - start
+        decided = decided[offset:offset + STREAM_SYMBOLS]
+        flags = flags[offset:offset + STREAM_SYMBOLS]
+        results.append((decided, [int(flag) for flag in flags]))
+    for other in results[1:]:
+        if other != results[0]:
+            raise SystemExit("fixed-coefficient decisions depend on the word start")
+    return results[0]
+
+
+def check_adaptive_clean(samples, symbols, ffe_taps, label, starts=(0, 1, 2, 3, 101, 250, 333, 402)):
+    """With the default set and adaptation on, decisions must equal the
+    transmitted symbols without flags from early on, wherever the lane starts."""
+    settle = 40
+    worst = 0
+    for start in starts:
+        rolled = np.roll(samples, -start, axis=0)
+        tripled = np.concatenate([rolled, rolled, rolled])
+        words = words_from_symbols(tripled, 0)
+        result = rx.LaneModel(None, rx.CFG_DEFAULT, ffe_taps).run(words)
+        decided = result.symbols()
+        expected = list(np.roll(symbols, -start)) * 3
+        for index in range(4 * settle, len(decided)):
+            if decided[index] != expected[index] or result.invalid[index]:
+                raise SystemExit("{}: start {} symbol {} not clean".format(label, start, index))
+        worst = max(worst, max(abs(value) for snap in result.snapshots for value in snap[:6]))
+    return worst
+
+
+def check_alignment(streams, flags, label):
+    lanes = [LaneStream(list(streams[k]), list(flags[k]), DEFAULT_SKEWS[k]) for k in range(LANES)]
+    aligner = Aligner(lanes, MARKER_PERIOD)
+    output = aligner.run(6 * MARKER_PERIOD)
+    if not output:
+        raise SystemExit("{}: word-level aligner never aligned".format(label))
+    _, first = output[0]
+    starts = [entry[2] % STREAM_SYMBOLS for entry in first]
+    if len(set(starts)) != 1 or starts[0] % (4 * MARKER_PERIOD):
+        raise SystemExit("{}: lanes aligned on different markers {}".format(label, starts))
+    if aligner.drops:
+        raise SystemExit("{}: alignment dropped".format(label))
+
+
+def write_top_case(name, samples_per_lane, expected_per_lane, flags_per_lane, symbols_per_lane, note):
+    for lane in range(LANES):
+        values = []
+        for index in range(STREAM_SYMBOLS):
+            value = pack_symbol_samples(samples_per_lane[lane][index])
+            value |= int(expected_per_lane[lane][index]) << 28
+            value |= int(flags_per_lane[lane][index]) << 31
+            value |= int(symbols_per_lane[lane][index]) << 32
+            values.append(value)
+        write_hex("top_{}_lane{}.hex".format(name, lane), values, 9, note)
+
+
+# channels
+
+def mild_channel(generator):
+    pulse = {-1: 0.04, 0: 1.0, 1: 0.10, 2: 0.06, 3: 0.03, 4: 0.02}
+    coupling = np.eye(4) + generator.uniform(-0.02, 0.02, (4, 4))
+    return Channel(pulse, coupling)
+
+
+def strong_channel(generator, seed):
+    pulse = {-1: 0.10 + generator.uniform(0, 0.04), 0: 0.80, 1: 0.22 + generator.uniform(0, 0.06),
+             2: 0.12, 3: 0.06 + generator.uniform(0, 0.02), 4: 0.04}
+    coupling = np.eye(4) + generator.uniform(-0.05, 0.05, (4, 4))
+    return Channel(pulse, coupling, noise=1.2, seed=seed)
+
+
+def converge(samples, ffe_taps, steps=((4, 600), (2, 800), (0, 800))):
+    """Coefficient set reached by the lane's own sign-sign LMS from the
+    default set, coarse steps first."""
+    shadow = rx.default_set()
+    position = 0
+    for step, words in steps:
+        count = words + 1
+        indices = (np.arange(4 * count) + position) % len(samples)
+        chunk = samples[indices].reshape(count, 4, 4)
+        result = rx.LaneModel(shadow, 0x78 | step, ffe_taps).run(chunk)
+        shadow = result.snapshots[-1]
+        position += 4 * words
+    return shadow
+
+
+# designed invalid symbols
+
+def invalid_disturbance(generator, symbols, lane):
+    """Disturbances on a clean stream: common-mode offsets on both sides of
+    the flag limits and modes pulled into the dead zone, at every symbol
+    position of a word.  Returns the wire disturbance per symbol."""
+    disturbance = np.zeros((STREAM_SYMBOLS, 4))
+    levels = symbol_levels(symbols)
+    kinds = ["cm_plus_48", "cm_plus_47", "cm_minus_48", "cm_minus_49", "mode_zero", "mode_32", "all_zero"]
+    word = 2
+    serial = 0
+    while word < STREAM_WORDS - 2:
+        if word % MARKER_PERIOD in (0, MARKER_PERIOD - 1, 1):
+            word += 1
+            continue
+        positions = [serial % 4]
+        if serial % 5 == 4:
+            positions.append((serial + 2) % 4)
+        for position in positions:
+            index = 4 * word + position
+            kind = kinds[(serial + lane) % len(kinds)]
+            mode = (serial // 4 + lane) % 3
+            if kind == "cm_plus_48":
+                disturbance[index] = [12, 12, 12, 12]
+            elif kind == "cm_plus_47":
+                disturbance[index] = [12, 12, 12, 11]
+            elif kind == "cm_minus_48":
+                disturbance[index] = [-12, -12, -12, -12]
+            elif kind == "cm_minus_49":
+                disturbance[index] = [-12, -13, -12, -12]
+            elif kind == "mode_zero":
+                sign = 1 if (symbols[index] >> mode) & 1 else -1
+                disturbance[index] = -16 * sign * rx_hadamard_row(mode)
+            elif kind == "mode_32":
+                sign = 1 if (symbols[index] >> mode) & 1 else -1
+                disturbance[index] = -8 * sign * rx_hadamard_row(mode)
+            else:
+                disturbance[index] = -levels[index]
+        serial += 1
+        word += 1 + int(generator.integers(0, 3))
+    return disturbance
+
+
+def rx_hadamard_row(mode):
+    from channel import HADAMARD
+    return HADAMARD[mode + 1].astype(np.float64)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--ffe-taps", type=int, default=1)
+    parser.add_argument("--seed", type=int, default=20240611)
+    arguments = parser.parse_args()
+    ffe_taps = arguments.ffe_taps
+    generator = np.random.default_rng(arguments.seed)
+    note = "(FFE_TAPS {})".format(ffe_taps)
+
+    streams = [data_stream(generator) for _ in range(LANES)]
+    check_unique_words(streams)
+
+    # clean channel, adaptation on
+    clean_samples = [symbol_levels(stream) for stream in streams]
+    for lane in range(LANES):
+        check_adaptive_clean(clean_samples[lane], streams[lane], ffe_taps, "clean lane {}".format(lane))
+    zeros = [np.zeros(STREAM_SYMBOLS, dtype=int)] * LANES
+    check_alignment(streams, zeros, "clean")
+    write_top_case("clean", clean_samples, streams, zeros, streams, note)
+
+    # mild channel, adaptation on from the default set
+    isi_samples = []
+    for lane in range(LANES):
+        samples = mild_channel(generator).samples(streams[lane])
+        check_adaptive_clean(samples, streams[lane], ffe_taps, "isi lane {}".format(lane))
+        isi_samples.append(samples)
+    write_top_case("isi", isi_samples, streams, zeros, streams, note)
+
+    # designed invalid symbols, default set, adaptation off
+    invalid_samples = []
+    invalid_decided = []
+    invalid_flags = []
+    for lane in range(LANES):
+        disturbance = invalid_disturbance(generator, streams[lane], lane)
+        samples = Channel().samples(streams[lane], disturbance)
+        decided, flags = symbol_expectation(samples, rx.default_set(), 0x00, ffe_taps)
+        invalid_samples.append(samples)
+        invalid_decided.append(decided)
+        invalid_flags.append(flags)
+        covered = {index % 4 for index in range(STREAM_SYMBOLS) if flags[index]}
+        if covered != {0, 1, 2, 3}:
+            raise SystemExit("invalid lane {} covers positions {}".format(lane, covered))
+    check_alignment(invalid_decided, invalid_flags, "invalid")
+    write_top_case("invalid", invalid_samples, invalid_decided, invalid_flags, streams, note)
+
+    # strong channel, converged set loaded through the store, adaptation off
+    fixed_samples = []
+    fixed_decided = []
+    fixed_flags = []
+    fixed_sets = []
+    for lane in range(LANES):
+        channel = strong_channel(generator, arguments.seed + lane)
+        disturbance = np.zeros((STREAM_SYMBOLS, 4))
+        for word in range(5, STREAM_WORDS, 37):
+            if word % MARKER_PERIOD in (0, 1, MARKER_PERIOD - 1):
+                continue
+            disturbance[4 * word + (word + lane) % 4] += generator.uniform(-30, 30, 4)
+        samples = channel.samples(streams[lane], disturbance)
+        shadow = converge(samples, ffe_taps)
+        decided, flags = symbol_expectation(samples, shadow, 0x00, ffe_taps)
+        fixed_samples.append(samples)
+        fixed_decided.append(decided)
+        fixed_flags.append(flags)
+        fixed_sets.append(rx.pack_set(shadow, spare=0xA500 | lane))
+    check_alignment(fixed_decided, fixed_flags, "fixed")
+    write_top_case("fixed", fixed_samples, fixed_decided, fixed_flags, streams, note)
+    store_words = []
+    for vector in fixed_sets:
+        store_words += rx.set_words(vector)
+    write_hex("top_fixed_sets.hex", store_words, 16, "lane k set words at 4k .. 4k+3")
+
+    write_lane_cases(generator, ffe_taps, note, arguments.seed)
+
+
+# lane bench cases
+
+LANE_ADAPT_WORDS = 1600
+LANE_ADAPT_CFG = 0x78 | 3
+LANE_ADAPT_ROTATION = 1
+LANE_ADAPT_COEF_FIRST = 1200
+LANE_FIXED_WORDS = 600
+LANE_FIXED_ROTATION = 3
+
+
+def lane_stream(generator, words):
+    symbols = generator.integers(0, 8, 4 * words)
+    for start in range(0, 4 * words, 4 * MARKER_PERIOD):
+        symbols[start:start + 4] = rx.MARKER_SYMBOLS
+    return symbols
+
+
+def lane_disturbance(generator, count):
+    """Wire hits every few words, so that some symbols land near a threshold
+    or in the dead zone."""
+    disturbance = np.zeros((count, 4))
+    for symbol in range(37, count - 8, 4 * 9 + 3):
+        disturbance[symbol] += generator.uniform(-30, 30, 4)
+    return disturbance
+
+
+def write_lane_case(name, words, result, rotation, shadow_vector, note, reading=""):
+    symbols = result.symbols()
+    out_words, out_flags = rx.rotate_words(symbols, result.invalid, rotation)
+    write_hex("lane_{}_samples.hex".format(name), [pack_word_samples(word) for word in words], 28, note)
+    write_hex("lane_{}_expect{}.hex".format(name, "_" + reading if reading else ""),
+              [(flag << 12) | word for word, flag in zip(out_words, out_flags)], 4,
+              note + " rotation {}".format(rotation))
+    write_hex("lane_{}_shadow.hex".format(name), [shadow_vector], 64, note)
+    return out_words, out_flags
+
+
+def write_lane_cases(generator, ffe_taps, note, seed):
+    # adaptation on from a loaded set, written for each error sign that may be
+    # taken before the first word; the bench keeps the readings that match
+    symbols = lane_stream(generator, LANE_ADAPT_WORDS + 1)
+    channel = strong_channel(generator, seed + 100)
+    samples = channel.samples(symbols, lane_disturbance(generator, len(symbols)), cyclic=False)
+    start_set = converge(np.concatenate([samples] * 2), ffe_taps, steps=((4, 300),))
+    words = words_from_symbols(samples, 0)
+    for error_sign, suffix in ((1, "plus"), (-1, "minus"), (0, "none")):
+        result = rx.LaneModel(start_set, LANE_ADAPT_CFG, ffe_taps, error_sign).run(words)
+        write_lane_case("adapt", words, result, LANE_ADAPT_ROTATION, rx.pack_set(start_set, 0x3C5A), note,
+                        suffix)
+        snapshots = result.snapshots[LANE_ADAPT_COEF_FIRST:]
+        write_hex("lane_adapt_coef_{}.hex".format(suffix), [rx.pack_set(snapshot) for snapshot in snapshots], 60,
+                  note + " live set after the votes of word {} + line, pre-release error {}".format(
+                      LANE_ADAPT_COEF_FIRST, suffix))
+
+    # fixed set, adaptation off
+    symbols = lane_stream(generator, LANE_FIXED_WORDS + 1)
+    channel = strong_channel(generator, seed + 200)
+    samples = channel.samples(symbols, lane_disturbance(generator, len(symbols)), cyclic=False)
+    fixed_set = converge(np.concatenate([samples] * 4), ffe_taps)
+    words = words_from_symbols(samples, 0)
+    result = rx.LaneModel(fixed_set, 0x00, ffe_taps).run(words)
+    write_lane_case("fixed", words, result, LANE_FIXED_ROTATION, rx.pack_set(fixed_set, 0x96E1), note)
+
+
+if __name__ == "__main__":
+    main()
