@@ -315,6 +315,12 @@ module rxmd_top_tb;
         last_alignment_marker = -1;
       end
       STREAM_PENDING: begin
+        // an alignment dropped right after a marker ends on that marker, and
+        // the next alignment starts with its own marker word
+        if (stream_gap_pending >= 0 && data == MARKER_WORD && flags == 8'h00) begin
+          pending_marker_time = $realtime;
+          return;
+        end
         found = -1;
         for (int marker = 0; marker < STREAM_WORDS; marker += MARKER_PERIOD)
           if (word_matches(marker + 1, data, flags))
