@@ -1,0 +1,49 @@
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+include $(PROJECT_ROOT)/flow/common/settings.mk
+
+export DESIGN_NAME = rxmd_top
+export DESIGN_NICKNAME = rxmd_top
+
+# sources, the lanes come in as hardened views
+TOP_UNITS = rxmd_top rxmd_core_reset rxmd_reset_seq rxmd_align rxmd_rbuf rxmd_rbuf_ram \
+            rxmd_coef_store rxmd_coef_ram rxmd_apb rxmd_regs \
+            rxmd_sync rxmd_reset_sync rxmd_clock_mux rxmd_clock_gate
+export VERILOG_FILES = $(TOP_UNITS:%=$(PROJECT_ROOT)/rtl/%.v)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/rxmd_top_func.sdc
+export TOP_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# with SLVT offered, synthesis gave it 28% of the top's cells against a limit of 25%
+export ASAP7_USE_VT = RVT LVT
+
+# lane views and memories
+export LANE_VIEWS ?= $(PROJECT_ROOT)/build/top-flow/lane
+MEMORIES = fakeregfile_128x64 fakeram_256x64
+export ADDITIONAL_LEFS = $(MEMORIES:%=$(PLATFORM_DIR)/lef/%.lef) $(LANE_VIEWS)/rxmd_lane.lef
+export ADDITIONAL_LIBS = $(MEMORIES:%=$(PLATFORM_DIR)/lib/NLDM/%.lib) $(LANE_VIEWS)/rxmd_lane_slow.lib
+SLOW_LIB_FILES += $(MEMORIES:%=$(PLATFORM_DIR)/lib/NLDM/%.lib) $(LANE_VIEWS)/rxmd_lane_slow.lib
+FAST_LIB_FILES += $(MEMORIES:%=$(PLATFORM_DIR)/lib/NLDM/%.lib) $(LANE_VIEWS)/rxmd_lane_fast.lib
+
+# floorplan, sizes come from the plan that follows synthesis
+export TOP_PLAN_DIR = $(PROJECT_ROOT)/build/top-flow/plan
+-include $(TOP_PLAN_DIR)/floorplan.mk
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+
+# the hook places every macro and draws its halos as blockages, so the macro placer finds
+# nothing to move, and its own halo only has to let a fixed lane fit the core
+export MACRO_PLACE_HALO = 0 0
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+
+# The lane's chain stitching takes scan_in and scan_out as free ports. At the top they pass
+# through the lanes, so the top keeps its own hook and its flops stay unstitched for now.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

@@ -1,0 +1,198 @@
+read_db $::env(TOP_SYNTH_ODB)
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+proc um {dbu} {
+  format %.3f [expr {$dbu / 1000.0}]
+}
+
+proc snap_up {value grid} {
+  expr {(($value + $grid - 1) / $grid) * $grid}
+}
+
+proc snap_down {value grid} {
+  expr {($value / $grid) * $grid}
+}
+
+proc area_um2 {master} {
+  expr {[$master getWidth] * [$master getHeight] / 1.0e6}
+}
+
+set report {}
+proc note {args} {
+  global report
+  lappend report [format "%-22s %s" [lindex $args 0] [join [lrange $args 1 end]]]
+}
+
+# grids in nm
+# Sites (54) and M5 tracks (48) meet every 432 nm, rows (270) and M4 tracks (48) every 2160 nm.
+# Lanes and memories are placed on these so that their pins land on the top's tracks.
+set site 54
+set row 270
+set grid_x 432
+set grid_y 2160
+
+# fixed margins in nm
+set strip 2160
+set lane_gap 4000
+set band 12000
+set keepout_width 40000
+set keepout_height 30000
+set halo 2160
+set target_utilization 0.52
+# the keep-out and the memory stack with its logic strip need 50 um whatever the logic area
+set column_min 50000
+set column_max 56000
+set hold_buffers_per_pin 5
+set hold_fill 0.60
+
+# lane from its view
+set lane_master [$db findMaster rxmd_lane]
+set lane_width [$lane_master getWidth]
+set lane_height [$lane_master getHeight]
+set lane_pitch [snap_up [expr {$lane_width + $lane_gap}] $grid_x]
+note lane "[um $lane_width] x [um $lane_height] um from the lane view"
+note "lane pitch" "[um $lane_pitch] um, [um $lane_width] + $lane_gap nm snapped to $grid_x nm, gap [um [expr {$lane_pitch - $lane_width}]] um"
+
+# height: strip, lanes, band
+set die_height [snap_up [expr {$strip + $lane_height + $band}] $row]
+set lane_y $strip
+set band_y [expr {$lane_y + $lane_height}]
+note "die height" "[um $die_height] um = [um $strip] strip + [um $lane_height] lane + [um [expr {$die_height - $band_y}]] band, on rows"
+
+# logic area with flops at their scan size
+# Synthesis buffers are left out because global placement removes them before it starts. The
+# port buffers and the repairs that come later land partly in the strip and the islands.
+set hold_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set scan_flop [$db findMaster SDFHx1_ASAP7_75t_R]
+set logic_area 0.0
+set scan_area 0.0
+set flops 0
+set buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[string match BUF* [$master getName]]} {
+    incr buffers
+    continue
+  }
+  set logic_area [expr {$logic_area + [area_um2 $master]}]
+  if {[string match DFFHQN* [$master getName]]} {
+    incr flops
+    set scan_area [expr {$scan_area + [area_um2 $scan_flop] - [area_um2 $master]}]
+  }
+}
+set planned_area [expr {$logic_area + $scan_area}]
+note "logic area" [format "%.1f um2 synthesized without %d buffers + %.1f um2 for %d scan flops = %.1f um2" \
+  $logic_area $buffers $scan_area $flops $planned_area]
+
+# memories, each with room beside its pins for hold buffers
+set memories {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "rxmd_lane"} {
+    dict lappend memories [$master getName] [$inst getName]
+  }
+}
+set pin_halo {}
+set fixed_area 0.0
+dict for {name instances} $memories {
+  set master [$db findMaster $name]
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT" && ![string match *clk* [$mterm getName]]} {
+      incr inputs
+    }
+  }
+  set room [expr {$inputs * $hold_buffers_per_pin * [area_um2 $hold_buffer] / ([$master getHeight] / 1000.0 * $hold_fill)}]
+  set width [expr {max($halo, [snap_up [expr {int(ceil($room * 1000))}] $site])}]
+  dict set pin_halo $name $width
+  foreach inst $instances {
+    set fixed_area [expr {$fixed_area + ([$master getWidth] + $halo + $width) * ([$master getHeight] + 2 * $halo) / 1.0e6}]
+  }
+  note "$name halo" [format "%s um on the pin side for %d inputs x %d buffers of %.4f um2 at %.0f%%, %s um elsewhere" \
+    [um $width] $inputs $hold_buffers_per_pin [area_um2 $hold_buffer] [expr {$hold_fill * 100}] [um $halo]]
+}
+set fixed_area [expr {$fixed_area + $keepout_width * $keepout_height / 1.0e6}]
+
+# column width for the target utilization
+set needed [expr {int(ceil(($planned_area / $target_utilization + $fixed_area) / ($die_height / 1000.0) * 1000))}]
+set column_x [expr {3 * $lane_pitch + $lane_width}]
+set east_x [snap_up [expr {$column_x + max($needed, $column_min)}] $grid_x]
+set column_width [expr {$east_x - $column_x}]
+set die_width [snap_up [expr {$east_x + 3 * $lane_pitch + $lane_width}] $site]
+note column [format "%s um wide: (%.1f / %.2f + %.1f fixed) / %s um high = %s um, at least %s, east lanes on the %d nm grid" \
+  [um $column_width] $planned_area $target_utilization $fixed_area [um $die_height] [um $needed] [um $column_min] $grid_x]
+note utilization [format "%.1f%% planned over the column less macros, halos and keep-out" \
+  [expr {100 * $planned_area / ($column_width * $die_height / 1.0e6 - $fixed_area)}]]
+note "die width" "[um $die_width] um = 2 x (3 x [um $lane_pitch] + [um $lane_width]) + [um $column_width]"
+if {$column_width > $column_max} {
+  note warning "column width [um $column_width] um is over [um $column_max] um"
+}
+
+# lanes, west group then east group
+set lanes {}
+for {set index 0} {$index < 4} {incr index} {
+  lappend lanes [expr {$index * $lane_pitch}]
+}
+for {set index 0} {$index < 4} {incr index} {
+  lappend lanes [expr {$east_x + $index * $lane_pitch}]
+}
+
+# keep-out at the foot of the column
+set middle [expr {$die_width / 2}]
+set keepout [list [expr {$middle - $keepout_width / 2}] 0 [expr {$middle + $keepout_width / 2}] $keepout_height]
+note keep-out "[um [lindex $keepout 0]] 0 [um [lindex $keepout 2]] [um $keepout_height]"
+
+# memories above the keep-out, register files west with pins east, coefficient ram east with pins west
+set base_y [snap_up [expr {$keepout_height + $halo}] $grid_y]
+set macros {}
+set y $base_y
+foreach inst [lsort -decreasing [dict get $memories fakeregfile_128x64]] {
+  set master [$db findMaster fakeregfile_128x64]
+  lappend macros [list $inst MY [snap_up [expr {$column_x + $halo}] $site] $y east [dict get $pin_halo fakeregfile_128x64]]
+  set y [snap_up [expr {$y + [$master getHeight] + $halo}] $grid_y]
+}
+foreach inst [lsort [dict get $memories fakeram_256x64]] {
+  set master [$db findMaster fakeram_256x64]
+  set x [snap_down [expr {$east_x - $halo - [$master getWidth]}] $site]
+  lappend macros [list $inst R0 $x $base_y west [dict get $pin_halo fakeram_256x64]]
+}
+foreach macro $macros {
+  lassign $macro inst orient x y side width
+  note [lindex [split $inst /] end] "$orient at [um $x] [um $y], pins $side"
+}
+
+# repeater islands in the band, above the gaps between lanes and at the east end for the apb ports
+# They are kept narrow so that the placer cannot pull lane-facing registers out of the column.
+set island_width 10800
+set islands {}
+foreach group {{0 1 2 3} {4 5 6 7}} {
+  foreach left [lrange $group 0 end-1] {
+    set x [expr {[lindex $lanes $left] + $lane_width}]
+    lappend islands [list $x [lindex $lanes [expr {$left + 1}]]]
+  }
+}
+lappend islands [list [expr {$die_width - $island_width}] $die_width]
+note band "[um $band_y] to [um $die_height] um, islands over the lane gaps and [um $island_width] um at the east end"
+
+# outputs
+set plan [dict create \
+  die [list $die_width $die_height] strip $strip lane_y $lane_y band_y $band_y \
+  lanes $lanes lane_size [list $lane_width $lane_height] column [list $column_x $east_x] \
+  keepout $keepout halo $halo macros $macros islands $islands target $target_utilization]
+set out [open $::env(TOP_PLAN_DIR)/plan_values.tcl w]
+puts $out "set ::top_plan {$plan}"
+close $out
+
+set out [open $::env(TOP_PLAN_DIR)/floorplan.mk w]
+puts $out "export DIE_AREA = 0 0 [um $die_width] [um $die_height]"
+puts $out "export CORE_AREA = 0 0 [um $die_width] [um $die_height]"
+close $out
+
+set out [open $::env(TOP_PLAN_DIR)/floorplan.rpt w]
+puts $out [join $report \n]
+close $out
+puts [join $report \n]

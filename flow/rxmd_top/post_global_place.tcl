@@ -1,0 +1,2 @@
+# port and repair buffers have no supply connections yet
+global_connect

@@ -1,0 +1,48 @@
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+FLOW_HOME ?= /opt/orfs/flow
+OR_SEED ?= 1
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TOP_THREADS = 4
+
+TOP_BUILD = $(TOP_ROOT)/build/top-flow
+TOP_RESULTS = $(TOP_ROOT)/build/orfs/results/asap7/rxmd_top/base
+TOP_LANE_RESULTS = $(TOP_ROOT)/build/orfs/results/asap7/rxmd_lane/base
+LANE_VIEWS ?= $(TOP_BUILD)/lane
+TOP_PLAN = $(TOP_BUILD)/plan/floorplan.mk
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
+           WORK_HOME=$(TOP_ROOT)/build/orfs FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) OR_SEED=$(OR_SEED) \
+           DONT_USE_CELLS='$(DONT_USE_CELLS)' LANE_VIEWS=$(LANE_VIEWS)
+
+.PHONY: synth-top place-top abstract-lane check-floorplan
+
+synth-top:
+	$(TOP_ORFS) synth
+
+# a new plan invalidates the floorplan, so ORFS restarts there
+$(TOP_PLAN): $(TOP_RESULTS)/1_synth.odb $(LANE_VIEWS)/rxmd_lane.lef $(TOP_FLOW_DIR)/plan.tcl
+	mkdir -p $(dir $@)
+	TOP_PLAN_DIR=$(dir $@) TOP_SYNTH_ODB=$(TOP_RESULTS)/1_synth.odb openroad -exit -no_init -threads $(TOP_THREADS) -log $(dir $@)plan.log $(TOP_FLOW_DIR)/plan.tcl
+	rm -f $(TOP_RESULTS)/2_1_floorplan.odb
+
+place-top:
+	$(TOP_ORFS) synth
+	$(MAKE) --no-print-directory -f $(TOP_FLOW_DIR)/rules.mk $(TOP_PLAN)
+	$(TOP_ORFS) place
+
+# lane views from its placed or clock-tree database, one corner a session
+LANE_STAGE = $(if $(wildcard $(TOP_LANE_RESULTS)/4_cts.odb),4_cts,3_place)
+
+abstract-lane:
+	mkdir -p $(LANE_VIEWS)
+	for corner in slow fast; do \
+	  LANE_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LANE_VIEW_DIR=$(LANE_VIEWS) \
+	  LANE_ODB=$(TOP_LANE_RESULTS)/$(LANE_STAGE).odb LANE_SDC=$(TOP_LANE_RESULTS)/$(LANE_STAGE).sdc \
+	  openroad -exit -no_init -threads $(TOP_THREADS) -log $(LANE_VIEWS)/abstract_$$corner.log \
+	    $(TOP_FLOW_DIR)/lane_abstract.tcl || exit 1; \
+	done
+
+check-floorplan:
+	openroad -exit -no_init -threads $(TOP_THREADS) $(TOP_ROOT)/scripts/check_floorplan.tcl
