@@ -72,7 +72,9 @@
    "+run=overrun +seed=26",
    "+run=coef_fixed +seed=27",
    "+run=adapt_exact +seed=28",
-   "+run=resets +seed=29 +verilator+rand+reset+2 +verilator+seed+29"
+   "+run=resets +seed=29 +verilator+rand+reset+2 +verilator+seed+29",
+   "+run=dfe_edges +seed=30",
+   "+run=scan_clock +seed=31"
   ],
   "timescale": "1ns/1ps"
  },

@@ -2,8 +2,6 @@
 
 module rxmd_lane_tb;
 
-  // FFE_TAPS is the lane's default, which the vectors are written for
-  localparam int FFE_TAPS = 2;
   localparam int STREAM_SYMBOLS = 2048;
   localparam int ADAPT_WORDS = 1600;
   localparam int ADAPT_COEF_FIRST = 1200;
@@ -13,6 +11,10 @@ module rxmd_lane_tb;
   localparam int FIXED_WORDS = 600;
   localparam int FIXED_ROTATION = 3;
   localparam real NOMINAL_PERIOD = 1.066;
+  localparam real SCAN_PERIOD = 10.0;
+  localparam int EDGE_SETS = 10;
+  localparam int EDGE_WORDS = 75;
+  localparam int EDGE_PROBE_FIRST = 33;
   localparam int ACK_WAIT = 20;
 
   localparam int CHECK_NONE = 0;
@@ -90,6 +92,9 @@ module rxmd_lane_tb;
   logic [239:0] coef_plus [0:ADAPT_COEF_LINES-1];
   logic [239:0] coef_minus [0:ADAPT_COEF_LINES-1];
   logic [239:0] coef_none [0:ADAPT_COEF_LINES-1];
+  logic [111:0] edge_samples [0:EDGE_SETS*EDGE_WORDS-1];
+  logic [12:0] edge_expect [0:EDGE_SETS*EDGE_WORDS-1];
+  logic [255:0] edge_shadow [0:EDGE_SETS-1];
   int vector_words = 0;
 
   string run_name;
@@ -113,6 +118,8 @@ module rxmd_lane_tb;
   int sample_mode = SAMPLES_ZERO;
   int stream_offset = 0;
   int vector_first_edge = 1 << 30;
+  bit recovered_on_scan = 1'b0;
+  bit rclk_stray = 1'b0;
 
   function automatic logic [111:0] sample_word(input int edge_number);
     logic [111:0] word;
@@ -136,7 +143,10 @@ module rxmd_lane_tb;
   // the window of 40 to 430 ps that the lane allows
   task automatic rclk_rise();
     int edge_number;
-    rclk = 1'b1;
+    if (recovered_on_scan)
+      scan_clk = 1'b1;
+    else
+      rclk = 1'b1;
     rclk_edges++;
     edge_number = rclk_edges;
     fork
@@ -148,7 +158,10 @@ module rxmd_lane_tb;
   endtask
 
   task automatic rclk_fall();
-    rclk = 1'b0;
+    if (recovered_on_scan)
+      scan_clk = 1'b0;
+    else
+      rclk = 1'b0;
   endtask
 
   initial begin
@@ -165,6 +178,18 @@ module rxmd_lane_tb;
         rclk_next = rclk_next + rclk_period / 2.0;
       end
       rclk_busy = 1'b0;
+    end
+  end
+
+  // rclk keeps toggling while test_mode selects scan_clk, and must not be seen
+  initial begin
+    forever begin
+      wait (rclk_stray);
+      while (rclk_stray) begin
+        #(NOMINAL_PERIOD / 2.0);
+        rclk = ~rclk;
+      end
+      rclk = 1'b0;
     end
   end
 
@@ -402,6 +427,15 @@ module rxmd_lane_tb;
   bit [2:0] readings_alive = 3'b111;
   logic [12:0] vector_pending [$];
 
+  task automatic vector_reset();
+    vector_index = -1;
+    vector_first = -1;
+    vector_checked = 0;
+    vector_flags = 0;
+    readings_alive = 3'b111;
+    vector_pending.delete();
+  endtask
+
   task automatic vector_word(input logic [11:0] data, input logic flag);
     int found;
     bit same;
@@ -516,6 +550,19 @@ module rxmd_lane_tb;
     fail("rclk_rst_ack never rose while stepping");
   endtask
 
+  task automatic release_vector(output int release_edge);
+    stepped_release(release_edge);
+    vector_first_edge = release_edge + 1;
+    fe_sample = sample_word(release_edge + 1);
+    rclk_fall();
+    #(rclk_period / 2.0);
+    start_rclk(0.3);
+    check_mode = CHECK_VECTOR;
+    core_cycles(30);
+    release_read_side();
+    pop_enable = 1'b1;
+  endtask
+
   task automatic write_shadow(input logic [255:0] set);
     for (int address = 0; address < 32; address++) begin
       coef_we = 1'b1;
@@ -551,27 +598,12 @@ module rxmd_lane_tb;
     end
   endtask
 
-  function automatic bit coefficient_present(input int index);
-    if (index >= 6 && index < 15 && (index - 6) % 3 >= FFE_TAPS)
-      return 1'b0;
-    return 1'b1;
-  endfunction
-
-  function automatic int coefficient_differences(input logic [255:0] live, input logic [239:0] model);
-    int count;
-    count = 0;
-    for (int index = 0; index < 24; index++)
-      if (coefficient_present(index) && live[10*index +: 10] != model[10*index +: 10])
-        count++;
-    return count;
-  endfunction
-
   task automatic show_set(input string label, input logic [255:0] set);
     string text;
     text = "";
     for (int index = 0; index < 24; index++)
       text = {text, $sformatf(" %0d", $signed(set[10*index +: 10]))};
-    $display("%s%s", label, text);
+    $display("%s%s spare %04h", label, text, set[255:240]);
   endtask
 
   task automatic set_ppm(input int value);
@@ -800,16 +832,7 @@ module rxmd_lane_tb;
     core_cycles(10);
     write_shadow(vector_shadow[0]);
     core_cycles(10);
-    stepped_release(release_edge);
-    vector_first_edge = release_edge + 1;
-    fe_sample = sample_word(release_edge + 1);
-    rclk_fall();
-    #(rclk_period / 2.0);
-    start_rclk(0.3);
-    check_mode = CHECK_VECTOR;
-    core_cycles(30);
-    release_read_side();
-    pop_enable = 1'b1;
+    release_vector(release_edge);
 
     // stop the clock with the last captured word well inside the model's range
     while (rclk_edges - vector_first_edge < vector_words - 150)
@@ -838,7 +861,7 @@ module rxmd_lane_tb;
       fail($sformatf("only %0d words compared", vector_checked));
 
     if (!adapting) begin
-      if (coefficient_differences(live, vector_shadow[0][239:0]) != 0) begin
+      if (live != vector_shadow[0]) begin
         show_set("loaded:  ", vector_shadow[0]);
         fail("live set differs from the loaded set with adaptation off");
       end
@@ -858,7 +881,7 @@ module rxmd_lane_tb;
             model = coef_minus[word - ADAPT_COEF_FIRST];
           else
             model = coef_none[word - ADAPT_COEF_FIRST];
-          if (coefficient_differences(live, model) == 0) begin
+          if (live == {vector_shadow[0][255:240], model}) begin
             $display("live set equals the model after word %0d (pre-release error %s, window %0d to %0d)", word,
                      readings[reading], window_low, window_high);
             match_count++;
@@ -866,7 +889,7 @@ module rxmd_lane_tb;
         end
       end
       if (match_count == 0) begin
-        show_set("model:   ", {16'h0, coef_plus[window_low - ADAPT_COEF_FIRST]});
+        show_set("model:   ", {vector_shadow[0][255:240], coef_plus[window_low - ADAPT_COEF_FIRST]});
         fail($sformatf("live set matches no model set of words %0d to %0d", window_low, window_high));
       end
     end
@@ -891,9 +914,64 @@ module rxmd_lane_tb;
     freeze(40);
     core_cycles(5);
     read_live_set(live);
-    if (coefficient_differences(live, default_set[239:0]) != 0) begin
+    if (live != default_set) begin
       show_set("live set:", live);
       fail("live set differs from the reloaded default set");
+    end
+  endtask
+
+  // directed samples on and just below the D, GP and GN thresholds of every
+  // outcome and mode, one coefficient set after another
+  task automatic run_dfe_edges();
+    int release_edge;
+    int start;
+    logic [255:0] live;
+    $readmemh("tests/cases/lane_edges_samples.hex", edge_samples);
+    $readmemh("tests/cases/lane_edges_expect.hex", edge_expect);
+    $readmemh("tests/cases/lane_edges_shadow.hex", edge_shadow);
+    sample_mode = SAMPLES_VECTOR;
+    core_reset();
+    adapt_cfg = 8'h00;
+    sym_rot = 2'd0;
+    start_rclk(random_phase());
+    for (int set = 0; set < EDGE_SETS; set++) begin
+      if (set > 0)
+        lane_down();
+      for (int word = 0; word < EDGE_WORDS; word++) begin
+        vector_samples[word] = edge_samples[EDGE_WORDS*set + word];
+        vector_expect[word] = edge_expect[EDGE_WORDS*set + word];
+        vector_expect_minus[word] = edge_expect[EDGE_WORDS*set + word];
+        vector_expect_none[word] = edge_expect[EDGE_WORDS*set + word];
+      end
+      vector_words = EDGE_WORDS;
+      vector_reset();
+      core_cycles(10);
+      write_shadow(edge_shadow[set]);
+      core_cycles(10);
+      release_vector(release_edge);
+
+      start = cycle;
+      while (vector_index < vector_words - 1) begin
+        core_cycles(1);
+        if (cycle - start > 400)
+          fail($sformatf("set %0d: only %0d words compared", set, vector_checked));
+      end
+      check_mode = CHECK_NONE;
+      if (vector_first > EDGE_PROBE_FIRST)
+        fail($sformatf("set %0d: first word read is word %0d, after the first probe", set, vector_first));
+
+      freeze(40);
+      core_cycles(5);
+      read_live_set(live);
+      if (live != edge_shadow[set]) begin
+        show_set("live set:", live);
+        show_set("loaded:  ", edge_shadow[set]);
+        fail($sformatf("set %0d: live set differs from the loaded set", set));
+      end
+      adapt_cfg[7] = 1'b0;
+      core_cycles(30);
+      $display("set %0d: %0d words equal the model from word %0d, %0d flagged", set, vector_checked, vector_first,
+               vector_flags);
     end
   endtask
 
@@ -962,6 +1040,66 @@ module rxmd_lane_tb;
       fail("eb_overrun after a clock stop");
   endtask
 
+  // test_mode puts the recovered-clock domain on scan_clk, with rclk still
+  // toggling, and the stream must go on at the scan_clk rate
+  task automatic run_scan_clock();
+    int start_edge;
+    sample_mode = SAMPLES_CLEAN;
+    stream_offset = 17;
+    core_reset();
+    start_rclk(random_phase());
+    core_cycles(5);
+    clean_reset();
+    check_mode = CHECK_CLEAN;
+    lane_up();
+    wait_clean_words(60, 300);
+
+    // the domain is reset with test_mode low, because the clear of a reset
+    // synchronizer is held off while test_mode is high
+    lane_down();
+    stop_rclk();
+    core_cycles(2);
+    test_mode = 1'b1;
+    core_cycles(2);
+    rclk_stray = 1'b1;
+    recovered_on_scan = 1'b1;
+    rclk_period = SCAN_PERIOD;
+    start_rclk(random_phase());
+    clean_reset();
+    rclk_rst_req_n = 1'b1;
+    wait_ack(400);
+    core_cycles(2);
+    release_read_side();
+    pop_enable = 1'b1;
+    wait_clean_words(20, 600);
+    start_edge = rclk_edges;
+    wait_clean_words(clean_words + 150, 2000);
+    if (rclk_edges - start_edge < 150 || rclk_edges - start_edge > 152)
+      fail($sformatf("150 words over %0d scan_clk edges", rclk_edges - start_edge));
+    if (eb_overrun)
+      fail("eb_overrun set on scan_clk");
+    $display("%0d words on scan_clk, %0d scan_clk edges for the last 150", clean_words, rclk_edges - start_edge);
+
+    // back to rclk
+    pop_enable = 1'b0;
+    check_mode = CHECK_NONE;
+    stop_rclk();
+    rclk_stray = 1'b0;
+    core_cycles(4);
+    test_mode = 1'b0;
+    recovered_on_scan = 1'b0;
+    set_ppm(0);
+    core_cycles(2);
+    lane_down();
+    start_rclk(random_phase());
+    clean_reset();
+    check_mode = CHECK_CLEAN;
+    lane_up();
+    wait_clean_words(100, 400);
+    if (eb_overrun)
+      fail("eb_overrun set after test_mode");
+  endtask
+
   initial begin
     $readmemh("tests/cases/top_clean_lane0.hex", clean_symbols);
     if (!$value$plusargs("run=%s", run_name))
@@ -995,6 +1133,8 @@ module rxmd_lane_tb;
       "coef_fixed": run_vector(1'b0);
       "adapt_exact": run_vector(1'b1);
       "resets": run_resets();
+      "dfe_edges": run_dfe_edges();
+      "scan_clock": run_scan_clock();
       default: fail($sformatf("unknown run %s", run_name));
     endcase
     $display("BENCH PASS");

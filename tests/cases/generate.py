@@ -5,6 +5,7 @@ Run from anywhere: python3 tests/cases/generate.py [--ffe-taps N]
 """
 
 import argparse
+import itertools
 import os
 import sys
 
@@ -292,6 +293,7 @@ def main():
     write_hex("top_fixed_sets.hex", store_words, 16, "lane k set words at 4k .. 4k+3")
 
     write_lane_cases(generator, ffe_taps, note, arguments.seed)
+    write_edge_cases(np.random.default_rng(arguments.seed + 300), ffe_taps, note)
 
 
 # lane bench cases
@@ -302,6 +304,19 @@ LANE_ADAPT_ROTATION = 1
 LANE_ADAPT_COEF_FIRST = 1200
 LANE_FIXED_WORDS = 600
 LANE_FIXED_ROTATION = 3
+
+# the lane keeps absent FFE slots as loaded, so the sets carry a pattern
+# there and its complement in the other set
+ABSENT_PATTERN = (0x2A5, 0x1CA, 0x335, 0x0F3, 0x26C, 0x159)
+
+
+def fill_absent(coefs, ffe_taps, values):
+    filled = list(coefs)
+    present = rx.present_coefficients(ffe_taps)
+    absent = [index for index in rx.FFE_GROUP if index not in present]
+    for index, value in zip(absent, values):
+        filled[index] = rx.signed(value, 10)
+    return filled
 
 
 def lane_stream(generator, words):
@@ -337,7 +352,8 @@ def write_lane_cases(generator, ffe_taps, note, seed):
     symbols = lane_stream(generator, LANE_ADAPT_WORDS + 1)
     channel = strong_channel(generator, seed + 100)
     samples = channel.samples(symbols, lane_disturbance(generator, len(symbols)), cyclic=False)
-    start_set = converge(np.concatenate([samples] * 2), ffe_taps, steps=((4, 300),))
+    start_set = fill_absent(converge(np.concatenate([samples] * 2), ffe_taps, steps=((4, 300),)), ffe_taps,
+                            ABSENT_PATTERN)
     words = words_from_symbols(samples, 0)
     for error_sign, suffix in ((1, "plus"), (-1, "minus"), (0, "none")):
         result = rx.LaneModel(start_set, LANE_ADAPT_CFG, ffe_taps, error_sign).run(words)
@@ -352,10 +368,235 @@ def write_lane_cases(generator, ffe_taps, note, seed):
     symbols = lane_stream(generator, LANE_FIXED_WORDS + 1)
     channel = strong_channel(generator, seed + 200)
     samples = channel.samples(symbols, lane_disturbance(generator, len(symbols)), cyclic=False)
-    fixed_set = converge(np.concatenate([samples] * 4), ffe_taps)
+    fixed_set = fill_absent(converge(np.concatenate([samples] * 4), ffe_taps), ffe_taps,
+                            [value ^ 0x3FF for value in ABSENT_PATTERN])
     words = words_from_symbols(samples, 0)
     result = rx.LaneModel(fixed_set, 0x00, ffe_taps).run(words)
-    write_lane_case("fixed", words, result, LANE_FIXED_ROTATION, rx.pack_set(fixed_set, 0x96E1), note)
+    write_lane_case("fixed", words, result, LANE_FIXED_ROTATION, rx.pack_set(fixed_set, 0xC3A5), note)
+
+
+# samples on the DFE thresholds
+
+EDGE_SETS = 10
+EDGE_LEAD_WORDS = 32
+EDGE_WORDS = 74
+EDGE_MARGIN = 2
+EDGE_SPARE = 0x5A3C
+# edge compares that show at the lane's output: D, GP and GN
+EDGE_KINDS = ("D", "GP", "GN")
+
+
+def edge_outcome(previous, before):
+    return 2 * int(before > 0) + int(previous > 0)
+
+
+def edge_thresholds(coefs, mode):
+    """Threshold of D, GP and GN per outcome."""
+    first = coefs[rx.dfe1_index(mode)]
+    second = coefs[rx.dfe2_index(mode)]
+    half = coefs[rx.level_index(mode)] >> 1
+    thresholds = []
+    for outcome in range(4):
+        previous = 1 if outcome & 1 else -1
+        before = 1 if outcome & 2 else -1
+        trail = previous * first + before * second
+        thresholds.append({"D": trail, "GP": trail + half, "GN": trail - half})
+    return thresholds
+
+
+def edge_set(generator, spans, absent, ffe_taps):
+    coefs = rx.default_set()
+    for mode, (tap_span, level_span) in enumerate(spans):
+        coefs[rx.dfe1_index(mode)] = int(generator.integers(-tap_span, tap_span + 1))
+        coefs[rx.dfe2_index(mode)] = int(generator.integers(-tap_span, tap_span + 1))
+        coefs[rx.level_index(mode)] = int(generator.integers(2, level_span + 1))
+    return fill_absent(coefs, ffe_taps, absent)
+
+
+def edge_coverage(coefs):
+    covered = set()
+    for mode in range(3):
+        for outcome, thresholds in enumerate(edge_thresholds(coefs, mode)):
+            for kind in EDGE_KINDS:
+                value = thresholds[kind] & 0xFFF
+                for bit in range(12):
+                    covered.add((mode, outcome, kind, bit, (value >> bit) & 1))
+    return covered
+
+
+def edge_plan(generator):
+    """Decision and target per symbol and mode, one probe to a symbol.
+    Returns the per-mode lists and the probes as (symbol, mode, kind,
+    offset, zone, block)."""
+    count = 4 * (EDGE_WORDS + 1)
+    decisions = [[None] * count for _ in range(3)]
+    kinds = [[None] * count for _ in range(3)]
+    probes = []
+
+    def probe(symbol, mode, outcome, kind, offset, sign, zone, block):
+        decisions[mode][symbol - 2] = 1 if outcome & 2 else -1
+        decisions[mode][symbol - 1] = 1 if outcome & 1 else -1
+        decisions[mode][symbol] = sign
+        kinds[mode][symbol] = (kind, offset)
+        probes.append((symbol, mode, kind, offset, zone, block))
+
+    # D at each outcome: T decides +1 and T - 1 decides -1
+    word = EDGE_LEAD_WORDS
+    for mode in range(3):
+        for serial, (outcome, sign) in enumerate(itertools.product(range(4), (1, -1))):
+            probe(4 * word + 2 + 3 * serial + mode, mode, outcome, "D", 0 if sign > 0 else -1, sign, True,
+                  "decision")
+    word += 7
+
+    # just outside the dead zone, many to a word
+    for mode in range(3):
+        for serial, (outcome, kind) in enumerate(itertools.product(range(4), ("GP", "GN"))):
+            sign = 1 if kind == "GP" else -1
+            probe(4 * word + 2 + 3 * serial + mode, mode, outcome, kind, 0 if kind == "GP" else -1, sign, False,
+                  "clear")
+    word += 7
+
+    # just inside the dead zone, one to a word and at every position; a
+    # probe sits at most one position earlier than the one before it, so
+    # that its setup symbols never take that probe's place
+    positions = (2, 3, 3, 2, 1, 0, 0, 1)
+    serial = 0
+    for mode in range(3):
+        for outcome in range(4):
+            for kind in ("GP", "GN"):
+                symbol = 4 * word + positions[serial % len(positions)]
+                if kind == "GP":
+                    probe(symbol, mode, outcome, kind, -1, 1, True, "zone")
+                else:
+                    probe(symbol, mode, outcome, kind, 0, -1, True, "zone")
+                serial += 1
+                word += 1
+
+    for mode in range(3):
+        for symbol in range(count):
+            if decisions[mode][symbol] is None:
+                decisions[mode][symbol] = int(generator.choice((-1, 1)))
+    return decisions, kinds, probes
+
+
+def edge_values(coefs, decisions, kinds):
+    """Mode values per symbol, each exactly on its target or clear of the
+    dead zone on the planned side."""
+    count = len(decisions[0])
+    candidates = []
+    for symbol in range(count):
+        per_mode = []
+        for mode in range(3):
+            previous = decisions[mode][symbol - 1] if symbol >= 1 else 1
+            before = decisions[mode][symbol - 2] if symbol >= 2 else 1
+            thresholds = edge_thresholds(coefs, mode)[edge_outcome(previous, before)]
+            target = kinds[mode][symbol]
+            if target is not None:
+                kind, offset = target
+                per_mode.append([thresholds[kind] + offset])
+            elif decisions[mode][symbol] > 0:
+                low = max(thresholds["D"], thresholds["GP"]) + EDGE_MARGIN
+                per_mode.append(sorted(range(low, max(low, 0) + 16), key=abs)[:8])
+            else:
+                high = min(thresholds["D"], thresholds["GN"]) - 1 - EDGE_MARGIN
+                per_mode.append(sorted(range(min(high, 0) - 15, high + 1), key=abs)[:8])
+        candidates.append(per_mode)
+    return candidates
+
+
+def edge_wires(options):
+    """Wire samples of one symbol whose modes take one value from each
+    option list and whose common mode stays inside the flag limits."""
+    combos = sorted(((a, b, c) for a in options[0] for b in options[1] for c in options[2]),
+                    key=lambda combo: sum(abs(value) for value in combo))
+    for m0, m1, m2 in combos:
+        if (m0 - m1) % 2 or (m1 - m2) % 2:
+            continue
+        for common in sorted(range(-48, 48), key=abs):
+            if (common + m0 + m1 + m2) % 4:
+                continue
+            wires = [(common + m0 + m1 + m2) // 4, (common - m0 + m1 - m2) // 4,
+                     (common + m0 - m1 - m2) // 4, (common - m0 - m1 + m2) // 4]
+            if all(-64 <= wire <= 63 for wire in wires):
+                return wires
+    raise SystemExit("edge symbol {} has no wire samples".format(options))
+
+
+def edge_segment(generator, coefs, ffe_taps):
+    decisions, kinds, probes = edge_plan(generator)
+    options = edge_values(coefs, decisions, kinds)
+    samples = np.array([edge_wires(option) for option in options], dtype=np.int64)
+    words = words_from_symbols(samples, 0)
+    result = rx.LaneModel(coefs, 0x00, ffe_taps).run(words)
+
+    # the model must put every probe where it was planned
+    _, common = rx.hadamard(samples)
+    if common.any():
+        raise SystemExit("edge samples set the common-mode flag")
+    for symbol, mode, kind, offset, zone, block in probes:
+        sign = decisions[mode][symbol]
+        if result.decisions[symbol][mode] != sign or result.dead_zone[symbol][mode] != zone:
+            raise SystemExit("edge probe {} {} of mode {} at symbol {} missed".format(kind, offset, mode, symbol))
+        word = symbol // 4
+        flagged = [index for index in range(4 * word, 4 * word + 4) if result.invalid[index]]
+        if block == "clear" and flagged:
+            raise SystemExit("flag in an edge word that must stay clear, symbols {}".format(flagged))
+        if block == "zone" and flagged != [symbol]:
+            raise SystemExit("edge word {} flags symbols {}, only {} expected".format(word, flagged, symbol))
+    for symbol in range(len(result.decisions)):
+        if any(kinds[mode][symbol] is None and result.decisions[symbol][mode] != decisions[mode][symbol]
+               for mode in range(3)):
+            raise SystemExit("edge setup symbol {} decided against the plan".format(symbol))
+    if min(probe[0] for probe in probes) < 4 * EDGE_LEAD_WORDS:
+        raise SystemExit("edge probe inside the lead")
+    if max(probe[0] for probe in probes) >= 4 * (EDGE_WORDS - 2):
+        raise SystemExit("edge probe too close to the end")
+    return words, result
+
+
+def write_edge_cases(generator, ffe_taps, note):
+    """Sets of DFE taps and levels, each with samples exactly on and one
+    below the D, GP and GN thresholds of every outcome of every mode, chosen
+    so that every threshold bit is seen at 0 and at 1."""
+    wanted = {(mode, outcome, kind, bit, value) for mode in range(3) for outcome in range(4)
+              for kind in EDGE_KINDS for bit in range(12) for value in (0, 1)}
+    covered = set()
+    sets = []
+    for index in range(EDGE_SETS):
+        # one mode with wide taps in some sets, so that large thresholds are taken too
+        wide = index % 4 if index % 4 < 3 else None
+        spans = [(60, 50) if mode == wide else (12, 24) for mode in range(3)]
+        if index % 2:
+            absent = [value ^ 0x3FF for value in sets[-1][2]]
+        else:
+            absent = [int(value) for value in generator.integers(0, 1024, 6)]
+        spare = EDGE_SPARE ^ (0xFFFF if index % 2 else 0)
+        best = None
+        for _ in range(48):
+            coefs = edge_set(generator, spans, absent, ffe_taps)
+            gain = len(edge_coverage(coefs) - covered)
+            if best is None or gain > best[0]:
+                best = (gain, coefs)
+        covered |= edge_coverage(best[1])
+        sets.append((best[1], spare, absent))
+    missing = wanted - covered
+    if missing:
+        raise SystemExit("edge sets leave {} threshold bits unseen, such as {}".format(len(missing),
+                                                                                      sorted(missing)[:4]))
+
+    samples_out = []
+    expect_out = []
+    shadows = []
+    for coefs, spare, _ in sets:
+        words, result = edge_segment(generator, coefs, ffe_taps)
+        out_words, out_flags = rx.rotate_words(result.symbols(), result.invalid, 0)
+        samples_out += [pack_word_samples(word) for word in words]
+        expect_out += [(flag << 12) | word for word, flag in zip(out_words, out_flags)] + [0]
+        shadows.append(rx.pack_set(coefs, spare))
+    write_hex("lane_edges_samples.hex", samples_out, 28, note + " {} sets of {} words".format(EDGE_SETS,
+                                                                                             EDGE_WORDS + 1))
+    write_hex("lane_edges_expect.hex", expect_out, 4, note + " rotation 0")
+    write_hex("lane_edges_shadow.hex", shadows, 64, note)
 
 
 if __name__ == "__main__":
