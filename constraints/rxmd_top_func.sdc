@@ -33,8 +33,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {fe_sample* ll_ready apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata*}]
-set_load 10 [get_ports {ll_data* ll_flag* ll_valid apb_prdata* apb_pready apb_pslverr}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
 
 # front end, launched on rclk beside the block and counted from the rclk pin
 foreach lane {0 1 2 3 4 5 6 7} {

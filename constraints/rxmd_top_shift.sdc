@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# the recovered clocks are deselected at every lane clock mux while shifting
+set_case_analysis 0 [get_ports rclk*]
+
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -21,8 +24,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 *
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram_256x64}]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {fe_sample* ll_ready apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* scan_in*}]
-set_load 10 [get_ports {ll_data* ll_flag* ll_valid apb_prdata* apb_pready apb_pslverr scan_out*}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
 
 # chain ends, 30% of the shift period on each side
 set outside [at_mean_arrival scan_clk]

@@ -1,6 +1,6 @@
 # one corner a session, because with several corners loaded every view gets the slow clock-to-output
 set corner $::env(LANE_CORNER)
-set flavour [dict get {slow SS fast FF} $corner]
+set flavour [dict get {slow SS typical TT fast FF} $corner]
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 foreach vt {RVT LVT SLVT} {

@@ -37,7 +37,7 @@ LANE_STAGE = $(if $(wildcard $(TOP_LANE_RESULTS)/4_cts.odb),4_cts,3_place)
 
 abstract-lane:
 	mkdir -p $(LANE_VIEWS)
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  LANE_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LANE_VIEW_DIR=$(LANE_VIEWS) \
 	  LANE_ODB=$(TOP_LANE_RESULTS)/$(LANE_STAGE).odb LANE_SDC=$(TOP_LANE_RESULTS)/$(LANE_STAGE).sdc \
 	  openroad -exit -no_init -threads $(TOP_THREADS) -log $(LANE_VIEWS)/abstract_$$corner.log \

@@ -1,0 +1,82 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES = 6
+OR_SEED = 1
+
+# DFFHQx4 and DFFLQx4 have no scan twin. The list goes on make's command line because the platform
+# overwrites one from a design config.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base \
+       NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rxmd_lane/config.mk
+LANE_RESULTS = $(CURDIR)/build/orfs/results/asap7/rxmd_lane/base
+LANE_LOGS = $(CURDIR)/build/orfs/logs/asap7/rxmd_lane/base
+LANE_REPORTS = $(CURDIR)/build/orfs/reports/asap7/rxmd_lane/base
+
+.PHONY: ci ci-function ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane finish-lane early-lane picture-lane
+
+# CI: sign-off's function checks beside the physical chain
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-physical
+
+ci-function:
+	signoff run signoff/rxmd_lane.toml --only lock,design,bench,mutants --out build/ci/lane-function
+	signoff run signoff/rxmd_top.toml --only lock,design,bench,mutants --out build/ci/top-function
+
+ci-physical:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early-lane
+	$(LANE) place
+	$(MAKE) --no-print-directory abstract-lane
+	$(MAKE) --no-print-directory place-top
+	$(MAKE) --no-print-directory early-top
+	$(MAKE) --no-print-directory check-floorplan
+
+# lane stages
+synth-lane:
+	$(LANE) synth
+
+floorplan-lane:
+	$(LANE) floorplan
+
+place-lane:
+	$(LANE) place
+
+cts-lane:
+	$(LANE) cts
+
+route-lane:
+	$(LANE) route
+
+finish-lane:
+	$(LANE) finish
+
+# any other ORFS target of the lane, such as lane-clean_place or lane-gui_3_place
+lane-%:
+	$(LANE) $*
+
+# constraint and placement check of the lane
+CHECK_ODB = $(LANE_RESULTS)/3_3_place_gp.odb
+CHECK_SDC = $(CURDIR)/constraints/rxmd_lane_func.sdc
+
+ci-flow:
+	$(LANE) 3_3_place_gp
+	CHECK_ODB_FILE=$(abspath $(CHECK_ODB)) CHECK_SDC_FILE=$(abspath $(CHECK_SDC)) \
+	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=ci_check
+	@if grep -E '\[WARNING STA-0[0-9]+\].* not found' $(LANE_LOGS)/*.log; then \
+	  echo "check failed: an SDC name matches nothing"; exit 1; fi
+
+picture-lane:
+	PICTURE_ODB=$(LANE_RESULTS)/3_3_place_gp.odb PICTURE_PPM=$(LANE_REPORTS)/3_3_place_gp.ppm \
+	  openroad -exit -no_init -threads 1 flow/rxmd_lane/picture.tcl
+	convert $(LANE_REPORTS)/3_3_place_gp.ppm $(LANE_REPORTS)/3_3_place_gp.png
+	rm $(LANE_REPORTS)/3_3_place_gp.ppm
+
+early-lane:
+	signoff run signoff/rxmd_lane.toml --early $(LANE_RESULTS)/3_3_place_gp.odb
+
+early-top:
+	signoff run signoff/rxmd_top.toml --early $(CURDIR)/build/orfs/results/asap7/rxmd_top/base/3_3_place_gp.odb
+
+-include flow/rxmd_top/rules.mk

@@ -1,0 +1,30 @@
+COMMON_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export PLATFORM = asap7
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+
+# timing corners, macros append their views to both lists
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan and placement
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/global_place.tcl
+
+# clock tree, the flow drops SDC_FILE after synthesis
+export DESIGN_SDC_FILE = $(SDC_FILE)
+export POST_CTS_TCL = $(COMMON_FLOW)/cts.tcl
+
+# repair, hold inside a lane reads up to 6 ps worse in flat timing at the top
+export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS = 1
