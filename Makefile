@@ -61,6 +61,8 @@ CHECK_ODB = $(LANE_RESULTS)/3_3_place_gp.odb
 CHECK_SDC = $(CURDIR)/constraints/rxmd_lane_func.sdc
 
 ci-flow:
+	$(LANE) synth
+	$(LANE) floorplan
 	$(LANE) 3_3_place_gp
 	CHECK_ODB_FILE=$(abspath $(CHECK_ODB)) CHECK_SDC_FILE=$(abspath $(CHECK_SDC)) \
 	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/common/check_place.tcl RUN_LOG_NAME_STEM=ci_check

@@ -217,7 +217,8 @@ module rxmd_coef_store (
   end
 
   // shadow writes of a load and reads of a save, never on the same lane
-  always @(posedge clk) begin
+  always @(posedge clk) begin : shadow_access
+    integer k;
     if (!rst_n) begin
       coef_addr  <= 40'd0;
       coef_we    <= 8'd0;
@@ -228,12 +229,18 @@ module rxmd_coef_store (
       rdata_q <= coef_rdata;
       frozen  <= adapt_frozen;
       coef_we <= 8'd0;
-      if (gather_issuing)
-        coef_addr[5*gather_lane +: 5] <= gather_issue[4:0];
+
+      // one constant slice per lane, because yosys turns a variable slice on
+      // the left into a negative shift that verilator misreads on its netlist
+      for (k = 0; k < 8; k = k + 1) begin
+        if (gather_issuing && gather_lane == k[2:0])
+          coef_addr[5*k +: 5] <= gather_issue[4:0];
+        if (load_write && load_lane == k[2:0])
+          coef_addr[5*k +: 5] <= step[4:0];
+      end
       if (load_write) begin
-        coef_we[load_lane]          <= 1'b1;
-        coef_addr[5*load_lane +: 5] <= step[4:0];
-        coef_wdata                  <= ram_rdata[8*step[2:0] +: 8];
+        coef_we[load_lane] <= 1'b1;
+        coef_wdata         <= ram_rdata[8*step[2:0] +: 8];
       end
     end
   end

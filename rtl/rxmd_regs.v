@@ -232,7 +232,8 @@ module rxmd_regs (
   end
 
   // configuration
-  always @(posedge clk) begin
+  always @(posedge clk) begin : configuration
+    integer k;
     if (!rst_n) begin
       marker_period  <= 16'd64;
       lane_cfg_adapt <= {8{8'h7C}};
@@ -243,10 +244,14 @@ module rxmd_regs (
     end else begin
       if (write_strobe && hit_marker_period)
         marker_period <= access_wdata[15:0];
-      if (write_strobe && hit_lane_cfg) begin
-        lane_cfg_adapt[8*lane_select +: 8] <= access_wdata[7:0];
-        load_set[3*lane_select +: 3]       <= access_wdata[10:8];
-        save_set[3*lane_select +: 3]       <= access_wdata[14:12];
+      // one constant slice per lane, because yosys turns a variable slice on
+      // the left into a negative shift that verilator misreads on its netlist
+      for (k = 0; k < 8; k = k + 1) begin
+        if (write_strobe && hit_lane_cfg && lane_select == k[2:0]) begin
+          lane_cfg_adapt[8*k +: 8] <= access_wdata[7:0];
+          load_set[3*k +: 3]       <= access_wdata[10:8];
+          save_set[3*k +: 3]       <= access_wdata[14:12];
+        end
       end
       if (write_strobe && hit_coef_addr)
         store_address <= access_wdata[7:0];
