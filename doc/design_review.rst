@@ -24,30 +24,31 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
        level 64) into all 256 words after the core reset and before the
        first load.
      - ``tests/xprop.sh`` (Icarus, four-state, memories X from time zero);
-       bench runs ``test=dr1,ppm=300`` and ``test=dr1,ppm=-300``.
+       top bench runs ``align_p300`` and ``align_m300``, which lock from the
+       default set.
    * - DR-2
      - After a retrain the writer fills the buffer while the read side is
        still in reset, so ``eb_level`` is not zero after the read release.
      - serious
      - The read side's reset state crosses into the recovered clock and the
        writer writes nothing until it sees the read side released.
-     - lane bench run ``test=read_release``: read release 1 to 40 core
-       cycles after the recovered-clock domain, both ppm limits.
+     - lane bench runs ``dr2_m300`` and ``dr2_p300``: read release 1 to 40
+       core cycles after the recovered-clock domain.
    * - DR-3
      - A clock-alive detector is either held by the reset it gates or stays
        X. A late ``rclk`` leaves the pipeline in reset for only four cycles.
      - serious
      - A 12-stage reset synchronizer, cleared at once by the request, whose
        last stage is the domain's reset and comes back as ``rclk_rst_ack``.
-     - ``tests/xprop.sh`` with ``rclk5`` 200 ns late; bench run
-       ``test=late_clock``.
+     - ``tests/xprop.sh`` with ``rclk5`` 200 ns late; top bench run
+       ``retrain`` (late and stopped clocks).
    * - DR-4
      - The lane ORed its symbol flags before the top rotated, so an invalid
        symbol was charged to the wrong word or to two words.
      - serious
      - The lane rotates by ``sym_rot`` before the flag OR and the buffer
        write.
-     - bench run ``test=flags``: all four offsets, an invalid codeword at
+     - top bench run ``invalid``: all four offsets, an invalid codeword at
        every symbol position of every lane, ``ll_flag`` against the model.
    * - DR-5
      - A 46 um column holds the three SRAMs and the top logic at 96%
@@ -70,15 +71,15 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - ``eb_pop`` is a request with a fixed two-cycle return, and the top
        counts its requests in flight. The peak occupancy is derived in the
        specification.
-     - lane bench run ``test=full_rate``: every word once and in order, no
-       underflow, peak occupancy asserted, both ppm limits.
+     - lane bench runs ``dr7_m300`` and ``dr7_p300``: every word once and in
+       order, no underflow, peak occupancy asserted.
    * - DR-8
      - A corrupted marker on one lane holds the other seven for a whole
        marker period and overruns their buffers.
      - moderate
      - A hold is bounded at seven words. While a lane is down the others
        are read and their words dropped.
-     - bench run ``test=marker_loss``: one corrupted marker, and ``rclk6``
+     - top bench run ``marker_stop``: one corrupted marker, and ``rclk6``
        stopped for 1 us while aligned.
    * - DR-9
      - Registered ``scan_en`` and ``test_mode`` at the lane boundary join a
@@ -86,16 +87,17 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - moderate
      - Clocks, ``test_mode``, ``scan_en`` and the chain ends are not
        registered at the lane boundary.
-     - ``make check-floorplan`` (no flop drives a scan enable, a clock
-       gate's test enable or a clock mux select); scan shift simulation of
-       both netlists.
+     - by construction in ``rxmd_lane`` (the ports go straight to the clock
+       mux and the scan flops). The CI check that no flop drives a scan
+       enable, a clock gate's test enable or a clock mux select, and a
+       shift simulation of both netlists, are not written yet.
    * - DR-10
      - A core reset just after a register write is acknowledged lets
        ``apb_pready`` rise in the middle of the reset.
      - moderate
      - The APB side sees the core reset and holds a request through it.
-     - bench run ``test=apb_reset``: ``rst_n`` at each core cycle of an APB
-       read, write and store access, random pclk phase.
+     - top bench run ``reset_transfer``: ``rst_n`` at each core cycle of an
+       APB read, write and store access, random pclk phase.
    * - R2-1
      - Words lost from one lane after lock are joined with words sent six or
        more words apart and leave as valid.
@@ -103,7 +105,7 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - Every marker is checked after alignment. A missing marker, an
        overrun, a lane going down or a stalled read drops the alignment,
        stops the receive buffer's writes and drains all lanes.
-     - bench run ``test=marker_loss``.
+     - top bench run ``marker_stop``.
    * - R2-2
      - A core reset next to a pclk edge clears part of the APB bridge and
        hangs it, and ``apb_pready`` can stay high into the core reset.
@@ -111,14 +113,16 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - ``rst_n`` reaches the pclk side through a two-stage synchronizer and
        only that affects the bridge. The core enters reset 42 core cycles
        after ``rst_n`` falls, once ``apb_pready`` is low.
-     - bench run ``test=apb_reset``.
+     - top bench run ``reset_transfer``.
    * - R2-3
      - A retrain during a save resets the live coefficients halfway through
        the reads and stores a mixed set.
      - serious
      - A retrain waits for a save that has its freeze acknowledge and
        cancels one that has not.
-     - bench run ``test=apb``.
+     - top bench run ``apb_coef`` covers the cancel of a save that waits for
+       its acknowledge. A retrain that waits for an acknowledged save is not
+       tested yet.
    * - R2-4
      - An early branch for the capture registers that avoids delay cells
        breaks the 80 ps skew limit, and one that meets it needs 220 ps of
@@ -136,4 +140,6 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - The asynchronous clear of every reset synchronizer is held off while
        ``test_mode`` is high. The synchronizer flops are not scannable in
        this kit and are left out of the chains.
-     - scan shift simulation of both netlists.
+     - lane bench run ``scan_clock`` runs the lane on ``scan_clk`` with
+       ``test_mode`` high. A shift simulation of both netlists is not
+       written yet.

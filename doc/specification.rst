@@ -457,3 +457,26 @@ When requests meet, loads go first, then saves, then APB accesses, and lanes
 in order of number. A request that is being served is finished before the
 next starts, so an APB write to a set is entirely before or after a load or
 save of that set. The memory is busy with a save only for its four writes.
+
+Size and floorplan
+------------------
+
+``FFE_TAPS`` is 1 in ``rxmd_lane``: the pre-cursor tap alone. With two taps
+the first synthesis gave 61,268 cells per lane, and with one tap 50,641, so
+one tap comes nearest the planned 22,000 cells. Each multiplier takes 600 to
+800 cells in this kit, twice the plan's figure, so the planned size is
+corrected to about 50,000 cells per lane and 415,000 for the design. Each
+size follows from the synthesized cell area:
+
+* The lane core holds its cells at 58% utilization with the aspect of the
+  plan (about 1:2.1). With 6,030 um2 of cells this gives a die of
+  72.576 x 152.55 um.
+* The top die is one row of four lanes 4 um apart, the centre column and
+  four more lanes, over a 2.16 um strip of port buffers and under a 12 um
+  routing band, which gives about 655 x 167 um (3.9:1) with this lane.
+* The centre column is 50 um wide, set by the 40 um PLL keep-out and the
+  memory stack. The top's own cells need only about 37 um at 52%, so the
+  column runs at about 31%.
+
+The lane and top physical design notes give the derivation of every
+coordinate.

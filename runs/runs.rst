@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow. Slacks are the worst setup slack at SS with
+5% derates and the locked uncertainty, from placement parasitics with ideal
+clocks, unless the row says otherwise. Hold is at FF before hold repair.
+Overflow and DRC are not counted before global routing.
+
+=========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
+run                        level       stage reached   clock     WNS (ps)     TNS (ps)  hold      DRC  cell area
+=========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
+``lane-t2-synth``          rxmd_lane   synthesis       n/a       n/a          n/a       n/a       n/a  7,240 um2
+``lane-t1-synth``          rxmd_lane   synthesis       n/a       n/a          n/a       n/a       n/a  6,002 um2
+``lane-t1-booth-synth``    rxmd_lane   synthesis       n/a       n/a          n/a       n/a       n/a  5,989 um2
+``lane-t1-place``          rxmd_lane   placement       rclk      -38.9        n/a       n/a       n/a  6,030 um2
+                                                       core_clk  +102.7
+``top-place``              rxmd_top    placement       core_clk  -14.5        -45.2     -21.0     n/a  1,859 um2
+=========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
+
+Records: :doc:`lane_size` (the first three rows), :doc:`lane_place`,
+:doc:`top_place`.
