@@ -204,8 +204,10 @@ coefficient in use (stage 12) is ``acc[15:6]``. Adaptation of a group stops
 when its enable in ``adapt_cfg`` is low or the lane is frozen.
 
 While the recovered-clock domain is in reset, every accumulator loads
-``{shadow, 6'b0}`` from the coefficient shadow, and stage 12 loads the shadow
-too, so the first word after release is equalized with the loaded set.
+``{shadow, 6'b0}`` from the coefficient shadow, and stage 12 follows the
+accumulators. The reset lasts at least 12 cycles, so the first word after
+release is equalized with the loaded set. The shadow reaches no register of
+the recovered clock but the accumulators, so its crossing is a plain load.
 
 Coefficient set
 ~~~~~~~~~~~~~~~

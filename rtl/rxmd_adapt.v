@@ -133,18 +133,20 @@ module rxmd_adapt #(
       end
     end
 
+    // stage 12 reads the accumulators alone, which hold the shadow after the
+    // first cycle of reset, so the shadow's crossing ends at the accumulators
     // stage 12 taps in the order the equalizer takes them
     for (i = 0; i < 3; i = i + 1) begin : g_tap_mode
       for (t = 0; t < FFE_TAPS; t = t + 1) begin : g_tap
-        assign taps_next[10*(FFE_TAPS*i+t) +: 10] = rst_n ? live[10*(6+3*i+t) +: 10] : shadow[10*(6+3*i+t) +: 10];
+        assign taps_next[10*(FFE_TAPS*i+t) +: 10] = live[10*(6+3*i+t) +: 10];
       end
     end
 
     // stage 12 thresholds
     for (i = 0; i < 3; i = i + 1) begin : g_threshold_mode
-      wire [9:0]         first_tap = rst_n ? live[10*(15+2*i) +: 10] : shadow[10*(15+2*i) +: 10];
-      wire [9:0]         second_tap = rst_n ? live[10*(16+2*i) +: 10] : shadow[10*(16+2*i) +: 10];
-      wire [9:0]         reference = rst_n ? live[10*(21+i) +: 10] : shadow[10*(21+i) +: 10];
+      wire [9:0]         first_tap = live[10*(15+2*i) +: 10];
+      wire [9:0]         second_tap = live[10*(16+2*i) +: 10];
+      wire [9:0]         reference = live[10*(21+i) +: 10];
       wire signed [11:0] first = {{2{first_tap[9]}}, first_tap};
       wire signed [11:0] second = {{2{second_tap[9]}}, second_tap};
       wire signed [11:0] full = {{2{reference[9]}}, reference};
@@ -166,7 +168,7 @@ module rxmd_adapt #(
   endgenerate
 
   always @(posedge gated_clk) begin
-    matrix <= rst_n ? live[59:0] : shadow[59:0];
+    matrix <= live[59:0];
     taps <= taps_next;
     thresholds <= thresholds_next;
   end

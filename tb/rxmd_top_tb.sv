@@ -258,6 +258,7 @@ module rxmd_top_tb;
   int stream_gap_words = 0;
   bit stream_gap_allowed = 1'b0;
   bit stream_checking = 1'b1;
+  bit reset_acted = 1'b0;
   int stream_gap_pending = -1;
   int designed_words = 0;
   int flagged_words [LANES];
@@ -408,6 +409,8 @@ module rxmd_top_tb;
       if (!rst_n) begin
         reset_low_cycles++;
         core_reset_seen = 1'b1;
+        if (reset_low_cycles >= 44)
+          reset_acted = 1'b1;
       end
       else begin
         reset_low_cycles = 0;
@@ -422,11 +425,13 @@ module rxmd_top_tb;
         previous_stall = 1'b0;
       end
 
-      if (previous_stall && reset_low_cycles < 40) begin
+      if (previous_stall && reset_low_cycles < 40 && reset_acted) begin
         if (!ll_valid || {ll_flag, ll_data} != previous_word)
           fail("ll_valid or the word changed before the word moved");
       end
-      if (ll_valid && ll_ready && reset_low_cycles < 42)
+      // the outputs are judged only once the first core reset has acted,
+      // since the flops start in any state at power-up
+      if (ll_valid && ll_ready && reset_low_cycles < 42 && reset_acted)
         accept_word(ll_data, ll_flag);
       previous_stall = ll_valid && !ll_ready;
       previous_word = {ll_flag, ll_data};
