@@ -6,7 +6,7 @@ OR_SEED = 1
 # overwrites one from a design config.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base \
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base \
        NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rxmd_lane/config.mk

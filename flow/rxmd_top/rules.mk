@@ -12,7 +12,7 @@ TOP_LANE_RESULTS = $(TOP_ROOT)/build/orfs/results/asap7/rxmd_lane/base
 LANE_VIEWS ?= $(TOP_BUILD)/lane
 TOP_PLAN = $(TOP_BUILD)/plan/floorplan.mk
 
-TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
+TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW_DIR)/config.mk \
            WORK_HOME=$(TOP_ROOT)/build/orfs FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) OR_SEED=$(OR_SEED) \
            DONT_USE_CELLS='$(DONT_USE_CELLS)' LANE_VIEWS=$(LANE_VIEWS)
 
@@ -29,7 +29,7 @@ $(TOP_PLAN): $(TOP_RESULTS)/1_synth.odb $(LANE_VIEWS)/rxmd_lane.lef $(TOP_FLOW_D
 
 place-top:
 	$(TOP_ORFS) synth
-	$(MAKE) --no-print-directory -f $(TOP_FLOW_DIR)/rules.mk $(TOP_PLAN)
+	$(MAKE) -j1 --no-print-directory -f $(TOP_FLOW_DIR)/rules.mk $(TOP_PLAN)
 	$(TOP_ORFS) place
 
 # lane views from its placed or clock-tree database, one corner a session
