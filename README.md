@@ -24,15 +24,16 @@ and the RTL is not frozen.
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk | 1.0 GHz | -14.5 ps worst setup at top placement (SS, 5% OCV, ideal clocks) | runs/top_place.rst |
-| rclk0..7 | 937.5 MHz, timed at 1.066 ns | see runs/lane_place.rst | runs/lane_place.rst |
-| stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | bench run `workload` |
-| lane cells | 22,000 planned | 50,641 synthesized (FFE_TAPS 1) | runs/lane_size.rst |
+| rclk0..7 | 937.5 MHz, timed at 1.066 ns | -38.9 ps worst setup at lane placement (SS, 5% OCV, ideal clocks) | runs/lane_place.rst |
+| stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
+| testbenches | every run passes | 12 top runs and 11 lane runs pass on the RTL | `signoff run --only bench` |
+| lane cells | 22,000 planned | 50,641 synthesized (FFE_TAPS 1, the planned size is corrected) | runs/lane_size.rst |
 | top cells | 10,000 planned | 14,788 synthesized | runs/top_place.rst |
 | adaptation loop | 12 rclk cycles at most | 12 registers | doc/specification.rst, Lane datapath |
 | alignment | 20 symbols of skew at -300, 0, +300 ppm | passes | bench runs `align_m300`, `workload`, `align_p300` |
-| utilization | 58% lane, 52% top | see runs/lane_place.rst; top 30.7% over the column | `make check-floorplan` |
+| utilization | 58% lane, 52% top | lane 58.0% at synthesis; top 30.7% over the column (listed in signoff/pending) | `make check-floorplan` |
 | SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
-| rclk insertion and skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
+| rclk insertion and skew | 350 ps, 80 ps | 333 to 459 ps in a trial tree, not planned yet (listed in signoff/pending) | flow/rxmd_lane notes |
 | core_clk insertion and skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
 | Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | bounded in the SDC, not measured after routing | |
 | static IR drop | 1.0% lane, 2.0% top | not measured | |
