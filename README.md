@@ -31,8 +31,9 @@ and the RTL is not frozen.
 | top cells | 10,000 planned | 14,788 synthesized | runs/top_place.rst |
 | adaptation loop | 12 rclk cycles at most | 12 registers | doc/specification.rst, Lane datapath |
 | alignment | 20 symbols of skew at -300, 0, +300 ppm | passes | bench runs `align_m300`, `workload`, `align_p300` |
-| utilization | 58% lane, 52% top | lane 58.0% at synthesis; top 30.7% over the column (listed in signoff/pending) | `make check-floorplan` |
-| SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
+| utilization | 58% lane, 52% top | lane 56.7% placed; top 34.5% over the column (listed in signoff/pending) | `make check-floorplan` in CI |
+| SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` in CI |
+| channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` in CI |
 | rclk insertion and skew | 350 ps, 80 ps | 333 to 459 ps in a trial tree, not planned yet (listed in signoff/pending) | flow/rxmd_lane notes |
 | core_clk insertion and skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
 | Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | bounded in the SDC, not measured after routing | |
@@ -47,7 +48,7 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench and mutant checks at both
 levels, the lane's flow through global placement with its constraint and
 placement checks, `signoff run --early` at both levels, and the floorplan
-check. The stages of each level are `make synth-lane place-lane`,
+check. It takes about 31 minutes on this machine. The stages of each level are `make synth-lane place-lane`,
 `make abstract-lane place-top`, and `make check-floorplan`. Builds go to
 `build/`, which should be a link to a folder under `/var/cache`.
 
