@@ -478,7 +478,7 @@ size follows from the synthesized cell area:
   routing band, which gives about 655 x 167 um (3.9:1) with this lane.
 * The centre column is 50 um wide, set by the 40 um PLL keep-out and the
   memory stack. The top's own cells need only about 37 um at 52%, so the
-  column runs at about 31%.
+  column runs at about 35%.
 
 The lane and top physical design notes give the derivation of every
 coordinate.
