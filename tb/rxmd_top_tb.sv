@@ -115,14 +115,19 @@ module rxmd_top_tb;
   realtime pclk_phase = 0.0;
   realtime pclk_stretch = 0.0;
   bit clocks_go = 1'b0;
+  bit scan_clock_on = 1'b0;
 
+  // in test mode scan_clk runs in phase with pclk, so the APB master keeps its timing
   initial begin
     wait (clocks_go);
     #(pclk_phase);
     forever begin
       pclk = 1'b1;
+      if (scan_clock_on)
+        scan_clk = 1'b1;
       #5.0;
       pclk = 1'b0;
+      scan_clk = 1'b0;
       #(5.0 + pclk_stretch);
       pclk_stretch = 0.0;
     end
@@ -131,6 +136,7 @@ module rxmd_top_tb;
   // vectors
   logic [35:0] stream [0:LANES*STREAM_SYMBOLS-1];
   logic [63:0] fixed_sets [0:4*LANES-1];
+  logic [63:0] limit_sets [0:4*LANES-1];
 
   function automatic int wrap_symbol(input longint position);
     return int'(((position % STREAM_SYMBOLS) + STREAM_SYMBOLS) % STREAM_SYMBOLS);
@@ -172,6 +178,7 @@ module rxmd_top_tb;
   longint lane_edge [LANES];
   int corrupt_lane = -1;
   longint corrupt_symbol = -1;
+  bit corrupt_every_marker = 1'b0;
   realtime corrupt_time = 0.0;
 
   function automatic logic [27:0] clean_levels(input logic [2:0] symbol);
@@ -194,7 +201,7 @@ module rxmd_top_tb;
     for (int position = 0; position < 4; position++) begin
       symbol = 4 * edge_number + lane_skew[lane] + position;
       entry = stream[lane * STREAM_SYMBOLS + wrap_symbol(symbol)];
-      if (lane == corrupt_lane && symbol == corrupt_symbol) begin
+      if (lane == corrupt_lane && (corrupt_every_marker ? symbol % (4 * MARKER_PERIOD) == 1 : symbol == corrupt_symbol)) begin
         word[28*position +: 28] = clean_levels(entry[34:32] ^ 3'b001);
         corrupt_time = $realtime;
       end
@@ -396,6 +403,8 @@ module rxmd_top_tb;
       case (ready_mode)
         0: ll_ready = 1'b0;
         1: ll_ready = 1'b1;
+        // a toggling ready a little faster than the stream keeps the buffer near empty
+        3: ll_ready = ($urandom_range(15) != 0);
         default: begin
           // short stalls, few enough that the receive buffer never fills
           if (ready_stall_cycles > 0)
@@ -629,13 +638,13 @@ module rxmd_top_tb;
   endtask
 
   task automatic wait_register_zero(input logic [11:0] address, input logic [31:0] mask, input realtime limit,
-                                    input string name);
+                                    input string name, input bit inverted = 1'b0);
     logic [31:0] data;
     realtime start;
     start = $realtime;
     forever begin
       apb_read(address, data);
-      if ((data & mask) == 0)
+      if (((inverted ? ~data : data) & mask) == 0)
         return;
       if ($realtime - start > limit)
         fail($sformatf("%s stays %08h", name, data));
@@ -700,11 +709,12 @@ module rxmd_top_tb;
                 (lane + 1) * STREAM_SYMBOLS - 1);
   endtask
 
+  int bench_skews [LANES] = '{0, 20, 7, 13, 2, 17, 11, 5};
+
   task automatic start_bench(input string name, input int ppm);
-    int skews [LANES] = '{0, 20, 7, 13, 2, 17, 11, 5};
     load_case(name);
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_skew[lane] = skews[lane];
+      lane_skew[lane] = bench_skews[lane];
       lane_clock_on[lane] = 1'b1;
       flagged_words[lane] = 0;
     end
@@ -783,6 +793,42 @@ module rxmd_top_tb;
     expect_register(ADDR_ALIGN_DROPS, 32'd0, "ALIGN_DROPS");
     if (gbps < 89.9)
       fail($sformatf("stream at %0.2f Gb/s, at least 89.9 required", gbps));
+
+    frozen_sets_hold();
+  endtask
+
+  // adapting lanes frozen by LANE_CFG, saved twice 1 us apart; a frozen set must not move
+  task automatic frozen_sets_hold();
+    logic [255:0] first;
+    logic [255:0] second;
+    logic [255:0] mask;
+    logic [255:0] default_vector;
+    step("lanes frozen by LANE_CFG, two saves");
+    mask = live_mask();
+    default_vector = '0;
+    for (int mode = 0; mode < 3; mode++)
+      default_vector[10 * (21 + mode) +: 10] = 10'd64;
+    for (int lane = 0; lane < LANES; lane++)
+      apb_write(ADDR_LANE_CFG + 12'(4 * lane), 32'h0000_50FC);
+    wait_register_zero(ADDR_FROZEN, 32'hFF, 2000.0, "FROZEN inverted", 1'b1);
+    apb_write(ADDR_SAVE, 32'hFF);
+    wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+    wait_ns(1000.0);
+    for (int lane = 0; lane < LANES; lane++)
+      apb_write(ADDR_LANE_CFG + 12'(4 * lane), 32'h0000_60FC);
+    apb_write(ADDR_SAVE, 32'hFF);
+    wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+    expect_register(ADDR_FROZEN, 32'hFF, "FROZEN after the saves");
+    for (int lane = 0; lane < LANES; lane++) begin
+      store_read_set(lane, 5, first);
+      store_read_set(lane, 6, second);
+      if ((first & mask) != (second & mask))
+        fail($sformatf("lane %0d frozen set moved from %064h to %064h", lane, first, second));
+      if ((first & mask) == default_vector)
+        fail($sformatf("lane %0d saved the default set after adapting", lane));
+    end
+    wait_stream_words(stream_checked + 200, 1000.0);
+    expect_no_overrun(8'hFF);
   endtask
 
   task automatic run_resets();
@@ -1036,6 +1082,79 @@ module rxmd_top_tb;
     wait_stream_words(stream_checked + 300, 1000.0);
     expect_no_overrun(8'hFF);
     wait_status(32'h0003_FFFF, 32'h0003_FFFF, 2000.0);
+
+    retrain_in_test_mode();
+  endtask
+
+  // in test mode every flop runs on scan_clk and no reset synchronizer is
+  // cleared, so a retrain of lane 0 waits for the end of test mode: the shadow
+  // is written only while the recovered-clock domain is in reset
+  task automatic retrain_in_test_mode();
+    logic [255:0] loaded;
+    logic [255:0] saved;
+    logic [255:0] mask;
+    logic [255:0] default_vector;
+    logic [31:0] status;
+    int alignments;
+    mask = live_mask();
+    default_vector = '0;
+    for (int mode = 0; mode < 3; mode++)
+      default_vector[10 * (21 + mode) +: 10] = 10'd64;
+
+    step("lane 0 on the default set, adaptation off");
+    loaded = small_set();
+    store_write_set(0, 1, loaded);
+    stream_gap_allowed = 1'b1;
+    apb_write(ADDR_LANE_CFG, 32'h0000_2000);
+    apb_write(ADDR_RETRAIN, 32'h01);
+    wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
+    apb_write(ADDR_LANE_CFG, 32'h0000_2100);
+
+    step("test mode on scan_clk");
+    stream_checking = 1'b0;
+    @(negedge pclk);
+    @(negedge core_clk);
+    #0.1;
+    scan_en = 1'b0;
+    test_mode = 1'b1;
+    scan_clock_on = 1'b1;
+    expect_register(ADDR_ID, 32'h52584D44, "ID in test mode");
+    apb_write(ADDR_SAVE, 32'h01);
+    wait_register_zero(ADDR_SAVE, 32'hFF, 5000.0, "SAVE of lane 0 in test mode");
+    store_read_set(0, 2, saved);
+    if ((saved & mask) != default_vector)
+      fail($sformatf("lane 0 saved %064h in test mode, not the default set", saved));
+
+    step("retrain of lane 0 in test mode");
+    apb_write(ADDR_LANE_CFG, 32'h0000_3100);
+    apb_write(ADDR_RETRAIN, 32'h01);
+    wait_ns(2000.0);
+    expect_register(ADDR_RETRAIN, 32'h01, "RETRAIN in test mode");
+    apb_read(ADDR_STATUS, status);
+    if (status[0] != 1'b0)
+      fail($sformatf("STATUS %08h, lane 0 up during its retrain in test mode", status));
+
+    step("functional mode, the retrain of lane 0 completes");
+    @(negedge pclk);
+    scan_clock_on = 1'b0;
+    @(negedge core_clk);
+    #0.1;
+    test_mode = 1'b0;
+    wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN after test mode");
+    apb_write(ADDR_SAVE, 32'h01);
+    wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE of lane 0 after the retrain");
+    store_read_set(0, 3, saved);
+    if ((saved & mask) != (loaded & mask))
+      fail($sformatf("lane 0 live set %064h after the retrain, %064h loaded", saved, loaded));
+
+    step("core reset");
+    stream_gap_allowed = 1'b0;
+    alignments = stream_alignments;
+    pulse_rst_n(100.0);
+    stream_checking = 1'b1;
+    wait_realigned(alignments + 1, 4000.0);
+    wait_stream_words(stream_checked + 300, 1000.0);
+    expect_no_overrun(8'hFF);
   endtask
 
   task automatic run_rbuf_drops();
@@ -1046,6 +1165,9 @@ module rxmd_top_tb;
     step("ll_ready at random");
     ready_mode = 2;
     wait_stream_words(stream_checked + 600, 3000.0);
+    step("ll_ready toggling");
+    ready_mode = 3;
+    wait_stream_words(stream_checked + 1500, 3000.0);
     ready_mode = 1;
     wait_stream_words(stream_checked + 100, 1000.0);
     expect_register(ADDR_RBUF_DROPS, 32'd0, "RBUF_DROPS");
@@ -1229,6 +1351,8 @@ module rxmd_top_tb;
     int before_clear [LANES];
     int after_clear [LANES];
     int before_read;
+    // lane 7 takes its marker at symbol 0, so the rotation uses the previous word's symbol 0 flag
+    bench_skews[7] = 8;
     stream_checking = 1'b0;
     start_bench("invalid", 0);
     wait_status(32'hFF, 32'hFF, 3000.0);
@@ -1258,6 +1382,33 @@ module rxmd_top_tb;
       $display("lane %0d: %0d flagged words", lane, flagged_words[lane]);
     if (designed_words == 0)
       fail("no designed invalid word reached the stream");
+
+    run_limit();
+  endtask
+
+  // lane 1 decouples into saturation, lane 6 compares off the 8-level grid
+  task automatic run_limit();
+    int flagged_before;
+    int designed_before;
+    int checked_before;
+    step("limit case, sets of lanes 1 and 6 in set 3");
+    stream_checking = 1'b0;
+    load_case("limit");
+    for (int index = 0; index < 4; index++) begin
+      store_write(store_address(1, 3, index), limit_sets[4 + index]);
+      store_write(store_address(6, 3, index), limit_sets[24 + index]);
+    end
+    restart_lanes_fixed(3, 4);
+    wait_realigned(stream_alignments + 1, 3000.0);
+    flagged_before = flagged_words[6];
+    designed_before = designed_words;
+    checked_before = stream_checked;
+    wait_stream_words(stream_checked + STREAM_WORDS + 50, 2000.0);
+    $display("limit case: %0d words checked, %0d differ from what was sent, %0d flagged on lane 6",
+             stream_checked - checked_before, designed_words - designed_before, flagged_words[6] - flagged_before);
+    if (designed_words == designed_before || flagged_words[6] == flagged_before)
+      fail("no designed word of the limit case reached the stream");
+    expect_no_overrun(8'hFF);
   endtask
 
   task automatic run_fixed();
@@ -1294,6 +1445,7 @@ module rxmd_top_tb;
     realtime restart_time;
     longint restart_word;
     int relock;
+    int accepted;
     int alignments;
     start_bench("clean", 0);
     wait_stream_words(400, 6000.0);
@@ -1333,6 +1485,23 @@ module rxmd_top_tb;
     $display("OVERRUN %02h after the clock stop", data[7:0]);
     if (relock > 3 * MARKER_PERIOD)
       fail($sformatf("aligned again on the marker %0d words after rclk6 restarted, more than three periods", relock));
+
+    step("every marker of lane 4 corrupted");
+    alignments = stream_alignments;
+    corrupt_lane = 4;
+    corrupt_every_marker = 1'b1;
+    wait_ns(1500.0);
+    accepted = stream_accepted;
+    wait_ns(1000.0);
+    apb_read(ADDR_STATUS, data);
+    if (data[12] || data[16])
+      fail($sformatf("STATUS %08h with no marker on lane 4", data));
+    if (stream_accepted != accepted)
+      fail($sformatf("%0d words left without lane 4 locked", stream_accepted - accepted));
+    corrupt_every_marker = 1'b0;
+    corrupt_lane = -1;
+    wait_realigned(alignments + 1, 3000.0);
+    wait_stream_words(stream_checked + 300, 1000.0);
   endtask
 
   initial begin
@@ -1346,6 +1515,7 @@ module rxmd_top_tb;
       flagged_words[lane] = 0;
     end
     $readmemh("tests/cases/top_fixed_sets.hex", fixed_sets);
+    $readmemh("tests/cases/top_limit_sets.hex", limit_sets);
     if (!$value$plusargs("run=%s", run_name))
       run_name = "workload";
     void'($value$plusargs("seed=%d", seed));

@@ -292,8 +292,88 @@ def main():
         store_words += rx.set_words(vector)
     write_hex("top_fixed_sets.hex", store_words, 16, "lane k set words at 4k .. 4k+3")
 
+    write_limit_case(streams, clean_samples, ffe_taps, note)
+
     write_lane_cases(generator, ffe_taps, note, arguments.seed)
     write_edge_cases(np.random.default_rng(arguments.seed + 300), ffe_taps, note)
+
+
+# decoupling saturation on lane 1 and compares off the 8-level grid on lane 6
+
+LIMIT_SATURATE_LANE = 1
+LIMIT_COMPARE_LANE = 6
+LIMIT_COUPLING = 511
+LIMIT_LEVEL = 76
+
+
+def limit_words():
+    """Words that carry the probes, clear of the markers and their neighbours,
+    at every symbol position."""
+    return [word for word in range(3, STREAM_WORDS - 3, 6) if word % MARKER_PERIOD not in (0, 1, MARKER_PERIOD - 1)]
+
+
+def limit_saturate(symbols, samples):
+    """Lane 1 decouples mode 1 with c10 at +2 and c12 at -2, which leaves
+    clean symbols whose b0 equals b2 (the marker's among them) decided as
+    sent.  Probe symbols push m0 - m2 to its limit so that u1 overruns
+    10 bits on both sides."""
+    coefs = rx.default_set()
+    coefs[rx.MATRIX_INDEX[(1, 0)]] = LIMIT_COUPLING
+    coefs[rx.MATRIX_INDEX[(1, 2)]] = -LIMIT_COUPLING
+    samples = samples.copy()
+    for serial, word in enumerate(limit_words()):
+        index = 4 * word + serial % 4
+        samples[index] = (8, 8, 63, -64) if serial % 2 == 0 else (-8, -8, -64, 63)
+    modes, _ = rx.hadamard(samples)
+    totals = modes[:, 1] + ((LIMIT_COUPLING * modes[:, 0]) >> 8) + ((-LIMIT_COUPLING * modes[:, 2]) >> 8)
+    overruns = {index % 4 for index in range(len(totals)) if not -512 <= totals[index] <= 511}
+    if overruns != {0, 1, 2, 3}:
+        raise SystemExit("saturation probes reach positions {} only".format(sorted(overruns)))
+    return coefs, samples
+
+
+def limit_compare(symbols, samples):
+    """Lane 6 uses r0 = 76, so GP and GN of mode 0 sit at +38 and -38.
+    Probe symbols put m0 at +40 (clear of the dead zone) or at -36 (inside
+    it), values whose bit 3 is set."""
+    coefs = rx.default_set()
+    coefs[rx.level_index(0)] = LIMIT_LEVEL
+    samples = samples.copy()
+    from channel import HADAMARD
+    for serial, word in enumerate(limit_words()):
+        index = 4 * word + (serial + 2) % 4
+        shift = -6 if symbols[index] & 1 else 7
+        samples[index] = samples[index] + shift * HADAMARD[1]
+    return coefs, samples
+
+
+def write_limit_case(streams, clean_samples, ffe_taps, note):
+    samples_per_lane = list(clean_samples)
+    decided_per_lane = list(streams)
+    flags_per_lane = [np.zeros(STREAM_SYMBOLS, dtype=int)] * LANES
+    set_words = []
+    for lane in range(LANES):
+        coefs = rx.default_set()
+        if lane == LIMIT_SATURATE_LANE:
+            coefs, samples = limit_saturate(streams[lane], clean_samples[lane])
+        elif lane == LIMIT_COMPARE_LANE:
+            coefs, samples = limit_compare(streams[lane], clean_samples[lane])
+        if lane in (LIMIT_SATURATE_LANE, LIMIT_COMPARE_LANE):
+            decided, flags = symbol_expectation(samples, coefs, 0x00, ffe_taps)
+            if any(start % (4 * MARKER_PERIOD) for start in marker_positions(decided)):
+                raise SystemExit("limit lane {} decides a marker off the period".format(lane))
+            samples_per_lane[lane] = samples
+            decided_per_lane[lane] = decided
+            flags_per_lane[lane] = flags
+        set_words += rx.set_words(rx.pack_set(coefs))
+    probes = [4 * word + (serial + 2) % 4 for serial, word in enumerate(limit_words())]
+    inside = [index for index in probes if not streams[LIMIT_COMPARE_LANE][index] & 1]
+    flagged = [index for index in range(STREAM_SYMBOLS) if flags_per_lane[LIMIT_COMPARE_LANE][index]]
+    if flagged != inside or not {index % 4 for index in inside} == {0, 1, 2, 3}:
+        raise SystemExit("limit lane {} flags symbols {}".format(LIMIT_COMPARE_LANE, flagged))
+    check_alignment(decided_per_lane, flags_per_lane, "limit")
+    write_top_case("limit", samples_per_lane, decided_per_lane, flags_per_lane, streams, note)
+    write_hex("top_limit_sets.hex", set_words, 16, "lane k set words at 4k .. 4k+3")
 
 
 # lane bench cases
