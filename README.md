@@ -27,6 +27,7 @@ and the RTL is not frozen.
 | rclk0..7 | 937.5 MHz, timed at 1.066 ns | -38.9 ps worst setup at lane placement (SS, 5% OCV, ideal clocks) | runs/lane_place.rst |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
 | testbenches | every run passes | 12 top runs and 11 lane runs pass on the RTL | `signoff run --only bench` |
+| mutants | 85% of 30, 70% of 20 in control | lane passes; top 24 of 30 (80%, listed in signoff/pending), control passes | `signoff run --only mutants` |
 | lane cells | 22,000 planned | 50,641 synthesized (FFE_TAPS 1, the planned size is corrected) | runs/lane_size.rst |
 | top cells | 10,000 planned | 14,788 synthesized | runs/top_place.rst |
 | adaptation loop | 12 rclk cycles at most | 12 registers | doc/specification.rst, Lane datapath |
