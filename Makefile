@@ -14,7 +14,7 @@ LANE_RESULTS = $(CURDIR)/build/orfs/results/asap7/rxmd_lane/base
 LANE_LOGS = $(CURDIR)/build/orfs/logs/asap7/rxmd_lane/base
 LANE_REPORTS = $(CURDIR)/build/orfs/reports/asap7/rxmd_lane/base
 
-.PHONY: ci ci-function ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane finish-lane early-lane picture-lane
+.PHONY: signoff scan-shift-lane scan-shift-top ci ci-function ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane finish-lane early-lane picture-lane
 
 # CI: sign-off's function checks beside the physical chain
 ci:
@@ -82,3 +82,28 @@ early-top:
 	signoff run signoff/rxmd_top.toml --early $(CURDIR)/build/orfs/results/asap7/rxmd_top/base/3_3_place_gp.odb
 
 -include flow/rxmd_top/rules.mk
+
+# Full build from a clean checkout to GDS at both levels, then sign-off and the own checks.
+# Every step runs even when an earlier check fails, and the target fails at the end if any did.
+SIGNOFF_OUT = $(CURDIR)/build/signoff-run
+OWN_CHECKS = check-floorplan scan-shift-lane scan-shift-top
+
+scan-shift-lane:
+	scripts/scan_shift.sh lane
+
+scan-shift-top:
+	scripts/scan_shift.sh top
+
+signoff:
+	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
+	$(LANE) finish
+	$(MAKE) --no-print-directory abstract-lane
+	$(MAKE) --no-print-directory finish-top
+	status=0; \
+	signoff run signoff/rxmd_lane.toml > $(SIGNOFF_OUT)/rxmd_lane.log 2>&1 || status=1; \
+	signoff run signoff/rxmd_top.toml > $(SIGNOFF_OUT)/rxmd_top.log 2>&1 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || status=1; \
+	done; \
+	tail -n 1 $(SIGNOFF_OUT)/*.log; \
+	exit $$status

@@ -48,3 +48,44 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.frozen", "u_control.rotation_toggle", "u_eb.rd_gray_reg", "u_eb.wr_gray_reg", "u_eb.wr_overrun", "adapt_cfg_q[7]"]
+reason = "freeze request and acknowledge, rotation toggle, Gray pointers and the overrun flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rclk_rst_req_n_q", "u_eb.rd_running", "u_rclk_reset.stage[11]"]
+reason = "the rclk reset request clears its synchronizer at once, the read side's running state holds the writer, and the last stage returns as rclk_rst_ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["adapt_cfg_q"]
+to = ["u_control.cfg"]
+reason = "the adaptation settings are taken only in reset or while the synchronized freeze request is high, and software changes them only while frozen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["sym_rot_q"]
+to = ["u_control.rotation"]
+reason = "the rotation is taken one cycle after the synchronized toggle changes, and sym_rot is held 16 core cycles around each toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb.entries"]
+to = ["u_eb.rd_word"]
+reason = "buffer words are read only at addresses behind the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_shadow.bytes"]
+to = ["u_datapath.u_adapt.g_coefficient[*].g_absent.kept", "u_datapath.u_adapt.g_coefficient[*].g_adapt.acc"]
+reason = "the rclk domain loads the coefficient set only while its reset is asserted, which is not a synchronizer that the qualified scheme accepts, and the shadow is written only while that domain is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_datapath.u_adapt.g_coefficient[*].g_absent.kept", "u_datapath.u_adapt.g_coefficient[*].g_adapt.acc"]
+to = ["u_shadow.rdata"]
+reason = "the live coefficients are read back only after adapt_frozen has acknowledged a freeze, when they no longer change"

@@ -1,6 +1,7 @@
 COMMON_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 export PLATFORM = asap7
+export COMMON_FLOW_DIR = $(COMMON_FLOW)
 
 # synthesis
 export CORNER = WC
@@ -28,3 +29,13 @@ export POST_CTS_TCL = $(COMMON_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
+
+# clock tree, LVT buffers on M5 and M6 with double spacing on the upper half of the tree
+# (the width tables of M5 and M6 allow no double width)
+export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
+                  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/pre_global_route.tcl

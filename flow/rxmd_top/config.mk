@@ -20,6 +20,7 @@ export ASAP7_USE_VT = RVT LVT
 
 # lane views and memories
 export LANE_VIEWS ?= $(PROJECT_ROOT)/build/top-flow/lane
+export LANE_GDS ?= $(PROJECT_ROOT)/build/orfs/results/asap7/rxmd_lane/base/6_final.gds
 MEMORIES = fakeregfile_128x64 fakeram_256x64
 export ADDITIONAL_LEFS = $(MEMORIES:%=$(PLATFORM_DIR)/lef/%.lef) $(LANE_VIEWS)/rxmd_lane.lef
 export ADDITIONAL_LIBS = $(MEMORIES:%=$(PLATFORM_DIR)/lib/NLDM/%.lib) $(LANE_VIEWS)/rxmd_lane_slow.lib
@@ -43,7 +44,14 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.60
 
-# The lane's chain stitching takes scan_in and scan_out as free ports. At the top they pass
-# through the lanes, so the top keeps its own hook and its flops stay unstitched for now.
+# The top's chains pass through the lanes, so the top stitches its own flops behind them in a hook
+# of its own, after moving stray core registers back into the column.
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+
+# layout, the memories have no GDS of their own and the lanes come from their own run
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(LANE_GDS)

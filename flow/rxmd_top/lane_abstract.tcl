@@ -38,7 +38,11 @@ if {![regexp {^[4-6]_} [file tail $::env(LANE_ODB)]]} {
   set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
   clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 }
-estimate_parasitics -placement
+if {[info exists ::env(LANE_SPEF)] && [file exists $::env(LANE_SPEF)]} {
+  read_spef $::env(LANE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 

@@ -115,3 +115,4 @@ foreach span [list [list 0 $column_x] [list $east_x $die_width]] {
   }
 }
 
+

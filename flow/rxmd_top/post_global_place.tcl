@@ -1,2 +1,5 @@
-# port and repair buffers have no supply connections yet
+source [file join [file dirname [info script]] column_registers.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+# port, repair and scan buffers and the lockup latches have no supply connections yet
 global_connect

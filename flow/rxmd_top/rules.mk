@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_
            WORK_HOME=$(TOP_ROOT)/build/orfs FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) OR_SEED=$(OR_SEED) \
            DONT_USE_CELLS='$(DONT_USE_CELLS)' LANE_VIEWS=$(LANE_VIEWS)
 
-.PHONY: synth-top place-top abstract-lane check-floorplan
+.PHONY: synth-top place-top finish-top top-% abstract-lane check-floorplan
 
 synth-top:
 	$(TOP_ORFS) synth
@@ -32,14 +32,22 @@ place-top:
 	$(MAKE) -j1 --no-print-directory -f $(TOP_FLOW_DIR)/rules.mk $(TOP_PLAN)
 	$(TOP_ORFS) place
 
-# lane views from its placed or clock-tree database, one corner a session
-LANE_STAGE = $(if $(wildcard $(TOP_LANE_RESULTS)/4_cts.odb),4_cts,3_place)
+finish-top: place-top
+	$(TOP_ORFS) finish
+
+# any other ORFS target of the top, such as top-do-4_cts
+top-%:
+	$(TOP_ORFS) $*
+
+# lane views from its final, clock-tree or placed database, one corner a session
+LANE_STAGE = $(if $(wildcard $(TOP_LANE_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(TOP_LANE_RESULTS)/4_cts.odb),4_cts,3_place))
 
 abstract-lane:
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
 	  LANE_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LANE_VIEW_DIR=$(LANE_VIEWS) \
 	  LANE_ODB=$(TOP_LANE_RESULTS)/$(LANE_STAGE).odb LANE_SDC=$(TOP_LANE_RESULTS)/$(LANE_STAGE).sdc \
+	  LANE_SPEF=$(TOP_LANE_RESULTS)/$(LANE_STAGE).spef \
 	  openroad -exit -no_init -threads $(TOP_THREADS) -log $(LANE_VIEWS)/abstract_$$corner.log \
 	    $(TOP_FLOW_DIR)/lane_abstract.tcl || exit 1; \
 	done

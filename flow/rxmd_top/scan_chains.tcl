@@ -1,0 +1,332 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
+
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# the next chain element on a net, looking through buffers
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDF* $master] && $pin eq "SI"} {
+      lappend found $iterm
+    } elseif {[regexp {^D[HL]L} $master] && $pin eq "D"} {
+      lappend found $iterm
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend found $iterm
+    } elseif {[is_buffer $inst]} {
+      lappend found {*}[scan_loads [[$inst findITerm Y] getNet]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found $bterm
+    }
+  }
+  return $found
+}
+
+proc next_scan_load {net} {
+  set loads [scan_loads $net]
+  if {[llength $loads] != 1} {
+    error "scan chains: net [$net getName] reaches [llength $loads] chain loads instead of one"
+  }
+  return [lindex $loads 0]
+}
+
+proc centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# lane chain lengths, traced in the database the lane views come from
+if {[info exists ::env(LANE_ODB)]} {
+  set lane_odb $::env(LANE_ODB)
+} else {
+  set lane_results [file normalize $::env(RESULTS_DIR)/../../rxmd_lane/base]
+  set lane_odb $lane_results/4_cts.odb
+  if {![file exists $lane_odb]} {
+    set lane_odb $lane_results/3_place.odb
+  }
+}
+set lane_db [odb::dbDatabase_create]
+odb::read_db $lane_db $lane_odb
+set lane_block [[$lane_db getChip] getBlock]
+set lane_chain_length [dict create]
+foreach bterm [$lane_block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set flops 0
+  set load [next_scan_load [$bterm getNet]]
+  while {[string match *_p_odb__dbITerm $load]} {
+    set inst [$load getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr flops
+      set load [next_scan_load [[$inst findITerm QN] getNet]]
+    } else {
+      set load [next_scan_load [[$inst findITerm Q] getNet]]
+    }
+  }
+  if {[$load getName] ne "scan_out\[$chain\]"} {
+    error "scan chains: lane chain $chain ends on [$load getName]"
+  }
+  dict set lane_chain_length $chain $flops
+}
+odb::dbDatabase_destroy $lane_db
+puts "scan chains: lane chains from $lane_odb, [join [lmap {chain flops} [lsort -stride 2 -integer $lane_chain_length] {set flops}] { }] flops"
+
+# lane part of every top chain, from the scan_in port to the lane pin that leads to scan_out
+set chains 0
+set lane_part [dict create]
+set lane_exit [dict create]
+set chain_end_port [dict create]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  incr chains
+  set flops 0
+  set load [next_scan_load [$bterm getNet]]
+  while {[string match *_p_odb__dbITerm $load]} {
+    if {![[[$load getInst] getMaster] isBlock]} {
+      error "scan chains: top chain $chain already passes [[$load getInst] getName]"
+    }
+    regexp {\[(\d+)\]} [[$load getMTerm] getName] -> lane_chain
+    incr flops [dict get $lane_chain_length $lane_chain]
+    set exit [[$load getInst] findITerm "scan_out\[$lane_chain\]"]
+    set load [next_scan_load [$exit getNet]]
+  }
+  dict set lane_part $chain $flops
+  dict set lane_exit $chain $exit
+  dict set chain_end_port $chain $load
+}
+
+# top scan flops and the clock that reaches each in functional mode
+set top_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF\[HL\]* [[$inst getMaster] getName]]} {
+    set clock [get_full_name [get_property [sta::find_pin "[$inst getName]/CLK"] clocks]]
+    lassign [centre [$inst getBBox]] x y
+    lappend top_flops [list $inst $clock $x $y]
+  }
+}
+
+# lengths balanced over lane and top flops together
+set total [llength $top_flops]
+dict for {chain flops} $lane_part {
+  incr total $flops
+}
+set share [dict create]
+foreach chain [lsort -integer [dict keys $lane_part]] {
+  set length [expr {$total / $chains + ($chain < $total % $chains)}]
+  set flops [expr {$length - [dict get $lane_part $chain]}]
+  if {$flops < 0} {
+    error "scan chains: lane part of chain $chain is longer than the balanced length $length"
+  }
+  dict set share $chain $flops
+}
+
+# Each chain takes the top flops at the x of its lane exit, west to east, so the chains of the
+# outer lanes collect the flops above the lanes on their way to the centre column.
+set chain_order [lmap item [lsort -integer -index 1 [lmap chain [dict keys $lane_part] {
+  list $chain [lindex [centre [[dict get $lane_exit $chain] getBBox]] 0]
+}]] {lindex $item 0}]
+set top_flops [lsort -integer -index 2 $top_flops]
+
+# A change of clock costs more than any path across the die, so the ordering keeps each clock's
+# flops together and adds no lockup latch beyond the one per clock.
+set die [$block getDieArea]
+set ::scan_clock_penalty [expr {[$die dx] + [$die dy]}]
+
+proc distance {a b} {
+  lassign $a ca xa ya
+  lassign $b cb xb yb
+  set d [expr {abs($xa - $xb) + abs($ya - $yb)}]
+  if {$ca ne "" && $cb ne "" && $ca ne $cb} {
+    set d [expr {$d + $::scan_clock_penalty}]
+  }
+  return $d
+}
+
+# The clocks follow one another in the order of their nearest flop to the lane exit. Within
+# each clock the flops are taken nearest neighbour first, then 2-opt shortens the whole path
+# with both ends fixed.
+proc order_flops {entry exit flops} {
+  set groups [dict create]
+  foreach item $flops {
+    dict lappend groups [lindex $item 1] $item
+  }
+  set reach {}
+  dict for {clock items} $groups {
+    lappend reach [list $clock [tcl::mathfunc::min {*}[lmap item $items {distance $entry [lrange $item 1 3]}]]]
+  }
+
+  set path [list $entry]
+  set here $entry
+  foreach group [lsort -integer -index 1 $reach] {
+    set left [dict get $groups [lindex $group 0]]
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance [distance $here [lrange [lindex $left 0] 1 3]]
+      for {set i 1} {$i < [llength $left]} {incr i} {
+        set d [distance $here [lrange [lindex $left $i] 1 3]]
+        if {$d < $best_distance} {
+          set best $i
+          set best_distance $d
+        }
+      }
+      set here [lrange [lindex $left $best] 1 3]
+      lappend path [lindex $left $best]
+      set left [lreplace $left $best $best]
+    }
+  }
+  lappend path $exit
+
+  set points [lmap item $path {lrange $item end-2 end}]
+  set last [expr {[llength $path] - 2}]
+  for {set pass 0} {$pass < 100} {incr pass} {
+    set improved 0
+    for {set i 1} {$i < $last} {incr i} {
+      for {set j [expr {$i + 1}]} {$j <= $last} {incr j} {
+        set before [expr {[distance [lindex $points [expr {$i - 1}]] [lindex $points $i]] \
+                        + [distance [lindex $points $j] [lindex $points [expr {$j + 1}]]]}]
+        set after [expr {[distance [lindex $points [expr {$i - 1}]] [lindex $points $j]] \
+                       + [distance [lindex $points $i] [lindex $points [expr {$j + 1}]]]}]
+        if {$after < $before} {
+          set path [lreplace $path $i $j {*}[lreverse [lrange $path $i $j]]]
+          set points [lreplace $points $i $j {*}[lreverse [lrange $points $i $j]]]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return [lrange $path 1 end-1]
+}
+
+set latch_count 0
+set next_flop 0
+foreach chain $chain_order {
+  set exit_pin [dict get $lane_exit $chain]
+  set port [dict get $chain_end_port $chain]
+  set lane [$exit_pin getInst]
+  set flops [lrange $top_flops $next_flop [expr {$next_flop + [dict get $share $chain] - 1}]]
+  incr next_flop [dict get $share $chain]
+
+  # ordered from the lane exit to the scan_out port
+  set entry [list "" {*}[centre [$exit_pin getBBox]]]
+  set exit [list "" {*}[centre [$port getBBox]]]
+  set ordered [order_flops $entry $exit $flops]
+
+  # a chain must not end on the first stage of a synchronizer
+  for {set i [expr {[llength $ordered] - 1}]} {$i >= 0} {incr i -1} {
+    if {![string match *_sync/stage1* [[lindex $ordered $i 0] getName]]} {
+      break
+    }
+  }
+  set ordered [concat [lreplace $ordered $i $i] [list [lindex $ordered $i]]]
+
+  # Placement buffers between the lane exit and the port are removed, because the port is
+  # driven from the end of the top part now.
+  set port_net [$port getNet]
+  while {1} {
+    set driver [$port_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan chains: [$port getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {$inst eq $lane} {
+      break
+    }
+    if {![is_buffer $inst] || [$port_net getITermCount] != 1} {
+      error "scan chains: [$inst getName] between [$lane getName] and [$port getName] is not a plain buffer"
+    }
+    set input_net [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$port_net ne [$port getNet]} {
+      odb::dbNet_destroy $port_net
+    }
+    set port_net $input_net
+  }
+  set lane_net [$exit_pin getNet]
+  if {$lane_net eq [$port getNet]} {
+    $port disconnect
+    set out_net [odb::dbNet_create $block scan_out_${chain}_port]
+    $port connect $out_net
+  } else {
+    set out_net [$port getNet]
+  }
+
+  # The lockup latch on the lane exit takes the net that feeds the lane's core_clk pin, because
+  # every lane chain ends on a core_clk flop, and it stands beside the lane pin.
+  set lane_clock_net [[$lane findITerm core_clk] getNet]
+  set previous_net $lane_net
+  set previous_clock_net $lane_clock_net
+  set previous_location [list [lindex [centre [$exit_pin getBBox]] 0] [expr {[[$lane getBBox] yMax] + round(1.08 * $dbu)}]]
+  set previous_clock lane
+  set latches 0
+  foreach item $ordered {
+    lassign $item inst clock
+    if {$clock ne $previous_clock} {
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_top_${chain}_$latches]
+      set latch_net [odb::dbNet_create $block scan_lockup_top_${chain}_${latches}_q]
+      [$latch findITerm CLK] connect $previous_clock_net
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm Q] connect $latch_net
+      $latch setLocation {*}$previous_location
+      $latch setPlacementStatus PLACED
+      set previous_net $latch_net
+      incr latches
+    }
+    set scan_in [$inst findITerm SI]
+    $scan_in disconnect
+    $scan_in connect $previous_net
+    set previous_net [[$inst findITerm QN] getNet]
+    set previous_clock $clock
+    set previous_clock_net [[$inst findITerm CLK] getNet]
+    set previous_location [$inst getLocation]
+  }
+  incr latch_count $latches
+
+  # scan_out buffer beside the last flop
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $previous_net
+  [$buffer findITerm Y] connect $out_net
+  $buffer setLocation {*}$previous_location
+  $buffer setPlacementStatus PLACED
+
+  set length [expr {[dict get $lane_part $chain] + [llength $ordered]}]
+  puts "scan chain $chain: [dict get $lane_part $chain] lane and [llength $ordered] top flops, $length in all, $latches lockup latches, ends on [[lindex $ordered end 0] getName]"
+}
+puts "scan chains: [llength $top_flops] top flops on $chains chains, $latch_count lockup latches"
+
+# scan_in buffers beside the ports
+set core [$block getCoreArea]
+foreach chain [lsort -integer [dict keys $lane_part]] {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  set buffered [odb::dbNet_create $block scan_in_${chain}_buffered]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  lassign [centre [$port getBBox]] x y
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
+                      [expr {min(max($y, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+}
