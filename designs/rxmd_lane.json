@@ -74,7 +74,8 @@
    "+run=adapt_exact +seed=28",
    "+run=resets +seed=29 +verilator+rand+reset+2 +verilator+seed+29",
    "+run=dfe_edges +seed=30",
-   "+run=scan_clock +seed=31"
+   "+run=scan_clock +seed=31",
+   "+run=adapt_limits +seed=32"
   ],
   "timescale": "1ns/1ps"
  },

@@ -10,6 +10,9 @@ module rxmd_lane_tb;
   localparam logic [7:0] ADAPT_CFG = 8'h7B;
   localparam int FIXED_WORDS = 600;
   localparam int FIXED_ROTATION = 3;
+  localparam int LIMITS_WORDS = 400;
+  localparam int LIMITS_ROTATION = 2;
+  localparam logic [7:0] LIMITS_CFG = 8'h4C;
   localparam real NOMINAL_PERIOD = 1.066;
   localparam real SCAN_PERIOD = 10.0;
   localparam int EDGE_SETS = 10;
@@ -598,6 +601,20 @@ module rxmd_lane_tb;
     end
   endtask
 
+  // bring the lane up, freeze it and compare the live set
+  task automatic expect_live_set(input logic [255:0] expected, input string message);
+    logic [255:0] live;
+    lane_up();
+    core_cycles(50);
+    freeze(40);
+    core_cycles(5);
+    read_live_set(live);
+    if (live != expected) begin
+      show_set("live set:", live);
+      fail(message);
+    end
+  endtask
+
   task automatic show_set(input string label, input logic [255:0] set);
     string text;
     text = "";
@@ -794,40 +811,51 @@ module rxmd_lane_tb;
       fail("eb_overrun set again");
   endtask
 
-  task automatic run_vector(input bit adapting);
+  // case "adapt" carries one reading per pre-release error sign, the
+  // others one reading, and "fixed" no coefficient trace
+  task automatic run_vector(input string name, input logic [7:0] cfg, input int rotation, input int words,
+                            input int coef_first);
     int release_edge;
     int stop_edge;
     int steps;
     int window_low;
     int window_high;
     int match_count;
+    bit adapting;
+    string prefix;
     logic [255:0] live;
     logic [255:0] default_set;
     string readings [3] = '{"plus", "minus", "none"};
     logic [239:0] model;
-    if (adapting) begin
-      $readmemh("tests/cases/lane_adapt_samples.hex", vector_samples);
-      $readmemh("tests/cases/lane_adapt_expect_plus.hex", vector_expect);
-      $readmemh("tests/cases/lane_adapt_expect_minus.hex", vector_expect_minus);
-      $readmemh("tests/cases/lane_adapt_expect_none.hex", vector_expect_none);
-      $readmemh("tests/cases/lane_adapt_shadow.hex", vector_shadow);
-      $readmemh("tests/cases/lane_adapt_coef_plus.hex", coef_plus);
-      $readmemh("tests/cases/lane_adapt_coef_minus.hex", coef_minus);
-      $readmemh("tests/cases/lane_adapt_coef_none.hex", coef_none);
-      vector_words = ADAPT_WORDS;
+    adapting = cfg[6:3] != 4'd0;
+    prefix = {"tests/cases/lane_", name};
+    $readmemh({prefix, "_samples.hex"}, vector_samples);
+    $readmemh({prefix, "_shadow.hex"}, vector_shadow);
+    if (name == "adapt") begin
+      $readmemh({prefix, "_expect_plus.hex"}, vector_expect);
+      $readmemh({prefix, "_expect_minus.hex"}, vector_expect_minus);
+      $readmemh({prefix, "_expect_none.hex"}, vector_expect_none);
+      $readmemh({prefix, "_coef_plus.hex"}, coef_plus);
+      $readmemh({prefix, "_coef_minus.hex"}, coef_minus);
+      $readmemh({prefix, "_coef_none.hex"}, coef_none);
     end
     else begin
-      $readmemh("tests/cases/lane_fixed_samples.hex", vector_samples);
-      $readmemh("tests/cases/lane_fixed_expect.hex", vector_expect);
-      $readmemh("tests/cases/lane_fixed_expect.hex", vector_expect_minus);
-      $readmemh("tests/cases/lane_fixed_expect.hex", vector_expect_none);
-      $readmemh("tests/cases/lane_fixed_shadow.hex", vector_shadow);
-      vector_words = FIXED_WORDS;
+      $readmemh({prefix, "_expect.hex"}, vector_expect);
+      $readmemh({prefix, "_expect.hex"}, vector_expect_minus);
+      $readmemh({prefix, "_expect.hex"}, vector_expect_none);
+      if (adapting) begin
+        $readmemh({prefix, "_coef.hex"}, coef_plus);
+        $readmemh({prefix, "_coef.hex"}, coef_minus);
+        $readmemh({prefix, "_coef.hex"}, coef_none);
+      end
     end
+    if (name != "adapt")
+      readings_alive = 3'b001;
+    vector_words = words;
     sample_mode = SAMPLES_VECTOR;
     core_reset();
-    adapt_cfg = adapting ? ADAPT_CFG : 8'h00;
-    sym_rot = 2'(adapting ? ADAPT_ROTATION : FIXED_ROTATION);
+    adapt_cfg = cfg;
+    sym_rot = 2'(rotation);
     start_rclk(random_phase());
     core_cycles(10);
     write_shadow(vector_shadow[0]);
@@ -876,11 +904,11 @@ module rxmd_lane_tb;
           continue;
         for (int word = window_low; word <= window_high; word++) begin
           if (reading == 0)
-            model = coef_plus[word - ADAPT_COEF_FIRST];
+            model = coef_plus[word - coef_first];
           else if (reading == 1)
-            model = coef_minus[word - ADAPT_COEF_FIRST];
+            model = coef_minus[word - coef_first];
           else
-            model = coef_none[word - ADAPT_COEF_FIRST];
+            model = coef_none[word - coef_first];
           if (live == {vector_shadow[0][255:240], model}) begin
             $display("live set equals the model after word %0d (pre-release error %s, window %0d to %0d)", word,
                      readings[reading], window_low, window_high);
@@ -889,10 +917,14 @@ module rxmd_lane_tb;
         end
       end
       if (match_count == 0) begin
-        show_set("model:   ", {vector_shadow[0][255:240], coef_plus[window_low - ADAPT_COEF_FIRST]});
+        show_set("model:   ", {vector_shadow[0][255:240], coef_plus[window_low - coef_first]});
         fail($sformatf("live set matches no model set of words %0d to %0d", window_low, window_high));
       end
     end
+
+    // c01 and c21 are held at the ends of their range
+    if (name == "limits" && (live[0 +: 10] != 10'h200 || live[50 +: 10] != 10'h1FF))
+      fail($sformatf("c01 %0d and c21 %0d off their limits", $signed(live[0 +: 10]), $signed(live[50 +: 10])));
 
     start_rclk(random_phase());
     adapt_cfg[7] = 1'b0;
@@ -909,15 +941,16 @@ module rxmd_lane_tb;
     default_set[230 +: 10] = 10'd64;
     write_shadow(default_set);
     start_rclk(random_phase());
-    lane_up();
-    core_cycles(50);
-    freeze(40);
-    core_cycles(5);
-    read_live_set(live);
-    if (live != default_set) begin
-      show_set("live set:", live);
-      fail("live set differs from the reloaded default set");
+    expect_live_set(default_set, "live set differs from the reloaded default set");
+
+    // bytes offered with coef_we low must leave the shadow as it is
+    lane_down();
+    for (int address = 0; address < 32; address++) begin
+      coef_addr = 5'(address);
+      coef_wdata = 8'($urandom);
+      core_cycles(1);
     end
+    expect_live_set(default_set, "shadow changed by bytes without coef_we");
   endtask
 
   // directed samples on and just below the D, GP and GN thresholds of every
@@ -1130,8 +1163,9 @@ module rxmd_lane_tb;
       end
       "symrot": run_symrot();
       "overrun": run_overrun();
-      "coef_fixed": run_vector(1'b0);
-      "adapt_exact": run_vector(1'b1);
+      "coef_fixed": run_vector("fixed", 8'h00, FIXED_ROTATION, FIXED_WORDS, 0);
+      "adapt_exact": run_vector("adapt", ADAPT_CFG, ADAPT_ROTATION, ADAPT_WORDS, ADAPT_COEF_FIRST);
+      "adapt_limits": run_vector("limits", LIMITS_CFG, LIMITS_ROTATION, LIMITS_WORDS, 0);
       "resets": run_resets();
       "dfe_edges": run_dfe_edges();
       "scan_clock": run_scan_clock();

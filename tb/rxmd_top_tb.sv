@@ -137,6 +137,7 @@ module rxmd_top_tb;
   logic [35:0] stream [0:LANES*STREAM_SYMBOLS-1];
   logic [63:0] fixed_sets [0:4*LANES-1];
   logic [63:0] limit_sets [0:4*LANES-1];
+  logic [63:0] pinned_sets [0:4*LANES-1];
 
   function automatic int wrap_symbol(input longint position);
     return int'(((position % STREAM_SYMBOLS) + STREAM_SYMBOLS) % STREAM_SYMBOLS);
@@ -729,11 +730,11 @@ module rxmd_top_tb;
     rst_n = 1'b1;
   endtask
 
-  // adaptation off and the given load set on every lane, then a retrain so
-  // that every lane starts from exactly that set
-  task automatic restart_lanes_fixed(input int load_set, input int save_set);
+  // adaptation off (or as given per lane) and the given load set on every
+  // lane, then a retrain so that every lane starts from exactly that set
+  task automatic restart_lanes_fixed(input int load_set, input int save_set, input logic [63:0] adapt_cfgs = '0);
     for (int lane = 0; lane < LANES; lane++)
-      apb_write(ADDR_LANE_CFG + 12'(4 * lane), 32'(load_set << 8) | 32'(save_set << 12));
+      apb_write(ADDR_LANE_CFG + 12'(4 * lane), 32'(load_set << 8) | 32'(save_set << 12) | 32'(adapt_cfgs[8*lane +: 8]));
     stream_checking = 1'b0;
     apb_write(ADDR_RETRAIN, 32'hFF);
     wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
@@ -1084,6 +1085,42 @@ module rxmd_top_tb;
     wait_status(32'h0003_FFFF, 32'h0003_FFFF, 2000.0);
 
     retrain_in_test_mode();
+    retrain_during_bringup();
+  endtask
+
+  // with rclk6 and rclk7 stopped, lanes 6 and 7 cannot leave release, so a
+  // save written during bring-up waits for its acknowledge, and the retrain
+  // written just before it must cancel it once the lane reaches release and
+  // start over
+  task automatic retrain_during_bringup();
+    logic [63:0] word;
+    int alignments;
+    step("retrain and save of lanes 6 and 7 during bring-up, their rclk stopped");
+    stream_gap_allowed = 1'b0;
+    alignments = stream_alignments;
+    lane_clock_on[6] = 1'b0;
+    lane_clock_on[7] = 1'b0;
+    pulse_rst_n(100.0);
+    apb_write(ADDR_RETRAIN, 32'hC0);
+    apb_write(ADDR_SAVE, 32'hC0);
+    for (int lane = 6; lane < 8; lane++) begin
+      apb_write(ADDR_LANE_CFG + 12'(4 * lane), 32'h0000_707C);
+      store_write(store_address(lane, 7, 0), 64'h0123_4567_89AB_CDEF);
+    end
+    wait_ns(1000.0);
+    expect_register(ADDR_SAVE, 32'h00, "SAVE after the retrains of lanes 6 and 7 reached release");
+    expect_register(ADDR_RETRAIN, 32'hC0, "RETRAIN with rclk6 and rclk7 stopped");
+    lane_clock_on[6] = 1'b1;
+    lane_clock_on[7] = 1'b1;
+    wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
+    expect_register(ADDR_SAVE, 32'h00, "SAVE after lanes 6 and 7 came up");
+    for (int lane = 6; lane < 8; lane++) begin
+      store_read(store_address(lane, 7, 0), word);
+      if (word != 64'h0123_4567_89AB_CDEF)
+        fail($sformatf("set 7 of lane %0d reads %016h, the cancelled save wrote it", lane, word));
+    end
+    wait_realigned(alignments + 1, 4000.0);
+    wait_stream_words(stream_checked + 300, 1000.0);
   endtask
 
   // in test mode every flop runs on scan_clk and no reset synchronizer is
@@ -1340,10 +1377,69 @@ module rxmd_top_tb;
     else
       fail($sformatf("save met by a retrain left %064h", saved));
 
+    save_cancelled_by_retrain(set_a);
+    retrain_behind_save(set_a, set_b, mask);
+
     // W1S bits written while running are ignored, FROZEN falls after a save
     expect_register(ADDR_FROZEN, 32'h0, "FROZEN");
     wait_realigned(stream_alignments, 3000.0);
     wait_stream_words(stream_checked + 200, 2000.0);
+  endtask
+
+  // with rclk6 stopped the freeze is never acknowledged, so the save waits
+  // until the retrain cancels it and the save set keeps its old contents
+  task automatic save_cancelled_by_retrain(input logic [255:0] live);
+    logic [255:0] saved;
+    step("save of lane 6 with rclk6 stopped, then a retrain");
+    store_write_set(6, 5, ~live);
+    apb_write(ADDR_LANE_CFG + 12'd24, 32'h0000_5200);
+    lane_clock_on[6] = 1'b0;
+    apb_write(ADDR_SAVE, 32'h40);
+    wait_ns(300.0);
+    expect_register(ADDR_SAVE, 32'h40, "SAVE with rclk6 stopped");
+    expect_register(ADDR_FROZEN, 32'h00, "FROZEN with rclk6 stopped");
+    apb_write(ADDR_RETRAIN, 32'h40);
+    wait_register_zero(ADDR_SAVE, 32'hFF, 1000.0, "SAVE after the retrain");
+    expect_register(ADDR_RETRAIN, 32'h40, "RETRAIN with rclk6 stopped");
+    lane_clock_on[6] = 1'b1;
+    wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
+    store_read_set(6, 5, saved);
+    if (saved != ~live)
+      fail($sformatf("cancelled save of lane 6 left %064h", saved));
+    apb_write(ADDR_LANE_CFG + 12'd24, 32'h0000_3200);
+  endtask
+
+  // lanes 0 to 6 are served first, so lane 7 holds its freeze acknowledge
+  // for several hundred cycles, and the retrain written meanwhile must wait
+  // for the whole save before the lane goes down and loads set B
+  task automatic retrain_behind_save(input logic [255:0] live, input logic [255:0] next, input logic [255:0] mask);
+    logic [255:0] saved;
+    logic [31:0] status;
+    logic [31:0] busy;
+    step("retrain of lane 7 behind its acknowledged save");
+    store_write_set(7, 4, next);
+    store_write_set(7, 5, ~live);
+    apb_write(ADDR_LANE_CFG + 12'd28, 32'h0000_5400);
+    apb_write(ADDR_SAVE, 32'hFF);
+    apb_write(ADDR_RETRAIN, 32'h80);
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_SAVE, busy);
+    $display("SAVE %02h and STATUS %08h after the retrain request", busy[7:0], status);
+    if (busy[7] && !status[7])
+      fail($sformatf("lane 7 down (STATUS %08h) while its acknowledged save runs", status));
+    wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+    wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
+    store_read_set(7, 5, saved);
+    if ((saved & mask) != (live & mask))
+      fail($sformatf("lane 7 saved %064h behind a retrain, its live set was %064h", saved, live));
+
+    apb_write(ADDR_LANE_CFG + 12'd28, 32'h0000_6400);
+    apb_write(ADDR_SAVE, 32'h80);
+    wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+    store_read_set(7, 6, saved);
+    if ((saved & mask) != (next & mask))
+      fail($sformatf("lane 7 live set %064h after the retrain, %064h loaded", saved, next));
+    apb_write(ADDR_LANE_CFG + 12'd28, 32'h0000_3200);
   endtask
 
   task automatic run_invalid();
@@ -1384,6 +1480,7 @@ module rxmd_top_tb;
       fail("no designed invalid word reached the stream");
 
     run_limit();
+    run_pinned();
   endtask
 
   // lane 1 decouples into saturation, lane 6 compares off the 8-level grid
@@ -1411,6 +1508,54 @@ module rxmd_top_tb;
     expect_no_overrun(8'hFF);
   endtask
 
+  // lanes 2 and 6 adapt, and every vote either pushes a term past its limit
+  // (c01 and c21 of lane 2) or cancels within the word (the levels of lane
+  // 6, whose strong mode 0 symbols sit exactly on EP), so the live sets stay
+  // as loaded
+  task automatic run_pinned();
+    logic [255:0] loaded;
+    logic [255:0] saved;
+    logic [255:0] mask;
+    int lane;
+    step("pinned case, lane 2 adapts its matrix and lane 6 its levels");
+    stream_checking = 1'b0;
+    load_case("clean");
+    $readmemh("tests/cases/top_pinned_lane2.hex", stream, 2 * STREAM_SYMBOLS, 3 * STREAM_SYMBOLS - 1);
+    $readmemh("tests/cases/top_pinned_lane6.hex", stream, 6 * STREAM_SYMBOLS, 7 * STREAM_SYMBOLS - 1);
+    // set 5 of the other lanes still holds the default fill
+    for (int index = 0; index < 4; index++) begin
+      store_write(store_address(2, 5, index), pinned_sets[8 + index]);
+      store_write(store_address(6, 5, index), pinned_sets[24 + index]);
+    end
+    restart_lanes_fixed(5, 6, 64'h0046_0000_0008_0000);
+    wait_realigned(stream_alignments + 1, 3000.0);
+    wait_stream_words(stream_checked + STREAM_WORDS + 50, 2000.0);
+
+    step("lanes 2 and 6 frozen and saved");
+    apb_write(ADDR_LANE_CFG + 12'd8, 32'h0000_6588);
+    apb_write(ADDR_LANE_CFG + 12'd24, 32'h0000_65C6);
+    wait_register_zero(ADDR_FROZEN, 32'h44, 2000.0, "FROZEN bits 2 and 6 inverted", 1'b1);
+    apb_write(ADDR_SAVE, 32'h44);
+    wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+    for (int side = 0; side < 2; side++) begin
+      lane = side ? 6 : 2;
+      for (int index = 0; index < 4; index++)
+        loaded[64*index +: 64] = pinned_sets[4 * lane + index];
+      store_read_set(lane, 6, saved);
+      // c02, c10, c12 and c20 of lane 2 adapt from zero and may drift a few steps
+      mask = '1;
+      if (lane == 2)
+        mask[10 +: 40] = '0;
+      if ((saved & mask) != (loaded & mask))
+        fail($sformatf("lane %0d saved %064h after adapting from %064h", lane, saved, loaded));
+      if (lane == 2)
+        $display("pinned case: lane 2 c02 c10 c12 c20 at %0d %0d %0d %0d", $signed(saved[10 +: 10]),
+                 $signed(saved[20 +: 10]), $signed(saved[30 +: 10]), $signed(saved[40 +: 10]));
+    end
+    wait_stream_words(stream_checked + 100, 1000.0);
+    expect_no_overrun(8'hFF);
+  endtask
+
   task automatic run_fixed();
     logic [255:0] saved;
     logic [255:0] loaded;
@@ -1434,6 +1579,19 @@ module rxmd_top_tb;
       loaded = {fixed_sets[4*lane+3], fixed_sets[4*lane+2], fixed_sets[4*lane+1], fixed_sets[4*lane]};
       if ((saved & mask) != (loaded & mask))
         fail($sformatf("lane %0d saved %064h, loaded %064h", lane, saved, loaded));
+    end
+    // with adaptation off every bit reads back as loaded, spare bits and
+    // absent taps too, and a second save must not differ from the first
+    for (int lane = 0; lane < LANES; lane += 2) begin
+      apb_write(ADDR_LANE_CFG + 12'(4 * lane), 32'h0000_3100);
+      apb_write(ADDR_SAVE, 32'(1 << lane));
+      wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+      loaded = {fixed_sets[4*lane+3], fixed_sets[4*lane+2], fixed_sets[4*lane+1], fixed_sets[4*lane]};
+      for (int set = 2; set < 4; set++) begin
+        store_read_set(lane, set, saved);
+        if (saved != loaded)
+          fail($sformatf("lane %0d set %0d reads %064h, loaded %064h", lane, set, saved, loaded));
+      end
     end
     wait_stream_words(stream_checked + 2 * STREAM_WORDS + 50, 4000.0);
     $display("%0d aligned words checked, %0d of them differ from what was sent", stream_checked, designed_words);
@@ -1502,6 +1660,75 @@ module rxmd_top_tb;
     corrupt_lane = -1;
     wait_realigned(alignments + 1, 3000.0);
     wait_stream_words(stream_checked + 300, 1000.0);
+
+    all_clocks_stop();
+    skew_beyond_hold();
+  endtask
+
+  // no lane has a word for 12 cycles, so the idle timer alone drops the alignment
+  task automatic all_clocks_stop();
+    logic [31:0] drops;
+    int alignments;
+    step("every rclk stopped for 200 ns");
+    apb_read(ADDR_ALIGN_DROPS, drops);
+    alignments = stream_alignments;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_clock_on[lane] = 1'b0;
+    wait_ns(200.0);
+    for (int lane = 0; lane < LANES; lane++)
+      lane_clock_on[lane] = 1'b1;
+    wait_realigned(alignments + 1, 3000.0);
+    expect_register(ADDR_ALIGN_DROPS, drops + 1, "ALIGN_DROPS after every rclk stopped");
+    expect_no_overrun(8'hFF);
+    wait_stream_words(stream_checked + 300, 1000.0);
+
+    apb_write(ADDR_ALIGN_DROPS, 32'hFFFF_FFFF);
+    expect_register(ADDR_ALIGN_DROPS, 32'd0, "ALIGN_DROPS after the clear");
+  endtask
+
+  // lane 5 about twelve words behind lane 1: every hold runs out and no word
+  // may leave, and the lanes that were held gain more words than they lose
+  // between markers, so some of them overrun outside alignment
+  task automatic skew_beyond_hold();
+    logic [31:0] data;
+    logic [31:0] overrun;
+    int accepted;
+    int alignments;
+    step("lane 5 skewed beyond the hold bound");
+    // the slip itself shows only at the next marker, so the words up to
+    // there are not checked
+    stream_checking = 1'b0;
+    lane_skew[5] = bench_skews[5] - 44;
+    wait_ns(1500.0);
+    accepted = stream_accepted;
+    for (int index = 0; index < 10; index++) begin
+      apb_read(ADDR_STATUS, data);
+      if (data[16])
+        fail($sformatf("STATUS %08h with lane 5 skewed beyond the hold bound", data));
+      wait_ns(200.0);
+    end
+    if (stream_accepted != accepted)
+      fail($sformatf("%0d words left with lane 5 skewed beyond the hold bound", stream_accepted - accepted));
+    apb_read(ADDR_OVERRUN, overrun);
+    $display("OVERRUN %02h with lane 5 skewed beyond the hold bound", overrun[7:0]);
+
+    step("lane 5 back in skew");
+    stream_state = STREAM_WAIT_MARKER;
+    stream_gap_pending = -1;
+    stream_checking = 1'b1;
+    alignments = stream_alignments;
+    lane_skew[5] = bench_skews[5];
+    wait_realigned(alignments + 1, 3000.0);
+    wait_stream_words(stream_checked + 300, 1000.0);
+    apb_read(ADDR_OVERRUN, overrun);
+    if (overrun[7:0] == 8'h00)
+      fail("no lane overran while the holds ran out");
+    apb_write(ADDR_OVERRUN, {24'h0, ~overrun[7:0]});
+    expect_register(ADDR_OVERRUN, overrun, "OVERRUN after a write of the clear bits");
+    apb_write(ADDR_OVERRUN, overrun);
+    expect_register(ADDR_OVERRUN, 32'd0, "OVERRUN after the clear");
+    wait_stream_words(stream_checked + 300, 1000.0);
+    expect_no_overrun(8'hFF);
   endtask
 
   initial begin
@@ -1516,6 +1743,7 @@ module rxmd_top_tb;
     end
     $readmemh("tests/cases/top_fixed_sets.hex", fixed_sets);
     $readmemh("tests/cases/top_limit_sets.hex", limit_sets);
+    $readmemh("tests/cases/top_pinned_sets.hex", pinned_sets);
     if (!$value$plusargs("run=%s", run_name))
       run_name = "workload";
     void'($value$plusargs("seed=%d", seed));

@@ -296,6 +296,8 @@ def main():
 
     write_lane_cases(generator, ffe_taps, note, arguments.seed)
     write_edge_cases(np.random.default_rng(arguments.seed + 300), ffe_taps, note)
+    write_limits_case(np.random.default_rng(arguments.seed + 400), ffe_taps, note)
+    write_pinned_case(streams, ffe_taps, note)
 
 
 # decoupling saturation on lane 1 and compares off the 8-level grid on lane 6
@@ -678,6 +680,162 @@ def write_edge_cases(generator, ffe_taps, note):
     write_hex("lane_edges_expect.hex", expect_out, 4, note + " rotation 0")
     write_hex("lane_edges_shadow.hex", shadows, 64, note)
 
+
+# accumulators held at their limits
+
+LIMITS_WORDS = 400
+LIMITS_CFG = 0x48 | 4
+LIMITS_ROTATION = 2
+LIMITS_START = 480
+LIMITS_MAIN = 0.5
+LIMITS_CONVERSION = 1.0625
+LIMITS_SPARE = 0x69C3
+
+
+def limits_channel():
+    """Mode 1 leaks into modes 0 and 2 at about twice their own level, with
+    opposite signs, which is more than the decoupling terms can take out."""
+    from channel import HADAMARD
+    modes = np.diag([1.0, LIMITS_MAIN, LIMITS_MAIN, LIMITS_MAIN])
+    modes[1, 2] = LIMITS_CONVERSION
+    modes[3, 2] = -LIMITS_CONVERSION
+    return Channel({0: 1.0}, HADAMARD.T @ modes @ HADAMARD / 4.0)
+
+
+def clamped_run(lane, words):
+    """Model run that also counts the accumulator updates that sat16 clamps,
+    high and low."""
+    clamps = []
+    plain = rx.saturate
+
+    def watched(value, bits):
+        if bits == 16 and value != plain(value, bits):
+            clamps.append(value > 0)
+        return plain(value, bits)
+
+    rx.saturate = watched
+    try:
+        result = lane.run(words)
+    finally:
+        rx.saturate = plain
+    return result, clamps.count(True), clamps.count(False)
+
+
+def write_limits_case(generator, ffe_taps, note):
+    """c01 and c21 start near their limits and adapt into them, so that both
+    arms of the accumulator saturation are taken, the decisions staying right."""
+    symbols = generator.integers(0, 8, 4 * (LIMITS_WORDS + 1))
+    samples = limits_channel().samples(symbols, cyclic=False)
+    coefs = rx.default_set()
+    coefs[rx.MATRIX_INDEX[(0, 1)]] = -LIMITS_START
+    coefs[rx.MATRIX_INDEX[(2, 1)]] = LIMITS_START
+    coefs = fill_absent(coefs, ffe_taps, ABSENT_PATTERN[::-1])
+    words = words_from_symbols(samples, 0)
+    result, high, low = clamped_run(rx.LaneModel(coefs, LIMITS_CFG, ffe_taps), words)
+    if not high or not low:
+        raise SystemExit("limits case clamps {} high and {} low".format(high, low))
+    if result.symbols() != list(symbols[:len(result.symbols())]):
+        raise SystemExit("limits case decides against the sent symbols")
+    write_lane_case("limits", words, result, LIMITS_ROTATION, rx.pack_set(coefs, LIMITS_SPARE), note)
+    write_hex("lane_limits_coef.hex", [rx.pack_set(snapshot) for snapshot in result.snapshots], 60,
+              note + " live set after the votes of word 0 + line, {} clamps high and {} low".format(high, low))
+
+
+# top: coefficients that adapt and must stay where they are loaded
+
+PINNED_SATURATE_LANE = 2
+PINNED_SATURATE_CFG = 0x08
+PINNED_LEVEL_LANE = 6
+PINNED_LEVEL_CFG = 0x46
+PINNED_LEVEL = 72
+
+
+def pinned_saturate_samples(symbols):
+    """Modes at +/-32 with mode 1 leaking +72 into mode 0 and -72 into mode 2.
+    c01 at -512 and c21 at +511 take out all but 8 of the leak, so every
+    symbol is decided as sent, and the residue votes both terms further out
+    in every word."""
+    signs = np.stack([np.where((np.asarray(symbols) >> bit) & 1, 1, -1) for bit in range(3)], axis=-1)
+    modes = 32 * signs
+    modes[:, 0] += 72 * signs[:, 1]
+    modes[:, 2] -= 72 * signs[:, 1]
+    return pinned_wires(modes)
+
+
+def pinned_level_samples(symbols):
+    """Odd symbols are strong and even ones weak, so any four symbols in a
+    row hold two of each and the level votes cancel in every word.  Strong
+    mode 0 symbols with b0 = 1 sit exactly on their EP threshold."""
+    signs = np.stack([np.where((np.asarray(symbols) >> bit) & 1, 1, -1) for bit in range(3)], axis=-1)
+    strong = (np.arange(len(symbols)) % 2 == 1)[:, None]
+    modes = np.where(strong, 80, 56) * signs
+    modes[:, 0] = np.where(strong[:, 0] & (signs[:, 0] > 0), PINNED_LEVEL, modes[:, 0])
+    return pinned_wires(modes)
+
+
+def pinned_wires(modes):
+    from channel import HADAMARD
+    samples = (modes @ HADAMARD[1:].astype(np.int64)) // 4
+    if np.abs(samples).max() > 63 or rx.hadamard(samples)[1].any():
+        raise SystemExit("pinned samples leave the 7-bit range or the common-mode window")
+    if (rx.hadamard(samples)[0] != modes).any():
+        raise SystemExit("pinned samples do not give the planned modes")
+    return samples
+
+
+def pinned_sets():
+    saturate = rx.default_set()
+    saturate[rx.MATRIX_INDEX[(0, 1)]] = -512
+    saturate[rx.MATRIX_INDEX[(2, 1)]] = 511
+    level = rx.default_set()
+    for mode in range(3):
+        saturate[rx.level_index(mode)] = 32
+        level[rx.level_index(mode)] = PINNED_LEVEL
+    # the other four matrix terms of lane 2 adapt freely from zero
+    free = [rx.MATRIX_INDEX[pair] for pair in ((0, 2), (1, 0), (1, 2), (2, 0))]
+    return {PINNED_SATURATE_LANE: (saturate, PINNED_SATURATE_CFG, free),
+            PINNED_LEVEL_LANE: (level, PINNED_LEVEL_CFG, [])}
+
+
+def check_pinned(label, samples, symbols, coefs, adapt_cfg, free, ffe_taps, starts=(0, 1, 2, 3, 101, 250, 333, 402)):
+    """Wherever the lane starts, decisions are clean and the live set keeps
+    the loaded values, but for the terms in free, which drift by a few steps."""
+    fixed = [index for index in range(rx.COEF_COUNT) if index not in free]
+    for start in starts:
+        rolled = np.roll(samples, -start, axis=0)
+        words = words_from_symbols(np.concatenate([rolled, rolled, rolled]), 0)
+        result = rx.LaneModel(coefs, adapt_cfg, ffe_taps).run(words)
+        expected = list(np.roll(symbols, -start)) * 3
+        if result.symbols() != expected[:len(result.symbols())] or any(result.invalid):
+            raise SystemExit("pinned {}: start {} is not decided clean".format(label, start))
+        for snapshot in result.snapshots:
+            if any(snapshot[index] != coefs[index] for index in fixed):
+                raise SystemExit("pinned {}: start {} moves the live set".format(label, start))
+            if any(abs(snapshot[index] - coefs[index]) > 4 for index in free):
+                raise SystemExit("pinned {}: start {} lets a free term drift".format(label, start))
+
+
+def write_pinned_case(streams, ffe_taps, note):
+    """Only the two lanes that differ from the clean case are written, in the
+    layout of the top cases."""
+    samplers = {PINNED_SATURATE_LANE: pinned_saturate_samples, PINNED_LEVEL_LANE: pinned_level_samples}
+    sets = pinned_sets()
+    for lane, sampler in samplers.items():
+        symbols = streams[lane]
+        samples = sampler(symbols)
+        coefs, adapt_cfg, free = sets[lane]
+        check_pinned("lane {}".format(lane), samples, symbols, coefs, adapt_cfg, free, ffe_taps)
+        values = []
+        for index in range(STREAM_SYMBOLS):
+            value = pack_symbol_samples(samples[index])
+            value |= int(symbols[index]) << 28
+            value |= int(symbols[index]) << 32
+            values.append(value)
+        write_hex("top_pinned_lane{}.hex".format(lane), values, 9, note)
+    set_words = []
+    for lane in range(LANES):
+        set_words += rx.set_words(rx.pack_set(sets[lane][0] if lane in sets else rx.default_set()))
+    write_hex("top_pinned_sets.hex", set_words, 16, "lane k set words at 4k .. 4k+3")
 
 if __name__ == "__main__":
     main()
