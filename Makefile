@@ -14,15 +14,15 @@ LANE_RESULTS = $(CURDIR)/build/orfs/results/asap7/rxmd_lane/base
 LANE_LOGS = $(CURDIR)/build/orfs/logs/asap7/rxmd_lane/base
 LANE_REPORTS = $(CURDIR)/build/orfs/reports/asap7/rxmd_lane/base
 
-.PHONY: signoff scan-shift-lane scan-shift-top ci ci-function ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane finish-lane early-lane picture-lane
+.PHONY: signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing clock-report gray-report xprop ci ci-function ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane finish-lane early-lane picture-lane
 
 # CI: sign-off's function checks beside the physical chain
 ci:
 	$(MAKE) --no-print-directory -j2 ci-function ci-physical
 
 ci-function:
-	signoff run signoff/rxmd_lane.toml --only lock,design,bench,mutants --out build/ci/lane-function
-	signoff run signoff/rxmd_top.toml --only lock,design,bench,mutants --out build/ci/top-function
+	signoff run signoff/rxmd_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/lane-function
+	signoff run signoff/rxmd_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-function
 
 ci-physical:
 	$(MAKE) --no-print-directory ci-flow
@@ -32,6 +32,7 @@ ci-physical:
 	$(MAKE) --no-print-directory place-top
 	$(MAKE) --no-print-directory early-top
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-test-controls-placed
 
 # lane stages
 synth-lane:
@@ -45,6 +46,12 @@ place-lane:
 
 cts-lane:
 	$(LANE) cts
+	$(MAKE) --no-print-directory shift-hold-lane
+
+# hold under the shift constraints, on the clock tree database
+shift-hold-lane:
+	cp constraints/rxmd_lane_shift.sdc $(LANE_RESULTS)/4_cts_shift.sdc
+	SHIFT_SDC_NAME=4_cts_shift.sdc $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 route-lane:
 	$(LANE) route
@@ -86,7 +93,7 @@ early-top:
 # Full build from a clean checkout to GDS at both levels, then sign-off and the own checks.
 # Every step runs even when an earlier check fails, and the target fails at the end if any did.
 SIGNOFF_OUT = $(CURDIR)/build/signoff-run
-OWN_CHECKS = check-floorplan scan-shift-lane scan-shift-top
+OWN_CHECKS = check-floorplan-routed check-test-controls scan-shift-lane scan-shift-top flat-timing clock-report gray-report xprop
 
 scan-shift-lane:
 	scripts/scan_shift.sh lane
@@ -94,11 +101,30 @@ scan-shift-lane:
 scan-shift-top:
 	scripts/scan_shift.sh top
 
+# supply bumps as sign-off's feed points, written into signoff/rxmd_top_power.toml
+power-sources:
+	TOP_ODB=$(CURDIR)/build/orfs/results/asap7/rxmd_top/base/6_final.odb openroad -exit -no_init -threads 1 scripts/power_sources.tcl
+
+flat-timing:
+	scripts/timing_run flat threads=4
+
+clock-report:
+	scripts/timing_run clock
+
+gray-report:
+	scripts/timing_run gray
+
+xprop:
+	tests/xprop.sh
+
 signoff:
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory place-lane cts-lane
 	$(LANE) finish
 	$(MAKE) --no-print-directory abstract-lane
-	$(MAKE) --no-print-directory finish-top
+	$(MAKE) --no-print-directory place-top cts-top
+	$(TOP_ORFS) finish
+	$(MAKE) --no-print-directory power-sources
 	status=0; \
 	signoff run signoff/rxmd_lane.toml > $(SIGNOFF_OUT)/rxmd_lane.log 2>&1 || status=1; \
 	signoff run signoff/rxmd_top.toml > $(SIGNOFF_OUT)/rxmd_top.log 2>&1 || status=1; \

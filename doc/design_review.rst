@@ -88,9 +88,10 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - Clocks, ``test_mode``, ``scan_en`` and the chain ends are not
        registered at the lane boundary.
      - by construction in ``rxmd_lane`` (the ports go straight to the clock
-       mux and the scan flops). The CI check that no flop drives a scan
-       enable, a clock gate's test enable or a clock mux select, and a
-       shift simulation of both netlists, are not written yet.
+       mux and the scan flops). ``scripts/check_test_controls.tcl`` fails
+       when a flop drives a scan enable, a clock gate's test enable or a
+       clock mux select, and ``scripts/scan_shift.sh`` shifts a pattern
+       through every chain of both final netlists.
    * - DR-10
      - A core reset just after a register write is acknowledged lets
        ``apb_pready`` rise in the middle of the reset.
@@ -120,9 +121,9 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - serious
      - A retrain waits for a save that has its freeze acknowledge and
        cancels one that has not.
-     - top bench run ``apb_coef`` covers the cancel of a save that waits for
-       its acknowledge. A retrain that waits for an acknowledged save is not
-       tested yet.
+     - top bench run ``apb_coef``: a retrain of lane 7 written while its
+       acknowledged save is still served waits for it, and a save whose
+       acknowledge cannot come (``rclk6`` stopped) is cancelled by a retrain.
    * - R2-4
      - An early branch for the capture registers that avoids delay cells
        breaks the 80 ps skew limit, and one that meets it needs 220 ps of

@@ -262,6 +262,88 @@ proc chain_step {net} {
   return [list end ""]
 }
 
+# metal levels a wire or via shape touches, the same level twice for a segment
+proc levels {shape block_via} {
+  if {![$shape isVia]} {
+    set level [[$shape getTechLayer] getRoutingLevel]
+    return [list $level $level]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape $block_via]
+  }
+  list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]
+}
+
+proc describe {tech shape} {
+  lassign $shape low high x1 y1 x2 y2
+  set layers [[$tech findRoutingLayer $low] getName]
+  if {$high != $low} {
+    append layers "-[[$tech findRoutingLayer $high] getName] via"
+  }
+  return "$layers at [um $x1] [um $y1] [um $x2] [um $y2]"
+}
+
+# wire and via shapes of a net, routed and special, each {low high x1 y1 x2 y2}
+set wire_walker [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set wire_piece [odb::dbWirePathShape]
+
+proc net_shapes {net} {
+  global wire_walker wire_path wire_piece
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    $wire_walker begin $wire
+    while {[$wire_walker getNextPath $wire_path]} {
+      while {[$wire_walker getNextShape $wire_piece]} {
+        set shape [$wire_piece cget -shape]
+        lappend shapes [concat [levels $shape getVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      lappend shapes [concat [levels $sbox getBlockVia] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+  return $shapes
+}
+
+# Every net is walked once a level. Shapes inside the keep-out count on any net, while only
+# signal nets count above the routing layer, because the supply mesh goes up to M9.
+proc routing {block area keepout_top layer_top} {
+  set tech [[$block getDataBase] getTech]
+  set found [dict create nets 0 segments 0 vias 0 keepout {} over 0 above {}]
+  foreach net [$block getNets] {
+    set signal [expr {[$net getSigType] ni {POWER GROUND}}]
+    if {$signal && [$net getWire] ne "NULL"} {
+      dict incr found nets
+    }
+    set high ""
+    foreach shape [net_shapes $net] {
+      lassign $shape low top
+      if {$signal} {
+        dict incr found [expr {$low == $top ? "segments" : "vias"}]
+      }
+      if {$area ne "" && [overlaps [lrange $shape 2 5] $area]} {
+        if {$low <= $keepout_top} {
+          dict lappend found keepout "[$net getName] [describe $tech $shape]"
+        } else {
+          dict incr found over
+        }
+      }
+      if {$signal && $top > $layer_top && $high eq ""} {
+        set high "[$net getName] [describe $tech $shape]"
+      }
+    }
+    if {$high ne ""} {
+      dict lappend found above $high
+    }
+  }
+  return $found
+}
+
 proc signal_bterms {block} {
   lmap bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} continue
@@ -364,6 +446,25 @@ foreach level [dict keys $blocks] {
     }
   }
 
+  # routed wires for the keep-out and layer checks
+  unset -nocomplain routed
+  check $level routing {
+    set tech [[$block getDataBase] getTech]
+    set area [expr {$level eq "top" ? [keepout $block] : ""}]
+    set routed [routing $block $area [[$tech findLayer M7] getRoutingLevel] \
+      [[$tech findLayer [dict get $limits layer $level]] getRoutingLevel]]
+    set expected [expr {[regexp {(5_route|6_final)[^/]*$} [dict get $paths $level]] || \
+      ([info exists ::env(EXPECT_ROUTING)] && $::env(EXPECT_ROUTING))}]
+    set counts "[dict get $routed nets] signal nets routed, [dict get $routed segments] segments and [dict get $routed vias] vias"
+    if {[dict get $routed nets]} {
+      verdict $level routing 1 $counts
+    } elseif {$expected} {
+      verdict $level routing 0 "no routed wires in a routed database"
+    } else {
+      info_line $level routing "no routed wires, placed database"
+    }
+  }
+
   # keep-out
   if {$level eq "top"} {
     check $level keep-out {
@@ -404,33 +505,12 @@ foreach level [dict keys $blocks] {
       if {[llength $intruders]} {
         lappend problems "[llength $intruders] instances inside, first [lindex $intruders 0]"
       }
-      set shape [odb::dbShape]
-      set wires 0
-      foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL" && [overlaps [box $wire] $area]} {
-          for {set id 0} {$id < [$wire length]} {incr id} {
-            if {[catch {$wire getShape $id $shape}] || [$shape isVia]} {
-              continue
-            }
-            if {[[$shape getTechLayer] getRoutingLevel] <= 7 && [overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $area]} {
-              incr wires
-            }
-          }
-        }
-        foreach swire [$net getSWires] {
-          foreach sbox [$swire getWires] {
-            if {[$sbox getTechLayer] ne "NULL" && [[$sbox getTechLayer] getRoutingLevel] <= 7 && [overlaps [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] $area]} {
-              incr wires
-            }
-          }
-        }
-      }
-      if {$wires} {
-        lappend problems "$wires wire shapes on M1 to M7 inside"
+      set inside [dict get $routed keepout]
+      if {[llength $inside]} {
+        lappend problems "[llength $inside] shapes on M1 to M7 inside, first [lindex $inside 0]"
       }
       verdict $level keep-out [expr {![llength $problems]}] \
-        [expr {[llength $problems] ? [join $problems ", "] : "[um $kx1] [um $ky1] [um $kx2] [um $ky2] um, empty on M1 to M7"}]
+        [expr {[llength $problems] ? [join $problems ", "] : "[um $kx1] [um $ky1] [um $kx2] [um $ky2] um, no instance, wire or via on M1 to M7, [dict get $routed over] shapes above"}]
     }
   }
 
@@ -636,22 +716,10 @@ foreach level [dict keys $blocks] {
         }
       }
     }
-    set shape [odb::dbShape]
-    foreach net [$block getNets] {
-      set wire [$net getWire]
-      if {$wire eq "NULL"} {
-        continue
-      }
-      for {set id 0} {$id < [$wire length]} {incr id} {
-        if {![catch {$wire getShape $id $shape}] && ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $level_number} {
-          lappend high [$net getName]
-          break
-        }
-      }
-    }
-    set ok [expr {$setting eq $wanted && ![llength $high]}]
-    verdict $level layers $ok [expr {$ok ? "MAX_ROUTING_LAYER $setting, no pin or wire above it" : \
-      "MAX_ROUTING_LAYER $setting (wanted $wanted), [llength $high] pins or nets above $wanted"}]
+    set above [dict get $routed above]
+    set ok [expr {$setting eq $wanted && ![llength $high] && ![llength $above]}]
+    verdict $level layers $ok [expr {$ok ? "MAX_ROUTING_LAYER $setting, no pin, signal wire or via above it" : \
+      "MAX_ROUTING_LAYER $setting (wanted $wanted), [llength $high] pins and [llength $above] signal nets above $wanted[expr {[llength $above] ? ", first [lindex $above 0]" : ""}]"}]
   }
 
   # threshold voltage mix

@@ -89,3 +89,8 @@ scheme = "other"
 from = ["u_datapath.u_adapt.g_coefficient[*].g_absent.kept", "u_datapath.u_adapt.g_coefficient[*].g_adapt.acc"]
 to = ["u_shadow.rdata"]
 reason = "the live coefficients are read back only after adapt_frozen has acknowledged a freeze, when they no longer change"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the next, added when the chains are stitched"

@@ -1,4 +1,4 @@
-include = "signoff/rxmd_top.limits.toml"
+include = ["signoff/rxmd_top.limits.toml", "signoff/rxmd_top_power.toml"]
 design = "designs/rxmd_top.json"
 
 [files]
@@ -50,3 +50,54 @@ output_ns = [0.0, 3.0]
 [[timing.port]]
 name = ["core_clk", "rst_n", "pclk", "presetn", "rclk*", "scan_clk", "scan_en", "test_mode"]
 driver = "BUFx2_ASAP7_75t_R"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches where a scan chain leaves a lane or passes from pclk to core_clk, added when the chains are stitched"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+# clock-domain crossings at the top, those inside the lanes are listed in rxmd_lane.toml
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "the apb request toggles into core_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset.stage"]
+reason = "presetn clears the pclk reset synchronizer at once and is released on pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb.u_core_reset_sync.stage1", "u_core_reset.u_request_sync.stage1"]
+reason = "rst_n enters two-stage synchronizers on pclk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.write", "u_apb.wdata", "u_apb.address"]
+to = ["u_regs.access_write", "u_regs.access_wdata", "u_regs.access_address"]
+reason = "the access is taken by core_clk only when the synchronized request toggles, and the bridge holds it until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.apb_acknowledge"]
+reason = "the acknowledge toggles back into pclk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.apb_error", "u_regs.apb_rdata"]
+to = ["u_apb.pslverr", "u_apb.prdata"]
+reason = "read data and error are taken by pclk only when the synchronized acknowledge toggles, and core_clk holds them until the next request"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+reason = "the chain inputs feed the scan input of each lane's first flop, which is read only in shift mode when scan_clk clocks both sides"

@@ -39,3 +39,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr half \
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/pre_global_route.tcl
+
+# The kit has no antenna rules and no diode cell, so the repair after detailed routing finds nothing
+# to insert and only routes the whole block a second time.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_
            WORK_HOME=$(TOP_ROOT)/build/orfs FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) OR_SEED=$(OR_SEED) \
            DONT_USE_CELLS='$(DONT_USE_CELLS)' LANE_VIEWS=$(LANE_VIEWS)
 
-.PHONY: synth-top place-top finish-top top-% abstract-lane check-floorplan
+.PHONY: synth-top place-top cts-top shift-hold-top finish-top top-% abstract-lane check-floorplan check-test-controls check-test-controls-placed check-floorplan-routed
 
 synth-top:
 	$(TOP_ORFS) synth
@@ -32,7 +32,16 @@ place-top:
 	$(MAKE) -j1 --no-print-directory -f $(TOP_FLOW_DIR)/rules.mk $(TOP_PLAN)
 	$(TOP_ORFS) place
 
-finish-top: place-top
+cts-top: place-top
+	$(TOP_ORFS) cts
+	$(MAKE) -j1 --no-print-directory -f $(TOP_FLOW_DIR)/rules.mk shift-hold-top
+
+# hold under the shift constraints, on the clock tree database
+shift-hold-top:
+	cp $(TOP_ROOT)/constraints/rxmd_top_shift.sdc $(TOP_RESULTS)/4_cts_shift.sdc
+	SHIFT_SDC_NAME=4_cts_shift.sdc $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+
+finish-top: cts-top
 	$(TOP_ORFS) finish
 
 # any other ORFS target of the top, such as top-do-4_cts
@@ -40,13 +49,15 @@ top-%:
 	$(TOP_ORFS) $*
 
 # lane views from its final, clock-tree or placed database, one corner a session
+# the final stage writes no SDC of its own, so its views take the one from the fill step
+LANE_SDC_STAGE = $(if $(filter 6_final,$(LANE_STAGE)),6_1_fill,$(LANE_STAGE))
 LANE_STAGE = $(if $(wildcard $(TOP_LANE_RESULTS)/6_final.odb),6_final,$(if $(wildcard $(TOP_LANE_RESULTS)/4_cts.odb),4_cts,3_place))
 
 abstract-lane:
 	mkdir -p $(LANE_VIEWS)
 	for corner in slow typical fast; do \
 	  LANE_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LANE_VIEW_DIR=$(LANE_VIEWS) \
-	  LANE_ODB=$(TOP_LANE_RESULTS)/$(LANE_STAGE).odb LANE_SDC=$(TOP_LANE_RESULTS)/$(LANE_STAGE).sdc \
+	  LANE_ODB=$(TOP_LANE_RESULTS)/$(LANE_STAGE).odb LANE_SDC=$(TOP_LANE_RESULTS)/$(LANE_SDC_STAGE).sdc \
 	  LANE_SPEF=$(TOP_LANE_RESULTS)/$(LANE_STAGE).spef \
 	  openroad -exit -no_init -threads $(TOP_THREADS) -log $(LANE_VIEWS)/abstract_$$corner.log \
 	    $(TOP_FLOW_DIR)/lane_abstract.tcl || exit 1; \
@@ -54,3 +65,16 @@ abstract-lane:
 
 check-floorplan:
 	openroad -exit -no_init -threads $(TOP_THREADS) $(TOP_ROOT)/scripts/check_floorplan.tcl
+
+# no flop may drive a scan enable, a clock gate's test enable or a clock mux select
+check-test-controls:
+	LANE_LIB=$(LANE_VIEWS)/rxmd_lane_slow.lib \
+	  openroad -exit -no_init -threads 1 $(TOP_ROOT)/scripts/check_test_controls.tcl
+
+check-test-controls-placed:
+	LANE_ODB=$(TOP_LANE_RESULTS)/3_place.odb TOP_ODB=$(TOP_RESULTS)/3_place.odb LANE_LIB=$(LANE_VIEWS)/rxmd_lane_slow.lib \
+	  openroad -exit -no_init -threads 1 $(TOP_ROOT)/scripts/check_test_controls.tcl
+
+check-floorplan-routed:
+	LANE_ODB=$(TOP_LANE_RESULTS)/6_final.odb TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	  openroad -exit -no_init -threads $(TOP_THREADS) $(TOP_ROOT)/scripts/check_floorplan.tcl

@@ -238,6 +238,30 @@ foreach chain $chain_order {
   }
   set ordered [concat [lreplace $ordered $i $i] [list [lindex $ordered $i]]]
 
+  # nor may a lockup latch take the output of a first stage, so such a flop swaps places with
+  # the nearest earlier flop of its clock
+  for {set i 0} {$i < [llength $ordered] - 1} {incr i} {
+    set flop [lindex $ordered $i]
+    set clock [lindex $flop 1]
+    if {$clock eq [lindex $ordered [expr {$i + 1}] 1] || ![string match *_sync/stage1* [[lindex $flop 0] getName]]} {
+      continue
+    }
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      if {[lindex $ordered $j 1] ne $clock} {
+        set j -1
+        break
+      }
+      if {![string match *_sync/stage1* [[lindex $ordered $j 0] getName]]} {
+        break
+      }
+    }
+    if {$j < 0} {
+      error "scan chains: [[lindex $flop 0] getName] is the only flop of its clock before a lockup latch"
+    }
+    lset ordered $i [lindex $ordered $j]
+    lset ordered $j $flop
+  }
+
   # Placement buffers between the lane exit and the port are removed, because the port is
   # driven from the end of the top part now.
   set port_net [$port getNet]
