@@ -6,28 +6,7 @@ set paths [dict create \
 set configs [dict create lane $root/flow/rxmd_lane/config.mk top $root/flow/rxmd_top/config.mk]
 set limits [dict create lane_utilization 0.58 top_utilization 0.52 slvt 0.25 channel 12.0 \
   keepout {40.0 30.0} layer {lane M6 top M7}]
-set failures 0
-
-proc verdict {level name ok detail} {
-  global failures
-  if {$ok} {
-    puts [format "PASS  %-5s %-12s %s" $level $name $detail]
-  } else {
-    puts [format "FAIL  %-5s %-12s %s" $level $name $detail]
-    incr failures
-  }
-}
-
-proc info_line {level name detail} {
-  puts [format "INFO  %-5s %-12s %s" $level $name $detail]
-}
-
-# every check runs on its own, and one that cannot read what it needs fails
-proc check {level name body} {
-  if {[catch {uplevel 1 $body} message]} {
-    verdict $level $name 0 "cannot check: $message"
-  }
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc um {value} {
   format %.3f [expr {$value / double($::dbu)}]

@@ -8,25 +8,7 @@ set designs {lane rxmd_lane top rxmd_top}
 set variables {lane LANE_ODB top TOP_ODB}
 set mux_count {lane 1 top 2}
 set storage_roles {{Reg Clk to Q} {Reg Set/Clr} {Latch D to Q} {Latch En to Q} setup hold recovery removal}
-set failures 0
-
-proc verdict {level name ok detail} {
-  global failures
-  puts [format "%-4s  %-5s %-12s %s" [expr {$ok ? "PASS" : "FAIL"}] $level $name $detail]
-  if {!$ok} {
-    incr failures
-  }
-}
-
-proc info_line {level name detail} {
-  puts [format "INFO  %-5s %-12s %s" $level $name $detail]
-}
-
-proc check {level name body} {
-  if {[catch {uplevel 1 $body} message]} {
-    verdict $level $name 0 "cannot check: $message"
-  }
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 # the final database unless a path is given, earlier stages only when asked for
 proc database {level} {
