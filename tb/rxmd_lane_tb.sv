@@ -240,6 +240,7 @@ module rxmd_lane_tb;
   int peak_level = 0;
   int level_limit = 16;
   int read_reset_age = 0;
+  bit read_reset_seen = 1'b0;
   int words_read = 0;
   int check_mode = CHECK_NONE;
   bit allow_underflow = 1'b0;
@@ -257,16 +258,24 @@ module rxmd_lane_tb;
 
       if (read_reset_age >= 3 && (eb_valid || eb_level != 0))
         fail($sformatf("eb_valid %0b eb_level %0d while the read side is in reset", eb_valid, eb_level));
-      if (eb_valid && !pops[2])
-        fail("eb_valid without a request two cycles before");
-      if (!eb_valid && pops[2] && !allow_underflow)
-        fail("request returned nothing (underflow)");
-      if (eb_level > 16)
-        fail($sformatf("eb_level %0d above 16", eb_level));
-      if (eb_level > level_limit)
-        fail($sformatf("eb_level %0d above the limit %0d", eb_level, level_limit));
-      if (eb_level > peak_level)
-        peak_level = eb_level;
+
+      // the read side holds its power-up state until the first eb_rd_rst_n
+      // has passed the boundary register, so the output checks start there
+      if (read_reset_age >= 3)
+        read_reset_seen = 1'b1;
+      if (read_reset_seen) begin
+        if (eb_valid && !pops[2])
+          fail("eb_valid without a request two cycles before");
+        if (!eb_valid && pops[2] && !allow_underflow)
+          fail("request returned nothing (underflow)");
+        if (eb_level > 16)
+          fail($sformatf("eb_level %0d above 16", eb_level));
+        if (eb_level > level_limit)
+          fail($sformatf("eb_level %0d above the limit %0d", eb_level, level_limit));
+        if (eb_level > peak_level)
+          peak_level = eb_level;
+      end
+
       if (rclk_edges == quiet_edges)
         quiet_cycles++;
       else
