@@ -15,7 +15,12 @@ run                        level       stage reached   clock     WNS (ps)     TN
 ``lane-t1-place``          rxmd_lane   placement       rclk      -38.9        n/a       n/a       n/a  6,030 um2
                                                        core_clk  +102.7
 ``top-place``              rxmd_top    placement       core_clk  -14.5        -45.2     -21.0     n/a  1,859 um2
+``lane-route``             rxmd_lane   GDS, sign-off   all       -10.1        -10.1     -53.3     0    6,315 um2
 =========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
 
+The ``lane-route`` row gives sign-off's figures on the routed lane with
+extracted parasitics: the worst setup of every mode and corner, and the worst
+hold (shift mode, SS). Global routing had no overflow.
+
 Records: :doc:`lane_size` (the first three rows), :doc:`lane_place`,
-:doc:`top_place`.
+:doc:`top_place`, :doc:`lane_route`.

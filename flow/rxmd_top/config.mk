@@ -52,6 +52,8 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl
+
 # layout, the memories have no GDS of their own and the lanes come from their own run
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(LANE_GDS)
