@@ -74,3 +74,44 @@ Not checked in this run: flat timing and the clock and Gray-bus reports,
 which need the routed top. The utilization exceeds the 58% of the
 specification by 0.8 points, because the tree, the hold buffers and the repairs added
 4.7% to the cell area placed in run ``lane-t1-place``.
+
+Rebuild from the clock tree (run ``lane-rebuild``)
+--------------------------------------------------
+
+The placed database of ``lane-route`` was taken again from the clock tree
+stage with the two repairs above, in a work folder of its own so that the top
+kept the lane it was built against. ``make shift-hold-lane`` found 46
+endpoints at -61.5 ps with placement parasitics and inserted 61 buffers. Sign-off
+was run on the result with a copy of ``signoff/rxmd_lane.toml`` whose three
+file paths point to that folder, and with ``--record``.
+
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  gatesim      24 of 24 items passed
+    FAIL  slack        fail setup/func/SS: -0.008034 ns, u_datapath/u_adapt/taps[24]$_DFF_P_/QN to u_datapath/u_ffe/product[105]$_SDFF_PN0_/D; 1 of 6925 endpoints
+                       fail hold/shift/SS: -0.045553 ns, u_shadow/bytes[171]$_SDFFE_PN0P_/QN to u_datapath/u_adapt/g_coefficient[17].g_adapt.acc[7]$_DFFE_PP_/D; 213 of 6925 endpoints
+    SIGNOFF FAIL rxmd_lane (not signed off): 25 passed; failed: slack
+
+The scan_en slew is gone and the lane bench passes at gate level. Shift-mode
+hold is still missed at 213 endpoints: the repair at the clock tree stage saw
+the two trees with placement parasitics, and with the routed wires the rclk
+tree reached through the lane clock mux arrives later than estimated. The
+repair has to move after global routing, where the parasitics follow the
+wires. The setup miss of 8 ps is the same FFE product bit as before.
+
+==========================  ===============  ===============
+figure                      ``lane-route``   ``lane-rebuild``
+==========================  ===============  ===============
+setup, func, SS             -10.1 ps         -8.0 ps
+hold, func, SS / FF         +27.2 / +7.4 ps  +28.5 / +5.4 ps
+hold, shift, SS             -53.3 ps (226)   -45.6 ps (213)
+scan_en slew                71.4 ns          within limits
+cell area                   6,314.8 um2      6,387.5 um2
+utilization (sign-off)      58.8%            59.4%
+clock skew (sign-off)       111 ps           112 ps
+static IR drop              0.23%            0.24%
+sign-off checks passed      22               25
+==========================  ===============  ===============
+
+The top of run ``top-route`` uses the lane of ``lane-route``.
