@@ -133,7 +133,8 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
        balanced tree and again on the next rising edge, with no early
        branch and no loop cycle added.
      - lane timing at placement (``fe_sample`` setup and hold against the
-       rclk pin); the clock report of the routed lane is still to come.
+       rclk pin), and ``make clock-report`` on the routed top: at most
+       269 ps of rclk insertion from each lane's pin and 32.1 ps of skew.
    * - R2-5
      - Shifting a zero through the flop that drives a reset request clears
        a reset synchronizer and loses the pattern bits in it.

@@ -17,11 +17,13 @@ run                        level       stage reached   clock     WNS (ps)     TN
 ``top-place``              rxmd_top    placement       core_clk  -14.5        -45.2     -21.0     n/a  1,859 um2
 ``lane-route``             rxmd_lane   GDS, sign-off   all       -10.1        -10.1     -53.3     0    6,315 um2
 ``lane-rebuild``           rxmd_lane   GDS, sign-off   all       -8.0         -8.0      -45.6     0    6,388 um2
+``top-route``              rxmd_top    GDS, sign-off   all       -68.8        -1,646    -9.3      0    2,471 um2
 =========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
 
-The ``lane-route`` and ``lane-rebuild`` rows give sign-off's figures on the routed lane with
+The ``lane-route``, ``lane-rebuild`` and ``top-route`` rows give sign-off's figures on the routed lane with
 extracted parasitics: the worst setup of every mode and corner, and the worst
 hold (shift mode, SS). Global routing had no overflow.
 
 Records: :doc:`lane_size` (the first three rows), :doc:`lane_place`,
-:doc:`top_place`, :doc:`lane_route`.
+:doc:`top_place`, :doc:`lane_route`, :doc:`top_route`, :doc:`flat_timing`,
+:doc:`own_checks`.

@@ -13,32 +13,41 @@ markers, buffers the words in two register-file macros and sends a 96-bit
 valid/ready stream at 90 Gb/s. A third macro keeps eight coefficient sets per
 lane. Registers are on APB.
 
-![placed top](runs/rxmd_top_place.png)
+![routed top](runs/rxmd_top_route.png)
 
-The design is **not signed off**. Both levels are placed at the mission's
-clocks. Clock trees, routing, GDS and the full sign-off run are still to come,
-and the RTL is not frozen.
+The routed top: eight lanes (as abstracts) along the south edge, the centre
+column with the memories above the PLL keep-out, and the band along the north
+edge. runs/ holds the routed lane and the clock views of both levels.
+
+The design is **not signed off**. Both levels have been taken to GDS once and
+through a complete sign-off run (runs/lane_route.rst, runs/top_route.rst), and
+the misses stand in `signoff/pending` with their figures and causes.
+
+The RTL is frozen at commit `125bbbd`, the last that changed `rtl/`. The runs of this pass called for no RTL
+change, and every later change must cite a report, a review finding or a
+failing test.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk | 1.0 GHz | -14.5 ps worst setup at top placement (SS, 5% OCV, ideal clocks) | runs/top_place.rst |
-| rclk0..7 | 937.5 MHz, timed at 1.066 ns | -38.9 ps worst setup at lane placement (SS, 5% OCV, ideal clocks) | runs/lane_place.rst |
+| core_clk, lane | 1.0 GHz, SS and FF, 5% OCV | setup -10.1 ps at one endpoint (func SS); hold +7.4 ps (func FF) | `lane-route`, sign-off |
+| rclk, lane | 937.5 MHz, timed at 1.066 ns | within the setup figure above | `lane-route`, sign-off |
+| scan shift, lane | 100 MHz | hold -53.3 ps at 226 endpoints (SS); the repair is in the flow since | `lane-route`, sign-off |
+| top, all clocks | as above | setup -68.8 ps at 54 endpoints (`ll_ready` budget, func SS); hold -9.3 ps at 2 lane exits (FF); flat timing in runs/flat_timing.rst | `top-route`, sign-off |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
-| testbenches | every run passes | 12 top runs and 11 lane runs pass on the RTL | `signoff run --only bench` |
-| mutants | 85% of 30, 70% of 20 in control | lane passes; top 24 of 30 (80%, listed in signoff/pending), control passes | `signoff run --only mutants` |
-| lane cells | 22,000 planned | 50,641 synthesized (FFE_TAPS 1, the planned size is corrected) | runs/lane_size.rst |
-| top cells | 10,000 planned | 14,788 synthesized | runs/top_place.rst |
-| adaptation loop | 12 rclk cycles at most | 12 registers | doc/specification.rst, Lane datapath |
-| alignment | 20 symbols of skew at -300, 0, +300 ppm | passes | bench runs `align_m300`, `workload`, `align_p300` |
-| utilization | 58% lane, 52% top | lane 56.7% placed; top 34.5% over the column (listed in signoff/pending) | `make check-floorplan` in CI |
-| SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` in CI |
-| channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` in CI |
-| rclk insertion and skew | 350 ps, 80 ps | 333 to 459 ps in a trial tree, not planned yet (listed in signoff/pending) | flow/rxmd_lane notes |
-| core_clk insertion and skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
-| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | bounded in the SDC, not measured after routing | |
-| static IR drop | 1.0% lane, 2.0% top | not measured | |
+| testbenches | every run passes | 12 top runs and 12 lane runs pass on the RTL; lane gate-level runs pass | `signoff run --only bench,gatesim` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 17; top 26 and 18 | `signoff run --only mutants` |
+| lane cells | 22,000 planned (limit 44,000) | 50,190 synthesized, 49,658 placed (FFE_TAPS 1) | `lane-route`, sign-off |
+| top cells | 10,000 planned (limit 20,000) | 19,807 placed (scan, clock tree and repair cells included) | `top-route`, sign-off |
+| utilization | 58% lane, 52% top | lane 58.8% routed; top 42.2% routed over the column | sign-off, `make check-floorplan` |
+| SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
+| channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` |
+| rclk insertion and skew | 350 ps, 80 ps | at most 269 ps from each lane's rclk pin, skew 32.1 ps, in all eight lanes (flat, SS, late arrivals) | `make clock-report` |
+| core_clk insertion and skew | 595 ps, 100 ps | at most 693 ps from the top pin, skew 239 ps across partitions; the top's registers reach 693 ps and the lanes' 594 ps (listed) | `make clock-report` |
+| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 120.7 to 142.7 ps, spread at most 22.1 ps (runs/gray_report.txt) | `make gray-report` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.23%; top VDD 5.64% at the lower register file, VSS grid in two pieces (listed) | sign-off `ir` |
 
 ## Build and test
 
@@ -46,19 +55,38 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both
-levels, the lane's flow through global placement with its constraint and
-placement checks, `signoff run --early` at both levels, and the floorplan
-check. It takes about 31 minutes on this machine. The stages of each level are `make synth-lane place-lane`,
-`make abstract-lane place-top`, and `make check-floorplan`. Builds go to
-`build/`, which should be a link to a folder under `/var/cache`.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks
+at both levels, the lane's flow through global placement with its constraint
+and placement checks, `signoff run --early` at both levels, the floorplan
+check and the test-control check. It takes about 31 minutes on this machine.
+Builds go to `build/`, which should be a link to a folder under `/var/cache`.
+
+    make signoff
+
+rebuilds both levels from a clean checkout to GDS (lane, lane views, top),
+writes the supply bumps, runs `signoff run` on the lane and then the top, and
+runs the project's own checks, with 6 threads for the lane and 4 for the top,
+and writes its logs to `build/signoff-run/`. It has not yet run in one piece:
+its stages ran one by one in runs `lane-route`, `lane-rebuild` and `top-route`,
+whose times add up to about five and a half hours. The
+stages can be run alone: `make place-lane cts-lane finish-lane`,
+`make abstract-lane`, `make place-top cts-top finish-top`.
 
 The project needs the tools of this machine: OpenROAD-flow-scripts
-(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog
-and Python 3. Sign-off is the installed command `signoff`, configured in
-`signoff/`. Only `SIGNOFF PASS` there signs the design off. The project's own
-scripts cover what it does not check: `scripts/check_floorplan.tcl` and the
-four-state reset check `tests/xprop.sh`.
+(`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
+KLayout and Python 3. Sign-off is the installed command `signoff`, configured
+in `signoff/`. Only `SIGNOFF PASS` there signs the design off. The project's
+own checks cover what it does not check:
+
+| check | target | fails on |
+|---|---|---|
+| `scripts/check_floorplan.tcl` | `make check-floorplan`, `make check-floorplan-routed` | utilization, keep-out (cells and wires on M1 to M7), pin sides, macros, channels, routing layers, SLVT share, scan chains |
+| `scripts/check_test_controls.tcl` | `make check-test-controls` | a flop or latch driving a scan enable, a clock gate's test enable or a clock mux select |
+| `scripts/scan_shift.sh` | `make scan-shift-lane`, `make scan-shift-top` | a wrong bit shifted through any chain of a final netlist |
+| `scripts/flat_timing.tcl` | `make flat-timing` | negative slack in flat timing of both netlists, each lane with its own SPEF, both modes, SS and FF |
+| `scripts/clock_report.tcl` | `make clock-report` | rclk and core_clk insertion and skew per lane and across partitions |
+| `scripts/gray_report.tcl` | `make gray-report` | Gray-bus spread and launch-to-synchronizer delay per lane (the hand-off report) |
+| `tests/xprop.sh` | `make xprop` | an unknown control output after reset in a four-state simulation |
 
 ## Layout of the repository
 
