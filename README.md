@@ -23,9 +23,9 @@ The design is **not signed off**. Both levels have been taken to GDS once and
 through a complete sign-off run (runs/lane_route.rst, runs/top_route.rst), and
 the misses stand in `signoff/pending` with their figures and causes.
 
-The RTL is frozen at commit `125bbbd`, the last that changed `rtl/`. The runs of this pass called for no RTL
-change, and every later change must cite a report, a review finding or a
-failing test.
+The RTL is frozen at commit `125bbbd`, the last that changed `rtl/`. The runs
+of this pass called for no RTL change, and every later change must cite a
+report, a review finding or a failing test.
 
 ## Targets and results
 
@@ -33,14 +33,15 @@ failing test.
 |---|---|---|---|
 | core_clk, lane | 1.0 GHz, SS and FF, 5% OCV | setup -10.1 ps at one endpoint (func SS); hold +7.4 ps (func FF) | `lane-route`, sign-off |
 | rclk, lane | 937.5 MHz, timed at 1.066 ns | within the setup figure above | `lane-route`, sign-off |
-| scan shift, lane | 100 MHz | hold -53.3 ps at 226 endpoints (SS); the repair is in the flow since | `lane-route`, sign-off |
+| scan shift, lane | 100 MHz | hold -53.3 ps at 226 endpoints (SS) | `lane-route`, sign-off |
+| lane rebuilt from its tree with the scan_en and shift-hold repairs | every check | 25 checks pass; slack misses setup by 8.0 ps (1 endpoint) and shift hold by 45.6 ps (213) | `lane-rebuild`, sign-off |
 | top, all clocks | as above | setup -68.8 ps at 54 endpoints (`ll_ready` budget, func SS); hold -9.3 ps at 2 lane exits (FF); flat timing in runs/flat_timing.rst | `top-route`, sign-off |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
 | testbenches | every run passes | 12 top runs and 12 lane runs pass on the RTL; lane gate-level runs pass | `signoff run --only bench,gatesim` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 17; top 26 and 18 | `signoff run --only mutants` |
 | lane cells | 22,000 planned (limit 44,000) | 50,190 synthesized, 49,658 placed (FFE_TAPS 1) | `lane-route`, sign-off |
-| top cells | 10,000 planned (limit 20,000) | 19,807 placed (scan, clock tree and repair cells included) | `top-route`, sign-off |
+| top cells | 10,000 planned (limit 20,000) | 14,873 synthesized, 19,807 placed (scan, clock tree and repair cells included) | `top-route`, sign-off |
 | utilization | 58% lane, 52% top | lane 58.8% routed; top 42.2% routed over the column | sign-off, `make check-floorplan` |
 | SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
 | channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` |
