@@ -117,19 +117,24 @@ gray-report:
 xprop:
 	tests/xprop.sh
 
+# The lane's sign-off runs beside the top's build, and the own checks beside the top's sign-off.
 signoff:
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
 	$(MAKE) --no-print-directory place-lane cts-lane
 	$(LANE) finish
 	$(MAKE) --no-print-directory abstract-lane
-	$(MAKE) --no-print-directory place-top cts-top
-	$(TOP_ORFS) finish
-	$(MAKE) --no-print-directory power-sources
+	( signoff run signoff/rxmd_lane.toml > $(SIGNOFF_OUT)/rxmd_lane.log 2>&1; echo $$? > $(SIGNOFF_OUT)/rxmd_lane.rc ) & \
 	status=0; \
-	signoff run signoff/rxmd_lane.toml > $(SIGNOFF_OUT)/rxmd_lane.log 2>&1 || status=1; \
-	signoff run signoff/rxmd_top.toml > $(SIGNOFF_OUT)/rxmd_top.log 2>&1 || status=1; \
+	{ $(MAKE) --no-print-directory place-top cts-top && $(TOP_ORFS) finish && \
+	  $(MAKE) --no-print-directory power-sources; } > $(SIGNOFF_OUT)/top-build.log 2>&1 || built=no; \
+	wait; \
+	test "$$(cat $(SIGNOFF_OUT)/rxmd_lane.rc)" = 0 || status=1; \
+	test -z "$$built" || { tail -n 20 $(SIGNOFF_OUT)/top-build.log; exit 1; }; \
+	( signoff run signoff/rxmd_top.toml > $(SIGNOFF_OUT)/rxmd_top.log 2>&1; echo $$? > $(SIGNOFF_OUT)/rxmd_top.rc ) & \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || status=1; \
 	done; \
+	wait; \
+	test "$$(cat $(SIGNOFF_OUT)/rxmd_top.rc)" = 0 || status=1; \
 	tail -n 1 $(SIGNOFF_OUT)/*.log; \
 	exit $$status
