@@ -6,15 +6,17 @@ OR_SEED = 1
 # overwrites one from a design config.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
-ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(CURDIR)/build/orfs FLOW_VARIANT=base \
+# the lane's work folder can be moved for a trial run, ORFS_WORK=/some/folder
+ORFS_WORK = $(CURDIR)/build/orfs
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
        NUM_CORES=$(NUM_CORES) OR_SEED=$(OR_SEED) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 LANE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rxmd_lane/config.mk
-LANE_RESULTS = $(CURDIR)/build/orfs/results/asap7/rxmd_lane/base
-LANE_LOGS = $(CURDIR)/build/orfs/logs/asap7/rxmd_lane/base
-LANE_REPORTS = $(CURDIR)/build/orfs/reports/asap7/rxmd_lane/base
+LANE_RESULTS = $(ORFS_WORK)/results/asap7/rxmd_lane/base
+LANE_LOGS = $(ORFS_WORK)/logs/asap7/rxmd_lane/base
+LANE_REPORTS = $(ORFS_WORK)/reports/asap7/rxmd_lane/base
 
-.PHONY: signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing clock-report gray-report xprop ci ci-function ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane finish-lane early-lane picture-lane
+.PHONY: signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing clock-report gray-report xprop ci ci-function ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane
 
 # CI: sign-off's function checks beside the physical chain
 ci:
@@ -48,13 +50,26 @@ cts-lane:
 	$(LANE) cts
 	$(MAKE) --no-print-directory shift-hold-lane
 
-# hold under the shift constraints, on the clock tree database
+# hold under the shift constraints, on the clock tree and on the global route
 shift-hold-lane:
 	cp constraints/rxmd_lane_shift.sdc $(LANE_RESULTS)/4_cts_shift.sdc
-	SHIFT_SDC_NAME=4_cts_shift.sdc $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	SHIFT_STAGE_DB=4_cts.odb SHIFT_SDC_NAME=4_cts_shift.sdc \
+	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+
+shift-hold-grt-lane:
+	cp constraints/rxmd_lane_shift.sdc $(LANE_RESULTS)/4_cts_shift.sdc
+	SHIFT_STAGE_DB=5_1_grt.odb SHIFT_SDC_NAME=4_cts_shift.sdc \
+	  $(LANE) run RUN_SCRIPT=$(CURDIR)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold
 
 route-lane:
+	$(LANE) grt
+	$(MAKE) --no-print-directory $(LANE_RESULTS)/5_1_shift_hold.done
 	$(LANE) route
+
+# the step rewrites 5_1_grt.odb, so a mark of its own tells whether it ran on the current route
+$(LANE_RESULTS)/5_1_shift_hold.done: $(LANE_RESULTS)/5_1_grt.odb
+	$(MAKE) --no-print-directory shift-hold-grt-lane
+	touch $@
 
 finish-lane:
 	$(LANE) finish
@@ -120,12 +135,12 @@ xprop:
 # The lane's sign-off runs beside the top's build, and the own checks beside the top's sign-off.
 signoff:
 	rm -rf $(SIGNOFF_OUT) && mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) --no-print-directory place-lane cts-lane
+	$(MAKE) --no-print-directory place-lane cts-lane route-lane
 	$(LANE) finish
 	$(MAKE) --no-print-directory abstract-lane
 	( signoff run signoff/rxmd_lane.toml > $(SIGNOFF_OUT)/rxmd_lane.log 2>&1; echo $$? > $(SIGNOFF_OUT)/rxmd_lane.rc ) & \
 	status=0; \
-	{ $(MAKE) --no-print-directory place-top cts-top && $(TOP_ORFS) finish && \
+	{ $(MAKE) --no-print-directory finish-top && \
 	  $(MAKE) --no-print-directory power-sources; } > $(SIGNOFF_OUT)/top-build.log 2>&1 || built=no; \
 	wait; \
 	test "$$(cat $(SIGNOFF_OUT)/rxmd_lane.rc)" = 0 || status=1; \

@@ -137,6 +137,12 @@ proc load_design {} {
     if {[regexp -nocase {warning|error} $line]} { problem "SDC: $line" }
   }
   set_propagated_clock [all_clocks]
+
+  # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every gated
+  # register untimed in shift mode. scan_en is left free there, so the gated registers are timed too.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   note "mode $mode, corner $corner, SDC $sdc"
 
   # Pin arrival properties are read only after a full update, and OpenSTA crashes on them before it.

@@ -27,6 +27,8 @@ export POST_CTS_TCL = $(COMMON_FLOW)/cts.tcl
 
 # repair, hold inside a lane reads up to 6 ps worse in flat timing at the top
 export HOLD_SLACK_MARGIN = 10
+# setup at sign-off read up to 10 ps worse than the flow's repair at global routing
+export SETUP_SLACK_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 

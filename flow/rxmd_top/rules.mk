@@ -16,7 +16,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_
            WORK_HOME=$(TOP_ROOT)/build/orfs FLOW_VARIANT=base NUM_CORES=$(TOP_THREADS) OR_SEED=$(OR_SEED) \
            DONT_USE_CELLS='$(DONT_USE_CELLS)' LANE_VIEWS=$(LANE_VIEWS)
 
-.PHONY: synth-top place-top cts-top shift-hold-top finish-top top-% abstract-lane check-floorplan check-test-controls check-test-controls-placed check-floorplan-routed
+.PHONY: synth-top place-top cts-top shift-hold-top shift-hold-grt-top finish-top top-% abstract-lane check-floorplan check-test-controls check-test-controls-placed check-floorplan-routed
 
 synth-top:
 	$(TOP_ORFS) synth
@@ -36,12 +36,25 @@ cts-top: place-top
 	$(TOP_ORFS) cts
 	$(MAKE) -j1 --no-print-directory -f $(TOP_FLOW_DIR)/rules.mk shift-hold-top
 
-# hold under the shift constraints, on the clock tree database
+# hold under the shift constraints, on the clock tree and on the global route
 shift-hold-top:
 	cp $(TOP_ROOT)/constraints/rxmd_top_shift.sdc $(TOP_RESULTS)/4_cts_shift.sdc
-	SHIFT_SDC_NAME=4_cts_shift.sdc $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	SHIFT_STAGE_DB=4_cts.odb SHIFT_SDC_NAME=4_cts_shift.sdc \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+
+shift-hold-grt-top:
+	cp $(TOP_ROOT)/constraints/rxmd_top_shift.sdc $(TOP_RESULTS)/4_cts_shift.sdc
+	SHIFT_STAGE_DB=5_1_grt.odb SHIFT_SDC_NAME=4_cts_shift.sdc \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/shift_hold.tcl RUN_LOG_NAME_STEM=5_1_shift_hold
+
+# the step rewrites 5_1_grt.odb, so a mark of its own tells whether it ran on the current route
+$(TOP_RESULTS)/5_1_shift_hold.done: $(TOP_RESULTS)/5_1_grt.odb
+	$(MAKE) -j1 --no-print-directory -f $(TOP_FLOW_DIR)/rules.mk shift-hold-grt-top
+	touch $@
 
 finish-top: cts-top
+	$(TOP_ORFS) grt
+	$(MAKE) -j1 --no-print-directory -f $(TOP_FLOW_DIR)/rules.mk $(TOP_RESULTS)/5_1_shift_hold.done
 	$(TOP_ORFS) finish
 
 # any other ORFS target of the top, such as top-do-4_cts
