@@ -52,6 +52,10 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 
+# Leaves of at most 12 registers within 25 um, against the stock 30 within 50 um, keep the clock slew
+# at the registers under 30 ps at SS once post_cts.tcl has moved each leaf buffer among its registers.
+export CTS_ARGS := $(CTS_ARGS) -sink_clustering_size 12 -sink_clustering_max_diameter 25
+
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl
 
 # layout, the memories have no GDS of their own and the lanes come from their own run

@@ -1,7 +1,80 @@
-# Memories hang on the register tree through a buffer of their own beside the clock pins, driven from
-# the nearest leaf net, so that they see about the arrival of the registers around them.
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+source [file join [file dirname [info script]] clock_branches.tcl]
+source /opt/signoff/sdc.tcl
+
+set lanes [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rxmd_lane"} continue
+  set inst
+}]
+set lane_pins [lmap lane $lanes { $lane findITerm core_clk }]
+set mux_output [clock_root [lindex $lane_pins 0]]
+set root_net [$mux_output getNet]
+
+# lanes' branch
+# The tree builder gives the eight lanes two nets of four lanes each, 230 um long, and clocks the
+# outer lanes 120 ps after the inner ones. Its branch is replaced by a balanced binary tree along the
+# band, with a leaf buffer above each lane pin and repeaters on the two long arms.
+set old_buffers [branch_buffers $lane_pins]
+set rule NULL
+foreach buffer $old_buffers {
+  set output [[$buffer findITerm Y] getNet]
+  if {[[[$buffer findITerm A] getNet] getName] eq [$root_net getName]} {
+    set rule [$output getNonDefaultRule]
+  }
+}
+foreach pin $lane_pins {
+  $pin disconnect
+}
+foreach buffer $old_buffers {
+  set output [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+set row [lsort -real -index 1 [lmap pin $lane_pins { list $pin [lindex [centre [$pin getBBox]] 0] }]]
+set ::row_tree_count 0
+set band_y [expr {[lindex [centre [[lindex $lane_pins 0] getBBox]] 1] + 4320}]
+lassign [build_row_tree $row $band_y 100000 $rule] lane_root
+$lane_root connect $root_net
+puts "lanes' branch: [llength $old_buffers] buffers of the tree builder replaced by $::row_tree_count branch buffers and [llength $lanes] leaves"
+
+# The tree builder's delay buffers ahead of the register tree matched its own lane branch. They are
+# taken out, and the two branches are balanced again below.
+set register_root ""
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne [$lane_root getInst]} {
+    set register_root $iterm
+  }
+}
+set removed 0
+while {[string match delaybuf_* [[$register_root getInst] getName]]} {
+  set delay [$register_root getInst]
+  set next [lindex [lmap iterm [[[$delay findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }] 0]
+  set output [[$delay findITerm Y] getNet]
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+  $next connect $root_net
+  set register_root $next
+  incr removed
+}
+puts "delay buffers ahead of the register tree removed: $removed"
+
+# The tree builder leaves most leaf buffers in the band or the south strip, up to 90 um from their
+# registers, which gave clock slews of 80 to 200 ps at TT. Every buffer of the register tree is moved
+# to the middle of its loads, from the leaves up, and legalized with the rest below.
+gather_tree [[[$register_root getInst] findITerm Y] getNet]
+
+# memories
+# Each memory gets a branch of its own from the net two levels above the leaf nearest to its clock
+# pins, with repeaters every 40 um and a buffer beside the pins, padded to the middle of the
+# registers' arrivals at the slow corner. A buffer hung on a leaf clocked them 60 to 100 ps late.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set register_times [register_arrivals slow]
+set middle [expr {([lindex $register_times 0 0] + [lindex $register_times end 0]) / 2}]
 set memories [dict create]
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name pin_name root_name
@@ -11,9 +84,7 @@ foreach entry $::memory_clock_pins {
 dict for {inst_name pin_names} $memories {
   set inst [$block findInst $inst_name]
   set root_name [dict get $roots $inst_name]
-  set pin_box [[$inst findITerm [lindex $pin_names 0]] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [centre [[$inst findITerm [lindex $pin_names 0]] getBBox]] pin_x pin_y
   set best ""
   set best_distance 0
   foreach buffer [$block getInsts] {
@@ -30,19 +101,68 @@ dict for {inst_name pin_names} $memories {
   if {$best eq ""} {
     error "no leaf buffer of $root_name for $inst_name"
   }
+  set parent [[net_driver [[$best findITerm A] getNet]] getInst]
   set name clkbuf_memory_[string map {/ _} $inst_name]
-  set driver [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect [[$best findITerm Y] getNet]
-  [$driver findITerm Y] connect $net
+  set last [memory_branch [[$parent findITerm A] getNet] [$parent getLocation] [list $pin_x $pin_y] 40000 $name]
   foreach pin_name $pin_names {
-    [$inst findITerm $pin_name] connect $net
+    [$inst findITerm $pin_name] connect [[$last findITerm Y] getNet]
   }
-  $driver setLocation $pin_x $pin_y
-  $driver setPlacementStatus PLACED
-  puts "$inst_name [join $pin_names] on $name, fed from [$best getName] [expr {$best_distance / 1000.0}] um away"
+  set pads [delay_clock_pin [$last findITerm A] [get_pins $inst_name/[lindex $pin_names 0]] $middle slow \
+    BUFx4_ASAP7_75t_L ${name}_delay]
+  puts "$inst_name [join $pin_names] on $name from ahead of [$parent getName], [expr {$best_distance / 1000.0}] um from [$best getName], $pads delay buffers"
 }
+
+# balance
+# The lane registers are clocked a view's clock tree path after the lane pin. The earlier branch gets
+# delay buffers until the lane registers meet the middle of the top registers' spread at the slow corner.
+set inside [lane_tree_delay $::env(LANE_VIEWS)/rxmd_lane_slow.lib core_clk max_clock_tree_path]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set probe [get_pins [[lindex $lanes 0] getName]/core_clk]
+set lane_late [expr {[late_arrival $probe slow] + $inside}]
+set register_times [register_arrivals slow]
+set middle [expr {([lindex $register_times 0 0] + [lindex $register_times end 0]) / 2}]
+if {$lane_late < $middle} {
+  set added [delay_clock_pin $lane_root $probe [expr {$middle - $inside}] slow BUFx16f_ASAP7_75t_L lane_clock_delay]
+  puts "lanes' branch delayed by $added buffers"
+} else {
+  set nearest [lindex [lsort -real -index 0 [lmap entry $register_times {
+    list [expr {abs([lindex $entry 0] - $middle)}] [lindex $entry 1]
+  }]] 0 1]
+  set added [delay_clock_pin $register_root $nearest $lane_late slow BUFx16f_ASAP7_75t_L register_clock_delay]
+  puts "register tree delayed by $added buffers"
+}
+puts [format "balance at the slow corner: lane registers %.1f ps, top registers %.1f to %.1f ps before" \
+  $lane_late [lindex $register_times 0 0] [lindex $register_times end 0]]
+
+# scan_clk branch to the lanes
+# In shift mode a lane's scan_clk pin clocks its rclk registers, and its core_clk pin, through the top's
+# clock mux and tree, clocks the rest. Inside the lane the scan_clk pin reaches its registers about
+# 170 ps later than the core_clk pin reaches its own (flat timing at SS), so the scan_clk pins get a
+# copy of the lanes' branch, cell for cell and place for place, fed ahead of the clock mux. They then
+# lead the core_clk pins by the mux delay in every corner, about 110 ps at SS.
+set scan_net [mux_scan_net [$mux_output getInst]]
+set old_nets [lsort -unique [lmap lane $lanes { [$lane findITerm scan_clk] getNet }]]
+foreach lane $lanes {
+  [$lane findITerm scan_clk] disconnect
+}
+set copied [twin_branch $root_net $scan_net $lane_pins scan_clk]
+set removed [remove_unloaded_buffers $old_nets]
+puts "lane scan_clk pins on a copy of the lanes' branch, $copied buffers, $removed placement buffers removed"
+
+# lockup latches
+# Each lockup latch at a lane exit is fed from the leaf that clocks its lane, through delay buffers
+# beside it that stand in for the lane's own tree, so that it is clocked with the lane's registers.
+set latches [dict create]
+foreach entry $::lockup_clock_pins {
+  lassign $entry latch_name -
+  set latch [$block findInst $latch_name]
+  set lane [scan_source_lane [$latch findITerm D] $lanes]
+  dict set latches $latch_name [list [[$lane findITerm core_clk] getNet] [$lane getName]]
+}
+set added [delay_latch_clocks $latches $inside slow]
+puts "lockup latches on their lanes' leaves: [dict size $latches], $added delay buffers"
+
 global_connect
 detailed_placement
 

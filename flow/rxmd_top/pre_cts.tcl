@@ -15,3 +15,27 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "memory clock pins taken off the tree: [llength $::memory_clock_pins]"
+
+# The lockup latches at the lane exits stand in the band beside their lanes. On the register tree they
+# spread it over the whole die, so they are taken off here and fed from their lane's branch afterwards.
+set ::lockup_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match scan_lockup_top_* [$inst getName]]} {
+    continue
+  }
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set lanes [lmap lane_iterm [$net getITerms] {
+    if {[[[$lane_iterm getInst] getMaster] getName] ne "rxmd_lane"} continue
+    set lane_iterm
+  }]
+  if {![llength $lanes]} {
+    continue
+  }
+  lappend ::lockup_clock_pins [list [$inst getName] [$net getName]]
+  $iterm disconnect
+}
+puts "lockup latch clock pins taken off the tree: [llength $::lockup_clock_pins]"
