@@ -36,6 +36,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The lane views give their inputs no transition limit, so a net into a lane would go unrepaired at
+# any slew. The kit's own cell limit of 320 ps is set on the whole design, lane pins included.
+set_max_transition 320 [current_design]
+
 # front end, launched on rclk beside the block and counted from the rclk pin
 foreach lane {0 1 2 3 4 5 6 7} {
   set_input_delay -clock rclk$lane -max 430 [get_ports fe_sample$lane*]

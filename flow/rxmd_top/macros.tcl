@@ -48,6 +48,15 @@ proc blockage {x1 y1 x2 y2 {kind hard}} {
   }
 }
 
+# no row on the south edge of the die
+# The lowest rail would lie on the core edge, where pdngen sets its vias 1 nm off the rail and then
+# removes them (PDN-0195), so the VSS rail and every cell on it would be cut off from the grid.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == 0} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # lanes in name order, 0 to 3 west and 4 to 7 east
 set lanes {}
 foreach inst [$block getInsts] {
