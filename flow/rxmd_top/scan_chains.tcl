@@ -4,8 +4,9 @@ set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set latch_master [$db findMaster DLLx1_ASAP7_75t_R]
 
+# hold repair in the lane may use the HB delay cells
 proc is_buffer {inst} {
-  return [regexp {^BUF} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
 # the next chain element on a net, looking through buffers
