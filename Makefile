@@ -71,7 +71,7 @@ $(LANE_RESULTS)/5_1_shift_hold.done: $(LANE_RESULTS)/5_1_grt.odb
 	$(MAKE) --no-print-directory shift-hold-grt-lane
 	touch $@
 
-finish-lane:
+finish-lane: route-lane
 	$(LANE) finish
 
 # any other ORFS target of the lane, such as lane-clean_place or lane-gui_3_place
