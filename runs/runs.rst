@@ -18,12 +18,21 @@ run                        level       stage reached   clock     WNS (ps)     TN
 ``lane-route``             rxmd_lane   GDS, sign-off   all       -10.1        -10.1     -53.3     0    6,315 um2
 ``lane-rebuild``           rxmd_lane   GDS, sign-off   all       -8.0         -8.0      -45.6     0    6,388 um2
 ``top-route``              rxmd_top    GDS, sign-off   all       -68.8        -1,646    -9.3      0    2,471 um2
+``make-signoff-1``         rxmd_lane   GDS, sign-off   all       -8.0         -8.0      -45.6     0    6,388 um2
+                           rxmd_top    placement       n/a       n/a          n/a       n/a       n/a  n/a
+``make-signoff-2``         rxmd_lane   GDS, sign-off   all       0.0          0.0       +5.9      0    6,470 um2
+                           rxmd_top    GDS, sign-off   all       -19.7        -26       +2.4 (1)  0    n/a
+``top-next``               rxmd_top    GDS, sign-off   all       -34.4        -410      +4.1      0    2,261 um2
 =========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
 
-The ``lane-route``, ``lane-rebuild`` and ``top-route`` rows give sign-off's figures on the routed lane with
+(1) The hold figure of the ``make-signoff-2`` top is the flat run's func FF
+core_clk hold, because its sign-off had not written its figures when the
+session closed, and its DRC column is the router's count.
+
+The ``lane-route``, ``lane-rebuild``, ``top-route``, ``make-signoff`` and ``top-next`` rows give sign-off's figures on the routed lane with
 extracted parasitics: the worst setup of every mode and corner, and the worst
 hold (shift mode, SS). Global routing had no overflow.
 
 Records: :doc:`lane_size` (the first three rows), :doc:`lane_place`,
 :doc:`top_place`, :doc:`lane_route`, :doc:`top_route`, :doc:`flat_timing`,
-:doc:`own_checks`.
+:doc:`own_checks`, :doc:`closure`.

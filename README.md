@@ -19,9 +19,12 @@ The routed top: eight lanes (as abstracts) along the south edge, the centre
 column with the memories above the PLL keep-out, and the band along the north
 edge. runs/ holds the routed lane and the clock views of both levels.
 
-The design is **not signed off**. Both levels have been taken to GDS once and
-through a complete sign-off run (runs/lane_route.rst, runs/top_route.rst), and
-the misses stand in `signoff/pending` with their figures and causes.
+The lane **signs off**: `signoff run` gave SIGNOFF PASS on the lane that
+`make signoff` built from a clean checkout at commit `3261d86` (run
+`make-signoff-2`, runs/closure.rst). The top is **not signed off**. Its last
+complete sign-off run (`top-next`) and the partial one of `make-signoff-2` miss
+setup by up to 34.4 ps and the slew limit on about 25 pins, and the misses stand
+in `signoff/pending` with their figures and causes.
 
 The RTL is frozen at commit `125bbbd`, the last that changed `rtl/`. The runs
 of this pass called for no RTL change, and every later change must cite a
@@ -31,24 +34,24 @@ report, a review finding or a failing test.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk, lane | 1.0 GHz, SS and FF, 5% OCV | setup -10.1 ps at one endpoint (func SS); hold +7.4 ps (func FF) | `lane-route`, sign-off |
-| rclk, lane | 937.5 MHz, timed at 1.066 ns | within the setup figure above | `lane-route`, sign-off |
-| scan shift, lane | 100 MHz | hold -53.3 ps at 226 endpoints (SS) | `lane-route`, sign-off |
-| lane rebuilt from its tree with the scan_en and shift-hold repairs | every check | 25 checks pass; slack misses setup by 8.0 ps (1 endpoint) and shift hold by 45.6 ps (213) | `lane-rebuild`, sign-off |
-| top, all clocks | as above | setup -68.8 ps at 54 endpoints (`ll_ready` budget, func SS); hold -9.3 ps at 2 lane exits (FF); flat timing in runs/flat_timing.rst | `top-route`, sign-off |
+| core_clk and rclk, lane | 1.0 GHz and 937.5 MHz (timed at 1.066 ns), SS and FF, 5% OCV | setup met in every mode and corner; hold +5.9 ps (func FF) | `make-signoff-2`, sign-off |
+| scan shift, lane | 100 MHz | hold +31.0 ps (SS), +8.4 ps (FF) | `make-signoff-2`, sign-off |
+| lane, every check | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `make-signoff-2`, sign-off with `--record` |
+| top, all clocks | as above | setup -19.7 ps at 3 endpoints (func SS); flat hold +2.4 ps (func FF); DRC not finished | `make-signoff-2`, sign-off without `drc` |
+| top, all clocks, complete run | as above | setup -34.4 ps at 22 endpoints (func SS); hold +4.1 ps (FF); DRC, LVS, routing pass | `top-next`, sign-off |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
 | testbenches | every run passes | 12 top runs and 12 lane runs pass on the RTL; lane gate-level runs pass | `signoff run --only bench,gatesim` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 17; top 26 and 18 | `signoff run --only mutants` |
-| lane cells | 22,000 planned (limit 44,000) | 50,190 synthesized, 49,658 placed (FFE_TAPS 1) | `lane-route`, sign-off |
+| lane cells | 22,000 planned (limit 44,000) | 50,190 synthesized, 51,134 placed (FFE_TAPS 1) | `make-signoff-2`, sign-off |
 | top cells | 10,000 planned (limit 20,000) | 14,873 synthesized, 19,807 placed (scan, clock tree and repair cells included) | `top-route`, sign-off |
-| utilization | 58% lane, 52% top | lane 58.8% routed; top 42.2% routed over the column | sign-off, `make check-floorplan` |
+| utilization | 58% lane, 52% top | lane 59.7% routed (60.2% in sign-off); top 37.6% routed over the column (listed) | `make-signoff-2`, `make check-floorplan-routed` |
 | SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
 | channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` |
-| rclk insertion and skew | 350 ps, 80 ps | at most 269 ps from each lane's rclk pin, skew 32.1 ps, in all eight lanes (flat, SS, late arrivals) | `make clock-report` |
-| core_clk insertion and skew | 595 ps, 100 ps | at most 693 ps from the top pin, skew 239 ps across partitions; the top's registers reach 693 ps and the lanes' 594 ps (listed) | `make clock-report` |
-| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 120.7 to 142.7 ps, spread at most 22.1 ps (runs/gray_report.txt) | `make gray-report` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.23%; top VDD 5.64% at the lower register file, VSS grid in two pieces (listed) | sign-off `ir` |
+| rclk insertion and skew | 350 ps, 80 ps | at most 268.3 ps from each lane's rclk pin, skew 32.5 ps, in all eight lanes (flat, SS, late arrivals) | `top-next`, `make clock-report` |
+| core_clk insertion and skew | 595 ps, 100 ps | at most 533.1 ps from the top pin, skew 42.2 ps across partitions | `top-next`, `make clock-report` |
+| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 126.6 to 346.1 ps, spread at most 29.4 ps (runs/gray_report.txt) | `top-next`, `make gray-report` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.23%; top 1.76% | `make-signoff-2` lane, `top-next`, sign-off `ir` |
 
 ## Build and test
 
@@ -59,7 +62,7 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 at both levels, the lane's flow through global placement with its constraint
 and placement checks, `signoff run --early` at both levels, the floorplan
-check and the test-control check. It takes about 31 minutes on this machine.
+check and the test-control check. It takes about 33 minutes on this machine.
 Builds go to `build/`, which should be a link to a folder under `/var/cache`.
 
     make signoff
@@ -67,11 +70,14 @@ Builds go to `build/`, which should be a link to a folder under `/var/cache`.
 rebuilds both levels from a clean checkout to GDS (lane, lane views, top),
 writes the supply bumps, runs `signoff run` on the lane and then the top, and
 runs the project's own checks, with 6 threads for the lane and 4 for the top,
-and writes its logs to `build/signoff-run/`. It has not yet run in one piece:
-its stages ran one by one in runs `lane-route`, `lane-rebuild` and `top-route`,
-whose times add up to about five and a half hours. The
-stages can be run alone: `make place-lane cts-lane finish-lane`,
-`make abstract-lane`, `make place-top cts-top finish-top`.
+and writes its logs to `build/signoff-run/`. The lane's sign-off runs beside
+the top's build, and the own checks beside the top's sign-off. Run
+`make-signoff-2` built the lane in 1 h 17 min and the top in about 1 h 40 min
+on a loaded machine, and the session closed while the top's DRC and the last
+own checks were running; the first run stopped at the top's placement on a
+scan-stitching fault (runs/closure.rst). The stages can be run alone:
+`make place-lane cts-lane route-lane finish-lane`, `make abstract-lane`,
+`make place-top cts-top finish-top`.
 
 The project needs the tools of this machine: OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
