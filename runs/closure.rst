@@ -73,8 +73,7 @@ utilization            59.4%              60.2%
 
 The top of this run was built on that lane, with the top flow of run
 ``top-next`` below. Its detailed routing and finish ran on a loaded machine
-and took 1 h 21 min, and its sign-off ran every check but ``drc`` before the
-session closed (``drc`` had not finished)::
+and took 1 h 21 min. Its sign-off ended with 22 checks passed, DRC among them::
 
     FAIL  slack        fail setup/func/SS: -0.019743 ns, u_coef_store/frozen[0]$_SDFF_PN0_/QN to u_regs/apb_rdata[0]$_SDFFE_PN0P_/D; 3 of 6141 endpoints miss
     OPEN  electrical   fail slew/func/SS: 23 pins over; worst u_align/valid_q[7]$_SDFF_PN0_/D 0.4358 ns (at most 0.32)
@@ -83,9 +82,9 @@ session closed (``drc`` had not finished)::
 
 Its own checks: test controls and scan shift (4 lane chains, 16 top chains)
 pass; the routed floorplan check fails only the lane's utilization (59.7%);
-flat timing misses func SS core_clk setup by 19.7 ps on 5 endpoints, and
-passes rclk in every lane and func FF. The shift-mode flat runs and the clock
-and Gray reports had not finished when the session closed.
+flat timing misses func SS core_clk setup by 19.7 ps on 5 endpoints and shift
+hold at FF by 13.1 ps on 30 endpoints, and passes rclk in every lane, func FF
+and shift SS. Its clock and Gray reports were not read in this session.
 
 Top (``top-next``)
 ------------------
@@ -164,4 +163,4 @@ Open
 * Top slew: 25 pins up to 0.45 ns, on nets from the memories and the lanes into
   the column.
 * The top of ``make-signoff-2``: setup -19.7 ps on 3 endpoints and slew up to
-  0.44 ns on 23 pins; its ``drc`` and the rest of its own checks did not finish.
+  0.44 ns on 23 pins; flat shift hold -13.1 ps at FF.

@@ -37,7 +37,7 @@ report, a review finding or a failing test.
 | core_clk and rclk, lane | 1.0 GHz and 937.5 MHz (timed at 1.066 ns), SS and FF, 5% OCV | setup met in every mode and corner; hold +5.9 ps (func FF) | `make-signoff-2`, sign-off |
 | scan shift, lane | 100 MHz | hold +31.0 ps (SS), +8.4 ps (FF) | `make-signoff-2`, sign-off |
 | lane, every check | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `make-signoff-2`, sign-off with `--record` |
-| top, all clocks | as above | setup -19.7 ps at 3 endpoints (func SS); flat hold +2.4 ps (func FF); DRC not finished | `make-signoff-2`, sign-off without `drc` |
+| top, all clocks | as above | setup -19.7 ps at 3 endpoints (func SS); flat hold +2.4 ps (func FF); DRC, LVS, routing pass | `make-signoff-2`, sign-off |
 | top, all clocks, complete run | as above | setup -34.4 ps at 22 endpoints (func SS); hold +4.1 ps (FF); DRC, LVS, routing pass | `top-next`, sign-off |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
 | testbenches | every run passes | 12 top runs and 12 lane runs pass on the RTL; lane gate-level runs pass | `signoff run --only bench,gatesim` |
@@ -73,8 +73,7 @@ runs the project's own checks, with 6 threads for the lane and 4 for the top,
 and writes its logs to `build/signoff-run/`. The lane's sign-off runs beside
 the top's build, and the own checks beside the top's sign-off. Run
 `make-signoff-2` built the lane in 1 h 17 min and the top in about 1 h 40 min
-on a loaded machine, and the session closed while the top's DRC and the last
-own checks were running; the first run stopped at the top's placement on a
+on a loaded machine, and its sign-off and own checks ran to the end; the first run stopped at the top's placement on a
 scan-stitching fault (runs/closure.rst). The stages can be run alone:
 `make place-lane cts-lane route-lane finish-lane`, `make abstract-lane`,
 `make place-top cts-top finish-top`.
