@@ -56,6 +56,14 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 # at the registers under 30 ps at SS once post_cts.tcl has moved each leaf buffer among its registers.
 export CTS_ARGS := $(CTS_ARGS) -sink_clustering_size 12 -sink_clustering_max_diameter 25
 
+# repair margins
+# In run make-signoff-2 the repair at global routing left 7.7 ps of setup slack, and sign-off read
+# -19.7 ps on the extracted wires, on long nets from the memories' side of the column to the registers'
+# side. Slew at sign-off reached 0.44 ns against the 0.32 ns limit on 23 pins that the repair had left
+# under it. The top repairs setup with 40 ps and slew with 30% to spare.
+export SETUP_SLACK_MARGIN = 40
+export SLEW_MARGIN = 30
+
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl
 
 # layout, the memories have no GDS of their own and the lanes come from their own run

@@ -137,18 +137,20 @@ puts [format "balance at the slow corner: lane registers %.1f ps, top registers 
 
 # scan_clk branch to the lanes
 # In shift mode a lane's scan_clk pin clocks its rclk registers, and its core_clk pin, through the top's
-# clock mux and tree, clocks the rest. Inside the lane the scan_clk pin reaches its registers about
-# 170 ps later than the core_clk pin reaches its own (flat timing at SS), so the scan_clk pins get a
-# copy of the lanes' branch, cell for cell and place for place, fed ahead of the clock mux. They then
-# lead the core_clk pins by the mux delay in every corner, about 110 ps at SS.
+# clock mux and tree, clocks the rest. The lane's shift constraints clock both pins at the same time, and
+# its hold repair relies on that. The scan_clk pins get a copy of the lanes' branch, cell for cell and
+# place for place, fed from a copy of the clock mux that passes only scan_clk, so that they are clocked
+# with the core_clk pins in every corner. Fed from ahead of the mux, they led by the mux delay (87 ps at
+# FF), and flat timing missed hold from the lanes' rclk registers to their core_clk registers by 13.1 ps.
 set scan_net [mux_scan_net [$mux_output getInst]]
+set scan_root [scan_mux_copy [$mux_output getInst] $scan_net scan_clk_mux_copy]
 set old_nets [lsort -unique [lmap lane $lanes { [$lane findITerm scan_clk] getNet }]]
 foreach lane $lanes {
   [$lane findITerm scan_clk] disconnect
 }
-set copied [twin_branch $root_net $scan_net $lane_pins scan_clk]
+set copied [twin_branch $root_net $scan_root $lane_pins scan_clk]
 set removed [remove_unloaded_buffers $old_nets]
-puts "lane scan_clk pins on a copy of the lanes' branch, $copied buffers, $removed placement buffers removed"
+puts "lane scan_clk pins on a copy of the clock mux and of the lanes' branch, $copied buffers, $removed placement buffers removed"
 
 # lockup latches
 # Each lockup latch at a lane exit is fed from the leaf that clocks its lane, through delay buffers
@@ -171,7 +173,7 @@ detailed_placement
 # constraints read below set it again.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design
+repair_design_helper
 
 # port budgets follow the built tree, so the constraints are read again before repair
 set ::clock_tree_built 1

@@ -3,7 +3,7 @@ TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 
 FLOW_HOME ?= /opt/orfs/flow
 OR_SEED ?= 1
-DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 TOP_THREADS = 4
 
 TOP_BUILD = $(TOP_ROOT)/build/top-flow
