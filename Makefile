@@ -16,7 +16,7 @@ LANE_RESULTS = $(ORFS_WORK)/results/asap7/rxmd_lane/base
 LANE_LOGS = $(ORFS_WORK)/logs/asap7/rxmd_lane/base
 LANE_REPORTS = $(ORFS_WORK)/reports/asap7/rxmd_lane/base
 
-.PHONY: signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing clock-report gray-report xprop ci ci-function ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane
+.PHONY: signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop ci ci-function ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane
 
 # CI: sign-off's function checks beside the physical chain
 ci:
@@ -108,7 +108,7 @@ early-top:
 # Full build from a clean checkout to GDS at both levels, then sign-off and the own checks.
 # Every step runs even when an earlier check fails, and the target fails at the end if any did.
 SIGNOFF_OUT = $(CURDIR)/build/signoff-run
-OWN_CHECKS = check-floorplan-routed check-test-controls scan-shift-lane scan-shift-top flat-timing clock-report gray-report xprop
+OWN_CHECKS = check-floorplan-routed check-test-controls scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop
 
 scan-shift-lane:
 	scripts/scan_shift.sh lane
@@ -122,6 +122,10 @@ power-sources:
 
 flat-timing:
 	scripts/timing_run flat threads=4
+
+# worst slack per clock at each level alone, in both modes and three corners
+level-timing:
+	scripts/timing_run level threads=4
 
 clock-report:
 	scripts/timing_run clock

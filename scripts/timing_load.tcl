@@ -65,28 +65,32 @@ set lane_count [option lanes 8]
 set unannotated_max [option unannotated_max 10]
 file mkdir $out
 
-proc load_design {} {
-  global root mode corner out top_netlist lane_netlist top_spef lane_spef lane_count unannotated_max lanes
-  if {$mode ni {func shift}} { error "mode $mode, expected func or shift" }
-  if {$corner ni {slow fast}} { error "corner $corner, expected slow or fast" }
-  sta::set_thread_count [option threads 4]
-  set_cmd_units -time ps -capacitance fF -distance um
-
-  # libraries, one corner a session
+# the cell libraries of one corner, and the memories' typical views, which the SDC derates
+proc read_corner_libraries {corner} {
+  if {$corner ni {slow typical fast}} { error "corner $corner, expected slow, typical or fast" }
   set platform [option platform $::env(FLOW_HOME)/platforms/asap7]
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   set files {}
   foreach vt {RVT LVT SLVT} {
     lappend files asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
       asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
       asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
   }
-  # the memories have a typical view only, and the SDC derates it
   lappend files fakeregfile_128x64.lib fakeram_256x64.lib
   foreach file $files {
     if {![file readable $platform/lib/NLDM/$file]} { error "library $platform/lib/NLDM/$file not readable" }
     read_liberty $platform/lib/NLDM/$file
   }
+}
+
+proc load_design {} {
+  global root mode corner out top_netlist lane_netlist top_spef lane_spef lane_count unannotated_max lanes
+  if {$mode ni {func shift}} { error "mode $mode, expected func or shift" }
+  sta::set_thread_count [option threads 4]
+  set_cmd_units -time ps -capacitance fF -distance um
+
+  # libraries, one corner a session
+  read_corner_libraries $corner
 
   # netlists
   foreach file [list $lane_netlist $top_netlist] {
@@ -130,24 +134,27 @@ proc load_design {} {
   source [file join $root scripts timing_flat_sdc.tcl]
   set sdc $out/flat_$mode.sdc
   write_flat_sdc $mode $sdc
-  # port budgets count from the mean arrival of the built tree
+  read_mode_constraints $sdc $mode
+  note "mode $mode, corner $corner, SDC $sdc"
+
+  # Pin arrival properties are read only after a full update, and OpenSTA crashes on them before it.
+  captured { report_checks -path_delay min_max -group_path_count 1 } 0
+  note "design loaded and timed, [expr {[clock seconds] - $::started}] s"
+}
+
+# Reads a mode's constraints with propagated clocks; port budgets count from the mean arrival of the
+# built tree. OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every
+# gated register untimed in shift mode, so scan_en is left free there and the gated registers are timed too.
+proc read_mode_constraints {sdc mode} {
   set ::clock_tree_built 1
   set text [captured { read_sdc $sdc }]
   foreach line [split $text \n] {
     if {[regexp -nocase {warning|error} $line]} { problem "SDC: $line" }
   }
   set_propagated_clock [all_clocks]
-
-  # OpenSTA passes no clock edge through an ICG whose SE is held at 1, which would leave every gated
-  # register untimed in shift mode. scan_en is left free there, so the gated registers are timed too.
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
   }
-  note "mode $mode, corner $corner, SDC $sdc"
-
-  # Pin arrival properties are read only after a full update, and OpenSTA crashes on them before it.
-  captured { report_checks -path_delay min_max -group_path_count 1 } 0
-  note "design loaded and timed, [expr {[clock seconds] - $::started}] s"
 }
 
 # Drivers without a load (unused macro outputs, dummy clock loads, left-over buffers) need no parasitics.

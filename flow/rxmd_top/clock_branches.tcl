@@ -73,29 +73,18 @@ proc mux_scan_net {mux} {
   error "clock mux [$mux getName]: no scan_clk input on [$gate getName]"
 }
 
-# A copy of a clock mux that passes only its scan_clk input: the AND gate's other input tied high and
-# the AO21's A inputs tied low, both cells of the mux's own types, beside it. Returns the copy's output net.
+# A copy of a clock mux's output cell (an AO21 whose B input is the AND of scan_clk and the select)
+# beside it, fed with scan_clk on B and its A inputs tied low, so that it passes scan_clk alone.
+# Returns the copy's output net.
 proc scan_mux_copy {mux scan_net name} {
   set block [ord::get_db_block]
-  set gate [[net_driver [[$mux findITerm B] getNet]] getInst]
-  set high [odb::dbNet_create $block ${name}_high]
   set low [odb::dbNet_create $block ${name}_low]
-  foreach {master suffix pin net} [list TIEHIx1_ASAP7_75t_R tie_high H $high TIELOx1_ASAP7_75t_R tie_low L $low] {
-    set tie [place_buffer $master ${name}_$suffix {*}[$gate getLocation]]
-    [$tie findITerm $pin] connect $net
-  }
-  set gate_copy [copy_cell $gate ${name}_and]
-  foreach iterm [$gate getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set net [expr {[[$iterm getNet] getName] eq [$scan_net getName] ? $scan_net : $high}]
-    [$gate_copy findITerm [[$iterm getMTerm] getName]] connect $net
-  }
-  set gated [new_clock_net ${name}_and_net]
-  [$gate_copy findITerm Y] connect $gated
+  set tie [place_buffer TIELOx1_ASAP7_75t_R ${name}_tie_low {*}[$mux getLocation]]
+  [$tie findITerm L] connect $low
   set mux_copy [copy_cell $mux ${name}_ao]
   [$mux_copy findITerm A1] connect $low
   [$mux_copy findITerm A2] connect $low
-  [$mux_copy findITerm B] connect $gated
+  [$mux_copy findITerm B] connect $scan_net
   set output [new_clock_net ${name}_net [[$mux findITerm Y] getNet]]
   [$mux_copy findITerm Y] connect $output
   return $output

@@ -139,9 +139,14 @@ puts [format "balance at the slow corner: lane registers %.1f ps, top registers 
 # In shift mode a lane's scan_clk pin clocks its rclk registers, and its core_clk pin, through the top's
 # clock mux and tree, clocks the rest. The lane's shift constraints clock both pins at the same time, and
 # its hold repair relies on that. The scan_clk pins get a copy of the lanes' branch, cell for cell and
-# place for place, fed from a copy of the clock mux that passes only scan_clk, so that they are clocked
-# with the core_clk pins in every corner. Fed from ahead of the mux, they led by the mux delay (87 ps at
-# FF), and flat timing missed hold from the lanes' rclk registers to their core_clk registers by 13.1 ps.
+# place for place, fed from a copy of the mux's AO21 that passes only scan_clk.
+# - Fed from ahead of the mux (run make-signoff-2), the pins led the core_clk pins by the whole mux delay,
+#   87 ps at FF, and flat timing missed hold from the lanes' rclk registers to their core_clk registers
+#   by 13.1 ps.
+# - Behind a copy of both mux cells (run top-rerun-1), flat timing missed hold the other way, from
+#   core_clk to rclk registers, by 0.7 ps: the 5% derates on the 170 ps of branch that the two trees do
+#   not share put the pins 17 ps apart.
+# Without the AND gate the scan_clk pins lead by its delay, about 20 ps at FF, which leaves margin both ways.
 set scan_net [mux_scan_net [$mux_output getInst]]
 set scan_root [scan_mux_copy [$mux_output getInst] $scan_net scan_clk_mux_copy]
 set old_nets [lsort -unique [lmap lane $lanes { [$lane findITerm scan_clk] getNet }]]
@@ -150,7 +155,7 @@ foreach lane $lanes {
 }
 set copied [twin_branch $root_net $scan_root $lane_pins scan_clk]
 set removed [remove_unloaded_buffers $old_nets]
-puts "lane scan_clk pins on a copy of the clock mux and of the lanes' branch, $copied buffers, $removed placement buffers removed"
+puts "lane scan_clk pins on a copy of the clock mux's AO21 and of the lanes' branch, $copied buffers, $removed placement buffers removed"
 
 # lockup latches
 # Each lockup latch at a lane exit is fed from the leaf that clocks its lane, through delay buffers
