@@ -89,7 +89,7 @@ own checks cover what it does not check:
 | `scripts/check_floorplan.tcl` | `make check-floorplan`, `make check-floorplan-routed` | utilization, keep-out (cells and wires on M1 to M7), pin sides, macros, channels, routing layers, SLVT share, scan chains |
 | `scripts/check_test_controls.tcl` | `make check-test-controls` | a flop or latch driving a scan enable, a clock gate's test enable or a clock mux select |
 | `scripts/scan_shift.sh` | `make scan-shift-lane`, `make scan-shift-top` | a wrong bit shifted through any chain of a final netlist |
-| `scripts/flat_timing.tcl` | `make flat-timing` | negative slack in flat timing of both netlists, each lane with its own SPEF, both modes, SS and FF |
+| `scripts/flat_timing.tcl` | `make flat-timing` | negative slack in flat timing of both netlists, each lane with its own SPEF, both modes, SS, TT and FF |
 | `scripts/level_timing.tcl` | `make level-timing` | negative slack per clock at each level alone (final netlist, its SPEF and constraints, the lane's view of the same corner at the top), both modes, SS, TT and FF |
 | `scripts/clock_report.tcl` | `make clock-report` | rclk and core_clk insertion and skew per lane and across partitions |
 | `scripts/gray_report.tcl` | `make gray-report` | Gray-bus spread and launch-to-synchronizer delay per lane (the hand-off report) |
