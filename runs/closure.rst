@@ -164,3 +164,6 @@ Open
   the column.
 * The top of ``make-signoff-2``: setup -19.7 ps on 3 endpoints and slew up to
   0.44 ns on 23 pins; flat shift hold -13.1 ps at FF.
+
+These three were closed in runs ``top-rerun-1`` to ``top-rerun-3``
+(:doc:`top_rerun`).

@@ -23,16 +23,23 @@ run                        level       stage reached   clock     WNS (ps)     TN
 ``make-signoff-2``         rxmd_lane   GDS, sign-off   all       0.0          0.0       +5.9      0    6,470 um2
                            rxmd_top    GDS, sign-off   all       -19.7        -26       +2.4 (1)  0    n/a
 ``top-next``               rxmd_top    GDS, sign-off   all       -34.4        -410      +4.1      0    2,261 um2
+``top-rerun-1``            rxmd_top    GDS             all       -51.4 (2)    -1,030    n/r       0    n/r
+``top-rerun-2``            rxmd_top    global route    core_clk  +33.7 (3)    0         n/r       n/a  n/r
+``top-rerun-3``            rxmd_top    GDS, sign-off   all       +43.5        0         +4.0      0    2,248 um2
 =========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
 
 (1) The hold figure of the ``make-signoff-2`` top is the flat run's func FF
 core_clk hold, because its sign-off had not written its figures when the
 session closed, and its DRC column is the router's count.
 
-The ``lane-route``, ``lane-rebuild``, ``top-route``, ``make-signoff`` and ``top-next`` rows give sign-off's figures on the routed lane with
+(2) Level timing of the final netlist; sign-off was not run on ``top-rerun-1``.
+(3) The flow's own figure after the repair at global routing; the run was stopped in detailed routing.
+
+The ``lane-route``, ``lane-rebuild``, ``top-route``, ``make-signoff``, ``top-next`` and ``top-rerun-3`` rows give sign-off's figures on the routed level with
 extracted parasitics: the worst setup of every mode and corner, and the worst
-hold (shift mode, SS). Global routing had no overflow.
+hold (shift mode, SS, for the lane rows up to ``lane-rebuild``; of every mode
+and corner in the later rows). Global routing had no overflow.
 
 Records: :doc:`lane_size` (the first three rows), :doc:`lane_place`,
 :doc:`top_place`, :doc:`lane_route`, :doc:`top_route`, :doc:`flat_timing`,
-:doc:`own_checks`, :doc:`closure`.
+:doc:`own_checks`, :doc:`closure`, :doc:`top_rerun`.

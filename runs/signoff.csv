@@ -16,16 +16,16 @@ rxmd_lane,wire_length_um,182422
 rxmd_top,bench_relock_after_clock_stop_words,152
 rxmd_top,bench_relock_after_marker_words,192
 rxmd_top,bench_stream_gbps,90.05
-rxmd_top,cell_area_um2,2471.14
+rxmd_top,cell_area_um2,2247.96
 rxmd_top,core_area_um2,109567
 rxmd_top,die_area_um2,109567
 rxmd_top,excepted_endpoints,1100
 rxmd_top,exceptions,21
-rxmd_top,hold_slack_ns,-0.009289
+rxmd_top,hold_slack_ns,0.003978
 rxmd_top,max_delays_ns,11
 rxmd_top,period_ns,1
-rxmd_top,power_mw,118.783
-rxmd_top,setup_slack_ns,-0.068817
+rxmd_top,power_mw,117.539
+rxmd_top,setup_slack_ns,0.043484
 rxmd_top,synth_cells,14873
 rxmd_top,timed_endpoints,11701
-rxmd_top,wire_length_um,249619
+rxmd_top,wire_length_um,213979

@@ -19,12 +19,14 @@ The routed top: eight lanes (as abstracts) along the south edge, the centre
 column with the memories above the PLL keep-out, and the band along the north
 edge. runs/ holds the routed lane and the clock views of both levels.
 
-The lane **signs off**: `signoff run` gave SIGNOFF PASS on the lane that
+Both levels **sign off**. `signoff run` gave SIGNOFF PASS on the lane that
 `make signoff` built from a clean checkout at commit `3261d86` (run
-`make-signoff-2`, runs/closure.rst). The top is **not signed off**. Its last
-complete sign-off run (`top-next`) and the partial one of `make-signoff-2` miss
-setup by up to 34.4 ps and the slew limit on about 25 pins, and the misses stand
-in `signoff/pending` with their figures and causes.
+`make-signoff-2`, runs/closure.rst), and SIGNOFF PASS (28 checks) on the top
+of run `top-rerun-3` (runs/top_rerun.rst), built with the flow of this
+revision on that lane, starting from its clock-tree stage; the lane's
+sign-off passed again on the same build, and every own check passes except the
+lane's utilization. `make signoff` has not yet been run from a clean checkout
+with this revision's top flow. The open items stand in `signoff/pending`.
 
 The RTL is frozen at commit `125bbbd`, the last that changed `rtl/`. The runs
 of this pass called for no RTL change, and every later change must cite a
@@ -37,21 +39,22 @@ report, a review finding or a failing test.
 | core_clk and rclk, lane | 1.0 GHz and 937.5 MHz (timed at 1.066 ns), SS and FF, 5% OCV | setup met in every mode and corner; hold +5.9 ps (func FF) | `make-signoff-2`, sign-off |
 | scan shift, lane | 100 MHz | hold +31.0 ps (SS), +8.4 ps (FF) | `make-signoff-2`, sign-off |
 | lane, every check | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `make-signoff-2`, sign-off with `--record` |
-| top, all clocks | as above | setup -19.7 ps at 3 endpoints (func SS); flat hold +2.4 ps (func FF); DRC, LVS, routing pass | `make-signoff-2`, sign-off |
-| top, all clocks, complete run | as above | setup -34.4 ps at 22 endpoints (func SS); hold +4.1 ps (FF); DRC, LVS, routing pass | `top-next`, sign-off |
+| top, all clocks | as above | setup +43.5 ps (func SS); hold +4.0 ps (FF); slew within 0.32 ns | `top-rerun-3`, sign-off |
+| top, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks; lock compared in a run of its own | `top-rerun-3`, sign-off with `--record` |
+| flat, all clocks | as above | setup +35.3 ps (core_clk, func SS); hold +4.0 ps (shift and func FF) | `top-rerun-3`, `make flat-timing` |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
 | testbenches | every run passes | 12 top runs and 12 lane runs pass on the RTL; lane gate-level runs pass | `signoff run --only bench,gatesim` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 17; top 26 and 18 | `signoff run --only mutants` |
 | lane cells | 22,000 planned (limit 44,000) | 50,190 synthesized, 51,134 placed (FFE_TAPS 1) | `make-signoff-2`, sign-off |
-| top cells | 10,000 planned (limit 20,000) | 14,873 synthesized, 19,807 placed (scan, clock tree and repair cells included) | `top-route`, sign-off |
-| utilization | 58% lane, 52% top | lane 59.7% routed (60.2% in sign-off); top 37.6% routed over the column (listed) | `make-signoff-2`, `make check-floorplan-routed` |
+| top cells | 10,000 planned (limit 20,000) | 14,873 synthesized, 16,905 placed (scan, clock tree and repair cells included) | `top-rerun-3`, sign-off |
+| utilization | 58% lane, 52% top | lane 59.7% routed (60.2% in sign-off); top 38.0% routed over the column (listed) | `make-signoff-2`, `top-rerun-3`, `make check-floorplan-routed` |
 | SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
 | channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` |
-| rclk insertion and skew | 350 ps, 80 ps | at most 268.3 ps from each lane's rclk pin, skew 32.5 ps, in all eight lanes (flat, SS, late arrivals) | `top-next`, `make clock-report` |
-| core_clk insertion and skew | 595 ps, 100 ps | at most 533.1 ps from the top pin, skew 42.2 ps across partitions | `top-next`, `make clock-report` |
-| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 126.6 to 346.1 ps, spread at most 29.4 ps (runs/gray_report.txt) | `top-next`, `make gray-report` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.23%; top 1.76% | `make-signoff-2` lane, `top-next`, sign-off `ir` |
+| rclk insertion and skew | 350 ps, 80 ps | at most 268.8 ps from each lane's rclk pin, skew 32.6 ps, in all eight lanes (flat, SS, late arrivals) | `top-rerun-3`, `make clock-report` |
+| core_clk insertion and skew | 595 ps, 100 ps | at most 534.3 ps from the top pin, skew 42.0 ps across partitions | `top-rerun-3`, `make clock-report` |
+| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 126.9 to 295.2 ps, spread at most 24.0 ps (runs/gray_report.txt) | `top-rerun-3`, `make gray-report` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.23%; top 1.74% | `make-signoff-2` lane, `top-rerun-3`, sign-off `ir` |
 
 ## Build and test
 
@@ -62,7 +65,7 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 at both levels, the lane's flow through global placement with its constraint
 and placement checks, `signoff run --early` at both levels, the floorplan
-check and the test-control check. It takes about 33 minutes on this machine.
+check and the test-control check. It took 30 minutes (1,786 s) in a clean-clone trial on this machine.
 Builds go to `build/`, which should be a link to a folder under `/var/cache`.
 
     make signoff
