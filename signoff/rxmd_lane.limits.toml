@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-# planned 22,000 cells with FFE_TAPS = 2
+# twice the 22,000-cell estimate for a two-tap lane
 cells = 44000
 
 [timing]
@@ -35,3 +35,8 @@ ir_drop_pct = 1.0
 
 [power]
 corner = "SS"
+
+# the outline at 57% to 58% of 6,470 um2 of routed cells, a die of about 74.2 x 156.2 um
+[[goal]]
+figure = "die_area_um2"
+max = 11600

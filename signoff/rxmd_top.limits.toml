@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-# planned 10,000 cells of the top's own logic
+# twice the 10,000-cell estimate for the top's own logic
 cells = 20000
 
 [[timing.clock]]
@@ -73,3 +73,8 @@ macro_mw = { fakeregfile_128x64 = 4.0, fakeram_256x64 = 4.0 }
 [[goal]]
 figure = "bench_stream_gbps"
 min = 89.9
+
+# the outline with 57% lanes and a 51% centre column of at most 45 um, about 663.6 x 170.5 um
+[[goal]]
+figure = "die_area_um2"
+max = 113200
