@@ -16,15 +16,19 @@ LANE_RESULTS = $(ORFS_WORK)/results/asap7/rxmd_lane/base
 LANE_LOGS = $(ORFS_WORK)/logs/asap7/rxmd_lane/base
 LANE_REPORTS = $(ORFS_WORK)/reports/asap7/rxmd_lane/base
 
-.PHONY: signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop ci ci-function ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane
+.PHONY: signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop ci ci-function-lane ci-function-top ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane
 
-# CI: sign-off's function checks beside the physical chain
+# CI: sign-off's function checks of each level beside the physical chain, at pinned core counts
+CI_FUNCTION_CORES = 4
+
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-physical
+	$(MAKE) --no-print-directory -j3 ci-function-lane ci-function-top ci-physical
 
-ci-function:
-	signoff run signoff/rxmd_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/lane-function
-	signoff run signoff/rxmd_top.toml --only lock,design,bench,coverage,mutants --out build/ci/top-function
+ci-function-lane:
+	signoff run signoff/rxmd_lane.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out build/ci/lane-function
+
+ci-function-top:
+	signoff run signoff/rxmd_top.toml -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out build/ci/top-function
 
 ci-physical:
 	$(MAKE) --no-print-directory ci-flow
