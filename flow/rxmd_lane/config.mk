@@ -13,10 +13,13 @@ export VERILOG_FILES = $(filter-out $(TOP_ONLY:%=$(PROJECT_ROOT)/rtl/%.v),$(wild
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rxmd_lane_func.sdc
 
 # floorplan
-export DIE_AREA = 0 0 72.576 152.55
-export CORE_AREA = 0.54 0.54 72.036 152.01
+export DIE_AREA = 0 0 72.576 156.6
+export CORE_AREA = 0.54 0.54 72.036 156.06
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
 export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.65
+
+# clock tree, the rclk mux's scan side is rebuilt before the repairs
+export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
