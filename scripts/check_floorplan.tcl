@@ -4,7 +4,7 @@ set paths [dict create \
   lane [expr {[info exists ::env(LANE_ODB)] ? $::env(LANE_ODB) : "$results/rxmd_lane/base/3_place.odb"}] \
   top [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : "$results/rxmd_top/base/3_place.odb"}]]
 set configs [dict create lane $root/flow/rxmd_lane/config.mk top $root/flow/rxmd_top/config.mk]
-set limits [dict create lane_utilization 0.58 top_utilization 0.52 slvt 0.25 channel 12.0 \
+set limits [dict create lane_utilization {0.57 0.58} top_utilization {0.51 0.52} slvt 0.25 channel 12.0 \
   keepout {40.0 30.0} layer {lane M6 top M7}]
 source [file join [file dirname [info script]] check_report.tcl]
 
@@ -330,6 +330,17 @@ proc signal_bterms {block} {
   }
 }
 
+# Utilization is held to its window on a routed database. A placed one lacks the tree and the
+# repairs that come later, so only the upper bound applies to it.
+proc utilization_verdict {level share window what} {
+  lassign $window low high
+  set routed [regexp {(5_route|6_final)[^/]*$} [dict get $::paths $level]]
+  set ok [expr {$share <= $high && (!$routed || $share >= $low)}]
+  set bounds [expr {$routed ? [format "%.0f%% to %.0f%%" [expr {100 * $low}] [expr {100 * $high}]] : \
+    [format "at most %.0f%% before routing" [expr {100 * $high}]]}]
+  verdict $level utilization $ok [format "%.1f%% of %s (%s)" [expr {100 * $share}] $what $bounds]
+}
+
 # databases
 set blocks {}
 foreach level {lane top} {
@@ -364,8 +375,7 @@ foreach level [dict keys $blocks] {
         set used [expr {$used + [cell_area $inst]}]
       }
       set share [expr {$used / $core_area}]
-      verdict $level utilization [expr {$share <= [dict get $limits lane_utilization]}] \
-        [format "%.1f%% of the core (at most %.0f%%)" [expr {100 * $share}] [expr {100 * [dict get $limits lane_utilization]}]]
+      utilization_verdict $level $share [dict get $limits lane_utilization] "the core"
     }
   } else {
     check $level utilization {
@@ -403,10 +413,9 @@ foreach level [dict keys $blocks] {
         dict set used $where [expr {[dict get $used $where] + [cell_area $inst]}]
       }
       set share [expr {[dict get $used column] / $free}]
-      verdict $level utilization [expr {$share <= [dict get $limits top_utilization]}] \
-        [format "%.1f%% of the column less macros, halos and keep-out (%.0f of %.0f um2, at most %.0f%%)" \
-          [expr {100 * $share}] [expr {[dict get $used column] / $dbu / $dbu}] [expr {$free / $dbu / $dbu}] \
-          [expr {100 * [dict get $limits top_utilization]}]]
+      utilization_verdict $level $share [dict get $limits top_utilization] \
+        [format "the column less macros, halos and keep-out, %.0f of %.0f um2" \
+          [expr {[dict get $used column] / $dbu / $dbu}] [expr {$free / $dbu / $dbu}]]
       set strip_area [expr {double($dx2 - $dx1 - ($cx2 - $cx1)) * ($lane_y - $dy1)}]
       set band [list $dx1 $lane_top $dx2 $dy2]
       set soft {}
@@ -699,6 +708,59 @@ foreach level [dict keys $blocks] {
     set ok [expr {$setting eq $wanted && ![llength $high] && ![llength $above]}]
     verdict $level layers $ok [expr {$ok ? "MAX_ROUTING_LAYER $setting, no pin, signal wire or via above it" : \
       "MAX_ROUTING_LAYER $setting (wanted $wanted), [llength $high] pins and [llength $above] signal nets above $wanted[expr {[llength $above] ? ", first [lindex $above 0]" : ""}]"}]
+  }
+
+  # every row reaches the grid, through a via from the M2 rail up at each of its two rails
+  check $level rows {
+    set tech [[$block getDataBase] getTech]
+    set rail_level [[$tech findLayer M2] getRoutingLevel]
+    set vias {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia]} {
+            continue
+          }
+          set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+          if {[[$via getBottomLayer] getRoutingLevel] != $rail_level} {
+            continue
+          }
+          dict lappend vias [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        }
+      }
+    }
+    if {![dict size $vias]} {
+      error "no supply via on the M2 rails"
+    }
+    set rows [$block getRows]
+    if {![llength $rows]} {
+      error "no rows"
+    }
+    set unconnected {}
+    foreach row $rows {
+      lassign [box $row] x1 y1 x2 y2
+      foreach rail [list $y1 $y2] {
+        set found 0
+        if {[dict exists $vias $rail]} {
+          foreach x [dict get $vias $rail] {
+            if {$x >= $x1 && $x <= $x2} {
+              set found 1
+              break
+            }
+          }
+        }
+        if {!$found} {
+          lappend unconnected "[$row getName] ([um $x1] [um $y1] to [um $x2] [um $y2]) rail at [um $rail]"
+          break
+        }
+      }
+    }
+    verdict $level rows [expr {![llength $unconnected]}] [expr {[llength $unconnected] ? \
+      "[llength $unconnected] of [llength $rows] rows without a supply via on a rail, first [lindex $unconnected 0]" : \
+      "[llength $rows] rows, each with supply vias on both rails"}]
   }
 
   # threshold voltage mix

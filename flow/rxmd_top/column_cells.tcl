@@ -92,8 +92,9 @@ for {set pass 0} {$pass < 20} {incr pass} {
     set master [$inst getMaster]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2.0}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2.0}]
-    set x [expr {min(max($x, $column_x + $margin), $east_x - $margin - [$master getWidth])}]
     set y [expr {max($y, $keepout_y2 + $margin)}]
+    set west [expr {max($column_x + $margin, [strip_west $y [$master getHeight]])}]
+    set x [expr {min(max($x, $west), $east_x - $margin - [$master getWidth])}]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
   }
 }

@@ -104,6 +104,10 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
 }
 
+# The rows beside the keep-out are cut over the full column width. The slivers between it and the
+# lanes are a few sites wide, and no M5 strap need cross them, so their rails could miss the grid.
+blockage $column_x $y1 $east_x $y2
+
 # north band, routing only outside the repeater islands
 set band_y [dict get $::top_plan band_y]
 foreach span [list [list 0 $column_x] [list $east_x $die_width]] {

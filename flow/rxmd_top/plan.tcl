@@ -39,10 +39,12 @@ set band 12000
 set keepout_width 40000
 set keepout_height 30000
 set halo 2160
-set target_utilization 0.52
-# the keep-out and the memory stack with its logic strip need 50 um whatever the logic area
-set column_min 50000
-set column_max 56000
+# The column is sized from the cells that stood in it in the routed top of run top-rerun-3, so that
+# they fill it to the middle of the 51% to 52% window. The keep-out sets the floor.
+set column_cells 2010.0
+set target_utilization 0.515
+set column_min $keepout_width
+set column_max 45000
 set hold_buffers_per_pin 5
 set hold_fill 0.60
 
@@ -115,18 +117,21 @@ dict for {name instances} $memories {
   note "$name halo" [format "%s um on the pin side for %d inputs x %d buffers of %.4f um2 at %.0f%%, %s um elsewhere" \
     [um $width] $inputs $hold_buffers_per_pin [area_um2 $hold_buffer] [expr {$hold_fill * 100}] [um $halo]]
 }
-set fixed_area [expr {$fixed_area + $keepout_width * $keepout_height / 1.0e6}]
 
 # column width for the target utilization
-set needed [expr {int(ceil(($planned_area / $target_utilization + $fixed_area) / ($die_height / 1000.0) * 1000))}]
+# The rows beside the keep-out are cut over the full column width, so the slivers between it and
+# the lanes count as taken. The memory stack and its halos are taken as well.
+set free_height [expr {$die_height / 1000.0 - $keepout_height / 1000.0}]
+set needed [expr {int(ceil(($column_cells / $target_utilization + $fixed_area) / $free_height * 1000))}]
 set column_x [expr {3 * $lane_pitch + $lane_width}]
 set east_x [snap_up [expr {$column_x + max($needed, $column_min)}] $grid_x]
 set column_width [expr {$east_x - $column_x}]
 set die_width [snap_up [expr {$east_x + 3 * $lane_pitch + $lane_width}] $site]
-note column [format "%s um wide: (%.1f / %.2f + %.1f fixed) / %s um high = %s um, at least %s, east lanes on the %d nm grid" \
-  [um $column_width] $planned_area $target_utilization $fixed_area [um $die_height] [um $needed] [um $column_min] $grid_x]
-note utilization [format "%.1f%% planned over the column less macros, halos and keep-out" \
-  [expr {100 * $planned_area / ($column_width * $die_height / 1.0e6 - $fixed_area)}]]
+note column [format "%s um wide: (%.1f / %.3f + %.1f memories) / %.2f um above the keep-out = %s um, at least %s, east lanes on the %d nm grid" \
+  [um $column_width] $column_cells $target_utilization $fixed_area $free_height [um $needed] [um $column_min] $grid_x]
+note utilization [format "%.1f%% planned over the column less memories, halos and the keep-out's full width" \
+  [expr {100 * $column_cells / ($column_width / 1000.0 * $free_height - $fixed_area)}]]
+note "synthesized area" [format "%.1f um2 of top logic, of which the column holds most" $planned_area]
 note "die width" "[um $die_width] um = 2 x (3 x [um $lane_pitch] + [um $lane_width]) + [um $column_width]"
 if {$column_width > $column_max} {
   note warning "column width [um $column_width] um is over [um $column_max] um"
@@ -146,19 +151,21 @@ set middle [expr {$die_width / 2}]
 set keepout [list [expr {$middle - $keepout_width / 2}] 0 [expr {$middle + $keepout_width / 2}] $keepout_height]
 note keep-out "[um [lindex $keepout 0]] 0 [um [lindex $keepout 2]] [um $keepout_height]"
 
-# memories above the keep-out, register files west with pins east, coefficient ram east with pins west
+# memories in one stack on the west side above the keep-out, pins east toward the logic strip
+# The coefficient ram is lowest, and the register files stand nearest the stream pins.
 set base_y [snap_up [expr {$keepout_height + $halo}] $grid_y]
 set macros {}
 set y $base_y
-foreach inst [lsort -decreasing [dict get $memories fakeregfile_128x64]] {
-  set master [$db findMaster fakeregfile_128x64]
-  lappend macros [list $inst MY [snap_up [expr {$column_x + $halo}] $site] $y east [dict get $pin_halo fakeregfile_128x64]]
-  set y [snap_up [expr {$y + [$master getHeight] + $halo}] $grid_y]
+foreach {name instances} [list fakeram_256x64 [lsort [dict get $memories fakeram_256x64]] \
+                               fakeregfile_128x64 [lsort [dict get $memories fakeregfile_128x64]]] {
+  set master [$db findMaster $name]
+  foreach inst $instances {
+    lappend macros [list $inst MY [snap_up [expr {$column_x + $halo}] $site] $y east [dict get $pin_halo $name]]
+    set y [snap_up [expr {$y + [$master getHeight] + $halo}] $grid_y]
+  }
 }
-foreach inst [lsort [dict get $memories fakeram_256x64]] {
-  set master [$db findMaster fakeram_256x64]
-  set x [snap_down [expr {$east_x - $halo - [$master getWidth]}] $site]
-  lappend macros [list $inst R0 $x $base_y west [dict get $pin_halo fakeram_256x64]]
+if {$y > $band_y} {
+  note warning "memory stack reaches [um $y] um, above the band at [um $band_y] um"
 }
 foreach macro $macros {
   lassign $macro inst orient x y side width

@@ -20,7 +20,8 @@ puts "memory clock pins taken off the tree: [llength $::memory_clock_pins]"
 # spread it over the whole die, so they are taken off here and fed from their lane's branch afterwards.
 set ::lockup_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match scan_lockup_top_* [$inst getName]]} {
+  # the first latch of each chain is the one at its lane exit
+  if {![regexp {^scan_lockup_top_[0-9]+_0$} [$inst getName]]} {
     continue
   }
   set iterm [$inst findITerm CLK]

@@ -217,14 +217,47 @@ proc order_flops {entry exit flops} {
   return [lrange $path 1 end-1]
 }
 
-set latch_count 0
 set next_flop 0
+set chain_flops [dict create]
+foreach chain $chain_order {
+  dict set chain_flops $chain [lrange $top_flops $next_flop [expr {$next_flop + [dict get $share $chain] - 1}]]
+  incr next_flop [dict get $share $chain]
+}
+
+# A synchronizer's first stage that a slice leaves alone with its clock could only be followed by a
+# lockup latch, so it joins the neighbouring chain that holds the rest of its clock's flops.
+foreach chain $chain_order position [lsearch -all $chain_order *] {
+  set flops [dict get $chain_flops $chain]
+  foreach item $flops {
+    set clock [lindex $item 1]
+    if {![string match *_sync/stage1* [[lindex $item 0] getName]] || \
+        [llength [lsearch -all -index 1 -exact $flops $clock]] > 1} {
+      continue
+    }
+    set target ""
+    foreach neighbour [list [lindex $chain_order [expr {$position - 1}]] [lindex $chain_order [expr {$position + 1}]]] {
+      if {$neighbour ne "" && [llength [lsearch -all -index 1 -exact [dict get $chain_flops $neighbour] $clock]]} {
+        set target $neighbour
+        break
+      }
+    }
+    if {$target eq ""} {
+      error "scan chains: [[lindex $item 0] getName] is the only flop of its clock in chain $chain and its neighbours"
+    }
+    set index [lsearch -exact $flops $item]
+    set flops [lreplace $flops $index $index]
+    dict set chain_flops $chain $flops
+    dict lappend chain_flops $target $item
+    puts "scan chains: [[lindex $item 0] getName] moves from chain $chain to chain $target, beside its clock"
+  }
+}
+
+set latch_count 0
 foreach chain $chain_order {
   set exit_pin [dict get $lane_exit $chain]
   set port [dict get $chain_end_port $chain]
   set lane [$exit_pin getInst]
-  set flops [lrange $top_flops $next_flop [expr {$next_flop + [dict get $share $chain] - 1}]]
-  incr next_flop [dict get $share $chain]
+  set flops [dict get $chain_flops $chain]
 
   # ordered from the lane exit to the scan_out port
   set entry [list "" {*}[centre [$exit_pin getBBox]]]
@@ -256,11 +289,29 @@ foreach chain $chain_order {
         break
       }
     }
-    if {$j < 0} {
+    if {$j >= 0} {
+      lset ordered $i [lindex $ordered $j]
+      lset ordered $j $flop
+      continue
+    }
+
+    # alone in its run of the clock, the flop moves ahead of another flop of its clock in the chain
+    set k -1
+    foreach other $ordered {
+      incr k
+      if {[lindex $other 1] eq $clock && ![string match *_sync/stage1* [[lindex $other 0] getName]]} {
+        break
+      }
+    }
+    if {[lindex $ordered $k 1] ne $clock || [string match *_sync/stage1* [[lindex $ordered $k 0] getName]]} {
       error "scan chains: [[lindex $flop 0] getName] is the only flop of its clock before a lockup latch"
     }
-    lset ordered $i [lindex $ordered $j]
-    lset ordered $j $flop
+    set ordered [lreplace $ordered $i $i]
+    if {$k > $i} {
+      incr k -1
+    }
+    set ordered [linsert $ordered $k $flop]
+    set i -1
   }
 
   # Placement buffers between the lane exit and the port are removed, because the port is
