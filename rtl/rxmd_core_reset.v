@@ -2,6 +2,7 @@ module rxmd_core_reset (
   input  wire clk,
   input  wire rst_n,
   input  wire test_mode,
+  input  wire scan_en,
   output wire core_rst_n,
   output wire core_stop_n
 );
@@ -34,6 +35,7 @@ module rxmd_core_reset (
     .clk       (clk),
     .clear_n   (clear_n),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rst_n     (core_rst_n)
   );
 

@@ -85,6 +85,7 @@ module rxmd_lane #(
     .clk       (rclk_muxed),
     .clear_n   (rclk_rst_req_n_q),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rst_n     (rclk_rst_n)
   );
 

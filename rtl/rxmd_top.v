@@ -125,6 +125,7 @@ module rxmd_top (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .core_rst_n  (core_rst_n),
     .core_stop_n (core_stop_n)
   );
@@ -135,6 +136,7 @@ module rxmd_top (
     .clk       (apb_clk),
     .clear_n   (presetn),
     .test_mode (test_mode),
+    .scan_en   (scan_en),
     .rst_n     (apb_rst_n)
   );
 

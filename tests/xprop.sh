@@ -7,7 +7,7 @@ build=build/tb/xprop
 mkdir -p "$build"
 
 iverilog -g2012 -o "$build/rxmd_xprop" -s rxmd_xprop_tb -I rtl \
-  rtl/*.v rtl/macros/*.v tb/cells/ICGx1_ASAP7_75t_R.v tb/rxmd_xprop_tb.v
+  rtl/*.v rtl/macros/*.v tb/cells/*.v tb/rxmd_xprop_tb.v
 
 status=0
 for case in "" "+late_rclk5" "$@"; do
