@@ -18,6 +18,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A reset synchronizer joins its clock's flops as one item at its scan mux. The chain enters it at
+# the mux and leaves it from the last stage, so its first stage never ends a chain.
+source [file join [file dirname [info script]] reset_segments.tcl]
+set ::scan_segments [dict create]
+foreach segment [reset_segments $block] {
+  lassign $segment mux stages
+  dict set ::scan_segments $mux $stages
+  set clock [get_full_name [get_property [sta::find_pin "[[lindex $stages end] getName]/CLK"] clocks]]
+  dict lappend domains [list $clock rise] $mux
+}
+set segments $::scan_segments
+
+proc item_flops {inst} {
+  expr {[dict exists $::scan_segments $inst] ? [llength [dict get $::scan_segments $inst]] : 1}
+}
+
 # each group in bands of 5.4 um from the north edge, snaking east and west
 set ordered [dict create]
 dict for {key insts} $domains {
@@ -35,7 +51,8 @@ dict for {key insts} $domains {
 }
 
 # Every chain starts and ends on core_clk flops, so the scan ports keep their core_clk budgets.
-# The other domains fill the middle of each chain, and the chain lengths differ by one flop at most.
+# The other domains fill the middle of each chain, and the chain lengths differ by one flop at most,
+# or by the stages of a reset synchronizer.
 # Falling-edge flops follow the rising-edge flops of their clock, so they end up right before a lockup
 # latch, which is open during the low phase in which they launch.
 set home {}
@@ -53,7 +70,11 @@ foreach clock [lsort -unique [lmap key [dict keys $ordered] {lindex $key 0}]] {
   }
 }
 set home_flops [expr {[llength $home] / 2}]
-set total [expr {$home_flops + [llength $others] / 2}]
+set other_items [expr {[llength $others] / 2}]
+set total $home_flops
+foreach {inst clock} $others {
+  incr total [item_flops $inst]
+}
 set pieces [expr {2 * $chains}]
 set other_start 0
 for {set k 0} {$k < $chains} {incr k} {
@@ -61,7 +82,12 @@ for {set k 0} {$k < $chains} {incr k} {
   set tail_start [expr {$home_flops * (2 * $k + 1) / $pieces}]
   set tail_end [expr {$home_flops * (2 * $k + 2) / $pieces}]
   set length [expr {$total / $chains + ($k < $total % $chains)}]
-  set other_end [expr {$other_start + $length - ($tail_end - $head_start)}]
+  set other_end $other_start
+  set taken [expr {$tail_end - $head_start}]
+  while {$other_end < $other_items && ($taken < $length || $k == $chains - 1)} {
+    incr taken [item_flops [lindex $others [expr {2 * $other_end}]]]
+    incr other_end
+  }
   set chain [concat [lrange $home [expr {2 * $head_start}] [expr {2 * $tail_start - 1}]] \
                     [lrange $others [expr {2 * $other_start}] [expr {2 * $other_end - 1}]] \
                     [lrange $home [expr {2 * $tail_start}] [expr {2 * $tail_end - 1}]]]
@@ -86,6 +112,8 @@ for {set k 0} {$k < $chains} {incr k} {
 
   set previous_clock ""
   set latches 0
+  set flops 0
+  set named {}
   foreach {inst clock} $chain {
     # Wherever the clock changes, a lockup latch is open while the launching clock is low.
     # It sits beside the launching flop, so the long wire to the other domain hangs on the latch and not on a functional net.
@@ -100,13 +128,21 @@ for {set k 0} {$k < $chains} {incr k} {
       set previous_net $latch_net
       incr latches
     }
-    set scan_in [$inst findITerm SI]
+    if {[dict exists $segments $inst]} {
+      set scan_in [$inst findITerm B]
+      set last [lindex [dict get $segments $inst] end]
+      lappend named "[string range [$inst getName] 0 end-11] ([item_flops $inst] stages)"
+    } else {
+      set scan_in [$inst findITerm SI]
+      set last $inst
+    }
     $scan_in disconnect
     $scan_in connect $previous_net
-    set previous_net [[$inst findITerm QN] getNet]
+    set previous_net [[$last findITerm QN] getNet]
     set previous_clock $clock
-    set previous_clock_net [[$inst findITerm CLK] getNet]
-    set previous_inst $inst
+    set previous_clock_net [[$last findITerm CLK] getNet]
+    set previous_inst $last
+    incr flops [item_flops $inst]
   }
 
   # scan_out buffer in place of the tie cell that held the port low
@@ -121,8 +157,9 @@ for {set k 0} {$k < $chains} {incr k} {
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$k]
   [$buffer findITerm A] connect $previous_net
   [$buffer findITerm Y] connect $out_net
-  $buffer setLocation {*}[$inst getLocation]
+  $buffer setLocation {*}[$previous_inst getLocation]
   $buffer setPlacementStatus PLACED
 
-  puts "scan chain $k: [expr {[llength $chain] / 2}] flops, $latches lockup latches, ends on [$inst getName]"
+  set segment_note [expr {[llength $named] ? ", reset synchronizer [join $named {, }]" : ""}]
+  puts "scan chain $k: $flops flops, $latches lockup latches$segment_note, ends on [$previous_inst getName]"
 }
