@@ -230,6 +230,9 @@ proc chain_step {net} {
       if {$mterm eq "SI" && [driver $net] ne $inst} {
         return [list flop $inst]
       }
+      if {$mterm eq "B" && [string match */u_scan_mux [$inst getName]] && [driver $net] ne $inst} {
+        return [list segment $inst]
+      }
       if {[regexp {^scan_in\[(\d+)\]$} $mterm -> bit]} {
         return [list lane [[$inst findITerm "scan_out\[$bit\]"] getNet]]
       }
@@ -239,6 +242,70 @@ proc chain_step {net} {
     }
   }
   return [list end ""]
+}
+
+# reset synchronizer flops whose D pin is on a net, through buffers and inverters
+proc stage_loads {net} {
+  set found {}
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set mterm [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$mterm eq "D" && [string match DFFASRHQN* [[$inst getMaster] getName]]} {
+        lappend found $inst
+      } elseif {$mterm eq "A" && ([buffer $inst] || [string match INV* [[$inst getMaster] getName]])} {
+        lappend queue [[output_of $inst] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# A chain enters a reset synchronizer at its scan mux and must pass every stage in order, leaving
+# from the last. Returns the stages as passed, the net that the chain leaves on, and any fault.
+proc segment_walk {mux} {
+  set prefix [string range [$mux getName] 0 end-10]
+  set block [$mux getBlock]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string first $prefix [$inst getName]] == 0 && [string match DFFASRHQN* [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  set passed {}
+  set net [[$mux findITerm Y] getNet]
+  while {1} {
+    set loads [stage_loads $net]
+    if {[llength $loads] != 1} {
+      return [list $passed $net "[$mux getName] reaches [llength $loads] stages after [llength $passed]"]
+    }
+    set stage [lindex $loads 0]
+    if {![regexp {^stage\\?\[(\d+)\\?\]} [string range [$stage getName] [string length $prefix] end] -> index]} {
+      return [list $passed $net "[$stage getName] is no stage of [$mux getName]"]
+    }
+    if {$index != [llength $passed]} {
+      return [list $passed $net "[$stage getName] follows stage [expr {[llength $passed] - 1}] of [$mux getName], out of order"]
+    }
+    lappend passed $stage
+    set net [[$stage findITerm QN] getNet]
+    if {[lindex [chain_step $net] 0] ne "end"} {
+      break
+    }
+  }
+  if {[llength $passed] != $count} {
+    return [list $passed $net "the chain leaves [$mux getName] at stage [expr {[llength $passed] - 1}] of $count"]
+  }
+  return [list $passed $net ""]
 }
 
 # metal levels a wire or via shape touches, the same level twice for a segment
@@ -716,21 +783,21 @@ foreach level [dict keys $blocks] {
   # scan
   check $level scan {
     set scan {}
-    set kept 0
+    set stages {}
     set plain {}
     foreach inst [$block getInsts] {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master]} {
         lappend scan $inst
       } elseif {[string match DFFASRHQN* $master] && [[$inst findITerm RESETN] getNet] ne "NULL"} {
-        incr kept
+        lappend stages $inst
       } elseif {[string match DFF* $master] || [string match ASYNC* $master]} {
         lappend plain [$inst getName]
       }
     }
     verdict $level scan [expr {![llength $plain] && [llength $scan]}] \
       [expr {[llength $plain] ? "[llength $plain] flops without scan, first [lindex $plain 0]" : \
-        "[llength $scan] scan flops, $kept asynchronous-clear reset synchronizer flops kept"}]
+        "[llength $scan] scan flops, [llength $stages] reset synchronizer stages behind scan muxes"}]
 
     # a flop is stitched once its SI reads anything but its own QN, through buffers or not
     set open 0
@@ -741,31 +808,54 @@ foreach level [dict keys $blocks] {
     }
     set visited {}
     set ends 0
+    set segments {}
+    set faults {}
     foreach bterm [signal_bterms $block] {
       if {![string match scan_in* [$bterm getName]]} {
         continue
       }
       set net [$bterm getNet]
+      set last ""
       for {set steps 0} {$net ne "NULL" && $steps < 100000} {incr steps} {
         lassign [chain_step $net] kind object
         if {$kind eq "flop"} {
           dict set visited [$object getName] 1
+          set last $object
           set net [[$object findITerm QN] getNet]
+        } elseif {$kind eq "segment"} {
+          lassign [segment_walk $object] passed net fault
+          foreach stage $passed {
+            dict set visited [$stage getName] 1
+          }
+          if {$fault ne ""} {
+            lappend faults "[$bterm getName]: $fault"
+          }
+          lappend segments "[string range [$object getName] 0 end-11] ([llength $passed])"
+          set last [lindex $passed end]
         } elseif {$kind eq "lane"} {
+          set last ""
           set net $object
         } else {
           if {$kind eq "port"} {
             incr ends
+            if {$last ne "" && ([string match *_sync/stage1* [$last getName]] || ([string match DFFASRHQN* \
+                [[$last getMaster] getName]] && [regexp {/stage\\?\[0\\?\]\$} [$last getName]]))} {
+              lappend faults "[$bterm getName]: the chain ends on the synchronizer first stage [$last getName]"
+            }
           }
           set net "NULL"
         }
       }
     }
+    set flops [expr {[llength $scan] + [llength $stages]}]
     if {$open == [llength $scan]} {
       info_line $level chains "$ends chains pass from scan_in to scan_out, none of the [llength $scan] flops is stitched yet"
     } else {
-      set ok [expr {$open == 0 && [dict size $visited] == [llength $scan]}]
-      verdict $level chains $ok "[dict size $visited] of [llength $scan] scan flops on chains from scan_in, $ends chains reach scan_out, $open unstitched"
+      set ok [expr {$open == 0 && [dict size $visited] == $flops}]
+      verdict $level chains $ok "[dict size $visited] of $flops scan flops and reset synchronizer stages on chains from scan_in, $ends chains reach scan_out, $open unstitched"
+      verdict $level chain-ends [expr {![llength $faults]}] [expr {[llength $faults] ? \
+        "[llength $faults] faults: [join [lrange $faults 0 2] {; }]" : \
+        "no chain ends on a synchronizer first stage, reset synchronizers passed in stage order: [join $segments {, }]"}]
     }
   }
 }

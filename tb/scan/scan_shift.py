@@ -201,6 +201,13 @@ def scan_loads(graph, net, modules, seen, inverted=False):
     for master, instance, pin in graph.loads.get(net, []):
         if master.startswith('SDF') and pin == 'SI':
             found.append(('flop', instance, None, inverted))
+        elif master.startswith('DFFASRHQN') and pin == 'D':
+            # a reset synchronizer stage shifts through its functional D input
+            found.append(('flop', instance, None, inverted))
+        elif master.startswith('NAND2') and instance.endswith('u_scan_mux') and pin == 'B' and instance not in seen:
+            # the scan mux of a reset synchronizer, scan_en high, inverts the scan data
+            seen.add(instance)
+            found += scan_loads(graph, graph.pins[(instance, 'Y')], modules, seen, not inverted)
         elif re.match(r'D[HL]L', master) and pin == 'D':
             found.append(('latch', instance, None, inverted))
         elif re.match(r'(BUF|HB|INV|CKINV)', master) and pin == 'A' and instance not in seen:
@@ -265,6 +272,7 @@ def trace(graphs, modules, context, start_net, time, label):
     masters = {instance: master for master, instance, _ in graph.module.instances}
     net = graph.find(start_net)
     flops = inversions = latches = 0
+    segments = {}
     visited = set()
     while True:
         loads = scan_loads(graph, net, modules, set())
@@ -274,7 +282,7 @@ def trace(graphs, modules, context, start_net, time, label):
         kind, instance, pin, inverted = loads[0]
         inversions += inverted
         if kind == 'port':
-            return flops, inversions, latches, instance, time
+            return flops, inversions, latches, instance, time, segments
         if (instance, pin) in visited:
             fail(f'{label}: the chain loops at {instance} in {name}')
         visited.add((instance, pin))
@@ -284,6 +292,10 @@ def trace(graphs, modules, context, start_net, time, label):
         if kind == 'flop':
             flops += 1
             inversions += 1
+            if masters[instance].startswith('DFFASRHQN'):
+                match = re.search(r'^(.*?)/?stage\\?\[(\d+)\\?\]', instance)
+                segment, index = (match.group(1), int(match.group(2))) if match else (instance, -1)
+                segments.setdefault(segment, []).append(index)
             time = next_edge(time, 0 if falling else 5)
             net = graph.pins.get((instance, 'QN'))
         elif kind == 'latch':
@@ -299,6 +311,8 @@ def trace(graphs, modules, context, start_net, time, label):
             inversions += inner[1]
             latches += inner[2]
             time = inner[4]
+            for segment, stages in inner[5].items():
+                segments[f'{instance}/{segment}'] = stages
             net = graph.pins.get((instance, inner[3]))
         if net is None:
             fail(f'{label}: {instance} in {name} has an unconnected chain output')
@@ -325,20 +339,23 @@ def prepare(arguments):
     parities = []
     flop_counts = []
     for chain in range(chains):
-        flops, inversions, latches, end, time = trace(graphs, modules, [(arguments.top, None)],
-                                                      f'scan_in[{chain}]', 2, f'chain {chain}')
+        flops, inversions, latches, end, time, segments = trace(graphs, modules, [(arguments.top, None)],
+                                                                f'scan_in[{chain}]', 2, f'chain {chain}')
         if end != f'scan_out[{chain}]':
             fail(f'chain {chain}: scan_in[{chain}] reaches {end}')
         if flops == 0:
             fail(f'chain {chain}: no scan flop between scan_in[{chain}] and scan_out[{chain}]')
         length = (time - 4) // 10 + 1
         print(f'scan shift: chain {chain} traced, {flops} flops, {latches} lockup latches, shifts in {length} cycles')
+        for segment, stages in segments.items():
+            order = 'in order' if stages == list(range(len(stages))) else 'in the order ' + ' '.join(map(str, stages))
+            print(f'scan shift: chain {chain} passes reset synchronizer {segment}, {len(stages)} stages {order}')
         lengths.append(length)
         parities.append(inversions % 2)
         flop_counts.append(flops)
 
     def scan_flops(name):
-        return sum(1 if master.startswith('SDF') else scan_flops(master) if master in graphs else 0
+        return sum(1 if master.startswith(('SDF', 'DFFASRHQN')) else scan_flops(master) if master in graphs else 0
                    for master, _, _ in modules[name].instances)
 
     on_chains = sum(flop_counts)
