@@ -184,6 +184,8 @@ foreach level [dict keys $blocks] {
       set master [[$inst getMaster] getName]
       if {[string match SDF* $master]} {
         dict lappend targets scan-enable [$inst findITerm SE]
+      } elseif {[string match */u_scan_mux [$inst getName]]} {
+        dict lappend targets scan-enable [$inst findITerm A]
       } elseif {[string match ICG* $master]} {
         dict lappend targets clock-gate [$inst findITerm SE]
       } elseif {$master eq "rxmd_lane"} {

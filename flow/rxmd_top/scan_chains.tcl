@@ -23,6 +23,8 @@ proc scan_loads {net} {
       lappend found $iterm
     } elseif {[regexp {^D[HL]L} $master] && $pin eq "D"} {
       lappend found $iterm
+    } elseif {[string match */u_scan_mux [$inst getName]] && $pin eq "B"} {
+      lappend found $iterm
     } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
       lappend found $iterm
     } elseif {[is_buffer $inst]} {
@@ -49,6 +51,12 @@ proc centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+source [file join [file dirname [info script]] .. common reset_segments.tcl]
+
+proc item_flops {inst} {
+  expr {[dict exists $::scan_segments $inst] ? [llength [dict get $::scan_segments $inst]] : 1}
+}
+
 # lane chain lengths, traced in the database the lane views come from
 if {[info exists ::env(LANE_ODB)]} {
   set lane_odb $::env(LANE_ODB)
@@ -62,6 +70,10 @@ if {[info exists ::env(LANE_ODB)]} {
 set lane_db [odb::dbDatabase_create]
 odb::read_db $lane_db $lane_odb
 set lane_block [[$lane_db getChip] getBlock]
+set lane_segments [dict create]
+foreach segment [reset_segments $lane_block] {
+  dict set lane_segments {*}$segment
+}
 set lane_chain_length [dict create]
 foreach bterm [$lane_block getBTerms] {
   if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
@@ -74,6 +86,9 @@ foreach bterm [$lane_block getBTerms] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
       incr flops
       set load [next_scan_load [[$inst findITerm QN] getNet]]
+    } elseif {[dict exists $lane_segments $inst]} {
+      incr flops [llength [dict get $lane_segments $inst]]
+      set load [next_scan_load [[[lindex [dict get $lane_segments $inst] end] findITerm QN] getNet]]
     } else {
       set load [next_scan_load [[$inst findITerm Q] getNet]]
     }
@@ -122,8 +137,22 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A reset synchronizer is one item at its scan mux, entered there and left from its last stage.
+set ::scan_segments [dict create]
+foreach segment [reset_segments $block] {
+  lassign $segment mux stages
+  dict set ::scan_segments $mux $stages
+  set clock [get_full_name [get_property [sta::find_pin "[[lindex $stages end] getName]/CLK"] clocks]]
+  lassign [centre [$mux getBBox]] x y
+  lappend top_flops [list $mux $clock $x $y]
+}
+
 # lengths balanced over lane and top flops together
-set total [llength $top_flops]
+set top_total 0
+foreach item $top_flops {
+  incr top_total [item_flops [lindex $item 0]]
+}
+set total $top_total
 dict for {chain flops} $lane_part {
   incr total $flops
 }
@@ -223,8 +252,13 @@ foreach chain $chain_order {
   set exit_pin [dict get $lane_exit $chain]
   set port [dict get $chain_end_port $chain]
   set lane [$exit_pin getInst]
-  set flops [lrange $top_flops $next_flop [expr {$next_flop + [dict get $share $chain] - 1}]]
-  incr next_flop [dict get $share $chain]
+  set flops {}
+  set taken 0
+  while {$next_flop < [llength $top_flops] && ($taken < [dict get $share $chain] || $chain eq [lindex $chain_order end])} {
+    lappend flops [lindex $top_flops $next_flop]
+    incr taken [item_flops [lindex $top_flops $next_flop 0]]
+    incr next_flop
+  }
 
   # ordered from the lane exit to the scan_out port
   set entry [list "" {*}[centre [$exit_pin getBBox]]]
@@ -302,6 +336,7 @@ foreach chain $chain_order {
   set previous_location [list [lindex [centre [$exit_pin getBBox]] 0] [expr {[[$lane getBBox] yMax] + round(1.08 * $dbu)}]]
   set previous_clock lane
   set latches 0
+  set named {}
   foreach item $ordered {
     lassign $item inst clock
     if {$clock ne $previous_clock} {
@@ -315,13 +350,21 @@ foreach chain $chain_order {
       set previous_net $latch_net
       incr latches
     }
-    set scan_in [$inst findITerm SI]
+    if {[dict exists $::scan_segments $inst]} {
+      set scan_in [$inst findITerm B]
+      set last [lindex [dict get $::scan_segments $inst] end]
+      lappend named "[string range [$inst getName] 0 end-11] ([item_flops $inst] stages)"
+    } else {
+      set scan_in [$inst findITerm SI]
+      set last $inst
+    }
     $scan_in disconnect
     $scan_in connect $previous_net
-    set previous_net [[$inst findITerm QN] getNet]
+    set previous_net [[$last findITerm QN] getNet]
     set previous_clock $clock
-    set previous_clock_net [[$inst findITerm CLK] getNet]
-    set previous_location [$inst getLocation]
+    set previous_clock_net [[$last findITerm CLK] getNet]
+    set previous_location [$last getLocation]
+    set last_flop $last
   }
   incr latch_count $latches
 
@@ -332,10 +375,15 @@ foreach chain $chain_order {
   $buffer setLocation {*}$previous_location
   $buffer setPlacementStatus PLACED
 
-  set length [expr {[dict get $lane_part $chain] + [llength $ordered]}]
-  puts "scan chain $chain: [dict get $lane_part $chain] lane and [llength $ordered] top flops, $length in all, $latches lockup latches, ends on [[lindex $ordered end 0] getName]"
+  set top_part 0
+  foreach item $ordered {
+    incr top_part [item_flops [lindex $item 0]]
+  }
+  set length [expr {[dict get $lane_part $chain] + $top_part}]
+  set segment_note [expr {[llength $named] ? ", reset synchronizer [join $named {, }]" : ""}]
+  puts "scan chain $chain: [dict get $lane_part $chain] lane and $top_part top flops, $length in all, $latches lockup latches$segment_note, ends on [$last_flop getName]"
 }
-puts "scan chains: [llength $top_flops] top flops on $chains chains, $latch_count lockup latches"
+puts "scan chains: $top_total top flops on $chains chains, $latch_count lockup latches"
 
 # scan_in buffers beside the ports
 set core [$block getCoreArea]
