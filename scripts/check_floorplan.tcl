@@ -739,6 +739,11 @@ foreach level [dict keys $blocks] {
         if {$next eq "" || ([[$inst getMaster] getName] ne "rxmd_lane" && [[$next getMaster] getName] ne "rxmd_lane")} {
           continue
         }
+        # a memory's pin side faces the column's logic strip, which is placement area and no channel
+        if {([[$inst getMaster] getName] ne "rxmd_lane" && [$inst getOrient] eq "MY") || \
+            ([[$next getMaster] getName] ne "rxmd_lane" && [$next getOrient] eq "R0")} {
+          continue
+        }
         set gap [expr {[lindex [box $next] 0] - $x2}]
         set widest [expr {max($widest, $gap)}]
         if {$gap > [dict get $limits channel] * $dbu} {
