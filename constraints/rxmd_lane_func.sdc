@@ -52,6 +52,10 @@ set_false_path -hold -from [get_clocks rclk] -to [get_cells u_eb/u_wr_gray_sync/
 set_max_delay 600 -ignore_clock_latency -from [get_clocks rclk] -to [get_cells u_eb/u_overrun_sync/stage1*]
 set_false_path -hold -from [get_clocks rclk] -to [get_cells u_eb/u_overrun_sync/stage1*]
 
+# drain acknowledge into a two-stage synchronizer
+set_max_delay 600 -ignore_clock_latency -from [get_clocks rclk] -to [get_cells u_eb/u_wr_held_sync/stage1*]
+set_false_path -hold -from [get_clocks rclk] -to [get_cells u_eb/u_wr_held_sync/stage1*]
+
 # freeze acknowledge into a two-stage synchronizer
 set_max_delay 600 -ignore_clock_latency -from [get_clocks rclk] -to [get_cells u_control/u_frozen_sync/stage1*]
 set_false_path -hold -from [get_clocks rclk] -to [get_cells u_control/u_frozen_sync/stage1*]
@@ -75,9 +79,9 @@ set_false_path -hold -from [get_clocks rclk] -to [get_cells u_shadow/rdata*]
 set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_eb/u_rd_gray_sync/stage1*]
 set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_eb/u_rd_gray_sync/stage1*]
 
-# read side reset state into a two-stage synchronizer
-set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_eb/u_rd_running_sync/stage1*]
-set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_eb/u_rd_running_sync/stage1*]
+# drain request of the read side into a two-stage synchronizer
+set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_eb/u_rd_drain_sync/stage1*]
+set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_eb/u_rd_drain_sync/stage1*]
 
 # rotation change strobe into a two-stage synchronizer
 set_max_delay 600 -ignore_clock_latency -from [get_clocks core_clk] -to [get_cells u_control/u_rotation_sync/stage1*]

@@ -31,8 +31,10 @@ module rxmd_align (
   localparam ALIGNED = 2'd2;
   localparam DRAIN   = 2'd3;
 
-  // the 16-cycle drain pulse plus the time for a lane's overrun flag to clear
-  localparam [4:0] DRAIN_CYCLES = 5'd23;
+  // the drain passes the sequencer's and the lane's boundary registers, so
+  // every lane's cleared level and overrun are seen here four cycles after
+  // the request. a lane still waiting for its writer reads empty from then on
+  localparam [1:0] DRAIN_CYCLES = 2'd3;
 
   localparam SEARCH = 2'd0;
   localparam VERIFY = 2'd1;
@@ -55,7 +57,7 @@ module rxmd_align (
   reg  [15:0]  period;
   reg  [2:0]   hold_timer;
   reg  [3:0]   idle_timer;
-  reg  [4:0]   drain_timer;
+  reg  [1:0]   drain_timer;
   reg          marker_pending;
 
   reg  [15:0]  lane_state;
@@ -230,7 +232,7 @@ module rxmd_align (
       period         <= 16'd64;
       hold_timer     <= 3'd0;
       idle_timer     <= 4'd0;
-      drain_timer    <= 5'd0;
+      drain_timer    <= 2'd0;
       marker_pending <= 1'b0;
       stopped        <= 8'd0;
       held           <= 8'd0;
@@ -313,8 +315,8 @@ module rxmd_align (
           stopped        <= 8'd0;
           held           <= 8'd0;
           marker_pending <= 1'b0;
-          drain_timer    <= drain_timer - 5'd1;
-          if (drain_timer == 5'd0)
+          drain_timer    <= drain_timer - 2'd1;
+          if (drain_timer == 2'd0)
             state <= ACQUIRE;
         end
       endcase

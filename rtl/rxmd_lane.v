@@ -67,9 +67,6 @@ module rxmd_lane #(
     end
   end
 
-  // buffer read side reset
-  wire eb_read_rst_n = eb_rd_rst_n_q & core_rst_n_q;
-
   // recovered clock and its reset
   wire rclk_muxed;
   wire rclk_rst_n;
@@ -158,7 +155,8 @@ module rxmd_lane #(
     .wr_rst_n   (rclk_rst_n),
     .wr_word    (word),
     .rd_clk     (core_clk),
-    .rd_rst_n   (eb_read_rst_n),
+    .rd_rst_n   (core_rst_n_q),
+    .rd_drain_n (eb_rd_rst_n_q),
     .rd_pop     (eb_pop_q),
     .rd_valid   (eb_valid),
     .rd_word    (eb_word),

@@ -24,10 +24,8 @@ module rxmd_reset_seq (
   reg  [15:0] state;
   reg  [7:0]  retrain_pending;
   reg  [7:0]  retrain_active;
-  reg  [3:0]  drain_count;
   reg  [15:0] state_next;
   wire [7:0]  retrain_go;
-  wire        draining_next;
 
   genvar lane;
   generate
@@ -70,9 +68,6 @@ module rxmd_reset_seq (
     end
   end
 
-  // eb_rd_rst_n is low for exactly 16 cycles from the cycle after the drain request
-  assign draining_next = drain || (drain_count != 4'd0);
-
   always @(posedge clk) begin : lane_sequence
     integer k;
     if (!rst_n) begin
@@ -80,24 +75,20 @@ module rxmd_reset_seq (
       state           <= {8{RESET}};
       retrain_pending <= 8'd0;
       retrain_active  <= 8'd0;
-      drain_count     <= 4'd0;
       rclk_rst_req_n  <= 8'd0;
       eb_rd_rst_n     <= 8'd0;
     end else begin
       ack             <= rclk_rst_ack;
       state           <= state_next;
       retrain_pending <= (retrain_pending | retrain_start) & ~retrain_go;
-      if (drain)
-        drain_count <= 4'd15;
-      else if (drain_count != 4'd0)
-        drain_count <= drain_count - 4'd1;
       for (k = 0; k < 8; k = k + 1) begin
         if (retrain_go[k])
           retrain_active[k] <= 1'b1;
         else if (state_next[2*k +: 2] == UP)
           retrain_active[k] <= 1'b0;
         rclk_rst_req_n[k] <= (state_next[2*k +: 2] == RELEASE) || (state_next[2*k +: 2] == UP);
-        eb_rd_rst_n[k]    <= (state_next[2*k +: 2] == UP) && !draining_next;
+        // one low cycle is a drain, the lane holds its read side until the writer acknowledges
+        eb_rd_rst_n[k]    <= (state_next[2*k +: 2] == UP) && !drain;
       end
     end
   end

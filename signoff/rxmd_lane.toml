@@ -56,9 +56,14 @@ from = ["u_control.frozen", "u_control.rotation_toggle", "u_eb.rd_gray_reg", "u_
 reason = "freeze request and acknowledge, rotation toggle, Gray pointers and the overrun flag, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_eb.wr_held"]
+reason = "the writer's drain acknowledge returns to core_clk through a two-flop synchronizer, and the read side leaves a drain only once it and the cleared Gray pointer and overrun flag have each passed their own synchronizer"
+
+[[crossing]]
 scheme = "reset"
-from = ["rclk_rst_req_n_q", "u_eb.rd_running", "u_rclk_reset.stage[11]"]
-reason = "the rclk reset request clears its synchronizer at once, the read side's running state holds the writer, and the last stage returns as rclk_rst_ack"
+from = ["rclk_rst_req_n_q", "u_eb.rd_drain", "u_rclk_reset.stage[11]"]
+reason = "the rclk reset request clears its synchronizer at once, the read side's drain request holds the writer with its pointer and overrun cleared, and the last stage returns as rclk_rst_ack"
 
 [[crossing]]
 scheme = "qualified"
