@@ -136,9 +136,9 @@ port                 dir   width  clock      meaning
 ``scan_clk``         in    1                 shift clock for the lane's rclk mux
 ``core_rst_n``       in    1      core_clk   core domain reset, synchronous
 ``rclk_rst_req_n``   in    1      core_clk   request for the recovered-clock domain reset
-``eb_rd_rst_n``      in    1      core_clk   buffer read side reset
+``eb_rd_rst_n``      in    1      core_clk   buffer drain request, one low cycle or more
 ``rclk_rst_ack``     out   1      core_clk   high once the recovered-clock domain has left reset
-``eb_overrun``       out   1      core_clk   a write met a full buffer since the read side's reset
+``eb_overrun``       out   1      core_clk   a write met a full buffer since the last drain
 ``eb_data``          out   12     core_clk   word read from the buffer
 ``eb_flag``          out   1      core_clk   invalid flag of that word
 ``eb_valid``         out   1      core_clk   high for one cycle, two cycles after ``eb_pop``

@@ -216,14 +216,14 @@ A set is 32 bytes, byte ``a`` being bits ``[8a +: 8]`` of a 256-bit vector,
 or 64-bit word ``a/8`` of the coefficient store. Coefficient ``k`` is bits
 ``[10k +: 10]``:
 
-=======  ==================================
-k        coefficient
-=======  ==================================
-0 to 5   ``c01, c02, c10, c12, c20, c21``
-6 to 14  ``f_it`` at ``6 + 3*i + t``
-15 to 20 ``h_i1`` at ``15 + 2*i``, ``h_i2`` at ``16 + 2*i``
-21 to 23 ``r_i`` at ``21 + i``
-=======  ==================================
+========  ==========================================
+k         coefficient
+========  ==========================================
+0 to 5    ``c01, c02, c10, c12, c20, c21``
+6 to 14   ``f_it`` at ``6 + 3*i + t``
+15 to 20  ``h_i1`` at ``15 + 2*i``, ``h_i2`` at ``16 + 2*i``
+21 to 23  ``r_i`` at ``21 + i``
+========  ==========================================
 
 Bits 240 to 255 and the slots of absent FFE taps are stored and read back
 as written into the store, and the lane ignores them. The default set is all
@@ -256,13 +256,13 @@ write side runs on the recovered clock and writes one word every cycle once
 it is enabled. The read side runs on the core clock. Each pointer crosses as
 a registered Gray code through a two-stage ``rxmd_sync``.
 
-Write side. The read side's reset state crosses into the recovered clock
-through ``rxmd_sync``. While it shows the read side in reset, the write
-pointer is held at zero and the overrun flag is cleared, and nothing is
-written. Otherwise a word is written when the buffer, as the write side sees
-it, is not full. A word that meets a full buffer is dropped and sets the
-sticky overrun flag, which reaches ``eb_overrun`` through ``rxmd_sync`` and
-the boundary register.
+Write side. The writer is held while its own domain is in reset or while it
+sees the read side's drain request. While it is held, its pointer is zero,
+its overrun flag is clear and nothing is written. Otherwise a word is
+written when the buffer, as the write side sees it, is not full. A word that
+meets a full buffer is dropped and sets the sticky overrun flag, which
+reaches ``eb_overrun`` through ``rxmd_sync`` and stays set until the next
+drain.
 
 Read side. ``eb_pop`` is a read request. A request in core cycle ``t`` is
 registered at the boundary, reads the head entry and returns it on
@@ -273,8 +273,110 @@ the buffer empty is dropped and returns nothing, so the top must count its
 requests in flight: in cycle ``t`` it may request only if ``eb_level`` exceeds
 the number of its requests in cycles ``t - 1`` and ``t``.
 
-While the read side is in reset, its pointer is zero, requests are dropped,
-and ``eb_valid`` and ``eb_level`` are low.
+While the read side is in a drain, its pointer is zero, requests are
+dropped, and ``eb_valid``, ``eb_level`` and ``eb_overrun`` are low.
+
+Drain
+~~~~~
+
+A drain empties the buffer and brings both pointers and the overrun flag
+back to zero, whether or not the recovered clock runs. ``eb_rd_rst_n`` low
+for one core cycle or more requests it, and a core reset starts one. The
+read side and the writer complete it by a four-phase handshake. The request
+``rd_drain`` is a core-clock register that crosses into the recovered clock
+through ``rxmd_sync``, and the acknowledge ``wr_held`` is a recovered-clock
+register that crosses back through another ``rxmd_sync``. ``wr_held`` takes
+the synchronized request on every recovered-clock edge and is cleared while
+the recovered-clock domain is in reset. It therefore rises on the edge that
+clears the write pointer and the overrun flag, and falls on the edge of the
+first write after the hold. Because it is low while the recovered-clock
+domain is in reset, a read side whose ``eb_rd_rst_n`` is released before
+that domain stays drained until the domain has left reset and its writer
+has acknowledged.
+
+The read side has three states. A core reset puts it in wait.
+
+=========  ==============  ============  ================================================================
+state      ``rd_running``  ``rd_drain``  next state
+=========  ==============  ============  ================================================================
+run        1               0             wait, after a cycle in which the boundary register of
+                                         ``eb_rd_rst_n`` is low
+wait       0               0             request, after a cycle in which the synchronized acknowledge
+                                         is low
+request    0               1             run, after a cycle in which the boundary register of
+                                         ``eb_rd_rst_n`` is high, the synchronized acknowledge is high,
+                                         the synchronized write pointer is zero and the synchronized
+                                         overrun flag is low
+=========  ==============  ============  ================================================================
+
+The read side is drained in wait and request, and in the cycle in which the
+boundary register of ``eb_rd_rst_n`` is low while it is still in run. The
+read pointer is never moved to the synchronized write pointer, because that
+would change every Gray bit at once and would leave the writer's overrun
+flag set.
+
+With both clocks running, a drain goes as follows. Core cycle 0 is the
+first cycle in which the boundary register of ``eb_rd_rst_n`` is low.
+
+=====================================  ==================================================================
+time                                   event
+=====================================  ==================================================================
+core cycle 0                           the read side is in run and takes no request
+core cycle 1                           wait: pointer, ``eb_level``, ``eb_valid`` and ``eb_overrun`` are
+                                       zero, and the acknowledge of the last drain has long fallen
+core cycle 2                           request: ``rd_drain`` is high
+rclk edges 1 and 2 after it            the request passes the two synchronizer stages, and the writer
+                                       still writes on both edges (one more edge if the first stage
+                                       resolves late)
+rclk edge 3                            the writer is held: pointer zero, overrun clear, ``wr_held`` high,
+                                       nothing written
+core edges 1 and 2 after it            the acknowledge, the cleared pointer and the cleared overrun flag
+                                       pass their synchronizers (one more edge for any of them that
+                                       resolves late)
+core edge 3                            run, with ``eb_level`` zero, and ``rd_drain`` falls
+rclk edges 1 and 2 after it            the release passes the synchronizer and the writer stays held
+rclk edge 3                            the first word is written and ``wr_held`` falls
+=====================================  ==================================================================
+
+The read side is back in run at most 10 core cycles after core cycle 0,
+because the request takes at most 4.3 ns (four recovered-clock edges) to
+hold the writer and the acknowledge at most four core edges to come back. The words that the writer
+wrote between core cycle 0 and its hold are never read, because the hold
+moves the write pointer back to zero before the read side leaves its drain.
+
+The handshake stays correct at every point where it can be interrupted:
+
+* A request that comes while the synchronized acknowledge of the last drain
+  is still high (a drain right after a release, or two drains a few cycles
+  apart) waits, because that writer may be about to leave its hold and
+  write. Only an acknowledge that has been seen low and then high belongs to
+  the new request. The writer cannot see a stale request once it has seen
+  the release, because ``rd_drain`` stays low in wait.
+* A request that comes while the read side is in request keeps it there,
+  and the drain ends with the acknowledge that the writer gives or has
+  already given, because the writer is still held.
+* If the recovered clock stops before the writer sees the request, the read
+  side stays in request, with ``eb_level`` zero and no ``eb_valid``, for as
+  long as the clock is stopped. When the clock returns, the writer may write
+  up to two words from its synchronizer's old contents before it is held,
+  and the hold clears them. The same holds in wait, when the clock stops
+  before the acknowledge of the last drain has fallen.
+* If the clock stops after the writer is held, the acknowledge is already
+  stable, the read side leaves the drain and finds the buffer empty, and the
+  writer starts from pointer zero when its clock returns.
+* The acknowledge, the write pointer and the overrun flag cross on separate
+  synchronizers and may be seen one core cycle apart. The read side waits
+  for all three, so it never leaves a drain with a stale pointer or a stale
+  overrun, and the aligner never sees an overrun that the drain has cleared.
+* The read pointer's jump to zero can be seen by the writer with any mix of
+  old and new bits. It is harmless: the writer uses the read pointer only
+  while it is not held, and in that time it writes only words that its
+  coming hold discards. An overrun that it sets then is cleared by the same
+  hold, before the read side can see it.
+* A retrain or core reset during a drain puts the writer in reset, which
+  holds it and lowers the acknowledge. The read side stays drained until
+  the writer, released, acknowledges and ``eb_rd_rst_n`` is high. A lane
+  whose recovered clock never runs therefore stays in drain.
 
 Occupancy
 ~~~~~~~~~
@@ -314,14 +416,14 @@ cleared at once by its request, without a clock, and releases through its
 stages on its own clock. Its asynchronous clear is held inactive while
 ``test_mode`` is high, so that shifting through the chains never clears it.
 
-========================  ==========================  ====================================  ============================
-domain                    request                     release                               minimum length
-========================  ==========================  ====================================  ============================
-core                      ``rst_n`` low                see below                             100 ns of ``rst_n``
-pclk                      ``presetn`` low              two pclk stages                       4 pclk cycles
-lane recovered clock      ``rclk_rst_req_n`` low       12 rclk stages, then ``rclk_rst_ack``  set by the sequencer
-lane buffer read side     ``eb_rd_rst_n`` low          next core cycle                       16 core cycles
-========================  ==========================  ====================================  ============================
+=====================  ======================  =====================================  ====================
+domain                 request                 release                                minimum length
+=====================  ======================  =====================================  ====================
+core                   ``rst_n`` low           see below                              100 ns of ``rst_n``
+pclk                   ``presetn`` low         two pclk stages                        4 pclk cycles
+lane recovered clock   ``rclk_rst_req_n`` low  12 rclk stages, then ``rclk_rst_ack``  set by the sequencer
+lane buffer read side  ``eb_rd_rst_n`` low     after the writer's acknowledge         1 core cycle
+=====================  ======================  =====================================  ====================
 
 Core reset. ``rst_n`` goes through a two-stage synchronizer on ``core_clk``
 and then a 40-stage delay line before it clears the core reset synchronizer
@@ -341,7 +443,8 @@ the default set into all 256 words of the coefficient store. Then
    after 12 edges of a running ``rclk``, and its last synchronizer stage comes
    back as ``rclk_rst_ack``.
 4. Once ``rclk_rst_ack`` is seen high, ``eb_rd_rst_n`` is released.
-5. The write side sees the read side released and starts writing.
+5. The read side leaves its drain once the writer has acknowledged it, and
+   the writer starts writing once it sees the read side released.
 
 A lane whose ``rclk`` never runs stays in step 3. A retrain, requested by
 register, lowers both requests of its lane alone and repeats steps 2 to 5.
@@ -362,8 +465,7 @@ crossing                                     scheme
 buffer write and read pointers               5-bit Gray code through ``rxmd_sync``; words qualified by the pointers
 ``rclk_rst_req_n`` into the recovered clock  reset synchronizer, 12 stages
 ``rclk_rst_ack`` back to the core            ``rxmd_sync`` on the last reset stage
-read-side reset state into the recovered     ``rxmd_sync``
-clock
+buffer drain request and acknowledge         four-phase handshake, each level through ``rxmd_sync`` (see Drain)
 ``sym_rot``                                  quasi-static, taken on a synchronized toggle
 coefficient shadow                           static while the recovered-clock domain is in reset
 ``adapt_cfg`` bits 6 to 0                    quasi-static, taken while the synchronized freeze is high or in reset
@@ -385,9 +487,9 @@ Reset sequencer
 ~~~~~~~~~~~~~~~
 
 ``rxmd_reset_seq`` runs the release order above for each lane. A lane is
-*up* from step 4 until its next retrain or core reset. It also pulses
-``eb_rd_rst_n`` of all up lanes for 16 cycles when the aligner asks for a
-drain.
+*up* from step 4 until its next retrain or core reset. It also lowers
+``eb_rd_rst_n`` of all up lanes for one cycle when the aligner asks for a
+drain. A lane stays up for the whole of its drain, however long it lasts.
 
 Alignment
 ~~~~~~~~~
@@ -424,6 +526,17 @@ synchronizers, so a level of 11 leaves two entries before an overrun, where
 the 12-cycle timer alone would let the early lanes overrun. On a drop the aligner stops writing the receive
 buffer, asks the sequencer to drain all lanes and searches again on all
 eight. Words already in the receive buffer still leave.
+
+The drain reaches the read sides through the sequencer's and the lane's
+boundary registers, so the aligner reads no lane for four cycles from its
+drain request, until every lane's cleared ``eb_level`` and ``eb_overrun``
+have reached its own registers. It then searches and reads each lane that
+has words. A lane whose drain has not ended, such as one whose recovered
+clock is stopped, shows an empty buffer and is not read. The other lanes are
+read and their words dropped meanwhile, so none of them overruns. Once the
+writer of the late lane acknowledges, the lane fills, is searched and locks,
+and alignment returns without a retrain. The aligner can ask for the next
+drain five cycles after the last one at the earliest.
 
 With all lanes at one far-end rate within 300 ppm of nominal, alignment
 holds with 20 symbols of skew between lanes.
