@@ -13,8 +13,8 @@ export VERILOG_FILES = $(filter-out $(TOP_ONLY:%=$(PROJECT_ROOT)/rtl/%.v),$(wild
 export SDC_FILE = $(PROJECT_ROOT)/constraints/rxmd_lane_func.sdc
 
 # floorplan
-export DIE_AREA = 0 0 72.576 156.6
-export CORE_AREA = 0.54 0.54 72.036 156.06
+export DIE_AREA = 0 0 72.576 157.95
+export CORE_AREA = 0.54 0.54 72.036 157.41
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
 export MAX_ROUTING_LAYER = M6
 
