@@ -99,6 +99,18 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - The APB side sees the core reset and holds a request through it.
      - top bench run ``reset_transfer``: ``rst_n`` at each core cycle of an
        APB read, write and store access, random pclk phase.
+   * - DR-13
+     - A reset synchronizer's first stage goes metastable when its clear
+       releases. Stitched by location, it can end a chain or feed a flop
+       other than its own next stage.
+     - moderate
+     - Each reset synchronizer takes a scan mux in front of its first stage
+       and is stitched as one segment in stage order, entered at the mux and
+       left from the last stage, so its first stage never ends a chain.
+     - ``scripts/check_floorplan.tcl`` fails when a chain ends on the first
+       stage of a synchronizer or passes a reset synchronizer out of order,
+       and ``scripts/scan_shift.sh`` names every reset synchronizer that a
+       chain passes, with its stage order.
    * - R2-1
      - Words lost from one lane after lock are joined with words sent six or
        more words apart and leave as valid.

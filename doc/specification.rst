@@ -460,6 +460,53 @@ in order of number. A request that is being served is finished before the
 next starts, so an APB write to a set is entirely before or after a load or
 save of that set. The memory is busy with a save only for its four writes.
 
+Scan
+----
+
+In shift mode (``test_mode`` and ``scan_en`` high) every flop is clocked by
+``scan_clk`` through the clock muxes and shifts along a chain from
+``scan_in[k]`` to ``scan_out[k]``. A lane has four chains. The top has 16,
+each of which passes two lane chains and then some of the top's own flops.
+Every flop is a scan flop (``SDFHx1`` or ``SDFLx1``) except the stages of the
+reset synchronizers, which the kit cannot replace because it has no scan flop
+with an asynchronous clear.
+
+========================================  =====  ==============  ======
+reset synchronizer                        level  clock (func)    stages
+========================================  =====  ==============  ======
+``u_rclk_reset``                          lane   ``rclk``        12
+``u_core_reset.u_reset_sync``             top    ``core_clk``    2
+``u_pclk_reset``                          top    ``pclk``        2
+========================================  =====  ==============  ======
+
+Reset synchronizer segments. A reset synchronizer is a shift register whose
+functional input is the constant 1, so it can shift through its own stages.
+Only its first stage takes a scan mux: the kit cell ``u_scan_mux``
+(``NAND2x1``) drives the first stage's D, with ``scan_en`` on A and the scan
+data on B. With ``scan_en`` low its output is 1, as the synchronizer needs,
+and with ``scan_en`` high it is the inverted scan data. Every later stage
+takes its D from the stage before it in both modes, so the stages form one
+segment in stage order. The clear is held off while ``test_mode`` is high,
+so shifting and capture never clear a stage. Until the chains are stitched,
+B reads the last stage.
+
+Stitching. The chains are stitched by location after global placement. A
+segment is one item of its clock's flops: the chain enters it at the mux's B
+pin and leaves it from the last stage's QN. Its first stage therefore never
+ends a chain and never feeds a lockup latch. Where a chain passes from one
+clock tree to another, a lockup latch that is open while the launching clock
+is low joins them. Each chain obeys these rules:
+
+* A chain changes clock tree only through a lockup latch.
+* No chain ends on the first stage of a synchronizer (``stage1`` of an
+  ``rxmd_sync`` or stage 0 of a reset synchronizer).
+* A chain passes each reset synchronizer from its scan mux through every
+  stage in order and leaves it from the last stage.
+
+The scan flops have only a QN output and the mux inverts, so the data is
+inverted along a chain. The shift test derives each chain's parity from the
+netlist.
+
 Size and floorplan
 ------------------
 

@@ -28,9 +28,12 @@ sign-off passed again on the same build, and every own check passes except the
 lane's utilization. `make signoff` has not yet been run from a clean checkout
 with this revision's top flow. The open items stand in `signoff/pending`.
 
-The RTL is frozen at commit `125bbbd`, the last that changed `rtl/`. The runs
-of this pass called for no RTL change, and every later change must cite a
-report, a review finding or a failing test.
+The RTL was frozen at commit `125bbbd`. Commit `8f1375f` changed it once
+since, for review finding DR-13: each reset synchronizer takes a scan mux in
+front of its first stage and is stitched into the chains as one segment. The
+sign-off figures below come from builds before that change, and the chains
+with the segments have so far been built and checked through placement only.
+Every later change must cite a report, a review finding or a failing test.
 
 ## Targets and results
 
@@ -89,8 +92,8 @@ own checks cover what it does not check:
 
 | check | target | fails on |
 |---|---|---|
-| `scripts/check_floorplan.tcl` | `make check-floorplan`, `make check-floorplan-routed` | utilization, keep-out (cells and wires on M1 to M7), pin sides, macros, channels, routing layers, SLVT share, scan chains |
-| `scripts/check_test_controls.tcl` | `make check-test-controls` | a flop or latch driving a scan enable, a clock gate's test enable or a clock mux select |
+| `scripts/check_floorplan.tcl` | `make check-floorplan`, `make check-floorplan-routed` | utilization, keep-out (cells and wires on M1 to M7), pin sides, macros, channels, routing layers, SLVT share, scan chains, a chain ending on a synchronizer's first stage or passing a reset synchronizer out of order |
+| `scripts/check_test_controls.tcl` | `make check-test-controls` | a flop or latch driving a scan enable (a reset synchronizer's scan mux included), a clock gate's test enable or a clock mux select |
 | `scripts/scan_shift.sh` | `make scan-shift-lane`, `make scan-shift-top` | a wrong bit shifted through any chain of a final netlist |
 | `scripts/flat_timing.tcl` | `make flat-timing` | negative slack in flat timing of both netlists, each lane with its own SPEF, both modes, SS, TT and FF |
 | `scripts/level_timing.tcl` | `make level-timing` | negative slack per clock at each level alone (final netlist, its SPEF and constraints, the lane's view of the same corner at the top), both modes, SS, TT and FF |
