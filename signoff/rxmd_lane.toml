@@ -18,7 +18,7 @@ sdc = ["constraints/rxmd_lane_shift.sdc"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement"
+reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, which moves the B input of the reset synchronizer's scan mux (u_rclk_reset/u_scan_mux) from its last stage onto a chain; with scan_en low the mux gives the first stage a 1 either way"
 
 # lane port budgets: every functional port is registered at the boundary,
 # and the top keeps 600 ps of each core_clk cycle for its own side

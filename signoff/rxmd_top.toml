@@ -32,7 +32,7 @@ lib = { slow = "build/top-flow/lane/rxmd_lane_slow.lib", typical = "build/top-fl
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped to scan flops and stitched into the lane chains in the layout"
+reason = "the top's own flops are swapped to scan flops and stitched into the lane chains in the layout, which moves the B input of each reset synchronizer's scan mux (u_core_reset/u_reset_sync/u_scan_mux, u_pclk_reset/u_scan_mux) from its last stage onto a chain; with scan_en low the mux gives the first stage a 1 either way"
 
 # scan ends, which the locked limits leave to the implementation
 [[timing.port]]
