@@ -20,6 +20,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and the chains are stitched after global placement, which moves the B input of the reset synchronizer's scan mux (u_rclk_reset/u_scan_mux) from its last stage onto a chain; with scan_en low the mux gives the first stage a 1 either way"
 
+# The main bench runs on the netlists too, where shifting with scan_en high would scramble every
+# register, so the scan mux of the reset synchronizer is tested in the RTL by a bench of its own.
+[[extra_bench]]
+top = "rxmd_lane_scan_tb"
+files = ["tb/rxmd_lane_scan_tb.sv"]
+plusargs = ["+run=reset_sync_scan"]
+
 # lane port budgets: every functional port is registered at the boundary,
 # and the top keeps 600 ps of each core_clk cycle for its own side
 [[timing.port]]
