@@ -30,10 +30,13 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - After a retrain the writer fills the buffer while the read side is
        still in reset, so ``eb_level`` is not zero after the read release.
      - serious
-     - The read side's reset state crosses into the recovered clock and the
-       writer writes nothing until it sees the read side released.
+     - The read side leaves its reset only through a drain that the writer
+       acknowledges with its pointer and overrun cleared (see DR-11). Words
+       that the writer takes while the read side is still in reset are
+       discarded by that drain, so the buffer reads empty at the release.
      - lane bench runs ``dr2_m300`` and ``dr2_p300``: read release 1 to 40
-       core cycles after the recovered-clock domain.
+       core cycles after the recovered-clock domain, and the first word
+       after the release is checked to be recent.
    * - DR-3
      - A clock-alive detector is either held by the reset it gates or stays
        X. A late ``rclk`` leaves the pipeline in reset for only four cycles.
