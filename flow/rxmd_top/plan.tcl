@@ -39,9 +39,9 @@ set band 12000
 set keepout_width 40000
 set keepout_height 30000
 set halo 2160
-# The column is sized from the cells that stood in it in the routed top of run top-rerun-3, so that
+# The column is sized from the cells that stood in it in the routed top of run top-column-1, so that
 # they fill it to the middle of the 51% to 52% window. The keep-out sets the floor.
-set column_cells 2010.0
+set column_cells 2001.0
 set target_utilization 0.515
 set column_min $keepout_width
 set column_max 45000
@@ -99,7 +99,6 @@ foreach inst [$block getInsts] {
   }
 }
 set pin_halo {}
-set fixed_area 0.0
 dict for {name instances} $memories {
   set master [$db findMaster $name]
   set inputs 0
@@ -111,11 +110,45 @@ dict for {name instances} $memories {
   set room [expr {$inputs * $hold_buffers_per_pin * [area_um2 $hold_buffer] / ([$master getHeight] / 1000.0 * $hold_fill)}]
   set width [expr {max($halo, [snap_up [expr {int(ceil($room * 1000))}] $site])}]
   dict set pin_halo $name $width
-  foreach inst $instances {
-    set fixed_area [expr {$fixed_area + ([$master getWidth] + $halo + $width) * ([$master getHeight] + 2 * $halo) / 1.0e6}]
-  }
   note "$name halo" [format "%s um on the pin side for %d inputs x %d buffers of %.4f um2 at %.0f%%, %s um elsewhere" \
     [um $width] $inputs $hold_buffers_per_pin [area_um2 $hold_buffer] [expr {$hold_fill * 100}] [um $halo]]
+}
+
+# memory stack above the keep-out, the coefficient ram lowest and the register files nearest the
+# stream pins, each with its hard halo and the soft halo on its pin side
+# The halos of neighbouring memories overlap, so the stack's area is taken slab by slab.
+set base_y [snap_up [expr {$keepout_height + $halo}] $grid_y]
+set stack {}
+set y $base_y
+foreach name {fakeram_256x64 fakeregfile_128x64} {
+  set master [$db findMaster $name]
+  foreach inst [lsort [dict get $memories $name]] {
+    lappend stack [list $inst $name $y]
+    set y [snap_up [expr {$y + [$master getHeight] + $halo}] $grid_y]
+  }
+}
+set stack_top $y
+set edges {}
+set spans {}
+foreach entry $stack {
+  lassign $entry inst name y
+  set master [$db findMaster $name]
+  set y1 [expr {$y - $halo}]
+  set y2 [expr {$y + [$master getHeight] + $halo}]
+  lappend spans [list $y1 $y2 [expr {$halo + [$master getWidth] + [dict get $pin_halo $name]}]]
+  lappend edges $y1 $y2
+}
+set edges [lsort -integer -unique $edges]
+set fixed_area 0.0
+foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+  set width 0
+  foreach span $spans {
+    lassign $span y1 y2 w
+    if {$y1 < $high && $y2 > $low} {
+      set width [expr {max($width, $w)}]
+    }
+  }
+  set fixed_area [expr {$fixed_area + double($width) * ($high - $low) / 1.0e6}]
 }
 
 # column width for the target utilization
@@ -151,21 +184,14 @@ set middle [expr {$die_width / 2}]
 set keepout [list [expr {$middle - $keepout_width / 2}] 0 [expr {$middle + $keepout_width / 2}] $keepout_height]
 note keep-out "[um [lindex $keepout 0]] 0 [um [lindex $keepout 2]] [um $keepout_height]"
 
-# memories in one stack on the west side above the keep-out, pins east toward the logic strip
-# The coefficient ram is lowest, and the register files stand nearest the stream pins.
-set base_y [snap_up [expr {$keepout_height + $halo}] $grid_y]
+# memories with their pins east toward the logic strip
 set macros {}
-set y $base_y
-foreach {name instances} [list fakeram_256x64 [lsort [dict get $memories fakeram_256x64]] \
-                               fakeregfile_128x64 [lsort [dict get $memories fakeregfile_128x64]]] {
-  set master [$db findMaster $name]
-  foreach inst $instances {
-    lappend macros [list $inst MY [snap_up [expr {$column_x + $halo}] $site] $y east [dict get $pin_halo $name]]
-    set y [snap_up [expr {$y + [$master getHeight] + $halo}] $grid_y]
-  }
+foreach entry $stack {
+  lassign $entry inst name y
+  lappend macros [list $inst MY [snap_up [expr {$column_x + $halo}] $site] $y east [dict get $pin_halo $name]]
 }
-if {$y > $band_y} {
-  note warning "memory stack reaches [um $y] um, above the band at [um $band_y] um"
+if {$stack_top > $band_y} {
+  note warning "memory stack reaches [um $stack_top] um, above the band at [um $band_y] um"
 }
 foreach macro $macros {
   lassign $macro inst orient x y side width
