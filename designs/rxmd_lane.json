@@ -64,10 +64,8 @@
   ],
   "seconds": 10,
   "plusargs": [
-   "+run=dr2_m300 +seed=21",
-   "+run=dr2_p300 +seed=22",
-   "+run=dr7_m300 +seed=23",
-   "+run=dr7_p300 +seed=24",
+   "+run=dr2 +seed=21",
+   "+run=dr7 +seed=23",
    "+run=symrot +seed=25",
    "+run=overrun +seed=26",
    "+run=coef_fixed +seed=27",
@@ -75,7 +73,8 @@
    "+run=resets +seed=29 +verilator+rand+reset+2 +verilator+seed+29",
    "+run=dfe_edges +seed=30",
    "+run=scan_clock +seed=31",
-   "+run=adapt_limits +seed=32"
+   "+run=adapt_limits +seed=32",
+   "+run=drain +seed=33"
   ],
   "timescale": "1ns/1ps"
  },

@@ -24,7 +24,7 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
        level 64) into all 256 words after the core reset and before the
        first load.
      - ``tests/xprop.sh`` (Icarus, four-state, memories X from time zero);
-       top bench runs ``align_p300`` and ``align_m300``, which lock from the
+       top bench run ``align`` at -300 and +300 ppm, which locks from the
        default set.
    * - DR-2
      - After a retrain the writer fills the buffer while the read side is
@@ -32,7 +32,7 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - serious
      - The read side's reset state crosses into the recovered clock and the
        writer writes nothing until it sees the read side released.
-     - lane bench runs ``dr2_m300`` and ``dr2_p300``: read release 1 to 40
+     - lane bench run ``dr2`` at -300 and +300 ppm: read release 1 to 40
        core cycles after the recovered-clock domain.
    * - DR-3
      - A clock-alive detector is either held by the reset it gates or stays
@@ -71,7 +71,7 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - ``eb_pop`` is a request with a fixed two-cycle return, and the top
        counts its requests in flight. The peak occupancy is derived in the
        specification.
-     - lane bench runs ``dr7_m300`` and ``dr7_p300``: every word once and in
+     - lane bench run ``dr7`` at -300 and +300 ppm: every word once and in
        order, no underflow, peak occupancy asserted.
    * - DR-8
      - A corrupted marker on one lane holds the other seven for a whole
@@ -145,3 +145,19 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - lane bench run ``scan_clock`` runs the lane on ``scan_clk`` with
        ``test_mode`` high. A shift simulation of both netlists is not
        written yet.
+   * - DR-11
+     - A drain that restarts the read pointer at zero while ``rclk`` is
+       stopped leaves the writer at its old pointer, so stale words are read
+       as valid once the clock returns, and a sticky overrun is never
+       cleared. A drain that moves the read pointer to the synchronized write
+       pointer changes every Gray bit at once and never clears the overrun.
+     - serious
+     - The read side leaves a drain only after the writer, through a
+       synchronizer, reports itself held with its pointer and overrun
+       cleared. A lane whose clock is stopped stays in drain.
+     - top bench run ``drain``: ``rclk6`` stopped for 1 us while aligned, an
+       overrun while aligned, and two drains close together, each checked
+       word by word with one dropped alignment and no retrain. Lane bench
+       run ``drain``: ``eb_level`` 0, no word returned and no overrun after
+       a drain with ``rclk`` stopped, and no word read twice. The lane run
+       misses on the RTL that restarts the read pointer (``signoff/pending``).

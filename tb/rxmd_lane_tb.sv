@@ -244,6 +244,7 @@ module rxmd_lane_tb;
   int words_read = 0;
   int check_mode = CHECK_NONE;
   bit allow_underflow = 1'b0;
+  bit drain_counting = 1'b0;
 
   initial begin
     forever begin
@@ -268,9 +269,14 @@ module rxmd_lane_tb;
           fail("eb_valid without a request two cycles before");
         if (!eb_valid && pops[2] && !allow_underflow)
           fail("request returned nothing (underflow)");
-        if (eb_level > 16)
+        if (eb_level > 16 && drain_counting) begin
+          if (!drain_level_missed)
+            drain_miss(drain_name, $sformatf("eb_level %0d above 16", eb_level));
+          drain_level_missed = 1'b1;
+        end
+        else if (eb_level > 16)
           fail($sformatf("eb_level %0d above 16", eb_level));
-        if (eb_level > level_limit)
+        if (eb_level > level_limit && !drain_counting)
           fail($sformatf("eb_level %0d above the limit %0d", eb_level, level_limit));
         if (eb_level > peak_level)
           peak_level = eb_level;
@@ -281,7 +287,8 @@ module rxmd_lane_tb;
       else
         quiet_cycles = 0;
       quiet_edges = rclk_edges;
-      if (quiet_cycles > 16 && eb_rd_rst_n && read_reset_age == 0 && int'(eb_level) != quiet_level - int'(pops[2]))
+      if (quiet_cycles > 16 && eb_rd_rst_n && read_reset_age == 0 && int'(eb_level) != quiet_level - int'(pops[2]) &&
+          !drain_counting)
         fail($sformatf("eb_level %0d with the clock stopped, %0d less %0d requests expected", eb_level, quiet_level,
                        pops[2]));
       quiet_level = eb_level;
@@ -679,6 +686,7 @@ module rxmd_lane_tb;
     sample_mode = SAMPLES_CLEAN;
     stream_offset = 20;
     level_limit = 13;
+    peak_level = 0;
     core_reset();
     start_rclk(random_phase());
     core_cycles(5);
@@ -1142,6 +1150,141 @@ module rxmd_lane_tb;
       fail("eb_overrun set after test_mode");
   endtask
 
+  // drains: eb_rd_rst_n low for 16 cycles, as the top's sequencer drives it.
+  // A case that misses is reported and the next one still runs.
+  int drain_misses = 0;
+  string drain_missed = "";
+  string drain_missed_last = "";
+  string drain_name = "";
+  bit drain_level_missed = 1'b0;
+
+  task automatic drain_miss(input string name, input string message);
+    $display("%s missed: %s", name, message);
+    drain_misses++;
+    if (drain_missed_last != name)
+      drain_missed = {drain_missed, drain_missed == "" ? " " : ", ", name};
+    drain_missed_last = name;
+  endtask
+
+  // With the clock stopped nothing is written, so after the drains the
+  // buffer must stay empty and return nothing. Its overrun must be clear, and
+  // the first word after the drains must follow the last word read before
+  // them, behind at most the words that the drains and a full buffer dropped.
+  task automatic drain_case(input string name, input int drains, input bit overrun_first, input bit stop_clock,
+                            input bit restart_between);
+    int last_position;
+    int returned;
+    int peak;
+    int overrun_cycles;
+    int first_symbol;
+    int distance;
+    int limit;
+    int start;
+    int reference_edge;
+    $display("%0.1f ns: %s", $realtime, name);
+    drain_name = name;
+    drain_level_missed = 1'b0;
+    if (overrun_first) begin
+      pop_enable = 1'b0;
+      start = cycle;
+      while (!eb_overrun) begin
+        core_cycles(1);
+        if (cycle - start > 100)
+          fail("eb_overrun never rose with the reader stopped");
+      end
+    end
+    if (stop_clock)
+      stop_rclk();
+    pop_enable = 1'b0;
+    core_cycles(4);
+    last_position = clean_position;
+    // words dropped at the full buffer pass from about eight edges before the flag is seen
+    reference_edge = overrun_first ? rclk_edges - 8 : rclk_edges;
+    check_mode = CHECK_NONE;
+    drain_counting = 1'b1;
+
+    for (int drain = 0; drain < drains; drain++) begin
+      if (drain > 0) begin
+        if (restart_between)
+          start_rclk(random_phase());
+        core_cycles(16);
+      end
+      eb_rd_rst_n = 1'b0;
+      core_cycles(16);
+      eb_rd_rst_n = 1'b1;
+    end
+
+    clean_reset();
+    if (stop_clock && !restart_between) begin
+      returned = 0;
+      peak = 0;
+      overrun_cycles = 0;
+      pop_enable = 1'b1;
+      repeat (60) begin
+        core_cycles(1);
+        if (eb_valid)
+          returned++;
+        if (int'(eb_level) > peak)
+          peak = eb_level;
+        if (eb_overrun)
+          overrun_cycles++;
+      end
+      $display("%s: %0d words returned and eb_level up to %0d with rclk stopped after the drain", name, returned, peak);
+      if (returned != 0 || peak != 0)
+        drain_miss(name, $sformatf("%0d stale words returned, eb_level up to %0d after the drain", returned, peak));
+      if (overrun_cycles != 0)
+        drain_miss(name, $sformatf("eb_overrun high in %0d of 60 cycles after the drain", overrun_cycles));
+      core_cycles(1000);
+      start_rclk(random_phase());
+    end
+    else
+      clean_skip_limit = 0;
+
+    check_mode = CHECK_CLEAN;
+    pop_enable = 1'b1;
+    wait_clean_words(3, 400);
+    limit = 17 + rclk_edges - reference_edge;
+    wait_clean_words(30, 400);
+    first_symbol = wrap_symbol(clean_position - 4 * (clean_words - 1));
+    distance = wrap_symbol(first_symbol - last_position) / 4;
+    $display("%s: first word after the drain is %0d words after the last one read before it", name, distance);
+    if (distance < 1 || distance > limit)
+      drain_miss(name, $sformatf("first word after the drain is %0d words after the last one read before it, 1 to %0d expected",
+                                 distance, limit));
+    if (eb_overrun)
+      drain_miss(name, "eb_overrun high after the restart");
+    drain_counting = 1'b0;
+    wait_clean_words(clean_words + 100, 300);
+
+    // a retrain, so that a miss does not carry over into the next case
+    check_mode = CHECK_NONE;
+    lane_down();
+    clean_reset();
+    check_mode = CHECK_CLEAN;
+    lane_up();
+    wait_clean_words(50, 300);
+  endtask
+
+  task automatic run_drain();
+    sample_mode = SAMPLES_CLEAN;
+    stream_offset = 7;
+    core_reset();
+    start_rclk(random_phase());
+    core_cycles(5);
+    clean_reset();
+    check_mode = CHECK_CLEAN;
+    lane_up();
+    wait_clean_words(100, 400);
+
+    drain_case("drain_stop", 1, 1'b0, 1'b1, 1'b0);
+    drain_case("drain_overrun", 1, 1'b1, 1'b1, 1'b0);
+    drain_case("drain_twice (rclk stopped)", 2, 1'b0, 1'b1, 1'b0);
+    drain_case("drain_twice (rclk running)", 2, 1'b0, 1'b0, 1'b0);
+    drain_case("drain_twice (rclk back between)", 2, 1'b0, 1'b1, 1'b1);
+    if (drain_misses > 0)
+      fail($sformatf("%0d misses in drain cases:%s", drain_misses, drain_missed));
+  endtask
+
   initial begin
     $readmemh("tests/cases/top_clean_lane0.hex", clean_symbols);
     if (!$value$plusargs("run=%s", run_name))
@@ -1170,6 +1313,19 @@ module rxmd_lane_tb;
         set_ppm(300);
         run_dr7();
       end
+      // both limits in one run, each from a core reset
+      "dr2": begin
+        set_ppm(-300);
+        run_dr2();
+        set_ppm(300);
+        run_dr2();
+      end
+      "dr7": begin
+        set_ppm(-300);
+        run_dr7();
+        set_ppm(300);
+        run_dr7();
+      end
       "symrot": run_symrot();
       "overrun": run_overrun();
       "coef_fixed": run_vector("fixed", 8'h00, FIXED_ROTATION, FIXED_WORDS, 0);
@@ -1178,6 +1334,7 @@ module rxmd_lane_tb;
       "resets": run_resets();
       "dfe_edges": run_dfe_edges();
       "scan_clock": run_scan_clock();
+      "drain": run_drain();
       default: fail($sformatf("unknown run %s", run_name));
     endcase
     $display("BENCH PASS");

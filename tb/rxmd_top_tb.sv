@@ -214,6 +214,13 @@ module rxmd_top_tb;
 
   bit drivers_go = 1'b0;
 
+  // a burst runs a lane's clock four times fast for lane_fast periods, so the
+  // lane gets ahead by three words a period, and it later gives the edges
+  // back with its clock low from lane_repay_time on
+  int lane_fast [LANES];
+  int lane_owed [LANES];
+  realtime lane_repay_time [LANES];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : driver
     realtime next_edge = 0.0;
     initial begin
@@ -223,16 +230,36 @@ module rxmd_top_tb;
       sample_bus[lane] = lane_samples(lane, 0);
       forever begin
         #(next_edge - $realtime);
-        if (lane_clock_on[lane])
-          rclk_bus[lane] = 1'b1;
-        lane_edge[lane] = lane_edge[lane] + 1;
-        // samples change 200 ps after the rising edge, inside the window of 40 to 430 ps
-        #0.2;
-        sample_bus[lane] = lane_samples(lane, lane_edge[lane]);
-        next_edge = next_edge + lane_period[lane] / 2.0;
-        #(next_edge - $realtime);
-        rclk_bus[lane] = 1'b0;
-        next_edge = next_edge + lane_period[lane] / 2.0;
+        if (lane_fast[lane] > 0) begin
+          lane_fast[lane] = lane_fast[lane] - 1;
+          lane_owed[lane] = lane_owed[lane] + 3;
+          repeat (4) begin
+            rclk_bus[lane] = 1'b1;
+            lane_edge[lane] = lane_edge[lane] + 1;
+            #0.05;
+            sample_bus[lane] = lane_samples(lane, lane_edge[lane]);
+            #(lane_period[lane] / 8.0 - 0.05);
+            rclk_bus[lane] = 1'b0;
+            #(lane_period[lane] / 8.0);
+          end
+          next_edge = next_edge + lane_period[lane];
+        end
+        else if (lane_owed[lane] > 0 && $realtime >= lane_repay_time[lane]) begin
+          lane_owed[lane] = lane_owed[lane] - 1;
+          next_edge = next_edge + lane_period[lane];
+        end
+        else begin
+          if (lane_clock_on[lane])
+            rclk_bus[lane] = 1'b1;
+          lane_edge[lane] = lane_edge[lane] + 1;
+          // samples change 200 ps after the rising edge, inside the window of 40 to 430 ps
+          #0.2;
+          sample_bus[lane] = lane_samples(lane, lane_edge[lane]);
+          next_edge = next_edge + lane_period[lane] / 2.0;
+          #(next_edge - $realtime);
+          rclk_bus[lane] = 1'b0;
+          next_edge = next_edge + lane_period[lane] / 2.0;
+        end
       end
     end
   end
@@ -265,6 +292,11 @@ module rxmd_top_tb;
   int stream_gaps = 0;
   int stream_gap_words = 0;
   bit stream_gap_allowed = 1'b0;
+  // with gaps at markers only, a word out of order is bad, and it is counted
+  // instead of failing the run when stream_count_bad is set
+  bit stream_marker_gaps = 1'b0;
+  bit stream_count_bad = 1'b0;
+  int stream_bad_words = 0;
   bit stream_checking = 1'b1;
   bit reset_acted = 1'b0;
   int stream_gap_pending = -1;
@@ -305,6 +337,14 @@ module rxmd_top_tb;
     return text;
   endfunction
 
+  task automatic bad_word(input string message);
+    if (!stream_count_bad)
+      fail(message);
+    stream_bad_words++;
+    if (stream_bad_words <= 4)
+      $display("%0.1f ns: bad word, %s", $realtime, message);
+  endtask
+
   task automatic accept_word(input logic [95:0] data, input logic [7:0] flags);
     int found;
     stream_accepted++;
@@ -316,8 +356,10 @@ module rxmd_top_tb;
     end
     case (stream_state)
       STREAM_WAIT_MARKER: begin
-        if (data != MARKER_WORD || flags != 8'h00)
-          fail($sformatf("first word after alignment is %024h/%02h, not the marker word", data, flags));
+        if (data != MARKER_WORD || flags != 8'h00) begin
+          bad_word($sformatf("first word after alignment is %024h/%02h, not the marker word", data, flags));
+          return;
+        end
         stream_state = STREAM_PENDING;
         stream_alignments++;
         last_alignment_time = $realtime;
@@ -334,8 +376,12 @@ module rxmd_top_tb;
         for (int marker = 0; marker < STREAM_WORDS; marker += MARKER_PERIOD)
           if (word_matches(marker + 1, data, flags))
             found = marker + 1;
-        if (found < 0)
-          fail($sformatf("word after an aligned marker %024h/%02h matches no marker period", data, flags));
+        if (found < 0) begin
+          bad_word($sformatf("word after an aligned marker %024h/%02h matches no marker period", data, flags));
+          stream_state = STREAM_WAIT_MARKER;
+          stream_gap_pending = -1;
+          return;
+        end
         // a marker inside a gap-free stream is no new alignment
         if (stream_gap_pending >= 0 && wrap_word(found - 1 - stream_gap_pending) != 0) begin
           stream_gaps++;
@@ -363,7 +409,7 @@ module rxmd_top_tb;
           stream_word = wrap_word(stream_word + 1);
           stream_checked++;
         end
-        else if (stream_gap_allowed) begin
+        else if (stream_gap_allowed && !stream_marker_gaps) begin
           found = -1;
           for (int word = 0; word < STREAM_WORDS; word++)
             if (word_matches(word, data, flags))
@@ -375,8 +421,10 @@ module rxmd_top_tb;
           stream_word = wrap_word(found + 1);
           stream_checked++;
         end
-        else
-          fail(mismatch_text(stream_word, data, flags));
+        else begin
+          bad_word(mismatch_text(stream_word, data, flags));
+          stream_word = wrap_word(stream_word + 1);
+        end
       end
     endcase
     for (int lane = 0; lane < LANES; lane++) begin
@@ -759,10 +807,17 @@ module rxmd_top_tb;
 
   // runs
 
-  task automatic run_align(input int ppm);
+  // the second limit follows a core reset, with every recovered clock moved to the new rate
+  task automatic run_align(input int ppm, input bit first = 1'b1);
     logic [31:0] status;
-    start_bench("isi", ppm);
-    wait_stream_words(1500, 6000.0);
+    if (first)
+      start_bench("isi", ppm);
+    else begin
+      step($sformatf("rst_n, then the lanes at %0d ppm", ppm));
+      set_lane_clocks(ppm);
+      pulse_rst_n(100.0);
+    end
+    wait_stream_words(stream_checked + 1500, 6000.0);
     apb_read(ADDR_STATUS, status);
     if (status[17:0] != 18'h3FFFF)
       fail($sformatf("STATUS %08h with the stream running", status));
@@ -1731,6 +1786,191 @@ module rxmd_top_tb;
     expect_no_overrun(8'hFF);
   endtask
 
+  // drains: a case that misses is reported and the next one still runs
+  int drain_misses = 0;
+  string drain_missed = "";
+  string drain_missed_last = "";
+
+  task automatic drain_miss(input string name, input string message);
+    $display("%s missed: %s", name, message);
+    drain_misses++;
+    if (drain_missed_last != name)
+      drain_missed = {drain_missed, drain_missed == "" ? " " : ", ", name};
+    drain_missed_last = name;
+  endtask
+
+  task automatic realigned_within(input int alignments, input realtime limit, output bit realigned);
+    realtime start;
+    start = $realtime;
+    realigned = 1'b1;
+    while (stream_alignments < alignments || stream_state != STREAM_TRACK) begin
+      core_cycles(1);
+      if ($realtime - start > limit) begin
+        realigned = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // the checks after each drain: no bad word, one dropped alignment, aligned
+  // again within three marker periods of the restart without a retrain, and
+  // no overrun from then on
+  task automatic drain_checks(input string name, input int bad_before, input logic [31:0] drops_before,
+                              input int alignments, input longint restart_word, input realtime restart_time);
+    logic [31:0] data;
+    bit realigned;
+    int relock;
+    int misses;
+    misses = drain_misses;
+    realigned_within(alignments + 1, 3000.0, realigned);
+    if (!realigned) begin
+      show_state();
+      drain_miss(name, "no alignment within 3000 ns");
+      recover_after_miss();
+      return;
+    end
+    relock = relock_words(restart_word, restart_time);
+    $display("%s: aligned again on the marker %0d words after the restart", name, relock);
+    if (relock > 3 * MARKER_PERIOD)
+      drain_miss(name, $sformatf("aligned again %0d words after the restart, more than three periods", relock));
+    apb_read(ADDR_RETRAIN, data);
+    if (data[7:0] != 8'h00)
+      drain_miss(name, $sformatf("RETRAIN reads %02h", data[7:0]));
+    apb_read(ADDR_STATUS, data);
+    if (data[7:0] != 8'hFF)
+      drain_miss(name, $sformatf("STATUS %08h, a lane went down", data));
+    apb_write(ADDR_OVERRUN, 32'hFF);
+    wait_stream_words(stream_checked + 300, 1000.0);
+    apb_read(ADDR_OVERRUN, data);
+    if (data[7:0] != 8'h00)
+      drain_miss(name, $sformatf("OVERRUN %02h after the drain", data[7:0]));
+    apb_read(ADDR_ALIGN_DROPS, data);
+    if (data != drops_before + 1)
+      drain_miss(name, $sformatf("%0d alignments dropped, one expected", data - drops_before));
+    $display("%s: %0d bad words", name, stream_bad_words - bad_before);
+    if (stream_bad_words != bad_before)
+      drain_miss(name, $sformatf("%0d words left with ll_valid that are not the model's", stream_bad_words - bad_before));
+    if (drain_misses != misses)
+      recover_after_miss();
+  endtask
+
+  // a core reset, so that a miss does not carry over into the next case
+  task automatic recover_after_miss();
+    int alignments;
+    step("core reset after a miss");
+    alignments = stream_alignments;
+    pulse_rst_n(100.0);
+    wait_realigned(alignments + 1, 4000.0);
+    wait_stream_words(stream_checked + 100, 1000.0);
+  endtask
+
+  // lane 6 stops while aligned, the aligner drops and drains all lanes with
+  // rclk6 stopped, and the clock returns 1 us later
+  task automatic drain_stop();
+    logic [31:0] drops;
+    logic [31:0] data;
+    int alignments;
+    int bad_before;
+    realtime stop_time;
+    step("drain_stop: rclk6 stopped for 1 us while aligned");
+    apb_read(ADDR_ALIGN_DROPS, drops);
+    alignments = stream_alignments;
+    bad_before = stream_bad_words;
+    lane_clock_on[6] = 1'b0;
+    stop_time = $realtime;
+    wait_ns(500.0);
+    apb_read(ADDR_STATUS, data);
+    if (data[7:0] != 8'hFF || data[16])
+      drain_miss("drain_stop", $sformatf("STATUS %08h with rclk6 stopped", data));
+    wait_ns(stop_time + 1000.0 - $realtime);
+    lane_clock_on[6] = 1'b1;
+    drain_checks("drain_stop", bad_before, drops, alignments, (4 * lane_edge[6] + lane_skew[6]) / 4, $realtime);
+  endtask
+
+  // lane 2 gets ahead by 24 words while aligned and overruns. Its writer
+  // either runs through the drain or stops for 1 us right after the burst.
+  task automatic drain_overrun();
+    logic [31:0] drops;
+    logic [31:0] data;
+    int alignments;
+    int bad_before;
+    string name;
+    for (int stopped = 0; stopped < 2; stopped++) begin
+      name = stopped ? "drain_overrun (rclk2 stopped)" : "drain_overrun (rclk2 running)";
+      step({name, ": burst of 24 words on lane 2 while aligned"});
+      apb_read(ADDR_ALIGN_DROPS, drops);
+      alignments = stream_alignments;
+      bad_before = stream_bad_words;
+      lane_repay_time[2] = $realtime + (stopped ? 0.0 : 50.0);
+      lane_fast[2] = 8;
+      wait (lane_fast[2] == 0);
+      if (stopped) begin
+        lane_clock_on[2] = 1'b0;
+        wait_ns(1000.0);
+        lane_clock_on[2] = 1'b1;
+      end
+      else
+        wait_ns(100.0);
+      apb_read(ADDR_OVERRUN, data);
+      if (data[7:0] != 8'h04)
+        fail($sformatf("OVERRUN %02h after the burst on lane 2, the burst did not overrun lane 2 alone", data[7:0]));
+      drain_checks(name, bad_before, drops, alignments, (4 * lane_edge[2] + lane_skew[2]) / 4, $realtime);
+    end
+  endtask
+
+  // lane 6 stops and the aligner drains, and a burst on lane 2 overruns it
+  // in the search that follows, which drains again. The drains cannot be seen
+  // at the pins, so the burst starts at several times after the stop.
+  task automatic drain_twice();
+    logic [31:0] drops;
+    logic [31:0] data;
+    int alignments;
+    int bad_before;
+    int overruns;
+    string name;
+    realtime stop_time;
+    overruns = 0;
+    for (int offset = 12; offset <= 36; offset += 8) begin
+      name = $sformatf("drain_twice (burst %0d ns after the stop)", offset);
+      step({name, ": rclk6 stopped for 500 ns"});
+      apb_read(ADDR_ALIGN_DROPS, drops);
+      alignments = stream_alignments;
+      bad_before = stream_bad_words;
+      lane_clock_on[6] = 1'b0;
+      stop_time = $realtime;
+      wait_ns(real'(offset));
+      lane_repay_time[2] = $realtime + 60.0;
+      lane_fast[2] = 8;
+      wait_ns(200.0);
+      apb_read(ADDR_OVERRUN, data);
+      $display("%s: OVERRUN %02h", name, data[7:0]);
+      if (data[2])
+        overruns++;
+      wait_ns(stop_time + 500.0 - $realtime);
+      lane_clock_on[6] = 1'b1;
+      drain_checks(name, bad_before, drops, alignments, (4 * lane_edge[6] + lane_skew[6]) / 4, $realtime);
+    end
+    if (overruns == 0)
+      fail("no burst overran lane 2 after the first drain");
+  endtask
+
+  task automatic run_drain(input string cases);
+    start_bench("clean", 0);
+    wait_stream_words(400, 6000.0);
+    stream_gap_allowed = 1'b1;
+    stream_marker_gaps = 1'b1;
+    stream_count_bad = 1'b1;
+    if (cases == "drain" || cases == "drain_stop")
+      drain_stop();
+    if (cases == "drain" || cases == "drain_overrun")
+      drain_overrun();
+    if (cases == "drain" || cases == "drain_twice")
+      drain_twice();
+    $display("%0d aligned words checked, %0d bad words", stream_checked, stream_bad_words);
+    if (drain_misses > 0)
+      fail($sformatf("%0d misses in drain cases:%s", drain_misses, drain_missed));
+  endtask
+
   initial begin
     for (int lane = 0; lane < LANES; lane++) begin
       sample_bus[lane] = '0;
@@ -1740,6 +1980,9 @@ module rxmd_top_tb;
       lane_skew[lane] = 0;
       lane_edge[lane] = 0;
       flagged_words[lane] = 0;
+      lane_fast[lane] = 0;
+      lane_owed[lane] = 0;
+      lane_repay_time[lane] = 0.0;
     end
     $readmemh("tests/cases/top_fixed_sets.hex", fixed_sets);
     $readmemh("tests/cases/top_limit_sets.hex", limit_sets);
@@ -1754,6 +1997,10 @@ module rxmd_top_tb;
     case (run_name)
       "align_m300": run_align(-300);
       "align_p300": run_align(300);
+      "align": begin
+        run_align(-300);
+        run_align(300, 1'b0);
+      end
       "workload": run_workload();
       "resets": run_resets();
       "reset_transfer": run_reset_transfer();
@@ -1763,6 +2010,7 @@ module rxmd_top_tb;
       "invalid": run_invalid();
       "fixed": run_fixed();
       "marker_stop": run_marker_stop();
+      "drain", "drain_stop", "drain_overrun", "drain_twice": run_drain(run_name);
       default: fail($sformatf("unknown run %s", run_name));
     endcase
     $display("BENCH PASS");
