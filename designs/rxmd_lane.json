@@ -74,7 +74,8 @@
    "+run=dfe_edges +seed=30",
    "+run=scan_clock +seed=31",
    "+run=adapt_limits +seed=32",
-   "+run=drain +seed=33"
+   "+run=drain +seed=33",
+   "+run=reset_cycles +seed=34"
   ],
   "timescale": "1ns/1ps"
  },

@@ -460,6 +460,192 @@ in order of number. A request that is being served is finished before the
 next starts, so an APB write to a set is entirely before or after a load or
 save of that set. The memory is busy with a save only for its four writes.
 
+Verification
+------------
+
+Two self-checking testbenches are written from this document:
+``tb/rxmd_top_tb.sv`` for ``rxmd_top`` and ``tb/rxmd_lane_tb.sv`` for one
+lane. A run is one entry of the bench's ``plusargs`` list in the design's
+JSON file (``+run=NAME +seed=N``). The sign-off command runs each on the RTL
+and repeats them for coverage, mutants and the gate-level netlists. It
+allows twelve runs per bench, so a run often holds several cases in turn.
+
+The top bench drives every lane from its own recovered clock, rate and
+phase, with the symbols that the far end sent and the skews 0, 20, 7, 13, 2,
+17, 11 and 5 symbols on lanes 0 to 7. Every word that leaves with
+``ll_valid`` and ``ll_ready`` is compared with the model's word, and the
+first word of an alignment must be the marker word. Runs that drop an
+alignment allow a gap in the stream, which in run ``drain`` must start at
+the marker word of the new alignment. In every run
+``ll_valid`` must be low from 44 core cycles after ``rst_n`` falls until it
+rises, and ``apb_pready`` must be low from 30 ns after ``rst_n`` or 10 ns
+after ``presetn`` falls until it rises. The top bench does not see
+``eb_level``, because a bench may not reach inside the design, so the lane
+bench checks the buffer's level and the words it returns.
+
+The lane bench reads the buffer by the top's rule and checks every word
+against the far end's symbols, or against the model's words in the vector
+runs. In every run, from the third cycle of a read-side reset on,
+``eb_valid`` and ``eb_level`` must be low, every ``eb_valid`` must answer
+a request of two cycles before, and ``eb_level`` must not exceed 16. Every
+request must return a word, except where a reset meets it.
+
+Resets
+~~~~~~
+
+The table gives, for each case that the requirements name, the run that
+does it, what the run checks, and its outcome on the RTL of this revision.
+A run that misses is listed in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 54 18
+
+   * - case
+     - run
+     - what is done and checked
+     - outcome
+   * - ``rst_n`` alone, mid-traffic
+     - top ``resets``
+     - ``rst_n`` low for 100 ns with the stream running. The registers read
+       their reset values, and the stream aligns again and 300 words match
+       the model.
+     - pass
+   * - ``presetn`` alone, mid-traffic
+     - top ``resets``
+     - ``presetn`` low for 4 pclk cycles with the stream running. The stream
+       goes on with no gap and no bad word.
+     - pass
+   * - retrain alone, mid-traffic
+     - top ``resets``, ``retrain``
+     - A retrain of lane 3 (and of lane 2, and of lane 4 with ``rclk4``
+       stopped) with the stream running. The stream aligns again within
+       3 us, 300 words match the model and no lane overruns.
+     - pass
+   * - read side alone, mid-traffic
+     - lane ``resets``, ``reset_cycles``
+     - ``eb_rd_rst_n`` low for 16 cycles, with the reader stopped two cycles
+       before (``resets``) and with requests in flight (``reset_cycles``).
+       ``eb_level`` is 0 and no word returns for four cycles after the
+       release, and the words then follow the stream. In ``reset_cycles``
+       the first of them follows the last word read before the reset, behind
+       at most the words that the reset dropped.
+     - pass
+   * - read side alone, ``rclk`` stopped
+     - lane ``drain``, top ``drain``
+     - A drain while ``rclk`` is stopped, after an overrun, and twice 16
+       cycles apart. The lane must return no word and show ``eb_level`` 0
+       and ``eb_overrun`` low after the drain, and read no word twice. At
+       the top every word out matches the model, one alignment is dropped
+       and alignment returns within three marker periods of the restart
+       without a retrain.
+     - lane: miss (13 stale words and ``eb_level`` 14 after a drain with
+       ``rclk`` stopped). Top: pass
+   * - access in the first cycle after ``rst_n``
+     - top ``resets``, ``apb_coef``
+     - An APB read of ``MARKER_PERIOD`` started in the first pclk cycle
+       after ``rst_n`` rises returns its reset value (48 was written
+       before). A read of ``SAVE`` right after a reset that met a save
+       returns 0.
+     - pass
+   * - access in the first cycle after ``presetn``
+     - top ``resets``, ``reset_transfer``
+     - A read of ``ID`` started in the first pclk cycle after the release
+       returns the ID with no error. After ``presetn`` in a write, a read
+       at once returns the old or the new value.
+     - pass
+   * - access in the first cycle after a retrain or a read-side reset
+     - lane ``reset_cycles``, top ``resets``
+     - A request in the first cycle after ``eb_rd_rst_n`` rises returns
+       nothing. At the top, ``STATUS`` read right after ``RETRAIN`` clears
+       shows the lane up.
+     - pass
+   * - access in the first cycle after ``core_rst_n``
+     - lane ``reset_cycles``
+     - A shadow write of 32 bytes that starts in the first cycle after
+       ``core_rst_n`` rises must load the whole set.
+     - miss: the first byte is dropped, because the boundary registers
+       leave reset one cycle after ``core_rst_n``. This document does not
+       say when the lane first takes its inputs.
+   * - each reset at its minimum length
+     - top ``resets``, ``reset_transfer``, ``apb_coef``, lane ``resets``
+     - ``rst_n`` for 100 ns, ``presetn`` for 4 pclk cycles and
+       ``eb_rd_rst_n`` for 16 core cycles. The recovered-clock domain's
+       length is set by the sequencer (12 ``rclk`` stages).
+     - pass
+   * - resets together
+     - top ``resets``, lane ``resets``, ``reset_cycles``
+     - ``rst_n`` and ``presetn`` together at their minimum lengths, then a
+       write in the first access reads back. In the lane, all three resets
+       together, and the recovered-clock domain with the read side (a
+       retrain) at each of four cycles after a request.
+     - pass
+   * - from a random start state
+     - top ``align``, ``resets`` (seed 5), lane ``resets``
+     - Every flop and memory bit random at time zero, then the first reset:
+       ``rst_n`` for 100 ns at the top, all lane resets for 20 cycles in the
+       lane. The sign-off gate-level check repeats every run from three
+       random starts and from all ones, and ``tests/xprop.sh`` starts the
+       top from X.
+     - pass
+   * - each cycle of an APB request and acknowledge
+     - top ``reset_transfer``
+     - ``rst_n`` at every core cycle of an APB read, a register write and a
+       store write, with a random pclk phase. An access ends either before
+       the core reset or after the release, carried out then, and never
+       with an error. ``presetn`` at each of the first eight pclk cycles of
+       a write.
+     - pass
+   * - each cycle of a buffer write and read
+     - lane ``reset_cycles``, ``dr2``
+     - The read-side reset, and a retrain, at 0 to 3 cycles after a request
+       at +300 ppm (checks as above). The read side released 1 to 40 cycles
+       after the recovered-clock domain at -300 and +300 ppm, with random
+       phase: nothing is written during the read reset and ``eb_level`` is
+       0 after the release.
+     - pass
+   * - each cycle of a coefficient load
+     - lane ``reset_cycles``
+     - The recovered-clock domain released 0 to 3 cycles after the last
+       byte of a random set is written into the shadow. The live set read
+       back must be the whole written set.
+     - pass
+   * - coefficient save against a reset
+     - top ``apb_coef``
+     - A retrain against a save that waits for its acknowledge (cancelled,
+       set unchanged) and against one that has it (waits, set complete).
+       ``rst_n`` 0 to 12 core cycles after a ``SAVE`` write ends (the core
+       enters reset 42 cycles later), and during a save held at its freeze
+       request by a stopped ``rclk0``. ``SAVE`` and ``FROZEN`` read 0 after
+       the reset and the store holds the default set.
+     - pass
+   * - each cycle of a freeze and its acknowledge
+     - lane ``reset_cycles``
+     - A retrain at each of the 12 cycles after a freeze request, and a core
+       reset at 0, 3, 6 and 9 cycles. Once the lane is up, the freeze is
+       acknowledged again, the live set is the loaded one, and
+       ``adapt_frozen`` falls when the freeze is lifted.
+     - pass
+
+Not covered: ``presetn`` in each cycle of a read (only of a write), a
+retrain in each cycle of a load or save at the top (two points, and each
+cycle in the lane), ``rst_n`` in the first 42 cycles of a save with
+``rclk0`` running, ``presetn`` at its minimum length from a random start
+(the first ``presetn`` lasts 100 ns), and the spacing of two drains at the
+top, which the pins do not show.
+
+Alignment
+~~~~~~~~~
+
+Lane alignment is tested at 20 symbols of skew between lanes and at both
+rate limits. Top run ``align`` starts every lane at -300 ppm from a random
+start state, checks 1,500 words against the model, ``STATUS`` (all lanes
+up, locked and aligned), no overrun and no dropped alignment or word, and
+500 more words. It then resets the core, moves every lane to +300 ppm and
+repeats the checks. Lane run ``dr7`` holds back a lane six words as an
+early lane is held, at -300 and +300 ppm, and asserts every word once and
+in order, no overrun, and a peak ``eb_level`` of at most 13 and at least 6.
+
 Size and floorplan
 ------------------
 

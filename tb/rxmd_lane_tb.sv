@@ -1285,6 +1285,244 @@ module rxmd_lane_tb;
       fail($sformatf("%0d misses in drain cases:%s", drain_misses, drain_missed));
   endtask
 
+  // resets against transfers between the clocks. A case that misses is
+  // reported and the next one still runs.
+  localparam int READ_RESET_CYCLES = 16;
+
+  task automatic case_miss(input string name, input string message);
+    $display("%s missed: %s", name, message);
+    drain_misses++;
+    if (drain_missed_last != name)
+      drain_missed = {drain_missed, drain_missed == "" ? " " : ", ", name};
+    drain_missed_last = name;
+  endtask
+
+  // the cycle before a request reaches the boundary register
+  task automatic wait_request();
+    do begin
+      core_cycles(1);
+      #0.05;
+    end while (!eb_pop);
+  endtask
+
+  // mid-traffic, the read side's reset (with the recovered-clock domain's
+  // for a retrain) starts offset cycles after a request. A request in the
+  // first cycle after the release returns nothing, and the words that follow
+  // continue the stream behind the words that the reset dropped.
+  task automatic reset_against_read(input string name, input int offset, input bit retrain);
+    int last_position;
+    int reference_edge;
+    int first_symbol;
+    int distance;
+    int limit;
+    int returned;
+    $display("%0.1f ns: %s", $realtime, name);
+    wait_request();
+    repeat (offset) core_cycles(1);
+    allow_underflow = 1'b1;
+    eb_rd_rst_n = 1'b0;
+    if (retrain)
+      rclk_rst_req_n = 1'b0;
+    core_cycles(3);
+    last_position = clean_position;
+    reference_edge = rclk_edges;
+    check_mode = CHECK_NONE;
+    if (retrain) begin
+      core_cycles(20);
+      rclk_rst_req_n = 1'b1;
+      wait_ack(200);
+      core_cycles(2);
+    end
+    else
+      core_cycles(READ_RESET_CYCLES - 3);
+
+    pop_enable = 1'b0;
+    eb_rd_rst_n = 1'b1;
+    eb_pop = 1'b1;
+    returned = 0;
+    for (int count = 0; count < 4; count++) begin
+      core_cycles(1);
+      eb_pop = 1'b0;
+      if (eb_valid)
+        returned++;
+      if (eb_level != 0)
+        case_miss(name, $sformatf("eb_level %0d in cycle %0d after the release", eb_level, count));
+    end
+    if (returned != 0)
+      case_miss(name, "a request in the first cycle after the release returned a word");
+    allow_underflow = 1'b0;
+
+    clean_reset();
+    if (!retrain)
+      clean_skip_limit = 0;
+    check_mode = CHECK_CLEAN;
+    pop_enable = 1'b1;
+    wait_clean_words(3, 400);
+    limit = 17 + rclk_edges - reference_edge;
+    wait_clean_words(20, 400);
+    first_symbol = wrap_symbol(clean_position - 4 * (clean_words - 1));
+    distance = wrap_symbol(first_symbol - last_position) / 4;
+    if (distance < 1 || distance > limit)
+      case_miss(name, $sformatf("first word after the release is %0d words after the last one before the reset, 1 to %0d expected",
+                                distance, limit));
+  endtask
+
+  // the shadow's last byte against the release of the recovered-clock
+  // domain, which loads the coefficients: the release comes offset cycles
+  // after that byte, and the live set must be the whole written set
+  task automatic release_against_load(input string name, input int offset);
+    logic [255:0] set;
+    logic [255:0] live;
+    $display("%0.1f ns: %s", $realtime, name);
+    for (int index = 0; index < 8; index++)
+      set[32*index +: 32] = $urandom;
+    lane_down();
+    for (int address = 0; address < 32; address++) begin
+      coef_we = 1'b1;
+      coef_addr = 5'(address);
+      coef_wdata = set[8*address +: 8];
+      if (address == 31 && offset == 0)
+        rclk_rst_req_n = 1'b1;
+      core_cycles(1);
+    end
+    coef_we = 1'b0;
+    if (offset > 0) begin
+      core_cycles(offset - 1);
+      rclk_rst_req_n = 1'b1;
+    end
+    wait_ack(200);
+    core_cycles(2);
+    release_read_side();
+    pop_enable = 1'b1;
+    freeze(40);
+    core_cycles(5);
+    read_live_set(live);
+    if (live != set) begin
+      show_set("live set:", live);
+      show_set("written: ", set);
+      case_miss(name, "live set differs from the written set");
+    end
+    adapt_cfg[7] = 1'b0;
+    core_cycles(30);
+  endtask
+
+  // a retrain or a core reset offset cycles after a freeze request, which
+  // crosses into rclk and is acknowledged back. Once the lane is up again
+  // the freeze, still requested, is acknowledged and the live set is the
+  // loaded one, and lifting the freeze lowers the acknowledge.
+  task automatic reset_against_freeze(input string name, input int offset, input bit core, input logic [255:0] set);
+    logic [255:0] live;
+    int start;
+    $display("%0.1f ns: %s", $realtime, name);
+    adapt_cfg[7] = 1'b1;
+    repeat (offset) core_cycles(1);
+    pop_enable = 1'b0;
+    allow_underflow = 1'b1;
+    if (core)
+      core_rst_n = 1'b0;
+    rclk_rst_req_n = 1'b0;
+    eb_rd_rst_n = 1'b0;
+    core_cycles(20);
+    core_rst_n = 1'b1;
+    if (core) begin
+      core_cycles(4);
+      write_shadow(set);
+    end
+    lane_up();
+    allow_underflow = 1'b0;
+    start = cycle;
+    while (!adapt_frozen && cycle - start < 60)
+      core_cycles(1);
+    if (!adapt_frozen)
+      case_miss(name, "adapt_frozen did not rise after the reset with the freeze requested");
+    else begin
+      core_cycles(5);
+      read_live_set(live);
+      if (live != set)
+        case_miss(name, "live set differs from the loaded set");
+    end
+    adapt_cfg[7] = 1'b0;
+    start = cycle;
+    while (adapt_frozen && cycle - start < 60)
+      core_cycles(1);
+    if (adapt_frozen)
+      case_miss(name, "adapt_frozen stayed high after the freeze was lifted");
+  endtask
+
+  task automatic run_reset_cycles();
+    logic [255:0] set;
+    sample_mode = SAMPLES_CLEAN;
+    stream_offset = 9;
+    set_ppm(300);
+    adapt_cfg = 8'h00;
+    core_reset();
+    start_rclk(random_phase());
+    core_cycles(5);
+    clean_reset();
+    check_mode = CHECK_CLEAN;
+    lane_up();
+    wait_clean_words(60, 300);
+
+    for (int offset = 0; offset < 4; offset++) begin
+      reset_against_read($sformatf("read side %0d cycles after a request", offset), offset, 1'b0);
+      wait_clean_words(clean_words + 20, 200);
+    end
+    for (int offset = 0; offset < 4; offset++) begin
+      reset_against_read($sformatf("retrain %0d cycles after a request", offset), offset, 1'b1);
+      wait_clean_words(clean_words + 20, 200);
+    end
+
+    // random sets garble the words from here on, which are not checked
+    check_mode = CHECK_NONE;
+    set_ppm(-300);
+    for (int offset = 0; offset < 4; offset++)
+      release_against_load($sformatf("rclk release %0d cycles after the last shadow byte", offset), offset);
+
+    // the shadow now holds the set of the last load
+    for (int index = 0; index < 8; index++)
+      set[32*index +: 32] = $urandom;
+    lane_down();
+    write_shadow(set);
+    lane_up();
+    for (int offset = 0; offset < 12; offset++)
+      reset_against_freeze($sformatf("retrain %0d cycles after a freeze request", offset), offset, 1'b0, set);
+    for (int offset = 0; offset < 12; offset += 3)
+      reset_against_freeze($sformatf("core reset %0d cycles after a freeze request", offset), offset, 1'b1, set);
+
+    // a shadow write in the first cycle after the core reset ends
+    $display("%0.1f ns: shadow write in the first cycle after core_rst_n", $realtime);
+    pop_enable = 1'b0;
+    allow_underflow = 1'b1;
+    core_rst_n = 1'b0;
+    rclk_rst_req_n = 1'b0;
+    eb_rd_rst_n = 1'b0;
+    core_cycles(20);
+    core_rst_n = 1'b1;
+    for (int index = 0; index < 8; index++)
+      set[32*index +: 32] = $urandom;
+    write_shadow(set);
+    expect_live_set_counted("shadow write in the first cycle after core_rst_n", set);
+    allow_underflow = 1'b0;
+
+    if (drain_misses > 0)
+      fail($sformatf("%0d misses:%s", drain_misses, drain_missed));
+  endtask
+
+  task automatic expect_live_set_counted(input string name, input logic [255:0] expected);
+    logic [255:0] live;
+    lane_up();
+    core_cycles(50);
+    freeze(40);
+    core_cycles(5);
+    read_live_set(live);
+    if (live != expected) begin
+      show_set("live set:", live);
+      show_set("written: ", expected);
+      case_miss(name, "live set differs from the written set");
+    end
+    adapt_cfg[7] = 1'b0;
+  endtask
+
   initial begin
     $readmemh("tests/cases/top_clean_lane0.hex", clean_symbols);
     if (!$value$plusargs("run=%s", run_name))
@@ -1335,6 +1573,7 @@ module rxmd_lane_tb;
       "dfe_edges": run_dfe_edges();
       "scan_clock": run_scan_clock();
       "drain": run_drain();
+      "reset_cycles": run_reset_cycles();
       default: fail($sformatf("unknown run %s", run_name));
     endcase
     $display("BENCH PASS");

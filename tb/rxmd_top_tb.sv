@@ -1439,6 +1439,64 @@ module rxmd_top_tb;
     expect_register(ADDR_FROZEN, 32'h0, "FROZEN");
     wait_realigned(stream_alignments, 3000.0);
     wait_stream_words(stream_checked + 200, 2000.0);
+
+    reset_against_save();
+  endtask
+
+  // rst_n at points of a save of lane 0. The core enters reset 42 cycles
+  // after rst_n falls, so a reset after the SAVE write meets the save from
+  // its readback on. With rclk0 stopped the save waits at its freeze
+  // request, where the reset meets it too. After the reset the store holds
+  // the default set, so a save that outlived the reset would show there as
+  // an adapted level.
+  task automatic reset_against_save();
+    logic [63:0] word;
+    int alignments;
+    step("rst_n against a save of lane 0");
+    stream_gap_allowed = 1'b0;
+    alignments = stream_alignments;
+    pulse_rst_n(100.0);
+
+    // lane 0 adapts from the default set, which moves its reference levels
+    wait_status(32'h0002_00FF, 32'h0002_00FF, 3000.0);
+    wait_ns(1000.0);
+    apb_write(ADDR_SAVE, 32'h01);
+    wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+    store_read(store_address(0, 0, 3), word);
+    if (word == DEFAULT_WORD3)
+      fail("lane 0 saved the default levels after adapting, so a save after the reset could not be told apart");
+
+    for (int offset = 0; offset <= 12; offset += 4)
+      save_then_reset(offset, 1'b0);
+    save_then_reset(0, 1'b1);
+    wait_realigned(alignments + 1, 4000.0);
+    wait_stream_words(stream_checked + 200, 2000.0);
+  endtask
+
+  task automatic save_then_reset(input int offset, input bit stopped);
+    logic [63:0] word;
+    logic [31:0] data;
+    wait_status(32'h0002_00FF, 32'h0002_00FF, 3000.0);
+    wait_ns(1000.0);
+    lane_clock_on[0] = !stopped;
+    apb_write(ADDR_SAVE, 32'h01);
+    if (stopped) begin
+      wait_ns(200.0);
+      expect_register(ADDR_SAVE, 32'h01, "SAVE with rclk0 stopped");
+    end
+    repeat (offset) @(posedge core_clk);
+    #0.1;
+    pulse_rst_n(100.0);
+    apb_read(ADDR_SAVE, data);
+    if (data != 0)
+      fail($sformatf("SAVE reads %08h in the first access after rst_n", data));
+    lane_clock_on[0] = 1'b1;
+    wait_status(32'h0002_00FF, 32'h0002_00FF, 3000.0);
+    expect_register(ADDR_FROZEN, 32'h0, "FROZEN after rst_n during a save");
+    store_read(store_address(0, 0, 3), word);
+    if (word != DEFAULT_WORD3)
+      fail($sformatf("rst_n %0d cycles after a save request: store word %02h reads %016h after the default fill",
+                     offset, store_address(0, 0, 3), word));
   endtask
 
   // with rclk6 stopped the freeze is never acknowledged, so the save waits

@@ -43,9 +43,9 @@ report, a review finding or a failing test.
 | top, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks; lock compared in a run of its own | `top-rerun-3`, sign-off with `--record` |
 | flat, all clocks | as above | setup +35.3 ps (core_clk, func SS); hold +4.0 ps (shift and func FF) | `top-rerun-3`, `make flat-timing` |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
-| testbenches | every run passes | 12 top runs and 12 lane runs pass on the RTL; lane gate-level runs pass | `signoff run --only bench,gatesim` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 17; top 26 and 18 | `signoff run --only mutants` |
+| testbenches | every run passes | 12 top runs pass on the RTL; 10 of 12 lane runs pass, and `drain` and `reset_cycles` miss (listed in `signoff/pending`) | `signoff run --only bench` |
+| coverage | 90% of lines and branches | top 100% and 100%; lane 100% and 100% over the ten passing runs (the check does not run while a run misses) | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | top 26 and 18; lane 30 and 17 over the ten passing runs (the check does not run while a run misses) | `signoff run --only mutants` |
 | lane cells | 22,000 planned (limit 44,000) | 50,190 synthesized, 51,134 placed (FFE_TAPS 1) | `make-signoff-2`, sign-off |
 | top cells | 10,000 planned (limit 20,000) | 14,873 synthesized, 16,905 placed (scan, clock tree and repair cells included) | `top-rerun-3`, sign-off |
 | utilization | 58% lane, 52% top | lane 59.7% routed (60.2% in sign-off); top 38.0% routed over the column (listed) | `make-signoff-2`, `top-rerun-3`, `make check-floorplan-routed` |
