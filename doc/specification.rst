@@ -448,6 +448,13 @@ the default set into all 256 words of the coefficient store. Then
 
 A lane whose ``rclk`` never runs stays in step 3. A retrain, requested by
 register, lowers both requests of its lane alone and repeats steps 2 to 5.
+
+The lane's core side takes its reset from the top's core reset at the
+``core_rst_n`` port, through a boundary register like every other input. Its
+input boundary registers leave reset with the port itself, one cycle ahead
+of the logic behind them, so an input in the first cycle after
+``core_rst_n`` rises reaches that logic in the cycle in which it leaves
+reset.
 Other lanes and their flow of words are not touched. The top drops its
 alignment while a lane is down (see below).
 
@@ -724,9 +731,7 @@ A run that misses is listed in ``signoff/pending`` with its figure.
      - lane ``reset_cycles``
      - A shadow write of 32 bytes that starts in the first cycle after
        ``core_rst_n`` rises must load the whole set.
-     - miss: the first byte is dropped, because the boundary registers
-       leave reset one cycle after ``core_rst_n``. This document does not
-       say when the lane first takes its inputs.
+     - pass
    * - each reset at its minimum length
      - top ``resets``, ``reset_transfer``, ``apb_coef``, lane ``resets``
      - ``rst_n`` for 100 ns, ``presetn`` for 4 pclk cycles and

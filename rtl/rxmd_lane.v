@@ -45,8 +45,10 @@ module rxmd_lane #(
   always @(posedge core_clk)
     core_rst_n_q <= core_rst_n;
 
+  // The boundary registers leave reset with core_rst_n itself, one cycle ahead of the logic behind
+  // them, so that an input in the first cycle after the reset reaches that logic as it is released.
   always @(posedge core_clk) begin
-    if (!core_rst_n_q) begin
+    if (!core_rst_n) begin
       rclk_rst_req_n_q <= 1'b0;
       eb_rd_rst_n_q    <= 1'b0;
       eb_pop_q         <= 1'b0;
