@@ -737,7 +737,8 @@ A run that misses is listed in ``signoff/pending`` with its figure.
      - ``rst_n`` for 100 ns, ``presetn`` for 4 pclk cycles and
        ``eb_rd_rst_n`` for 16 core cycles. The recovered-clock domain's
        length is set by the sequencer (12 ``rclk`` stages).
-     - pass
+     - pass, except that ``eb_rd_rst_n`` is held for 16 cycles where the
+       acknowledged drain needs one, so its minimum is not run
    * - resets together
      - top ``resets``, lane ``resets``, ``reset_cycles``
      - ``rst_n`` and ``presetn`` together at their minimum lengths, then a
