@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements by reviewers who had no part
 in it. Each row is a failing case that they worked through, the fix that the
 plan and this specification carry, and the test or run that covers it. Rows
-R2-1 to R2-5 come from a second reading of the plan and the requirements.
+R2-1 to R2-5 come from a second reading of the plan and the requirements, and
+rows DR-11 to DR-13 from the review of the closure changes (a single memory
+stack in a narrower column, the acknowledged drain and the scannable reset
+synchronizers).
 
 .. list-table::
    :header-rows: 1
@@ -102,18 +105,6 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
      - The APB side sees the core reset and holds a request through it.
      - top bench run ``reset_transfer``: ``rst_n`` at each core cycle of an
        APB read, write and store access, random pclk phase.
-   * - DR-13
-     - A reset synchronizer's first stage goes metastable when its clear
-       releases. Stitched by location, it can end a chain or feed a flop
-       other than its own next stage.
-     - moderate
-     - Each reset synchronizer takes a scan mux in front of its first stage
-       and is stitched as one segment in stage order, entered at the mux and
-       left from the last stage, so its first stage never ends a chain.
-     - ``scripts/check_floorplan.tcl`` fails when a chain ends on the first
-       stage of a synchronizer or passes a reset synchronizer out of order,
-       and ``scripts/scan_shift.sh`` names every reset synchronizer that a
-       chain passes, with its stage order.
    * - R2-1
      - Words lost from one lane after lock are joined with words sent six or
        more words apart and leave as valid.
@@ -155,11 +146,11 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
        a reset synchronizer and loses the pattern bits in it.
      - serious
      - The asynchronous clear of every reset synchronizer is held off while
-       ``test_mode`` is high. The synchronizer flops are not scannable in
-       this kit and are left out of the chains.
+       ``test_mode`` is high, and the synchronizers shift as segments behind
+       a scan mux (DR-13).
      - lane bench run ``scan_clock`` runs the lane on ``scan_clk`` with
-       ``test_mode`` high. A shift simulation of both netlists is not
-       written yet.
+       ``test_mode`` high, and ``scripts/scan_shift.sh`` shifts through
+       every chain of both netlists.
    * - DR-11
      - A drain that restarts the read pointer at zero while ``rclk`` is
        stopped leaves the writer at its old pointer, so stale words are read
@@ -174,5 +165,33 @@ R2-1 to R2-5 come from a second reading of the plan and the requirements.
        overrun while aligned, and two drains close together, each checked
        word by word with one dropped alignment and no retrain. Lane bench
        run ``drain``: ``eb_level`` 0, no word returned and no overrun after
-       a drain with ``rclk`` stopped, and no word read twice. The lane run
-       misses on the RTL that restarts the read pointer (``signoff/pending``).
+       a drain with ``rclk`` stopped, and no word read twice. On the RTL
+       that restarted the read pointer the lane run missed (13 stale words,
+       ``eb_level`` 14 after a drain with ``rclk`` stopped) and the top run
+       passed, because the aligner searches again after a drain and drops
+       what it reads. Both pass on the acknowledged drain.
+   * - DR-12
+     - A lane sized exactly at 58% of its routed cells has room for about 80
+       more, and the last pass grew 7% after sizing. A column sized at 52%
+       fails on any growth, and the slivers beside the keep-out are not
+       free area.
+     - moderate
+     - The lane is sized between 57% and 58% of its routed cell area and
+       the column between 51% and 52% of its own cells, with the rows
+       beside the keep-out cut over the column's width.
+     - ``scripts/check_floorplan.tcl`` on the routed databases holds the
+       lane to 57% to 58% and the column to 51% to 52%, and fails on a row
+       without a supply via. Run ``closure-1``: lane 57.7% (die 11,463
+       um2); column in runs/outline.rst.
+   * - DR-13
+     - A reset synchronizer's first stage goes metastable when its clear
+       releases. Stitched by location, it can end a chain or feed a flop
+       other than its own next stage.
+     - moderate
+     - Each reset synchronizer takes a scan mux in front of its first stage
+       and is stitched as one segment in stage order, entered at the mux and
+       left from the last stage, so its first stage never ends a chain.
+     - ``scripts/check_floorplan.tcl`` fails when a chain ends on the first
+       stage of a synchronizer or passes a reset synchronizer out of order,
+       and ``scripts/scan_shift.sh`` names every reset synchronizer that a
+       chain passes, with its stage order.
