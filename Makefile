@@ -120,18 +120,22 @@ scan-shift-top:
 power-sources:
 	TOP_ODB=$(CURDIR)/build/orfs/results/asap7/rxmd_top/base/6_final.odb openroad -exit -no_init -threads 1 scripts/power_sources.tcl
 
-flat-timing:
-	scripts/timing_run flat threads=4
+# own timing checks; TIMING_ARGS takes name=value settings of scripts/timing_run, such as results=/some/folder
+TIMING_THREADS = 4
+TIMING_ARGS =
 
-# worst slack per clock at each level alone, in both modes and three corners
+flat-timing:
+	scripts/timing_run flat threads=$(TIMING_THREADS) $(TIMING_ARGS)
+
+# worst slack per clock and endpoint class at each level alone, in both modes and three corners
 level-timing:
-	scripts/timing_run level threads=4
+	scripts/timing_run level threads=$(TIMING_THREADS) $(TIMING_ARGS)
 
 clock-report:
-	scripts/timing_run clock
+	scripts/timing_run clock threads=$(TIMING_THREADS) $(TIMING_ARGS)
 
 gray-report:
-	scripts/timing_run gray
+	scripts/timing_run gray threads=$(TIMING_THREADS) $(TIMING_ARGS)
 
 xprop:
 	tests/xprop.sh

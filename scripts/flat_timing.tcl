@@ -5,5 +5,5 @@ run_checked {
   load_design
   set folder $out/flat/${mode}_$corner
   file mkdir $folder
-  report_group_slack [list $mode $corner] $folder
+  report_group_slack [list flat $mode [corner_name $corner]] $folder
 }

@@ -1,15 +1,16 @@
-# Worst slack per path group at one level, one mode and one corner: the level's final netlist with its
-# own SPEF and constraints, the top with the lane's timing view of the same corner. Sign-off gives
-# only the worst path of each mode and corner; this splits it by clock.
+# Worst slack per path group and endpoint class at one level, one mode and one corner: the level's final
+# netlist with its own SPEF and constraints, the top with the lane's timing view of the same corner.
+# Sign-off gives only the worst path of each mode and corner; this splits it by clock.
 source [file join [file dirname [info script]] timing_load.tcl]
 source [file join [file dirname [info script]] group_slack.tcl]
 set level [option level lane]
 set level_netlist [option level_netlist $results/rxmd_$level/base/6_final.v]
 set level_spef [option level_spef $results/rxmd_$level/base/6_final.spef]
 set lane_views [option lane_views $root/build/top-flow/lane]
+set level_sdc [option level_sdc $root/constraints/rxmd_${level}_$mode.sdc]
 
 proc load_level {} {
-  global root level mode corner level_netlist level_spef lane_views unannotated_max
+  global root level mode corner level_netlist level_spef level_sdc lane_views unannotated_max
   if {$level ni {lane top}} { error "level $level, expected lane or top" }
   if {$mode ni {func shift}} { error "mode $mode, expected func or shift" }
   sta::set_thread_count [option threads 4]
@@ -30,16 +31,15 @@ proc load_level {} {
   read_spef $level_spef
   check_annotation $unannotated_max
 
-  set sdc $root/constraints/rxmd_${level}_$mode.sdc
-  if {![file readable $sdc]} { error "constraints $sdc not readable" }
-  read_mode_constraints $sdc $mode
+  if {![file readable $level_sdc]} { error "constraints $level_sdc not readable" }
+  read_mode_constraints $level_sdc $mode
   captured { report_checks -path_delay min_max -group_path_count 1 } 0
-  note "rxmd_$level, mode $mode, corner $corner, netlist $level_netlist, SPEF $level_spef, SDC $sdc"
+  note "rxmd_$level, mode $mode, corner $corner, netlist $level_netlist, SPEF $level_spef, SDC $level_sdc"
 }
 
 run_checked {
   load_level
   set folder $out/level/${level}_${mode}_$corner
   file mkdir $folder
-  report_group_slack [list $level $mode $corner] $folder
+  report_group_slack [list $level $mode [corner_name $corner]] $folder
 }

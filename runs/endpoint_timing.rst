@@ -1,0 +1,95 @@
+Timing by endpoint class (run ``dev1``)
+=======================================
+
+In every lane rclk and scan_clk row of the earlier slack tables the setup
+slack read 0.0 ps. The worst path of those groups ends at a scan lockup latch
+(``DLLx1``) that borrows time, and OpenSTA reports such a path with a slack of
+exactly 0.0, so the worst flop-to-flop setup slack of the clock was not seen.
+On the routed lane of run ``dev1`` the rclk latch ``scan_lockup_3_1`` borrows
+130.8 ps of the 505.5 ps it may borrow at SS, from the falling-edge capture
+flop ``u_datapath/u_capture/falling[0]``.
+
+``make level-timing`` and ``make flat-timing`` now split every path group into
+two endpoint classes. The data pins of level-sensitive cells
+(``all_registers -level_sensitive``) form the class ``latch``, and every other
+endpoint (flops, memories, clock gates and ports) the class ``flop``. The worst
+flop endpoint is found by walking the group's endpoints in slack order past the
+latch endpoints, and the worst latch endpoint by a search to the latch data
+pins. Either class fails the check on a negative setup or hold slack. No
+exception was added, so the func-mode paths into the lockup latches are still
+timed. Each session writes ``slack.txt``, ``worst_setup.rpt`` and
+``worst_hold.rpt`` (the worst path of each group and class), and
+``scripts/timing_run`` collects the lines into ``build/timing/level_slack.txt``
+or ``build/timing/flat_slack.txt``.
+
+``scripts/timing_run`` kept its exit status in a variable that each session
+overwrote, so a failed session was forgotten when a later one passed. With the
+corners ``bogus slow``, the old script ended with ``level: PASS`` and status 0,
+and it now ends with ``level: FAIL`` and status 1. The run records that report a
+pass list the figures of every session, and none of them is negative.
+
+Runs
+----
+
+Run ``dev1`` is a development build of the lane from synthesis to GDS with this
+revision's flow and a lane die 4.05 um taller (156.6 um) than
+``flow/rxmd_lane/config.mk`` gives. Its routed netlist, SPEF and lane views were
+copied into this clone's build folder and read there. The earlier checks ran on
+its clock-tree database (``4_cts.odb``, written out as a netlist with placement
+parasitics from ``estimate_parasitics -placement``), and on a top placed and
+given its clock tree in this clone from views of that database.
+
+Lane level timing, routed lane of ``dev1``, in ps:
+
+=====  ======  ============  =========  ==============  ==============
+mode   corner  clock         endpoints  setup           hold
+=====  ======  ============  =========  ==============  ==============
+func   SS      core_clk      flop       +112.7          +37.4
+func   SS      core_clk      latch      +371.6          +68.3
+func   SS      rclk          flop       +24.3           +28.3
+func   SS      rclk          latch      0.0             +78.6
+func   TT      core_clk      flop       +189.2          +18.4
+func   TT      core_clk      latch      +405.6          +39.6
+func   TT      rclk          flop       +210.1          +15.8
+func   TT      rclk          latch      0.0             +47.1
+func   FF      core_clk      flop       +229.1          +4.4
+func   FF      core_clk      latch      +423.5          +26.6
+func   FF      rclk          flop       +183.7          +6.6
+func   FF      rclk          latch      0.0             +32.2
+shift  SS      scan_clk      flop       +2,108.2        +28.3
+shift  SS      scan_clk      latch      0.0             +68.3
+shift  TT      scan_clk      flop       +2,135.4        +15.8
+shift  TT      scan_clk      latch      0.0             +39.6
+shift  FF      scan_clk      flop       +2,151.9        +6.6
+shift  FF      scan_clk      latch      0.0             +26.6
+=====  ======  ============  =========  ==============  ==============
+
+The ``set_max_delay`` paths (group ``path_delay``) pass with +103.9 ps at SS.
+The worst rclk flop path at SS runs from ``u_datapath/u_adapt/matrix[17]`` to
+``u_datapath/u_decouple/product[152]``. The scan_clk flop setup slack is large
+because the shift period is 10 ns. On the clock-tree database the old script
+gave rclk setup 0.0 ps at func SS, and the new one +0.3 ps (flop) and 0.0 ps
+(latch).
+
+Flat timing at func SS on the clock-tree databases (all eight lanes from one
+lane netlist and SPEF) gave one ``flop`` and one ``latch`` line for each of
+core_clk, rclk0 to rclk7 and pclk, rclk at +0.3 ps (flop) and 0.0 ps (latch)
+in every lane. It failed on core_clk setup (-20.3 ps on 148 endpoints) because
+that top had no repair after its clock tree. Level timing of that top gave
+latch lines for core_clk, pclk and scan_clk (the top's own lockup latches)
+and failed on core_clk setup at SS, core_clk hold at FF and scan_clk hold at
+TT and FF, for the same reason. Neither the flat nor the top level timing has
+been run on a routed top.
+
+Bad inputs
+----------
+
+====================================================  ==============================================================================
+input                                                 reported
+====================================================  ==============================================================================
+lane SDC copy with rclk at 1000 ps and 90 ps of       ``FAIL lane func SS rclk setup to flop endpoints: worst slack -65.7 ps``,
+hold uncertainty                                      ``FAIL lane func SS rclk hold to latch endpoints: worst slack -3.5 ps``
+SPEF path that does not exist (level)                 ``FAIL stopped: SPEF ... not readable``
+no SPEF for ``u_lane3`` (flat)                        ``FAIL no SPEF for u_lane3``
+corners ``bogus slow``                                ``level: FAIL``, status 1
+====================================================  ==============================================================================

@@ -92,11 +92,25 @@ own checks cover what it does not check:
 | `scripts/check_floorplan.tcl` | `make check-floorplan`, `make check-floorplan-routed` | utilization, keep-out (cells and wires on M1 to M7), pin sides, macros, channels, routing layers, SLVT share, scan chains |
 | `scripts/check_test_controls.tcl` | `make check-test-controls` | a flop or latch driving a scan enable, a clock gate's test enable or a clock mux select |
 | `scripts/scan_shift.sh` | `make scan-shift-lane`, `make scan-shift-top` | a wrong bit shifted through any chain of a final netlist |
-| `scripts/flat_timing.tcl` | `make flat-timing` | negative slack in flat timing of both netlists, each lane with its own SPEF, both modes, SS, TT and FF |
-| `scripts/level_timing.tcl` | `make level-timing` | negative slack per clock at each level alone (final netlist, its SPEF and constraints, the lane's view of the same corner at the top), both modes, SS, TT and FF |
+| `scripts/flat_timing.tcl` | `make flat-timing` | negative setup or hold slack per clock and endpoint class in flat timing of both netlists, each lane with its own SPEF, both modes, SS, TT and FF |
+| `scripts/level_timing.tcl` | `make level-timing` | negative setup or hold slack per clock and endpoint class at each level alone (final netlist, its SPEF and constraints, the lane's view of the same corner at the top), both modes, SS, TT and FF |
 | `scripts/clock_report.tcl` | `make clock-report` | rclk and core_clk insertion and skew per lane and across partitions |
 | `scripts/gray_report.tcl` | `make gray-report` | Gray-bus spread and launch-to-synchronizer delay per lane (the hand-off report) |
 | `tests/xprop.sh` | `make xprop` | an unknown control output after reset in a four-state simulation |
+
+The two timing checks write one line per level (`flat` for flat timing),
+mode, corner, path group and endpoint class to `build/timing/level_slack.txt`
+and `build/timing/flat_slack.txt`, with the worst setup and hold slack, the
+total negative slack and the failing endpoints. The data pins of
+level-sensitive cells (the scan lockup latches) form the class `latch`, and
+every other endpoint (flops, memories, clock gates and ports) the class
+`flop`. A latch that borrows time reports a setup slack of exactly 0.0, which
+would otherwise hide the worst flop path of its clock. The paths into the
+latches stay timed, and a negative slack fails the check in either class.
+
+`TIMING_ARGS` passes any setting of `scripts/timing_run` (for example
+`results=` for another ORFS results folder, `lane_views=`, `out=`), and
+`TIMING_THREADS` sets the thread count.
 
 ## Layout of the repository
 
