@@ -96,23 +96,35 @@ run_checked {
   set folder $out/gray
   file mkdir $folder
   set table [open $folder/gray.txt w]
+  puts $table [report_title gray_report.tcl gray-report "flat timing, func mode, SS, ps"]
+  puts $table "# limits: $gray_delay from the launch flop's clock pin to the first synchronizer flop's D pin,\
+    $gray_spread of spread between the arrivals of one bus"
   set format "%-8s %-26s %3s %-44s %9s %9s"
   puts $table [format $format lane bus bit launch delay_ps arrival_ps]
 
-  set rclk_rows {}
   set core_rows [latencies [clock_sinks core_clk]]
-  foreach lane $lanes {
+  foreach lane [expected_lanes] {
     regexp {(\d+)$} $lane -> index
+    if {$lane ni $lanes} {
+      puts $table "# $lane missing"
+      continue
+    }
 
-    # the lane's clock latency
-    set rows [inside [latencies [clock_sinks rclk$index]] $lane]
-    set entry [latencies [port_loads $lane rclk]]
-    set rclk_figures [format "rclk%s from the lane pin %.1f to %.1f ps" $index \
-      [expr {[lowest $rows 1] - [lowest $entry 1]}] [expr {[highest $rows 2] - [highest $entry 2]}]]
-    set rows [inside $core_rows $lane]
-    set core_figures [format "core_clk from the top pin %.1f to %.1f ps" [lowest $rows 1] [highest $rows 2]]
-    puts "GRAY $lane $rclk_figures, $core_figures"
-    puts $table "# $lane $rclk_figures, $core_figures"
+    # the lane's clocks
+    if {[catch {
+      set rclk [lane_clock $lane rclk [latencies [clock_sinks rclk$index]]]
+      set core [lane_clock $lane core_clk $core_rows]
+    } message]} {
+      problem $message
+      set clocks "clocks not measured"
+    } else {
+      set clocks [format "rclk%s from the lane pin %.1f to %.1f, skew %.1f; core_clk from the top pin to the lane pin %.1f to %.1f,\
+        to the lane's registers %.1f to %.1f, skew %.1f" $index \
+        {*}[lmap key {pin_min pin_max skew} { dict get $rclk $key }] \
+        {*}[lmap key {entry_min entry_max top_min top_max skew} { dict get $core $key }]]
+    }
+    puts "GRAY $lane $clocks"
+    puts $table "# $lane $clocks"
 
     # synchronizers in the netlist, grouped by instance
     set found {}
@@ -133,8 +145,10 @@ run_checked {
       lassign $bus path width module_path source
       if {![dict exists $found $lane/$path]} {
         problem "$lane: Gray bus $path not found in the netlist"
+        puts $table "# $lane $path missing"
         continue
       }
+      set before [llength $problems]
       set bits [dict get $found $lane/$path]
       if {[dict size $bits] != $width} {
         problem "$lane: $path has [dict size $bits] first-stage flops, the RTL has $width"
@@ -144,6 +158,7 @@ run_checked {
       for {set bit 0} {$bit < $width} {incr bit} {
         if {![dict exists $bits $bit]} {
           problem "$lane: $path bit $bit has no first-stage flop"
+          puts $table [format $format $lane $path $bit missing - -]
           continue
         }
         set data [data_pin [dict get $bits $bit]]
@@ -156,7 +171,10 @@ run_checked {
         set launch [lindex $registers 0]
         if {[llength $starts] != 1 || ![string match "[join [concat $lane $module_path $source] /]\\\[$bit\\\]*" $launch]} {
           problem "$lane: $path bit $bit is reached from [lmap start $starts { get_full_name $start }], not only from $module_path/$source\[$bit\]"
-          if {$launch eq ""} continue
+          if {$launch eq ""} {
+            puts $table [format $format $lane $path $bit "no launch flop" - -]
+            continue
+          }
         }
         set launch_clock [get_property [clock_pin [get_cells $launch]] arrival_max_rise]
         set arrival [expr {max([get_property $data arrival_max_rise], [get_property $data arrival_max_fall])}]
@@ -168,14 +186,15 @@ run_checked {
       }
       if {![llength $arrivals]} continue
       set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-      set line [format "%s %s %d bits, delay %.1f to %.1f ps, arrival spread %.1f ps" $lane $path [llength $arrivals] \
-        [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] $spread]
+      check_value "$lane $path bit-to-bit arrival spread" $spread $gray_spread
+      set passed [expr {[llength $problems] == $before}]
+      set line [format "%s %s %d of %d bits, delay %.1f to %.1f ps, arrival spread %.1f ps, %s" $lane $path [llength $arrivals] \
+        $width [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays] $spread [expr {$passed ? "PASS" : "FAIL"}]]
       puts "GRAY $line"
       puts $table "# $line"
-      check_value "$lane $path bit-to-bit arrival spread" $spread $gray_spread
     }
   }
   close $table
   note "limits: $gray_delay ps launch to first synchronizer flop, $gray_spread ps spread"
-  note "reports in $folder"
+  note "report $folder/gray.txt"
 }

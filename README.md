@@ -94,8 +94,8 @@ own checks cover what it does not check:
 | `scripts/scan_shift.sh` | `make scan-shift-lane`, `make scan-shift-top` | a wrong bit shifted through any chain of a final netlist |
 | `scripts/flat_timing.tcl` | `make flat-timing` | negative setup or hold slack per clock and endpoint class in flat timing of both netlists, each lane with its own SPEF, both modes, SS, TT and FF |
 | `scripts/level_timing.tcl` | `make level-timing` | negative setup or hold slack per clock and endpoint class at each level alone (final netlist, its SPEF and constraints, the lane's view of the same corner at the top), both modes, SS, TT and FF |
-| `scripts/clock_report.tcl` | `make clock-report` | rclk and core_clk insertion and skew per lane and across partitions |
-| `scripts/gray_report.tcl` | `make gray-report` | Gray-bus spread and launch-to-synchronizer delay per lane (the hand-off report) |
+| `scripts/clock_report.tcl` | `make clock-report` | rclk insertion and skew from each lane's pin, core_clk latency to each lane's pin and registers, skew across partitions, a missing lane |
+| `scripts/gray_report.tcl` | `make gray-report` | launch-to-synchronizer delay of every Gray bit and spread of every bus per lane (the hand-off report), a missing lane, bus or bit |
 | `tests/xprop.sh` | `make xprop` | an unknown control output after reset in a four-state simulation |
 
 The two timing checks write one line per level (`flat` for flat timing),
@@ -108,9 +108,12 @@ every other endpoint (flops, memories, clock gates and ports) the class
 would otherwise hide the worst flop path of its clock. The paths into the
 latches stay timed, and a negative slack fails the check in either class.
 
-`TIMING_ARGS` passes any setting of `scripts/timing_run` (for example
-`results=` for another ORFS results folder, `lane_views=`, `out=`), and
-`TIMING_THREADS` sets the thread count.
+The clock and Gray-bus reports read the final databases in the func mode at SS
+and write `build/timing/clock/clock.txt` and `build/timing/gray/gray.txt`,
+whose first line names the run given as `TIMING_ARGS=run=NAME`. `TIMING_ARGS`
+passes any setting of `scripts/timing_run` (for example `results=` for another
+ORFS results folder, `lane_views=`, `out=`), and `TIMING_THREADS` sets the
+thread count.
 
 ## Layout of the repository
 
