@@ -16,7 +16,7 @@ LANE_RESULTS = $(ORFS_WORK)/results/asap7/rxmd_lane/base
 LANE_LOGS = $(ORFS_WORK)/logs/asap7/rxmd_lane/base
 LANE_REPORTS = $(ORFS_WORK)/reports/asap7/rxmd_lane/base
 
-.PHONY: signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop ci ci-function-lane ci-function-top ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane
+.PHONY: views views-lane views-top signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop ci ci-function-lane ci-function-top ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane
 
 # CI: sign-off's function checks of each level beside the physical chain, at pinned core counts
 CI_FUNCTION_CORES = 4
@@ -108,6 +108,45 @@ early-top:
 	signoff run signoff/rxmd_top.toml --early $(CURDIR)/build/orfs/results/asap7/rxmd_top/base/3_3_place_gp.odb
 
 -include flow/rxmd_top/rules.mk
+
+# hand-off views from the final databases, into build/views/LEVEL
+# The results folders may point at another build, for example VIEWS_LANE_RESULTS=/some/build/orfs/results/asap7/rxmd_lane/base.
+VIEWS_LANE_RESULTS = $(LANE_RESULTS)
+VIEWS_TOP_RESULTS = $(ORFS_WORK)/results/asap7/rxmd_top/base
+VIEWS_DIR = $(CURDIR)/build/views
+VIEWS_THREADS = 2
+VIEWS_FILES = .gds .lef _ss.lib _tt.lib _ff.lib .v _physical.v .spef _func.sdc _shift.sdc
+
+# one openroad session for the layout views and one for each mode and corner
+define write_views
+	rm -rf $(VIEWS_DIR)/$(1) && mkdir -p $(VIEWS_DIR)/$(1)/logs
+	cp $(2)/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
+	for step in layout func shift ss tt ff; do \
+	  echo "views: $(1) $$step"; \
+	  VIEWS_LEVEL=$(1) VIEWS_STEP=$$step VIEWS_RESULTS=$(2) VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(VIEWS_THREADS) scripts/views.tcl > $(VIEWS_DIR)/$(1)/logs/$$step.log 2>&1 || \
+	    { tail -n 5 $(VIEWS_DIR)/$(1)/logs/$$step.log; exit 1; }; \
+	done
+	for suffix in $(VIEWS_FILES); do \
+	  test -s $(VIEWS_DIR)/$(1)/$(1)$$suffix || { echo "views: $(1)$$suffix missing or empty"; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  grep -q '^set_propagated_clock' $(VIEWS_DIR)/$(1)/$(1)_$$mode.sdc || { echo "views: $(1)_$$mode.sdc has no propagated clocks"; exit 1; }; \
+	done
+	cd $(2) && sha1sum 6_final.odb 6_final.gds > $(VIEWS_DIR)/$(1)/sources.sha1
+	echo "$(2)" >> $(VIEWS_DIR)/$(1)/sources.sha1
+endef
+
+views:
+	$(MAKE) --no-print-directory views-lane
+	$(MAKE) --no-print-directory views-top
+
+views-lane:
+	$(call write_views,rxmd_lane,$(VIEWS_LANE_RESULTS))
+
+# the top's Liberty views read the lane's of the same corner
+views-top:
+	$(call write_views,rxmd_top,$(VIEWS_TOP_RESULTS))
 
 # Full build from a clean checkout to GDS at both levels, then sign-off and the own checks.
 # Every step runs even when an earlier check fails, and the target fails at the end if any did.
