@@ -88,7 +88,12 @@ if {$step in {func shift}} {
   # the port budgets count from these, the chip's side of each interface is balanced to them
   foreach clock [all_clocks] {
     set name [get_name $clock]
-    puts [format "views: %s mean arrival at its registers %.1f ps (SS)" $name [mean_clock_arrival $name]]
+    set mean [mean_clock_arrival $name]
+    if {$mean == 0.0} {
+      puts "views: $name reaches no register of $level"
+    } else {
+      puts [format "views: %s mean arrival at its registers %.1f ps (SS)" $name $mean]
+    }
   }
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     puts "views: reference register of [string map {, " at "} $key]"
@@ -109,6 +114,10 @@ foreach line [split [read $sdc_in] \n] {
 close $sdc_in
 close $sdc_out
 read_sdc $sdc_copy
+
+# A load set after the SPEF is timed wrongly until the SPEF is read again. Without this the
+# clock-to-output arcs came out up to 46 ps slow.
+read_spef $spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner $out/${level}_$corner.lib
