@@ -16,7 +16,7 @@ LANE_RESULTS = $(ORFS_WORK)/results/asap7/rxmd_lane/base
 LANE_LOGS = $(ORFS_WORK)/logs/asap7/rxmd_lane/base
 LANE_REPORTS = $(ORFS_WORK)/reports/asap7/rxmd_lane/base
 
-.PHONY: views views-lane views-top signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop ci ci-function-lane ci-function-top ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane
+.PHONY: views views-lane views-top fe-pin-order fe-pin-order-write signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop ci ci-function-lane ci-function-top ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane
 
 # CI: sign-off's function checks of each level beside the physical chain, at pinned core counts
 CI_FUNCTION_CORES = 4
@@ -148,10 +148,19 @@ views-lane:
 views-top:
 	$(call write_views,rxmd_top,$(VIEWS_TOP_RESULTS))
 
+# front-end pin order of the routed top and lane, against scripts/fe_pin_order.txt and the integration notes
+PIN_ORDER = TOP_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb LANE_ODB=$(VIEWS_LANE_RESULTS)/6_final.odb
+
+fe-pin-order:
+	$(PIN_ORDER) openroad -exit -no_init -threads 1 scripts/fe_pin_order.tcl
+
+fe-pin-order-write:
+	$(PIN_ORDER) PIN_ORDER_WRITE=1 openroad -exit -no_init -threads 1 scripts/fe_pin_order.tcl
+
 # Full build from a clean checkout to GDS at both levels, then sign-off and the own checks.
 # Every step runs even when an earlier check fails, and the target fails at the end if any did.
 SIGNOFF_OUT = $(CURDIR)/build/signoff-run
-OWN_CHECKS = check-floorplan-routed check-test-controls scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop
+OWN_CHECKS = check-floorplan-routed fe-pin-order check-test-controls scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop
 
 scan-shift-lane:
 	scripts/scan_shift.sh lane

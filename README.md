@@ -84,6 +84,15 @@ scan-stitching fault (runs/closure.rst). The stages can be run alone:
 `make place-lane cts-lane route-lane finish-lane`, `make abstract-lane`,
 `make place-top cts-top finish-top`.
 
+    make views
+
+writes the hand-off views of both levels from their final databases into
+`build/views/`: GDS, abstract LEF, Liberty at SS, TT and FF, the netlist with
+and without physical-only cells, SPEF and the written SDC of both modes.
+`VIEWS_LANE_RESULTS` and `VIEWS_TOP_RESULTS` point it at the results folders
+of another build. The integration notes list the views and everything else that
+chip integration needs.
+
 The project needs the tools of this machine: OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
 KLayout and Python 3. Sign-off is the installed command `signoff`, configured
@@ -99,6 +108,7 @@ own checks cover what it does not check:
 | `scripts/level_timing.tcl` | `make level-timing` | negative setup or hold slack per clock and endpoint class at each level alone (final netlist, its SPEF and constraints, the lane's view of the same corner at the top), both modes, SS, TT and FF |
 | `scripts/clock_report.tcl` | `make clock-report` | rclk insertion and skew from each lane's pin, core_clk latency to each lane's pin and registers, skew across partitions, a missing lane |
 | `scripts/gray_report.tcl` | `make gray-report` | launch-to-synchronizer delay of every Gray bit and spread of every bus per lane (the hand-off report), a missing lane, bus or bit |
+| `scripts/fe_pin_order.tcl` | `make fe-pin-order` | a front-end pin of the routed top or lane whose place differs from the committed order (`scripts/fe_pin_order.txt`, written by `make fe-pin-order-write`) |
 | `tests/xprop.sh` | `make xprop` | an unknown control output after reset in a four-state simulation |
 
 The two timing checks write one line per level (`flat` for flat timing),
