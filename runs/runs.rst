@@ -42,4 +42,5 @@ and corner in the later rows). Global routing had no overflow.
 
 Records: :doc:`lane_size` (the first three rows), :doc:`lane_place`,
 :doc:`top_place`, :doc:`lane_route`, :doc:`top_route`, :doc:`flat_timing`,
-:doc:`own_checks`, :doc:`closure`, :doc:`top_rerun`, :doc:`endpoint_timing`, :doc:`handoff_reports`.
+:doc:`own_checks`, :doc:`closure`, :doc:`top_rerun`, :doc:`endpoint_timing`, :doc:`handoff_reports`,
+:doc:`handoff_views` (views and pin order, no flow run).

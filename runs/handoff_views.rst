@@ -1,0 +1,96 @@
+Hand-off views and front-end pin order (run ``handoff-1``)
+==========================================================
+
+The run wrote the hand-off views with ``make views`` and the front-end pin
+order with ``make fe-pin-order-write``, with 2 threads, on the only databases
+of the new outline that existed at the time. None of them is a routed top:
+
+======================================  ============================================  ==========================================
+database                                build                                         SHA-1 of ``6_final.odb``
+======================================  ============================================  ==========================================
+lane, final, die 72.576 x 156.6 um      development build, the flow of ``f9f0f48``    ``40892c07027158d43195e875a705ced6f765e29d``
+                                        with the taller lane
+lane, clock tree, die 72.576 x 157.95   candidate build at ``5fe02aa``                (``4_cts.odb``)
+top, floorplan, die 648.0 x 172.26 um   trial floorplan of this run, at ``eccc064``   (``2_floorplan.odb``)
+======================================  ============================================  ==========================================
+
+The trial floorplan ran ``make synth-top``, the plan and the floorplan of the
+top at commit ``eccc064`` on an abstract written from the candidate lane's
+clock-tree database, so that the top's pins, lane origins, column and keep-out
+are those that the candidate top will get from the same commit and lane
+height. Pins are placed in the floorplan and do not move afterwards.
+
+Lane views
+----------
+
+``make views-lane`` on the development lane took 6 min 7 s. The SPEF equals
+the flow's ``6_final.spef`` and the netlist without physical cells equals its
+``6_final.v``, apart from their date lines. The abstract LEF equals the view
+that the top flow read (``make abstract-lane``).
+
+The first run's timing models differed from the top flow's views by up to
+46 ps, all on clock-to-output arcs::
+
+    scan_out[3]  core_clk  cell_rise   360.97 ps   top flow's view 314.75 ps
+    eb_data[8]   core_clk  cell_rise   379.91 ps   top flow's view 345.10 ps
+
+The views session read the SPEF before the SDC, and the SDC's ``set_load`` on
+the outputs is timed wrongly until the SPEF is read again. With a second
+``read_spef`` after the SDC, every number of the three Liberty views equals
+the top flow's view of the same corner (2,695 numbers each, largest difference
+0.000).
+
+===============================  ====================  ====================
+Liberty view against the top     first run             second run
+flow's view of the same corner
+===============================  ====================  ====================
+SS                               46.2 ps, 476 numbers  0.000
+TT                               37.0 ps, 476 numbers  0.000
+FF                               33.5 ps, 476 numbers  0.000
+===============================  ====================  ====================
+
+The figures are the largest difference and the count of numbers that differ
+by more than 0.1 ps. The mean arrival at the lane's registers, printed by the
+SDC steps at SS:
+
+==========  ========  ================================================
+clock       mode      mean arrival, with the reference register
+==========  ========  ================================================
+core_clk    func      208.7 ps, ``u_shadow/bytes[220]``
+rclk        func      262.7 ps
+scan_clk    shift     278.8 ps, ``u_datapath/u_dfe/compare[78]``
+==========  ========  ================================================
+
+The top's views were not written, because no routed top of the new outline
+existed. The top steps were run once on a floorplanned top with parasitics
+estimated from placement, to see that every session runs and writes its
+file. Their content was not judged.
+
+Front-end pin order
+-------------------
+
+``make fe-pin-order-write`` wrote ``scripts/fe_pin_order.txt`` from the trial
+floorplan and the candidate lane: 904 pins, 113 per lane, with ``rclkk`` at
+x = 36.252 um in the lane and at the lane's origin plus that in the top. The
+check then passed against the file and the table in the integration notes::
+
+    PASS  fe-pin-order  904 pins in the committed order, fe_pin_order.txt and integration.rst
+
+On a copy of the trial floorplan with the pins of ``fe_sample3[10]`` and
+``fe_sample3[11]`` swapped (``place_pin``), it failed::
+
+    FAIL  fe-pin-order  .../scripts/fe_pin_order.txt row 350: database has 'fe_sample3[11] 3 1 0 4 south M5 240.444 0.120 fe_sample[11] south M5 10.332 0.120', committed 'fe_sample3[10] 3 1 0 3 south M5 240.444 0.120 fe_sample[10] south M5 9.756 0.120'
+
+A missing database fails as well (``FAIL  fe-pin-order  database ... not
+readable``). Besides the order, the check fails when a top port reaches a
+lane pin other than its own or passes a cell that is not a buffer, and when
+the lane pin in the top's lane view lies elsewhere than in the lane database.
+
+Not checked
+-----------
+
+* The top's views, and the pin order on the routed candidate top: both wait
+  for the final run.
+* The check also passes with the routed development lane in place of the
+  candidate lane, because the lane's south pins do not depend on its height.
+  The north pins and the lane's own routing were not compared.
