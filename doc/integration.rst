@@ -335,12 +335,13 @@ process corner, so one SPEF per level serves SS, TT and FF. The written SDC
 depends on the corner only through the choice of each reference register,
 which is made at SS.
 
-=============  =============  ====================================  ===============================
+=============  =============  ====================================  =====================================
 level          run            databases                             state
-=============  =============  ====================================  ===============================
-``rxmd_lane``  ``handoff-1``  final lane of the candidate build     to be filled
-``rxmd_top``   none           no routed top of the new outline yet  to be filled from the final run
-=============  =============  ====================================  ===============================
+=============  =============  ====================================  =====================================
+``rxmd_lane``  ``handoff-1``  final lane of the candidate build     written, Liberty and LEF equal to the
+                              (commit ``5fe02aa``)                  views that its top is built on
+``rxmd_top``                  no routed top of the new outline yet  to be filled from the final run
+=============  =============  ====================================  =====================================
 
 Estimates
 ---------

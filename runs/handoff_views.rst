@@ -5,31 +5,36 @@ The run wrote the hand-off views with ``make views`` and the front-end pin
 order with ``make fe-pin-order-write``, with 2 threads, on the only databases
 of the new outline that existed at the time. None of them is a routed top:
 
-======================================  ============================================  ==========================================
-database                                build                                         SHA-1 of ``6_final.odb``
-======================================  ============================================  ==========================================
-lane, final, die 72.576 x 156.6 um      development build, the flow of ``f9f0f48``    ``40892c07027158d43195e875a705ced6f765e29d``
-                                        with the taller lane
-lane, clock tree, die 72.576 x 157.95   candidate build at ``5fe02aa``                (``4_cts.odb``)
-top, floorplan, die 648.0 x 172.26 um   trial floorplan of this run, at ``eccc064``   (``2_floorplan.odb``)
-======================================  ============================================  ==========================================
+=====================================  ===========================================  ============================================
+database                               build                                        SHA-1
+=====================================  ===========================================  ============================================
+lane, final, die 72.576 x 156.6 um     development build, the flow of ``f9f0f48``   ``40892c07027158d43195e875a705ced6f765e29d``
+                                       with the taller lane
+lane, final, die 72.576 x 157.95 um    candidate build at ``5fe02aa``               ``6440622026a4684c6015445f12f17673d86c03b8``
+top, floorplan, die 648.0 x 172.26 um  trial floorplan of this run, at ``eccc064``  (``2_floorplan.odb``)
+=====================================  ===========================================  ============================================
+
+The SHA-1 is that of ``6_final.odb``.
 
 The trial floorplan ran ``make synth-top``, the plan and the floorplan of the
 top at commit ``eccc064`` on an abstract written from the candidate lane's
-clock-tree database, so that the top's pins, lane origins, column and keep-out
-are those that the candidate top will get from the same commit and lane
-height. Pins are placed in the floorplan and do not move afterwards.
+clock-tree database (the routed lane did not exist yet), so that the top's
+pins, lane origins, column and keep-out are those that the candidate top will
+get from the same commit and lane height. Pins are placed in the floorplan and do not move afterwards.
 
 Lane views
 ----------
 
-``make views-lane`` on the development lane took 6 min 7 s. The SPEF equals
-the flow's ``6_final.spef`` and the netlist without physical cells equals its
-``6_final.v``, apart from their date lines. The abstract LEF equals the view
-that the top flow read (``make abstract-lane``).
+``make views-lane`` ran first on the development lane, which was routed an
+hour before the candidate lane, and then on the candidate lane. Each took 5 to
+6 minutes. On the candidate lane every Liberty view and the LEF equal the
+views that ``make abstract-lane`` of the candidate build wrote for its top.
 
-The first run's timing models differed from the top flow's views by up to
-46 ps, all on clock-to-output arcs::
+On both lanes the SPEF equals the flow's ``6_final.spef`` and the netlist
+without physical cells equals its ``6_final.v``, apart from their date lines.
+
+On the development lane, the first run's timing models differed from the top
+flow's views by up to 46 ps, all on clock-to-output arcs::
 
     scan_out[3]  core_clk  cell_rise   360.97 ps   top flow's view 314.75 ps
     eb_data[8]   core_clk  cell_rise   379.91 ps   top flow's view 345.10 ps
@@ -40,26 +45,30 @@ the outputs is timed wrongly until the SPEF is read again. With a second
 the top flow's view of the same corner (2,695 numbers each, largest difference
 0.000).
 
-===============================  ====================  ====================
-Liberty view against the top     first run             second run
-flow's view of the same corner
-===============================  ====================  ====================
-SS                               46.2 ps, 476 numbers  0.000
-TT                               37.0 ps, 476 numbers  0.000
-FF                               33.5 ps, 476 numbers  0.000
-===============================  ====================  ====================
+============  ====================  ==========
+Liberty view  first run             second run
+============  ====================  ==========
+SS            46.2 ps, 476 numbers  0.000
+TT            37.0 ps, 476 numbers  0.000
+FF            33.5 ps, 476 numbers  0.000
+============  ====================  ==========
 
-The figures are the largest difference and the count of numbers that differ
-by more than 0.1 ps. The mean arrival at the lane's registers, printed by the
-SDC steps at SS:
+The table compares each view with the top flow's view of the same corner on
+the development lane, as the largest difference and the count of numbers that
+differ by more than 0.1 ps.
 
-==========  ========  ================================================
-clock       mode      mean arrival, with the reference register
-==========  ========  ================================================
-core_clk    func      208.7 ps, ``u_shadow/bytes[220]``
-rclk        func      262.7 ps
-scan_clk    shift     278.8 ps, ``u_datapath/u_dfe/compare[78]``
-==========  ========  ================================================
+The mean arrival at the lane's registers, printed by the SDC steps at SS:
+
+========  =====  ================  ==============
+clock     mode   development lane  candidate lane
+========  =====  ================  ==============
+core_clk  func   208.7 ps          212.2 ps
+rclk      func   262.7 ps          263.7 ps
+scan_clk  shift  278.8 ps          277.6 ps
+========  =====  ================  ==============
+
+The reference registers of the candidate lane are ``u_shadow/bytes[95]`` for
+core_clk and ``u_datapath/u_decouple/product[136]`` for scan_clk.
 
 The top's views were not written, because no routed top of the new outline
 existed. The top steps were run once on a floorplanned top with parasitics
@@ -91,6 +100,6 @@ Not checked
 
 * The top's views, and the pin order on the routed candidate top: both wait
   for the final run.
-* The check also passes with the routed development lane in place of the
-  candidate lane, because the lane's south pins do not depend on its height.
-  The north pins and the lane's own routing were not compared.
+* The check passes with the candidate lane's final database as well as its
+  clock-tree database, and with the development lane's, because the lane's
+  south pins do not depend on its height.
