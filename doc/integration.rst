@@ -151,11 +151,13 @@ The core domain enters reset 42 to 43 core cycles after ``rst_n`` falls, as
 the specification derives in its section on resets. Once the core domain is
 released, the block brings up each lane in this order: its coefficient load,
 its recovered-clock domain (12 edges of a running ``rclkk``) and its buffer
-read side. A
-lane whose recovered clock does not run stays in reset, and ``STATUS`` shows
-it as not up. ``ll_valid`` and ``apb_pready`` are low throughout a core reset,
-so the chip needs no reset order between ``rst_n`` and ``presetn``. ``core_clk``
-must run for ``rst_n`` to take effect, and ``pclk`` for ``presetn``.
+read side. A lane whose recovered clock does not run stays in reset, and
+``STATUS`` shows it as not up. ``ll_valid`` and ``apb_pready`` are low
+throughout a core reset, so the chip needs no reset order between ``rst_n``
+and ``presetn``. ``rst_n`` passes synchronizers on ``core_clk`` before it
+clears anything, so ``core_clk`` must run for it to take effect. ``presetn``
+clears the APB side's reset synchronizer at once and needs ``pclk`` only for
+its release.
 
 Interface budgets
 -----------------
