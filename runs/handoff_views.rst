@@ -5,22 +5,26 @@ The run wrote the hand-off views with ``make views`` and the front-end pin
 order with ``make fe-pin-order-write``, with 2 threads, on the only databases
 of the new outline that existed at the time. None of them is a routed top:
 
-=====================================  ===========================================  ============================================
-database                               build                                        SHA-1
-=====================================  ===========================================  ============================================
-lane, final, die 72.576 x 156.6 um     development build, the flow of ``f9f0f48``   ``40892c07027158d43195e875a705ced6f765e29d``
-                                       with the taller lane
-lane, final, die 72.576 x 157.95 um    candidate build at ``5fe02aa``               ``6440622026a4684c6015445f12f17673d86c03b8``
-top, floorplan, die 648.0 x 172.26 um  trial floorplan of this run, at ``eccc064``  (``2_floorplan.odb``)
-=====================================  ===========================================  ============================================
+=======================================  ===========================================  ============================================
+database                                 build                                        SHA-1
+=======================================  ===========================================  ============================================
+lane, final, die 72.576 x 156.6 um       development build, the flow of ``f9f0f48``   ``40892c07027158d43195e875a705ced6f765e29d``
+                                         with the taller lane
+lane, final, die 72.576 x 157.95 um      candidate build at ``5fe02aa``               ``6440622026a4684c6015445f12f17673d86c03b8``
+top, floorplan, die 648.0 x 172.26 um    trial floorplan of this run, at ``eccc064``  not kept
+top, floorplan, die 647.568 x 172.26 um  candidate build at ``4048a37``               ``306f858cca4a1303189dcd6e6376af3c5c9523f0``
+=======================================  ===========================================  ============================================
 
-The SHA-1 is that of ``6_final.odb``.
+The SHA-1 is that of ``6_final.odb`` for the lanes and of ``2_floorplan.odb``
+for the candidate top. The candidate build moved from commit ``5fe02aa`` to
+``4048a37`` between its lane and its top. The commits between change no lane
+source and no lane flow setting.
 
 The trial floorplan ran ``make synth-top``, the plan and the floorplan of the
 top at commit ``eccc064`` on an abstract written from the candidate lane's
-clock-tree database (the routed lane did not exist yet), so that the top's
-pins, lane origins, column and keep-out are those that the candidate top will
-get from the same commit and lane height. Pins are placed in the floorplan and do not move afterwards.
+clock-tree database (the routed lane did not exist yet), to fix the pin order
+before the candidate top existed. Pins are placed in the floorplan and do not
+move afterwards.
 
 Lane views
 ----------
@@ -78,10 +82,11 @@ file. Their content was not judged.
 Front-end pin order
 -------------------
 
-``make fe-pin-order-write`` wrote ``scripts/fe_pin_order.txt`` from the trial
-floorplan and the candidate lane: 904 pins, 113 per lane, with ``rclkk`` at
-x = 36.252 um in the lane and at the lane's origin plus that in the top. The
-check then passed against the file and the table in the integration notes::
+``make fe-pin-order-write`` first wrote ``scripts/fe_pin_order.txt`` from the
+trial floorplan and the candidate lane: 904 pins, 113 per lane, with
+``rclkk`` at x = 36.252 um in the lane and at the lane's origin plus that in
+the top. The check then passed against the file and the table in the
+integration notes::
 
     PASS  fe-pin-order  904 pins in the committed order, fe_pin_order.txt and integration.rst
 
@@ -89,6 +94,17 @@ On a copy of the trial floorplan with the pins of ``fe_sample3[10]`` and
 ``fe_sample3[11]`` swapped (``place_pin``), it failed::
 
     FAIL  fe-pin-order  .../scripts/fe_pin_order.txt row 350: database has 'fe_sample3[11] 3 1 0 4 south M5 240.444 0.120 fe_sample[11] south M5 10.332 0.120', committed 'fe_sample3[10] 3 1 0 3 south M5 240.444 0.120 fe_sample[10] south M5 9.756 0.120'
+
+The candidate top was then floorplanned at commit ``4048a37``, whose plan
+sizes the column from 2,001 um2 of column cells instead of 2,010 um2. Its
+column came out 0.432 um narrower (41.040 um), and the check failed on the
+first pin of lane 4::
+
+    FAIL  fe-pin-order  .../scripts/fe_pin_order.txt row 453: database has 'fe_sample4[0] 4 0 0 0 south M5 348.300 0.120 fe_sample[0] south M5 3.996 0.120', committed 'fe_sample4[0] 4 0 0 0 south M5 348.732 0.120 fe_sample[0] south M5 3.996 0.120'
+
+The committed order was written again from the candidate top's floorplan and
+the candidate lane's final database. Lanes 0 to 3 are unchanged and lanes 4 to
+7 moved 0.432 um west. The check passes on those databases.
 
 A missing database fails as well (``FAIL  fe-pin-order  database ... not
 readable``). Besides the order, the check fails when a top port reaches a
@@ -99,7 +115,7 @@ Not checked
 -----------
 
 * The top's views, and the pin order on the routed candidate top: both wait
-  for the final run.
-* The check passes with the candidate lane's final database as well as its
-  clock-tree database, and with the development lane's, because the lane's
-  south pins do not depend on its height.
+  for its final database.
+* The lane's north pins and its routing were not compared between the
+  development and the candidate lane. The front-end check passes with either
+  lane, because the lane's south pins do not depend on its height.
