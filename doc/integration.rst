@@ -262,9 +262,29 @@ VSS    108.43  as at 8.43
 VSS    158.43  as at 58.43
 =====  ======  ==========================================================================
 
-The bumps of the new outline are written by ``make power-sources`` from the
-final top and are to be filled from the final run. A chip whose bumps stand
-further apart than these must analyse the drop again.
+``make power-sources`` places the bumps by the same rule on the final top's
+grid. On the candidate floorplan of the new die (647.568 x 172.26 um) it gives
+52 bumps per rail, at these centres (um). No drop analysis has used them yet.
+
+====  ======  ==========================================================================
+rail  y       x
+====  ======  ==========================================================================
+VDD   11.13   14.4, 64.8, 108.0, 158.4, 208.8, 259.2, 309.6, 360.0, 410.4, 460.8, 511.2,
+              561.6, 612.0
+VDD   61.13   36.0, 86.4, 136.8, 187.2, 237.6, 288.0, 338.4, 388.8, 439.2, 489.6, 532.8,
+              583.2, 633.6
+VDD   111.13  as at 11.13
+VDD   161.13  as at 61.13
+VSS   11.13   32.8, 83.2, 133.6, 184.0, 234.4, 284.8, 335.2, 385.6, 436.0, 486.4, 536.8,
+              587.2, 637.6
+VSS   61.13   11.2, 61.6, 112.0, 162.4, 212.8, 263.2, 313.6, 364.0, 414.4, 464.8, 508.0,
+              558.4, 608.8
+VSS   111.13  as at 11.13
+VSS   161.13  as at 61.13
+====  ======  ==========================================================================
+
+A chip whose bumps stand further apart than these must analyse the drop
+again.
 
 Each memory is assumed to draw 4 mW for the static drop analysis, which
 sign-off adds to every memory instance. Sign-off's power analysis of the
@@ -362,8 +382,9 @@ Open items
 
 * The new outline has not been routed at the top or signed off. Its die,
   column, keep-out and lane origins are those of the candidate floorplan, and the
-  top's views, the bumps for the new die, the chain lengths on the final
-  netlist and the mean core_clk arrival are to be filled from the final run.
+  top's views, the drop with the bumps of the new die, the chain lengths on
+  the final netlist and the mean core_clk arrival are to be filled from the
+  final run.
 * Not measured: clock insertion at TT and FF, current density in the mesh, and
   the drop with the chip's own bump plan.
 * The open rows of the sign-off configuration (``signoff/pending``) stand as

@@ -111,6 +111,20 @@ readable``). Besides the order, the check fails when a top port reaches a
 lane pin other than its own or passes a cell that is not a buffer, and when
 the lane pin in the top's lane view lies elsewhere than in the lane database.
 
+Bumps of the new die
+--------------------
+
+``scripts/power_sources.tcl`` ran on the candidate top's floorplan, with its
+output written outside the repository, so ``signoff/rxmd_top_power.toml``
+still holds the bumps of ``top-rerun-3``::
+
+    VDD: 52 bumps, 208 feed points
+    VSS: 52 bumps, 208 feed points
+
+The integration notes list the centres. The grid of the floorplan is that of
+the final top, but the bumps must be written again from the final database
+before its drop analysis.
+
 Not checked
 -----------
 
