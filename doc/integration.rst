@@ -42,13 +42,13 @@ lane origins, y    2.160                               on the strip
 =================  ==================================  ============================================================
 
 The die height is the strip, the lane and a band of at least 12 um, rounded up
-to whole rows of 0.27 um. The lane pitch is the lane width and 4 um, rounded up
-to the 0.432 um grid on which sites and M5 tracks meet. The column is wide
-enough for the 2,001 um2 of column cells of the last routed top to fill 51.5%
+to whole rows of 0.27 um. The lane pitch is the lane width and 4 um, rounded
+up to the 0.432 um grid on which sites and M5 tracks meet. The column is wide
+enough for the 2,001 um2 of column cells of run ``top-column-1`` to fill 51.5%
 of it above the keep-out, less the memories and their halos, and no narrower
-than the keep-out. The memories stand on the column's west side with their pins facing
-east, from the bottom ``u_coef_ram`` at y 32.400, ``u_rbuf_hi`` at 77.760 and
-``u_rbuf_lo`` at 114.480, all at x 305.424 and mirrored (MY).
+than the keep-out. The memories stand on the column's west side with their
+pins facing east, from the bottom ``u_coef_ram`` at y 32.400, ``u_rbuf_hi`` at
+77.760 and ``u_rbuf_lo`` at 114.480, all at x 305.424 and mirrored (MY).
 
 The abstract view blocks M1 to M9 over the whole outline, so no chip signal
 may cross the block.
