@@ -12,10 +12,10 @@ in :doc:`specification`.
 Both levels signed off on the outline of run ``top-rerun-3``. In this pass the
 lane grows to 72.576 x 157.95 um, and the centre column becomes narrower, with
 the three memories in one stack on its west side. The candidate build of this
-outline (commit ``4048a37``) has a routed lane, but its top was not yet routed
-when these notes were written. The outline figures below come from its top
-floorplan, which fixes the die, the macros and the pins, and are to be
-confirmed from the final run. Figures marked *to be filled* need that run.
+outline (commit ``4048a37``) is routed at both levels but has not been through
+sign-off. The outline, pin and scan figures below come from its databases, and
+the views of both levels were written from them (run ``handoff-1``). What
+waits for the final, signed-off run is listed under `Open items`_.
 Timing, clock, drop and power figures are those of ``top-rerun-3`` and earlier
 runs, each named where it is given.
 
@@ -27,7 +27,7 @@ west of the column and lanes 4 to 7 east of it. Every lane is placed in R0 at
 the same height, so its pins face the same edges as in its own view.
 
 =================  ==================================  ============================================================
-item               candidate floorplan (um)            derivation
+item               candidate build (um)                derivation
 =================  ==================================  ============================================================
 die                647.568 x 172.260                   eight lanes, six gaps and the column by strip, lane and band
 lane               72.576 x 157.950                    from the lane view
@@ -86,7 +86,7 @@ PLL keep-out
 
 The reference PLL of the port sits in a keep-out of 40 x 30 um, centred on the
 south edge at the foot of the centre column, between lanes 3 and 4. In the
-candidate floorplan it spans x 303.784 to 343.784 um and y 0 to 30.000 um. It
+candidate build it spans x 303.784 to 343.784 um and y 0 to 30.000 um. It
 carries a hard placement blockage, routing blockages on M1 to M7 and no rows,
 so the block has no cell and no signal wire inside it. The rows beside it are
 cut over the full column width. Only the M8 and M9 straps of the power mesh
@@ -125,10 +125,12 @@ reported.
 The link layer's registers must be balanced to the core_clk insertion inside
 the block, because the stream budgets count from the mean arrival of core_clk
 at the top's registers and not from the core_clk pin. The written SDC names
-the register nearest that mean with ``-reference_pin``. The mean at SS on the
-new outline is to be filled from the final run (``make views`` prints it). In
-``top-rerun-3`` the port registers lay within 16.5 ps of their clock's mean
-arrival (sign-off's port skew).
+the register nearest that mean with ``-reference_pin``. In the routed top of
+the candidate build the mean is 490.3 ps at SS (reference register
+``u_coef_store/gather_count[3]``), and that of pclk 216.6 ps, as printed by
+``make views`` (run ``handoff-1``). It is to be confirmed from the final run.
+In ``top-rerun-3`` the port registers lay within 16.5 ps of their clock's
+mean arrival (sign-off's port skew).
 
 The front end needs no such balance. Its window is counted from the
 ``rclkk`` pin itself, and the lane's tree insertion is absorbed inside the
@@ -263,7 +265,7 @@ VSS    158.43  as at 58.43
 =====  ======  ==========================================================================
 
 ``make power-sources`` places the bumps by the same rule on the final top's
-grid. On the candidate floorplan of the new die (647.568 x 172.26 um) it gives
+grid. On the routed top of the candidate build (647.568 x 172.26 um) it gives
 52 bumps per rail, at these centres (um). No drop analysis has used them yet.
 
 ====  ======  ==========================================================================
@@ -305,23 +307,24 @@ shifting and low in functional operation.
 item                 value
 ===================  ===========================================================
 chains               16, from ``scan_in[k]`` to ``scan_out[k]``
-content of a chain   two lane chains of 866 flops and stages each, then top flops
-length               1,881 flops and synchronizer stages on every chain
-lockup latches       17 (``DLLx1``), one after each lane exit and one between
-                     the pclk and core_clk flops of chain 15
+content of a chain   two lane chains, then top flops
+length               1,882 or 1,883 flops and synchronizer stages, shifted
+                     in 1,881 to 1,883 cycles
+lockup latches       5 or 6 on each chain, 4 of them in the lane chains and
+                     20 at the top in all (``DLLx1`` to ``DLLx3``)
 reset synchronizers  in the chains, each passed from its scan mux through
-                     its stages in order (``u_core_reset/u_reset_sync`` on
-                     chain 7, ``u_pclk_reset`` on chain 15, each lane's
-                     ``u_rclk_reset`` on its lane chain 0)
+                     its stages in order: ``u_lanek/u_rclk_reset`` on chain
+                     2k, ``u_core_reset/u_reset_sync`` on chain 8 and
+                     ``u_pclk_reset`` on chain 15
 shift clock          ``scan_clk``, 10 ns, rising edge
 chain ends           3 ns outside on each side of the shift clock's mean arrival
 ===================  ===========================================================
 
 The chains invert, because the kit's scan flop has only an inverted output
-and the reset synchronizers' scan mux inverts as well. The chain lengths are
-those of the top placed from commit ``f445940`` on the lane placed from
-commit ``f85c1ee``, as the top flow notes give them, and are to be confirmed
-on the final netlist. Only shift is a timed mode. A capture cycle, with
+and the reset synchronizers' scan mux inverts as well. The figures are traced
+on the final netlists of the candidate build by the shift test's preparation
+step (run ``handoff-1``). The shift simulation itself was not run on them.
+Only shift is a timed mode. A capture cycle, with
 ``test_mode`` high and ``scan_en`` low, is not constrained and its timing was
 not analysed.
 
@@ -358,13 +361,14 @@ process corner, so one SPEF per level serves SS, TT and FF. The written SDC
 depends on the corner only through the choice of each reference register,
 which is made at SS.
 
-=============  =============  ====================================  =====================================
-level          run            databases                             state
-=============  =============  ====================================  =====================================
-``rxmd_lane``  ``handoff-1``  final lane of the candidate build     written, Liberty and LEF equal to the
-                              (commit ``5fe02aa``)                  views that its top is built on
-``rxmd_top``                  no routed top of the new outline yet  to be filled from the final run
-=============  =============  ====================================  =====================================
+=============  =============  =================================  ======================================
+level          run            databases                          state
+=============  =============  =================================  ======================================
+``rxmd_lane``  ``handoff-1``  final lane of the candidate build  written, Liberty and LEF equal to the
+                                                                 views that its top is built on
+``rxmd_top``   ``handoff-1``  final top of the candidate build   written, SPEF and netlist equal to the
+                                                                 flow's own
+=============  =============  =================================  ======================================
 
 Estimates
 ---------
@@ -380,11 +384,11 @@ with a 10% derate, so every figure that rests on it is an estimate:
 Open items
 ----------
 
-* The new outline has not been routed at the top or signed off. Its die,
-  column, keep-out and lane origins are those of the candidate floorplan, and the
-  top's views, the drop with the bumps of the new die, the chain lengths on
-  the final netlist and the mean core_clk arrival are to be filled from the
-  final run.
+* The new outline has not been through sign-off. Its views, outline, pins and
+  scan figures are those of the candidate build, and the drop with the bumps
+  of the new die, the clock insertion and skew, and every timing figure are to
+  be filled from the final, signed-off run. The views must then be written
+  again from it.
 * Not measured: clock insertion at TT and FF, current density in the mesh, and
   the drop with the chip's own bump plan.
 * The open rows of the sign-off configuration (``signoff/pending``) stand as
@@ -404,8 +408,7 @@ the lane pin's in the lane's own, both at the pin's centre, in um. The table is
 written by ``make fe-pin-order-write`` from the top and lane databases, as is
 ``scripts/fe_pin_order.txt``, and ``make fe-pin-order`` fails when the
 databases' order differs from either. This table is that of the candidate
-build's top floorplan and final lane (run ``handoff-1``). Pins are placed in
-the floorplan and do not move afterwards.
+build's routed top and lane (run ``handoff-1``).
 
 =============== ==== ==== ====== === ===== ===== ======== =======  ============== ===== ===== ======== =======
 port            lane wire sample bit edge  layer     x_um    y_um  lane_pin       edge  layer     x_um    y_um

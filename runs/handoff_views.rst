@@ -2,8 +2,9 @@ Hand-off views and front-end pin order (run ``handoff-1``)
 ==========================================================
 
 The run wrote the hand-off views with ``make views`` and the front-end pin
-order with ``make fe-pin-order-write``, with 2 threads, on the only databases
-of the new outline that existed at the time. None of them is a routed top:
+order with ``make fe-pin-order-write``, with 2 threads, on the databases of
+the new outline as each appeared. The last are the routed lane and top of the
+candidate build, which has not been through sign-off:
 
 =======================================  ===========================================  ============================================
 database                                 build                                        SHA-1
@@ -13,10 +14,11 @@ lane, final, die 72.576 x 156.6 um       development build, the flow of ``f9f0f4
 lane, final, die 72.576 x 157.95 um      candidate build at ``5fe02aa``               ``6440622026a4684c6015445f12f17673d86c03b8``
 top, floorplan, die 648.0 x 172.26 um    trial floorplan of this run, at ``eccc064``  not kept
 top, floorplan, die 647.568 x 172.26 um  candidate build at ``4048a37``               ``306f858cca4a1303189dcd6e6376af3c5c9523f0``
+top, final, die 647.568 x 172.26 um      candidate build at ``4048a37``               ``24b6670d17af466539818cd2e0931aa77b0fa1da``
 =======================================  ===========================================  ============================================
 
-The SHA-1 is that of ``6_final.odb`` for the lanes and of ``2_floorplan.odb``
-for the candidate top. The candidate build moved from commit ``5fe02aa`` to
+The SHA-1 is that of ``6_final.odb``, or of ``2_floorplan.odb`` for the
+floorplans. The candidate build moved from commit ``5fe02aa`` to
 ``4048a37`` between its lane and its top. The commits between change no lane
 source and no lane flow setting.
 
@@ -74,10 +76,36 @@ scan_clk  shift  278.8 ps          277.6 ps
 The reference registers of the candidate lane are ``u_shadow/bytes[95]`` for
 core_clk and ``u_datapath/u_decouple/product[136]`` for scan_clk.
 
-The top's views were not written, because no routed top of the new outline
-existed. The top steps were run once on a floorplanned top with parasitics
-estimated from placement, to see that every session runs and writes its
-file. Their content was not judged.
+Top views
+---------
+
+Before any routed top existed, the top steps were run once on the candidate
+top's clock-tree database with parasitics estimated from placement, to see
+that every session runs and writes its file. ``make views-top`` then ran on
+the candidate's final top in 2 min 28 s, with the candidate lane's views. The
+SPEF and the netlist without physical cells equal the flow's ``6_final.spef``
+and ``6_final.v``, apart from their date lines. The LEF is 647.568 x 172.26 um
+and blocks M1 to M9. The SDC steps printed at SS::
+
+    views: core_clk mean arrival at its registers 490.3 ps (SS)
+    views: pclk mean arrival at its registers 216.6 ps (SS)
+    views: reference register of core_clk at u_coef_store/gather_count[3]$_SDFFE_PN0P_/CLK
+    views: scan_clk mean arrival at its registers 553.9 ps (SS)
+
+The top's timing models were not compared with anything, since no other
+timing model of the top exists. Their arcs through the lanes come from the
+lane views, and those through the memories from the memories' typical views.
+
+Scan chains
+-----------
+
+The preparation step of the shift test (``tb/scan/scan_shift.py prepare``)
+traced the chains of the candidate's final netlists: 16 chains of 1,882 or
+1,883 flops and stages, 5 or 6 lockup latches each, every reset synchronizer
+passed in stage order (``u_lanek/u_rclk_reset`` on chain 2k,
+``u_core_reset/u_reset_sync`` on chain 8, ``u_pclk_reset`` on chain 15). The
+top holds 20 lockup latches, 7 ``DLLx1``, 6 ``DLLx2`` and 7 ``DLLx3`` after
+repair, where the flow notes give 17. The shift simulation was not run.
 
 Front-end pin order
 -------------------
@@ -104,7 +132,9 @@ first pin of lane 4::
 
 The committed order was written again from the candidate top's floorplan and
 the candidate lane's final database. Lanes 0 to 3 are unchanged and lanes 4 to
-7 moved 0.432 um west. The check passes on those databases.
+7 moved 0.432 um west. The check passes on those databases, and again on the
+candidate's routed top and lane (``make fe-pin-order`` with
+``VIEWS_TOP_RESULTS`` and ``VIEWS_LANE_RESULTS`` pointing at them).
 
 A missing database fails as well (``FAIL  fe-pin-order  database ... not
 readable``). Besides the order, the check fails when a top port reaches a
@@ -121,15 +151,16 @@ still holds the bumps of ``top-rerun-3``::
     VDD: 52 bumps, 208 feed points
     VSS: 52 bumps, 208 feed points
 
-The integration notes list the centres. The grid of the floorplan is that of
-the final top, but the bumps must be written again from the final database
-before its drop analysis.
+The run on the candidate's routed top gave the same bumps. The integration
+notes list the centres. ``signoff/rxmd_top_power.toml`` must be written again
+from the final database before its drop analysis.
 
 Not checked
 -----------
 
-* The top's views, and the pin order on the routed candidate top: both wait
-  for its final database.
+* Sign-off, flat timing and the clock and Gray reports on the candidate build:
+  they belong to its own run.
+* The shift simulation of the candidate's final netlists.
 * The lane's north pins and its routing were not compared between the
   development and the candidate lane. The front-end check passes with either
   lane, because the lane's south pins do not depend on its height.
