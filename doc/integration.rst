@@ -11,8 +11,9 @@ in :doc:`specification`.
 
 Both levels signed off on the outline of run ``top-rerun-3``. In this pass the
 lane grows to 72.576 x 157.95 um, and the centre column becomes narrower, with
-the three memories in one stack on its west side. The candidate build of this
-outline (commit ``4048a37``) is routed at both levels but has not been through
+the three memories in one stack on its west side. Run ``closure-1`` built
+this outline from a clean clone (the lane at commit ``5fe02aa``, the top at
+``4048a37``) and is routed at both levels, but has not been through
 sign-off. The outline, pin and scan figures below come from its databases, and
 the views of both levels were written from them (run ``handoff-1``). What
 waits for the final, signed-off run is listed under `Open items`_.
@@ -27,7 +28,7 @@ west of the column and lanes 4 to 7 east of it. Every lane is placed in R0 at
 the same height, so its pins face the same edges as in its own view.
 
 =================  ==================================  ============================================================
-item               candidate build (um)                derivation
+item               ``closure-1`` (um)                  derivation
 =================  ==================================  ============================================================
 die                647.568 x 172.260                   eight lanes, six gaps and the column by strip, lane and band
 lane               72.576 x 157.950                    from the lane view
@@ -85,8 +86,8 @@ PLL keep-out
 ------------
 
 The reference PLL of the port sits in a keep-out of 40 x 30 um, centred on the
-south edge at the foot of the centre column, between lanes 3 and 4. In the
-candidate build it spans x 303.784 to 343.784 um and y 0 to 30.000 um. It
+south edge at the foot of the centre column, between lanes 3 and 4. In run
+``closure-1`` it spans x 303.784 to 343.784 um and y 0 to 30.000 um. It
 carries a hard placement blockage, routing blockages on M1 to M7 and no rows,
 so the block has no cell and no signal wire inside it. The rows beside it are
 cut over the full column width. Only the M8 and M9 straps of the power mesh
@@ -126,7 +127,7 @@ The link layer's registers must be balanced to the core_clk insertion inside
 the block, because the stream budgets count from the mean arrival of core_clk
 at the top's registers and not from the core_clk pin. The written SDC names
 the register nearest that mean with ``-reference_pin``. In the routed top of
-the candidate build the mean is 490.3 ps at SS (reference register
+run ``closure-1`` the mean is 490.3 ps at SS (reference register
 ``u_coef_store/gather_count[3]``), and that of pclk 216.6 ps, as printed by
 ``make views`` (run ``handoff-1``). It is to be confirmed from the final run.
 In ``top-rerun-3`` the port registers lay within 16.5 ps of their clock's
@@ -265,7 +266,7 @@ VSS    158.43  as at 58.43
 =====  ======  ==========================================================================
 
 ``make power-sources`` places the bumps by the same rule on the final top's
-grid. On the routed top of the candidate build (647.568 x 172.26 um) it gives
+grid. On the routed top of ``closure-1`` (647.568 x 172.26 um) it gives
 52 bumps per rail, at these centres (um). No drop analysis has used them yet.
 
 ====  ======  ==========================================================================
@@ -322,7 +323,7 @@ chain ends           3 ns outside on each side of the shift clock's mean arrival
 
 The chains invert, because the kit's scan flop has only an inverted output
 and the reset synchronizers' scan mux inverts as well. The figures are traced
-on the final netlists of the candidate build by the shift test's preparation
+on the final netlists of ``closure-1`` by the shift test's preparation
 step (run ``handoff-1``). The shift simulation itself was not run on them.
 Only shift is a timed mode. A capture cycle, with
 ``test_mode`` high and ``scan_en`` low, is not constrained and its timing was
@@ -364,9 +365,9 @@ which is made at SS.
 =============  =============  =================================  ======================================
 level          run            databases                          state
 =============  =============  =================================  ======================================
-``rxmd_lane``  ``handoff-1``  final lane of the candidate build  written, Liberty and LEF equal to the
+``rxmd_lane``  ``handoff-1``  final lane of ``closure-1``        written, Liberty and LEF equal to the
                                                                  views that its top is built on
-``rxmd_top``   ``handoff-1``  final top of the candidate build   written, SPEF and netlist equal to the
+``rxmd_top``   ``handoff-1``  final top of ``closure-1``         written, SPEF and netlist equal to the
                                                                  flow's own
 =============  =============  =================================  ======================================
 
@@ -385,7 +386,7 @@ Open items
 ----------
 
 * The new outline has not been through sign-off. Its views, outline, pins and
-  scan figures are those of the candidate build, and the drop with the bumps
+  scan figures are those of ``closure-1``, and the drop with the bumps
   of the new die, the clock insertion and skew, and every timing figure are to
   be filled from the final, signed-off run. The views must then be written
   again from it.
@@ -393,11 +394,8 @@ Open items
   the drop with the chip's own bump plan.
 * The open rows of the sign-off configuration (``signoff/pending``) stand as
   they are. At this revision they cover the lane's and the column's
-  utilization, the reset synchronizers' scan segments, which no routed build
-  has yet taken through sign-off, and two lane testbench runs (a drain with
-  ``rclk`` stopped, and a coefficient shadow write in the first cycle after
-  the lane's core reset), with the lane's coverage and mutant checks that wait
-  on them.
+  utilization of ``top-rerun-3`` and the reset synchronizers' scan segments,
+  which no routed build has yet taken through sign-off.
 
 Front-end pin order
 -------------------
@@ -407,8 +405,8 @@ lane pin that it feeds. The top pin's x and y are in the top's coordinates and
 the lane pin's in the lane's own, both at the pin's centre, in um. The table is
 written by ``make fe-pin-order-write`` from the top and lane databases, as is
 ``scripts/fe_pin_order.txt``, and ``make fe-pin-order`` fails when the
-databases' order differs from either. This table is that of the candidate
-build's routed top and lane (run ``handoff-1``).
+databases' order differs from either. This table is that of the routed top and
+lane of run ``closure-1`` (run ``handoff-1``).
 
 =============== ==== ==== ====== === ===== ===== ======== =======  ============== ===== ===== ======== =======
 port            lane wire sample bit edge  layer     x_um    y_um  lane_pin       edge  layer     x_um    y_um
