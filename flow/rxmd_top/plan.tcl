@@ -14,6 +14,10 @@ proc snap_down {value grid} {
   expr {($value / $grid) * $grid}
 }
 
+proc snap_near {value grid} {
+  expr {(($value + $grid / 2) / $grid) * $grid}
+}
+
 proc area_um2 {master} {
   expr {[$master getWidth] * [$master getHeight] / 1.0e6}
 }
@@ -39,9 +43,9 @@ set band 12000
 set keepout_width 40000
 set keepout_height 30000
 set halo 2160
-# The column is sized from the cells that stood in it in the routed top of run top-column-1, so that
+# The column is sized from the cells that stood in it in the routed top of run closure-1, so that
 # they fill it to the middle of the 51% to 52% window. The keep-out sets the floor.
-set column_cells 2001.0
+set column_cells 1982.0
 set target_utilization 0.515
 set column_min $keepout_width
 set column_max 45000
@@ -157,7 +161,11 @@ foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
 set free_height [expr {$die_height / 1000.0 - $keepout_height / 1000.0}]
 set needed [expr {int(ceil(($column_cells / $target_utilization + $fixed_area) / $free_height * 1000))}]
 set column_x [expr {3 * $lane_pitch + $lane_width}]
-set east_x [snap_up [expr {$column_x + max($needed, $column_min)}] $grid_x]
+# The width goes to the nearest grid step, since a step of 0.432 um moves the figure by 0.8 points.
+set east_x [snap_near [expr {$column_x + $needed}] $grid_x]
+if {$east_x - $column_x < $column_min} {
+  set east_x [snap_up [expr {$column_x + $column_min}] $grid_x]
+}
 set column_width [expr {$east_x - $column_x}]
 set die_width [snap_up [expr {$east_x + 3 * $lane_pitch + $lane_width}] $site]
 note column [format "%s um wide: (%.1f / %.3f + %.1f memories) / %.2f um above the keep-out = %s um, at least %s, east lanes on the %d nm grid" \
