@@ -1,5 +1,5 @@
-Timing by endpoint class (run ``dev1``)
-=======================================
+Timing by endpoint class (runs ``dev1`` and ``dev1-top``)
+=========================================================
 
 In every lane rclk and scan_clk row of the earlier slack tables the setup
 slack read 0.0 ps. The worst path of those groups ends at a scan lockup latch
@@ -78,8 +78,56 @@ in every lane. It failed on core_clk setup (-20.3 ps on 148 endpoints) because
 that top had no repair after its clock tree. Level timing of that top gave
 latch lines for core_clk, pclk and scan_clk (the top's own lockup latches)
 and failed on core_clk setup at SS, core_clk hold at FF and scan_clk hold at
-TT and FF, for the same reason. Neither the flat nor the top level timing has
-been run on a routed top.
+TT and FF, for the same reason.
+
+Routed top (run ``dev1-top``)
+-----------------------------
+
+Run ``dev1-top`` built the top in this clone with this revision's top flow
+(``make finish-top`` at 2 threads, 5,611 s from synthesis to the final
+report) on the routed lane of ``dev1`` and its views. Sign-off was not run on
+it. ``make level-timing`` and ``make flat-timing`` passed in every session,
+in ps:
+
+=====  =====  ======  ============  =========  =================  =================
+level  mode   corner  clock         endpoints  setup              hold
+=====  =====  ======  ============  =========  =================  =================
+top    func   SS      core_clk      flop       +21.7              +37.5
+top    func   SS      core_clk      latch      +269.4             +107.7
+top    func   SS      rclk0..7      flop       +240.1 to 240.3    +305.6 to 305.7
+top    func   SS      pclk          flop       +4,204.1           +56.9
+top    func   SS      pclk          latch      +4,616.5           +80.9
+top    func   TT      core_clk      flop       +152.4             +19.3
+top    func   TT      core_clk      latch      +325.0             +72.7
+top    func   FF      core_clk      flop       +214.5             +6.2
+top    func   FF      core_clk      latch      +353.5             +56.8
+top    func   FF      pclk          flop       +4,431.7           +16.3
+top    shift  SS      scan_clk      flop       +4,259.8           +42.8
+top    shift  FF      scan_clk      flop       +4,443.0           +6.2
+top    shift  FF      scan_clk      latch      +4,583.2           +30.1
+flat   func   SS      core_clk      flop       +21.7              +37.1
+flat   func   SS      core_clk      latch      +261.0             +68.3
+flat   func   SS      rclk0..7      flop       +24.3              +28.3
+flat   func   SS      rclk0..7      latch      0.0                +78.6
+flat   func   SS      pclk          flop       +4,204.1           +56.9
+flat   func   TT      core_clk      flop       +152.7             +21.8
+flat   func   TT      rclk0..7      flop       +192.0 to 192.2    +15.8
+flat   func   FF      core_clk      flop       +215.0             +6.2
+flat   func   FF      core_clk      latch      +348.2             +26.6
+flat   func   FF      rclk0..7      flop       +170.9 to 171.1    +6.6
+flat   func   FF      rclk0..7      latch      0.0                +32.2
+flat   func   FF      pclk          flop       +4,431.7           +16.3
+flat   shift  SS      scan_clk      flop       +4,217.0           +28.3
+flat   shift  SS      scan_clk      latch      0.0                +68.3
+flat   shift  FF      scan_clk      flop       +4,440.2           +6.2
+flat   shift  FF      scan_clk      latch      0.0                +26.6
+=====  =====  ======  ============  =========  =================  =================
+
+Every row not shown (the other TT rows, the top's shift SS latch row, and the
+pclk latch, asynchronous and path_delay rows) is positive. The lane's views hide its latches, so the
+top level has no rclk latch line. Flat, the scan_clk latch setup reads 0.0 ps,
+since the lane's lockup latches borrow in shift mode too, while the chains'
+flops keep more than 4 ns.
 
 Bad inputs
 ----------
@@ -87,9 +135,10 @@ Bad inputs
 ====================================================  ==============================================================================
 input                                                 reported
 ====================================================  ==============================================================================
-lane SDC copy with rclk at 1000 ps and 90 ps of       ``FAIL lane func SS rclk setup to flop endpoints: worst slack -65.7 ps``,
-hold uncertainty                                      ``FAIL lane func SS rclk hold to latch endpoints: worst slack -3.5 ps``
+lane SDC copy, rclk 1000 ps, hold uncertainty 90 ps   ``FAIL lane func SS rclk setup to flop endpoints: worst slack -65.7 ps``,
+                                                      ``FAIL lane func SS rclk hold to latch endpoints: worst slack -3.5 ps``
 SPEF path that does not exist (level)                 ``FAIL stopped: SPEF ... not readable``
+netlist path that does not exist (level)              ``FAIL stopped: netlist ... not readable``
 no SPEF for ``u_lane3`` (flat)                        ``FAIL no SPEF for u_lane3``
 corners ``bogus slow``                                ``level: FAIL``, status 1
 ====================================================  ==============================================================================

@@ -37,6 +37,7 @@ report, a review finding or a failing test.
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk and rclk, lane | 1.0 GHz and 937.5 MHz (timed at 1.066 ns), SS and FF, 5% OCV | setup met in every mode and corner; hold +5.9 ps (func FF) | `make-signoff-2`, sign-off |
+| rclk setup to flops, lane | as above | +24.3 ps (SS); the lockup latches read 0.0 ps while they borrow | `dev1`, `make level-timing` |
 | scan shift, lane | 100 MHz | hold +31.0 ps (SS), +8.4 ps (FF) | `make-signoff-2`, sign-off |
 | lane, every check | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `make-signoff-2`, sign-off with `--record` |
 | top, all clocks | as above | setup +43.5 ps (func SS); hold +4.0 ps (FF); slew within 0.32 ns | `top-rerun-3`, sign-off |
@@ -51,9 +52,9 @@ report, a review finding or a failing test.
 | utilization | 58% lane, 52% top | lane 59.7% routed (60.2% in sign-off); top 38.0% routed over the column (listed) | `make-signoff-2`, `top-rerun-3`, `make check-floorplan-routed` |
 | SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
 | channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` |
-| rclk insertion and skew | 350 ps, 80 ps | at most 268.8 ps from each lane's rclk pin, skew 32.6 ps, in all eight lanes (flat, SS, late arrivals) | `top-rerun-3`, `make clock-report` |
-| core_clk insertion and skew | 595 ps, 100 ps | at most 534.3 ps from the top pin, skew 42.0 ps across partitions | `top-rerun-3`, `make clock-report` |
-| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 126.9 to 295.2 ps, spread at most 24.0 ps (runs/gray_report.txt) | `top-rerun-3`, `make gray-report` |
+| rclk insertion and skew | 350 ps, 80 ps | at most 272.5 ps from each lane's rclk pin, skew 34.0 ps, in all eight lanes (flat, SS, late arrivals; 268.8 and 32.6 ps in `top-rerun-3`) | `dev1-top`, `make clock-report` (runs/clock_report.txt) |
+| core_clk insertion and skew | 595 ps, 100 ps | at most 513.0 ps from the top pin, skew 37.0 ps across partitions, lane pins reached at 262.2 to 325.4 ps (534.3 and 42.0 ps in `top-rerun-3`) | `dev1-top`, `make clock-report` |
+| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 126.6 to 296.6 ps, spread at most 19.8 ps (295.2 and 24.0 ps in `top-rerun-3`) | `dev1-top`, `make gray-report` (runs/gray_report.txt) |
 | static IR drop | 1.0% lane, 2.0% top | lane 0.23%; top 1.74% | `make-signoff-2` lane, `top-rerun-3`, sign-off `ir` |
 
 ## Build and test
