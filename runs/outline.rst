@@ -124,3 +124,53 @@ below it on a placed lane copied under a routed name (55.0%). The channel
 check no longer counts the logic strip on a memory's pin side as a channel;
 before that change it failed on ``top-column-1`` with the stack 23 to 31 um
 from lane 4.
+
+Run ``closure-1``
+-----------------
+
+A clean clone of commit ``5fe02aa`` built the lane with ``make place-lane
+cts-lane route-lane``, ``make lane-finish`` and ``make abstract-lane`` (6
+threads), was moved forward to ``4048a37``, whose lane inputs are equal, and
+built the top with ``make finish-top`` (4 threads) and ``make
+power-sources``. ``signoff run --record`` then ran on both levels in that
+clone, and the own checks of ``make signoff`` ran from a checkout of
+``f3d2987`` (the same flow, with the latch-apart timing reports and the pin
+order check) on its build. This is the sequence of ``make signoff``, run
+target by target, and not one ``make signoff`` invocation.
+
+Lane sign-off::
+
+    SIGNOFF PASS rxmd_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+At global routing the top had no overflow and its repair left +40.9 ps of
+setup at SS. Detailed routing ended with no violation.
+
+==========================  ==========================================================
+own check                   result on ``closure-1``
+==========================  ==========================================================
+check-floorplan-routed      FAIL: column 50.9% (51% to 52%); lane 57.7%, rows, chains,
+                            chain ends, keep-out, pins, macros, channels, layers pass
+fe-pin-order                PASS, 904 pins
+check-test-controls         PASS
+scan-shift-lane, -top       PASS, with the reset synchronizer segments named in order
+level-timing, flat-timing   PASS, every mode, corner, clock and endpoint class
+                            (runs/slack_closure-1.txt)
+clock-report, gray-report   PASS (runs/clock_report.txt, runs/gray_report.txt)
+xprop                       PASS
+==========================  ==========================================================
+
+The lane of commit ``5c98079``, whose input boundary registers leave reset
+with ``core_rst_n``, was built the same way from a clean clone (run
+``lane-final-1``) and signed off at ``67f04ee``::
+
+    SIGNOFF PASS rxmd_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Its mutant check caught 29 of 30 and 18 of 20 in control. The survivor
+inverts a bit of the reset value of ``adapt_cfg_q`` at the lane boundary.
+That register leaves reset a cycle before the logic behind it, and the
+recovered-clock domain that reads it is held in reset while the core side
+is, so no bench can see the value. It is not yet proved equivalent.
+
+A clean-clone trial of ``.ci/run`` with an empty HOME at ``67f04ee`` passed
+in 1,147 s, against 1,786 s before the function checks of the two levels ran
+side by side.

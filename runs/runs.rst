@@ -26,6 +26,12 @@ run                        level       stage reached   clock     WNS (ps)     TN
 ``top-rerun-1``            rxmd_top    GDS             all       -51.4 (2)    -1,030    n/r       0    n/r
 ``top-rerun-2``            rxmd_top    global route    core_clk  +33.7 (3)    0         n/r       n/a  n/r
 ``top-rerun-3``            rxmd_top    GDS, sign-off   all       +43.5        0         +4.0      0    2,248 um2
+``lane-size-1``            rxmd_lane   GDS             n/r       n/r          n/r       n/r       0    6,460 um2
+``lane-mux-1``             rxmd_lane   global route    n/r       n/r          n/r       n/r       n/a  n/r
+``top-column-1``           rxmd_top    GDS             core_clk  +7.6 (4)     0         n/r       0    n/r
+``closure-1``              rxmd_lane   GDS, sign-off   all       0.0          0.0       +5.5      0    6,472 um2
+                           rxmd_top    GDS, sign-off   all       +49.0 (5)    0         +6.8 (5)  0    n/r
+``lane-final-1``           rxmd_lane   GDS, sign-off   all       0.0          0.0       +7.2      0    6,473 um2
 =========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
 
 (1) The hold figure of the ``make-signoff-2`` top is the flat run's func FF
@@ -44,3 +50,10 @@ Records: :doc:`lane_size` (the first three rows), :doc:`lane_place`,
 :doc:`top_place`, :doc:`lane_route`, :doc:`top_route`, :doc:`flat_timing`,
 :doc:`own_checks`, :doc:`closure`, :doc:`top_rerun`, :doc:`endpoint_timing`, :doc:`handoff_reports`,
 :doc:`handoff_views` (views and pin order, no flow run).
+
+(4) The flow's figure after the repair at global routing.
+(5) ``make level-timing`` on the final netlist and SPEF (func, core_clk, SS
+setup and FF hold); sign-off's own figures of the top are in
+runs/outline.rst. ``lane-final-1`` is the lane of commit ``5c98079`` (one
+RTL change after ``closure-1``), built and signed off from a clean clone;
+no top has been built on it. Records: runs/outline.rst.
