@@ -1,11 +1,11 @@
-Timing by endpoint class (runs ``dev1`` and ``dev1-top``)
+Timing by endpoint class (runs ``lane-size-1`` and ``dev1-top``)
 =========================================================
 
 In every lane rclk and scan_clk row of the earlier slack tables the setup
 slack read 0.0 ps. The worst path of those groups ends at a scan lockup latch
 (``DLLx1``) that borrows time, and OpenSTA reports such a path with a slack of
 exactly 0.0, so the worst flop-to-flop setup slack of the clock was not seen.
-On the routed lane of run ``dev1`` the rclk latch ``scan_lockup_3_1`` borrows
+On the routed lane of run ``lane-size-1`` the rclk latch ``scan_lockup_3_1`` borrows
 130.8 ps of the 505.5 ps it may borrow at SS, from the falling-edge capture
 flop ``u_datapath/u_capture/falling[0]``.
 
@@ -31,15 +31,14 @@ pass list the figures of every session, and none of them is negative.
 Runs
 ----
 
-Run ``dev1`` is a development build of the lane from synthesis to GDS with this
-revision's flow and a lane die 4.05 um taller (156.6 um) than
-``flow/rxmd_lane/config.mk`` gives. Its routed netlist, SPEF and lane views were
+Run ``lane-size-1`` is a build of the lane of commit ``f9f0f48`` from
+synthesis to GDS on a 156.6 um die (runs/outline.rst). Its routed netlist, SPEF and lane views were
 copied into this clone's build folder and read there. The earlier checks ran on
 its clock-tree database (``4_cts.odb``, written out as a netlist with placement
 parasitics from ``estimate_parasitics -placement``), and on a top placed and
 given its clock tree in this clone from views of that database.
 
-Lane level timing, routed lane of ``dev1``, in ps:
+Lane level timing, routed lane of ``lane-size-1``, in ps:
 
 =====  ======  ============  =========  ==============  ==============
 mode   corner  clock         endpoints  setup           hold
@@ -85,7 +84,7 @@ Routed top (run ``dev1-top``)
 
 Run ``dev1-top`` built the top in this clone with this revision's top flow
 (``make finish-top`` at 2 threads, 5,611 s from synthesis to the final
-report) on the routed lane of ``dev1`` and its views. Sign-off was not run on
+report) on the routed lane of ``lane-size-1`` and its views. Sign-off was not run on
 it. ``make level-timing`` and ``make flat-timing`` passed in every session,
 in ps:
 

@@ -37,7 +37,7 @@ Run ``dev1-top``
 ----------------
 
 ``make clock-report`` and ``make gray-report`` passed on the routed top of run
-``dev1-top`` (:doc:`endpoint_timing`), with the routed lane of ``dev1`` in all
+``dev1-top`` (:doc:`endpoint_timing`), with the routed lane of ``lane-size-1`` in all
 eight places. Each session took about 4 minutes at 2 threads. In ps:
 
 ==========================================  =====================  =====================
@@ -62,7 +62,7 @@ at the pin).
 Bad inputs
 ----------
 
-Each was read with the clock-tree databases of run ``dev1`` (the lane's
+Each was read with the clock-tree databases of run ``lane-size-1`` (the lane's
 ``4_cts.odb`` with placement parasitics, and a top built to its clock tree in
 this clone on views of that lane), edited by small scripts outside the
 repository.
