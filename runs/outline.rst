@@ -143,7 +143,20 @@ Lane sign-off::
     SIGNOFF PASS rxmd_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
 At global routing the top had no overflow and its repair left +40.9 ps of
-setup at SS. Detailed routing ended with no violation.
+setup at SS. Detailed routing ended with no violation. Top sign-off::
+
+    FAIL  clocks       11 of 13 items passed, 660 s
+            fail slew/func/TT: 61.677 ps (at most 60), u_pclk_reset/stage[0]$_DFF_PN0_/CLK; 8 of 2397 pins over
+            fail slew/shift/TT: 61.677 ps (at most 60), u_pclk_reset/stage[0]$_DFF_PN0_/CLK; 8 of 2397 pins over
+    SIGNOFF FAIL rxmd_top (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +48.1 ps and hold +6.8 ps over every mode and corner,
+static drop 1.46% on VDD and 1.64% on VSS with the 52 bumps a rail of this
+outline, 117.6 mW. The clock slew miss is on the pclk tree at the east end, worst at the
+first stage of the pclk reset synchronizer. The flow's repairs run at SS and
+FF only. It is to be repaired by an
+ECO on the routed database or by the tree's repair with a TT corner, and was
+not yet looked at further.
 
 ==========================  ==========================================================
 own check                   result on ``closure-1``

@@ -16,49 +16,69 @@ lane. Registers are on APB.
 ![routed top](runs/rxmd_top_route.png)
 
 The routed top: eight lanes (as abstracts) along the south edge, the centre
-column with the memories above the PLL keep-out, and the band along the north
+column with the memories in one stack above the PLL keep-out, and the band along the north
 edge. runs/ holds the routed lane and the clock views of both levels.
 
-Both levels **sign off**. `signoff run` gave SIGNOFF PASS on the lane that
-`make signoff` built from a clean checkout at commit `3261d86` (run
-`make-signoff-2`, runs/closure.rst), and SIGNOFF PASS (28 checks) on the top
-of run `top-rerun-3` (runs/top_rerun.rst), built with the flow of this
-revision on that lane, starting from its clock-tree stage; the lane's
-sign-off passed again on the same build, and every own check passes except the
-lane's utilization. `make signoff` has not yet been run from a clean checkout
-with this revision's top flow. The open items stand in `signoff/pending`.
+**Status.** This revision changes the outline (a lane sized between 57% and
+58% of its routed cells, and a narrower centre column with the three memories
+in one stack on its west side), the elastic buffer's drain (now acknowledged
+by the writer), the reset synchronizers (now scannable as chain segments) and
+the lane's input boundary registers. Run `closure-1` built both levels from a
+clean clone, stage by stage with the targets of `make signoff` (the lane at
+commit `5fe02aa`, the top at `4048a37`, whose lane inputs are equal):
 
-The RTL was frozen at commit `125bbbd`. Commit `8f1375f` changed it once
-since, for review finding DR-13: each reset synchronizer takes a scan mux in
-front of its first stage and is stitched into the chains as one segment. The
-sign-off figures below come from builds before that change, and the chains
-with the segments have so far been built and checked through placement only.
-Every later change must cite a report, a review finding or a failing test.
+* The lane gives **SIGNOFF PASS** (27 checks, lock and the die-area goal
+  among them).
+* The top gives SIGNOFF FAIL with 28 checks passed (lock, DRC, LVS, slack,
+  IR and the die-area goal among them) and one failed: clock slew at TT is
+  61.7 ps against 60 ps on 8 of 2,397 clock pins of the pclk tree.
+* Every own check passes except the column's utilization, 50.9% against a
+  window of 51% to 52%. This revision narrows the column by one grid step.
+
+Commit `5c98079` then changed the lane's RTL once more (its input boundary
+registers leave reset with `core_rst_n`, for the lane bench run
+`reset_cycles`). Run `lane-final-1` built that lane from a clean clone, and it
+gives **SIGNOFF PASS** (27 checks); no top has been built on it yet. The block
+is therefore **not signed off** at this revision: one `make signoff` from a
+clean checkout must still give SIGNOFF PASS at both levels. The open items
+stand in `signoff/pending`, and runs/outline.rst records this pass.
+
+The RTL was frozen at commit `125bbbd`. Since then it changed for review
+findings DR-11 (acknowledged drain, commit `aa8b269`) and DR-13 (reset
+synchronizer segments, `8f1375f`), and for the lane bench run `reset_cycles`
+(`5c98079`). Every later change must cite a report, a review finding or a
+failing test.
 
 ## Targets and results
 
+Figures come from run `closure-1` (lane at `5fe02aa`, top at `4048a37`)
+unless the row names another run. Slacks are the worst per class from
+`make level-timing` and `make flat-timing` (runs/slack_closure-1.txt), in
+which lockup latches are reported apart from flop, memory and port endpoints.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk and rclk, lane | 1.0 GHz and 937.5 MHz (timed at 1.066 ns), SS and FF, 5% OCV | setup met in every mode and corner; hold +5.9 ps (func FF) | `make-signoff-2`, sign-off |
-| rclk setup to flops, lane | as above | +24.3 ps (SS); the lockup latches read 0.0 ps while they borrow | `dev1`, `make level-timing` |
-| scan shift, lane | 100 MHz | hold +31.0 ps (SS), +8.4 ps (FF) | `make-signoff-2`, sign-off |
-| lane, every check | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `make-signoff-2`, sign-off with `--record` |
-| top, all clocks | as above | setup +43.5 ps (func SS); hold +4.0 ps (FF); slew within 0.32 ns | `top-rerun-3`, sign-off |
-| top, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks; lock compared in a run of its own | `top-rerun-3`, sign-off with `--record` |
-| flat, all clocks | as above | setup +35.3 ps (core_clk, func SS); hold +4.0 ps (shift and func FF) | `top-rerun-3`, `make flat-timing` |
+| lane, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks, at `5fe02aa` and again at `5c98079` | `closure-1`, `lane-final-1`, sign-off with `--record` |
+| top, every check | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `clocks` fails on clock slew at TT (61.7 ps against 60 ps on 8 pclk-tree pins, listed); setup +48.1 ps, hold +6.8 ps | `closure-1`, sign-off with `--record` |
+| lane, func, setup / hold | SS, TT and FF, 5% OCV | core_clk +107.1 / +5.5 ps (FF); rclk flops +21.9 ps setup (SS), +6.7 ps hold (FF); rclk lockup latches 0.0 (borrowing) | `closure-1`, `make level-timing` |
+| lane, shift, setup / hold | 100 MHz | flops +2,112.6 ps setup (SS), +6.7 ps hold (FF) | `closure-1`, `make level-timing` |
+| top alone, setup / hold | as above | core_clk +49.0 ps (SS) / +6.8 ps (FF); rclk0..7 +177.7 / +306.8 ps; pclk +3,902.8 / +15.3 ps; shift +4,258.0 / +6.8 ps | `closure-1`, `make level-timing` |
+| flat, setup / hold | as above | core_clk +52.6 ps (SS) / +6.8 ps (FF); rclk flops +21.9 / +6.7 ps; shift flops +4,258.0 / +5.6 ps (FF) | `closure-1`, `make flat-timing` |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
-| testbenches | every run passes | 12 top runs pass on the RTL; 10 of 12 lane runs pass, and `drain` and `reset_cycles` miss (listed in `signoff/pending`) | `signoff run --only bench` |
-| coverage | 90% of lines and branches | top 100% and 100%; lane 100% and 100% over the ten passing runs (the check does not run while a run misses) | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | top 26 and 18; lane 30 and 17 over the ten passing runs (the check does not run while a run misses) | `signoff run --only mutants` |
-| lane cells | 22,000 planned (limit 44,000) | 50,190 synthesized, 51,134 placed (FFE_TAPS 1) | `make-signoff-2`, sign-off |
-| top cells | 10,000 planned (limit 20,000) | 14,873 synthesized, 16,905 placed (scan, clock tree and repair cells included) | `top-rerun-3`, sign-off |
-| utilization | 58% lane, 52% top | lane 59.7% routed (60.2% in sign-off); top 38.0% routed over the column (listed) | `make-signoff-2`, `top-rerun-3`, `make check-floorplan-routed` |
+| testbenches | every run passes | 12 top runs and 12 lane runs pass on the RTL of this revision; lane and top gate-level runs pass | `signoff run --only bench`, `closure-1` gatesim |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 17 or better; top 26 and 18 | `signoff run --only mutants` |
+| lane cells | 44,000 (twice the 22,000 estimate) | 50,200 synthesized | `closure-1`, sign-off |
+| lane outline | die at most 11,600 um2 | 72.576 x 157.95 um, 11,463 um2 | `closure-1`, sign-off `goals` |
+| top outline | die at most 113,200 um2 | 647.568 x 172.26 um, 111,550 um2; 647.136 x 172.26 um planned at this revision | `closure-1`, plan |
+| utilization | lane 57% to 58%, column 51% to 52% | lane 57.7%; column 50.9% (listed) | `closure-1`, `make check-floorplan-routed` |
 | SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
 | channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` |
-| rclk insertion and skew | 350 ps, 80 ps | at most 272.5 ps from each lane's rclk pin, skew 34.0 ps, in all eight lanes (flat, SS, late arrivals; 268.8 and 32.6 ps in `top-rerun-3`) | `dev1-top`, `make clock-report` (runs/clock_report.txt) |
-| core_clk insertion and skew | 595 ps, 100 ps | at most 513.0 ps from the top pin, skew 37.0 ps across partitions, lane pins reached at 262.2 to 325.4 ps (534.3 and 42.0 ps in `top-rerun-3`) | `dev1-top`, `make clock-report` |
-| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 126.6 to 296.6 ps, spread at most 19.8 ps (295.2 and 24.0 ps in `top-rerun-3`) | `dev1-top`, `make gray-report` (runs/gray_report.txt) |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.23%; top 1.74% | `make-signoff-2` lane, `top-rerun-3`, sign-off `ir` |
+| rclk insertion and skew | 350 ps, 80 ps | 205.4 to 271.4 ps from each lane's rclk pin, skew 29.7 ps, in all eight lanes (flat, SS) | `closure-1`, `make clock-report` (runs/clock_report.txt) |
+| core_clk insertion and skew | 595 ps, 100 ps | at most 542.1 ps from the top pin, skew 37.1 ps across partitions | `closure-1`, `make clock-report` |
+| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 124.1 to 308.6 ps, spread at most 32.7 ps | `closure-1`, `make gray-report` (runs/gray_report.txt) |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.27% (`lane-final-1`); top 1.64% (VDD 1.46%, VSS 1.64%), with the bumps of this outline (`closure-1`) | sign-off `ir` |
+| shift-mode hold buffers | none planned | 1,250 in the lane; the cause and why they stay are in runs/outline.rst | `closure-1` |
 
 ## Build and test
 
@@ -69,7 +89,10 @@ The test command, which CI runs, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks
 at both levels, the lane's flow through global placement with its constraint
 and placement checks, `signoff run --early` at both levels, the floorplan
-check and the test-control check. It took 30 minutes (1,786 s) in a clean-clone trial on this machine.
+check and the test-control check. The function checks of lane and top run
+beside the physical chain, each with 4 cores. A clean-clone trial of `.ci/run`
+with an empty HOME passed in 19 minutes (1,147 s) on this machine, at commit
+`67f04ee`.
 Builds go to `build/`, which should be a link to a folder under `/var/cache`.
 
     make signoff
