@@ -364,3 +364,50 @@ proc gather_tree {net} {
   $inst setLocation $x $y
   return [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
 }
+
+# A leaf net of a tree with more than size registers is split: its registers, in order of x, go to
+# groups of at most size, and each group after the first gets a copy of the leaf buffer on the same
+# input net. Nets that also drive buffers are left as they are. Returns the number of buffers added.
+proc split_leaves {net size name} {
+  global split_count
+  if {![info exists split_count]} {
+    set split_count 0
+  }
+  set added 0
+  set sinks {}
+  set branches 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkload* [$inst getName]]} continue
+    if {[is_buffer $inst]} {
+      incr branches
+      incr added [split_leaves [[$inst findITerm Y] getNet] $size $name]
+    } else {
+      lappend sinks [list [lindex [centre [$iterm getBBox]] 0] $iterm]
+    }
+  }
+  set driver [net_driver $net]
+  if {$branches || [llength $sinks] <= $size || $driver eq "" || ![is_buffer [$driver getInst]]} {
+    return $added
+  }
+  set sinks [lsort -integer -index 0 $sinks]
+  set groups [expr {([llength $sinks] + $size - 1) / $size}]
+  set per_group [expr {([llength $sinks] + $groups - 1) / $groups}]
+  set buffer [$driver getInst]
+  set input [[$buffer findITerm A] getNet]
+  for {set group 1} {$group < $groups} {incr group} {
+    incr split_count
+    set copy [copy_cell $buffer ${name}_$split_count]
+    set output [new_clock_net ${name}_$split_count $net]
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $output
+    foreach entry [lrange $sinks [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]] {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr added
+  }
+  return $added
+}

@@ -66,6 +66,19 @@ puts "delay buffers ahead of the register tree removed: $removed"
 # to the middle of its loads, from the leaves up, and legalized with the rest below.
 gather_tree [[[$register_root getInst] findITerm Y] getNet]
 
+# pclk registers
+# The tree builder gave the pclk tree eight leaves along the north strip, of up to 18 registers over
+# 70 um with the buffer at one end, and clock slew at TT reached 61.7 ps against the 60 ps limit on the
+# 18 registers of the east leaf (run closure-1); the flow's repairs see only SS and FF. Leaves of more
+# than 10 registers are split in order of x, and every buffer is moved to the middle of its loads.
+set apb_net [$block findNet apb_clk]
+if {$apb_net eq "NULL"} {
+  error "no net apb_clk, the pclk tree's root"
+}
+set split [split_leaves $apb_net 10 clkbuf_pclk_split]
+gather_tree $apb_net
+puts "pclk tree: $split leaf buffers added, its buffers moved to the middle of their loads"
+
 # memories
 # Each memory gets a branch of its own from the net two levels above the leaf nearest to its clock
 # pins, with repeaters every 40 um and a buffer beside the pins, padded to the middle of the
