@@ -740,6 +740,9 @@ module rxmd_lane_tb;
 
   task automatic run_symrot();
     int rotation_order [12] = '{3, 1, 0, 2, 1, 3, 0, 3, 2, 0, 1, 2};
+    int stepped_order [4] = '{1, 3, 0, 2};
+    int latency;
+    int first_latency = -1;
     int previous;
     int target;
     int words_at_change;
@@ -774,6 +777,84 @@ module rxmd_lane_tb;
       previous = target;
     end
     $display("%0d words over %0d rotation changes", clean_words, $size(rotation_order));
+
+    // stepped changes, two with each direction of the strobe
+    foreach (stepped_order[step]) begin
+      stepped_rotation(stepped_order[step], previous, latency);
+      if (latency > 0 && latency < 3)
+        fail($sformatf("rotation %0d in the word of edge %0d, before the strobe passed its synchronizer",
+                       stepped_order[step], latency));
+      if (latency > 0 && first_latency < 0)
+        first_latency = latency;
+      else if (latency > 0 && latency != first_latency)
+        fail($sformatf("rotation %0d starts in the word of edge %0d, rotation %0d started at edge %0d",
+                       stepped_order[step], latency, stepped_order[0], first_latency));
+      wait_clean_words(clean_words + 40, 200);
+      previous = stepped_order[step];
+    end
+    if (first_latency < 0)
+      fail("no stepped rotation change could be placed");
+  endtask
+
+  // One word is read after each stepped rclk edge. latency is the edge whose
+  // word first has the new rotation, or 0 where the words fit several edges.
+  task automatic stepped_rotation(input int target, input int previous, output int latency);
+    localparam int STEPS = 8;
+    logic [11:0] words [STEPS];
+    int shift;
+    int fits;
+    int start;
+    bit same;
+    stop_rclk();
+    pop_enable = 1'b0;
+    while (eb_level != 0) begin
+      pop_single = 1'b1;
+      core_cycles(4);
+    end
+    core_cycles(4);
+    check_mode = CHECK_NONE;
+    sym_rot = 2'(target);
+    core_cycles(20);
+
+    for (int step = 0; step < STEPS; step++) begin
+      step_rclk();
+      core_cycles(ACK_WAIT);
+      pop_single = 1'b1;
+      start = cycle;
+      do begin
+        core_cycles(1);
+        if (cycle - start > 6)
+          fail("no word after a stepped rclk edge");
+      end while (!eb_valid);
+      words[step] = eb_data;
+    end
+
+    shift = target - previous;
+    fits = 0;
+    latency = 0;
+    for (int first = 0; first <= STEPS; first++) begin
+      same = 1'b1;
+      for (int step = 0; step < STEPS; step++)
+        if (words[step] != tx_word(clean_position + 4 * (step + 1) + (step >= first ? shift : 0)))
+          same = 1'b0;
+      if (same) begin
+        fits++;
+        latency = first + 1;
+      end
+    end
+    if (fits == 0)
+      fail($sformatf("words of the %0d edges after rotation %0d follow neither rotation", STEPS, target));
+    if (fits == 1 && latency > STEPS)
+      fail($sformatf("rotation %0d not taken in %0d edges", target, STEPS));
+    if (fits > 1)
+      latency = 0;
+    $display("rotation %0d to %0d: new rotation from the word of edge %0d", previous, target, latency);
+
+    clean_position = wrap_symbol(clean_position + 4 * STEPS + shift);
+    clean_phase = (stream_offset + target) % 4;
+    check_mode = CHECK_CLEAN;
+    pop_enable = 1'b1;
+    start_rclk(random_phase());
   endtask
 
   task automatic run_overrun();
@@ -1094,6 +1175,8 @@ module rxmd_lane_tb;
   // toggling, and the stream must go on at the scan_clk rate
   task automatic run_scan_clock();
     int start_edge;
+    logic [255:0] live_before;
+    logic [255:0] live_after;
     sample_mode = SAMPLES_CLEAN;
     stream_offset = 17;
     core_reset();
@@ -1129,6 +1212,36 @@ module rxmd_lane_tb;
     if (eb_overrun)
       fail("eb_overrun set on scan_clk");
     $display("%0d words on scan_clk, %0d scan_clk edges for the last 150", clean_words, rclk_edges - start_edge);
+
+    // A core reset in test mode does not reach the recovered-clock domain. The
+    // lane enters it frozen with every enable low, so no coefficient may move.
+    adapt_cfg = 8'h80;
+    freeze(100);
+    core_cycles(5);
+    read_live_set(live_before);
+    pop_enable = 1'b0;
+    core_cycles(3);
+    adapt_cfg = 8'h00;
+    core_rst_n = 1'b0;
+    rclk_rst_req_n = 1'b0;
+    eb_rd_rst_n = 1'b0;
+    core_cycles(50);
+    core_rst_n = 1'b1;
+    core_cycles(4);
+    clean_reset();
+    lane_up();
+    wait_clean_words(300, 4000);
+    adapt_cfg = 8'h80;
+    freeze(100);
+    core_cycles(5);
+    read_live_set(live_after);
+    if (live_after != live_before) begin
+      show_set("before:  ", live_before);
+      show_set("after:   ", live_after);
+      fail("coefficients moved after a frozen core reset in test mode, with every enable low");
+    end
+    adapt_cfg = 8'h00;
+    core_cycles(50);
 
     // back to rclk
     pop_enable = 1'b0;
@@ -1367,6 +1480,116 @@ module rxmd_lane_tb;
                                 distance, limit));
   endtask
 
+  // eb_rd_rst_n low for one cycle; core cycle 0 is the cycle in which its
+  // boundary register is low
+  // The acknowledge crosses two rclk and two core stages, so the buffer reads
+  // empty to cycle 5 at least. The read side is back by cycle 10, and its first
+  // word needs up to four rclk edges and four core edges more.
+  localparam int SHORT_RESET_EMPTY = 5;
+  localparam int SHORT_RESET_BACK = 20;
+
+  task automatic short_read_reset(input string name, input int offset, input int held, input bit request_after);
+    int level_before;
+    int read_before;
+    int dropped;
+    int last_position;
+    int reference_edge;
+    int first_symbol;
+    int distance;
+    int limit;
+    int back;
+    $display("%0.1f ns: %s", $realtime, name);
+    if (held > 0) begin
+      pop_hold = 1'b1;
+      core_cycles(held);
+    end
+    else begin
+      wait_request();
+      repeat (offset) core_cycles(1);
+    end
+
+    // after the reader's turn in this cycle, so that its request meets the drain
+    #0.05;
+    allow_underflow = 1'b1;
+    eb_rd_rst_n = 1'b0;
+    level_before = eb_level;
+    read_before = words_read;
+    reference_edge = rclk_edges;
+    // taken by the reader in the next cycle, the first after the reset
+    if (request_after)
+      pop_single = 1'b1;
+    core_cycles(1);
+    #0.05;
+    eb_rd_rst_n = 1'b1;
+    pop_hold = 1'b0;
+
+    // empty buffer; cycle 0 may still return a word
+    for (int count = 1; count <= SHORT_RESET_EMPTY; count++) begin
+      core_cycles(1);
+      if (eb_level != 0 || eb_valid || eb_overrun)
+        case_miss(name, $sformatf("eb_level %0d, eb_valid %0b, eb_overrun %0b in cycle %0d of the drain", eb_level,
+                                  eb_valid, eb_overrun, count));
+      // requests up to the cycle after the release are dropped
+      if (count == 3)
+        allow_underflow = 1'b0;
+    end
+    dropped = level_before - (words_read - read_before);
+    last_position = clean_position;
+
+    // words back once the writer has acknowledged
+    back = SHORT_RESET_EMPTY;
+    while (eb_level == 0 && back < SHORT_RESET_BACK) begin
+      core_cycles(1);
+      back++;
+    end
+    if (eb_level == 0)
+      case_miss(name, $sformatf("eb_level still 0 in cycle %0d: the drain was not acknowledged", SHORT_RESET_BACK));
+
+    // none of the words that the buffer held comes out
+    clean_reset();
+    clean_skip_limit = 0;
+    wait_clean_words(3, 400);
+    limit = 17 + rclk_edges - reference_edge;
+    wait_clean_words(20, 400);
+    first_symbol = wrap_symbol(clean_position - 4 * (clean_words - 1));
+    distance = wrap_symbol(first_symbol - last_position) / 4;
+    $display("%s: %0d words dropped at least, first word after the drain %0d words on, words back in cycle %0d", name,
+             dropped, distance, back);
+    if (distance <= dropped || distance > limit)
+      case_miss(name, $sformatf("first word after the drain is %0d words after the last one read, %0d to %0d expected",
+                                distance, dropped + 1, limit));
+    if (eb_overrun)
+      case_miss(name, "eb_overrun set");
+  endtask
+
+  // The read side is released while the recovered-clock domain is in reset,
+  // and the domain is then released with rclk stepped. The writer acknowledges
+  // on the first edge out of reset and the read side's release passes two
+  // synchronizer stages, so the first word is written on the fourth edge.
+  task automatic read_release_before_domain(input string name);
+    int release_edge;
+    int expected;
+    $display("%0.1f ns: %s", $realtime, name);
+    lane_down();
+    eb_rd_rst_n = 1'b1;
+    core_cycles(20);
+    stepped_release(release_edge);
+    rclk_fall();
+    #(rclk_period / 2.0);
+    for (int step = 1; step <= 6; step++) begin
+      step_rclk();
+      core_cycles(ACK_WAIT);
+      expected = step > 3 ? step - 3 : 0;
+      if (eb_level != expected)
+        case_miss(name, $sformatf("eb_level %0d after edge %0d of the released domain, %0d expected", eb_level, step,
+                                  expected));
+    end
+    start_rclk(random_phase());
+    clean_reset();
+    pop_enable = 1'b1;
+    wait_clean_words(20, 300);
+  endtask
+
   // the shadow's last byte against the release of the recovered-clock
   // domain, which loads the coefficients: the release comes offset cycles
   // after that byte, and the live set must be the whole written set
@@ -1471,6 +1694,19 @@ module rxmd_lane_tb;
       reset_against_read($sformatf("retrain %0d cycles after a request", offset), offset, 1'b1);
       wait_clean_words(clean_words + 20, 200);
     end
+
+    for (int offset = 0; offset < 4; offset++) begin
+      short_read_reset($sformatf("one-cycle read reset %0d cycles after a request", offset), offset, 0, 1'b0);
+      wait_clean_words(clean_words + 20, 200);
+    end
+    short_read_reset("one-cycle read reset, request in the first cycle after", 1, 0, 1'b1);
+    wait_clean_words(clean_words + 20, 200);
+    short_read_reset("one-cycle read reset with the reader held for 8 cycles", 0, 8, 1'b0);
+    wait_clean_words(clean_words + 20, 200);
+    short_read_reset("one-cycle read reset with the reader held, request in the first cycle after", 0, 8, 1'b1);
+    wait_clean_words(clean_words + 20, 200);
+    read_release_before_domain("read side released before the recovered-clock domain");
+    wait_clean_words(clean_words + 20, 200);
 
     // random sets garble the words from here on, which are not checked
     check_mode = CHECK_NONE;
