@@ -657,6 +657,14 @@ runs. In every run, from the third cycle of a read-side reset on,
 a request of two cycles before, and ``eb_level`` must not exceed 16. Every
 request must return a word, except where a reset meets it.
 
+Run ``symrot`` also steps ``rclk`` through four changes of ``sym_rot``, two
+in each direction of the rotation strobe. The new rotation must start in the
+word of the same edge after each change, and not before the third edge,
+because the strobe passes two synchronizer stages. Run ``scan_clock`` resets
+the core in test mode, where the reset does not reach the recovered-clock
+domain, with the lane frozen and every adaptation enable low. The live
+coefficients must be the same after 300 more words.
+
 Resets
 ~~~~~~
 
@@ -723,9 +731,9 @@ A run that misses is listed in ``signoff/pending`` with its figure.
      - pass
    * - access in the first cycle after a retrain or a read-side reset
      - lane ``reset_cycles``, top ``resets``
-     - A request in the first cycle after ``eb_rd_rst_n`` rises returns
-       nothing. At the top, ``STATUS`` read right after ``RETRAIN`` clears
-       shows the lane up.
+     - A request in the first cycle after ``eb_rd_rst_n`` rises, after 16
+       low cycles or after one, returns nothing. At the top, ``STATUS``
+       read right after ``RETRAIN`` clears shows the lane up.
      - pass
    * - access in the first cycle after ``core_rst_n``
      - lane ``reset_cycles``
@@ -733,18 +741,30 @@ A run that misses is listed in ``signoff/pending`` with its figure.
        ``core_rst_n`` rises must load the whole set.
      - pass
    * - each reset at its minimum length
-     - top ``resets``, ``reset_transfer``, ``apb_coef``, lane ``resets``
+     - top ``resets``, ``reset_transfer``, ``apb_coef``, lane
+       ``reset_cycles``
      - ``rst_n`` for 100 ns, ``presetn`` for 4 pclk cycles and
-       ``eb_rd_rst_n`` for 16 core cycles. The recovered-clock domain's
-       length is set by the sequencer (12 ``rclk`` stages).
-     - pass, except that ``eb_rd_rst_n`` is held for 16 cycles where the
-       acknowledged drain needs one, so its minimum is not run
+       ``eb_rd_rst_n`` for one core cycle. In the lane, ``eb_rd_rst_n`` is
+       low for one cycle at 0 to 3 cycles after a request, after the reader
+       has been held for 8 cycles, and with a request in the first cycle
+       after it. Counted from the cycle in which its boundary register is
+       low, ``eb_level``, ``eb_valid`` and ``eb_overrun`` must be low in
+       cycles 1 to 5 and ``eb_level`` must rise again by cycle 20. No word
+       that the buffer held may come out, and 20 words must then follow
+       the stream. The recovered-clock domain's length is set by the
+       sequencer (12 ``rclk`` stages).
+     - pass
    * - resets together
      - top ``resets``, lane ``resets``, ``reset_cycles``
      - ``rst_n`` and ``presetn`` together at their minimum lengths, then a
        write in the first access reads back. In the lane, all three resets
        together, and the recovered-clock domain with the read side (a
-       retrain) at each of four cycles after a request.
+       retrain) at each of four cycles after a request. The read side is
+       also released 20 cycles before the recovered-clock domain, which is
+       then released with ``rclk`` stepped. ``eb_level`` must read 0 after
+       each of the domain's first three edges and 1, 2 and 3 after the next
+       three, because the writer acknowledges on the first edge and the
+       release of the drain takes two more.
      - pass
    * - from a random start state
      - top ``align``, ``resets`` (seed 5), lane ``resets``
