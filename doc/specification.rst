@@ -714,8 +714,9 @@ A run that misses is listed in ``signoff/pending`` with its figure.
        the top every word out matches the model, one alignment is dropped
        and alignment returns within three marker periods of the restart
        without a retrain.
-     - lane: miss (13 stale words and ``eb_level`` 14 after a drain with
-       ``rclk`` stopped). Top: pass
+     - pass at both levels with the acknowledged drain. Before it, the
+       lane run missed (13 stale words and ``eb_level`` 14 after a drain
+       with ``rclk`` stopped)
    * - access in the first cycle after ``rst_n``
      - top ``resets``, ``apb_coef``
      - An APB read of ``MARKER_PERIOD`` started in the first pclk cycle
