@@ -14,10 +14,6 @@ proc snap_down {value grid} {
   expr {($value / $grid) * $grid}
 }
 
-proc snap_near {value grid} {
-  expr {(($value + $grid / 2) / $grid) * $grid}
-}
-
 proc area_um2 {master} {
   expr {[$master getWidth] * [$master getHeight] / 1.0e6}
 }
@@ -161,8 +157,10 @@ foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
 set free_height [expr {$die_height / 1000.0 - $keepout_height / 1000.0}]
 set needed [expr {int(ceil(($column_cells / $target_utilization + $fixed_area) / $free_height * 1000))}]
 set column_x [expr {3 * $lane_pitch + $lane_width}]
-# The width goes to the nearest grid step, since a step of 0.432 um moves the figure by 0.8 points.
-set east_x [snap_near [expr {$column_x + $needed}] $grid_x]
+# The width goes up to the next grid step. At 40.608 um, one step under the 40.723 um needed, the
+# slivers beside the keep-out were 0.3 um wide, and the repair at global route stalled in the router's
+# incremental congestion search for over an hour (run make-signoff-3); at 41.040 um it routed.
+set east_x [snap_up [expr {$column_x + $needed}] $grid_x]
 if {$east_x - $column_x < $column_min} {
   set east_x [snap_up [expr {$column_x + $column_min}] $grid_x]
 }
