@@ -812,6 +812,118 @@ repeats the checks. Lane run ``dr7`` holds back a lane six words as an
 early lane is held, at -300 and +300 ppm, and asserts every word once and
 in order, no overrun, and a peak ``eb_level`` of at most 13 and at least 6.
 
+Adaptation groups
+~~~~~~~~~~~~~~~~~
+
+On the clean channel every coefficient has a known value, which is that of
+the default set (zero, and 64 for the levels). Top run ``fixed`` ends with
+two phases on that channel. In each phase every lane loads a set in which
+each coefficient of its enabled groups is moved off its clean value in a
+random direction, by 16 to 23 steps in the matrix and the FFE and by 14 to
+17 in the DFE taps and the levels. These offsets keep every decision right.
+The lanes are retrained, adapt with step 4 for 1 us, and are then frozen and
+saved. Each adaptive coefficient of an enabled group must end at least half
+way back to its clean value. Every other bit of the saved set must read back
+as loaded, which covers the disabled groups, the absent FFE taps and bits
+240 to 255.
+
+=====  =========================  =====================
+phase  even lanes                 odd lanes
+=====  =========================  =====================
+0      matrix, DFE taps, levels   FFE, levels
+1      FFE                        matrix, DFE taps
+=====  =========================  =====================
+
+Every lane therefore adapts each group in one phase and holds it in the
+other, except the levels, which are held at 64 in phase 1. A level that is
+held off its clean value would turn the error sign into the decision and
+stop the other groups from converging. With seed 11 the coefficient that
+ends farthest from its clean value is at 28% of its first offset in phase 0
+and at 35% over both phases. Over seeds 1 to 15 the largest is 43%.
+
+Mutants
+~~~~~~~
+
+The mutant check of run ``closure-1`` left four survivors among the 30
+mutants drawn over all modules of the top and two among the 20 in control
+logic. Each is answered by a test, by a proof, or is listed as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - answer
+   * - 98, 104
+     - The accumulator of ``h_22`` (coefficient 20) or of ``h_01``
+       (coefficient 15) in lane 1 never updates.
+     - Top run ``fixed`` fails, because the coefficient stays at its
+       offset in the adaptation phases.
+   * - 19
+     - The low receive-buffer memory (``u_rbuf_lo``) is written on the
+       falling edge of the core clock.
+     - Proved equivalent by ``tests/rbuf_write_edge/run.sh``.
+   * - 22
+     - The clock gate of lane 5's adaptation is forced open in functional
+       mode.
+     - Proved equivalent within ``rxmd_adapt`` under a reset condition by
+       ``tests/adapt_gate_open/run.sh``. Open at the top, because the
+       condition is not proved there.
+   * - 28
+     - ``adapting_before`` takes the inverse of ``adapting`` in lane 0.
+     - Open. Stage 12 keeps the coefficients from before the last update
+       for one more recovered-clock cycle after adaptation stops (read in
+       the RTL, and found by a bounded check of ``rxmd_adapt``).
+   * - 2
+     - Lane 4's lock is ignored in the aligner's move from acquire to
+       deskew.
+     - Open. The deskew can start one core cycle early when lane 4 is the
+       last lane to lock (read in the RTL, not proved).
+
+The receive-buffer proof compares ``rxmd_rbuf`` with a copy whose
+``u_rbuf_lo`` is written on the falling edge. Both start with every register
+at zero and the same memory contents, and the word, valid and flag from the
+aligner change only with a rising edge, as they leave registers on that edge.
+Under these conditions k-induction proves that ``ll_valid``, ``ll_data``,
+``ll_flag`` and ``drop`` of the two copies are equal at every step, for
+every sequence of the other inputs. The proof holds because the buffer never
+reads the entry that it writes in the same cycle. It runs as 13 proofs of
+eight bits of ``{ll_flag, ll_data}`` each, so that each keeps only its own
+memory columns. ``run.sh address`` proves instead a copy whose low memory
+takes bit 0 of the write address inverted, and fails.
+
+The adaptation proof compares ``rxmd_adapt`` (one FFE tap, as in the lane)
+with a copy whose clock gate takes the inverted test enable. The reset must
+be low at the first two rising edges, and every later reset must last two
+edges at least with the shadow unchanged over its last two. Under this
+condition k-induction proves that ``matrix``, ``taps``, ``thresholds`` and
+``live`` of the two copies are equal from the third rising edge on, for
+every sequence of the other inputs, ``scan_en`` included. Without the
+condition the copies differ, because a gate that stays closed after reset
+keeps stage 12 on the shadow of the edge before the last. A bounded check
+without it finds them different five steps from the start. The top meets the
+condition in functional mode, because the sequencer releases a lane's
+request only after its load and the recovered-clock domain then stays in
+reset for 12 edges. This step is not proved. It does not hold in test mode
+when ``test_mode`` rises during a load. ``run.sh before`` proves the change
+of mutant 28 with the same script and fails, and a bounded check of that
+change finds stage 12 of the two copies different nine steps from the
+start.
+
+Mutants 28 and 2 shift an event by one cycle. A freeze reaches the
+recovered clock through a synchronizer, and a lock depends on the phase of
+the lane's recovered clock, so the bench cannot place either event to the
+cycle. Every run of the top bench passes with each of them made by hand in a
+copy of the RTL, as it does with mutants 19 and 22.
+
+In run ``top-mutants-1`` on this revision (``signoff run`` with the bench,
+coverage and mutant checks) the mutant check catches 26 of the 30 mutants
+drawn over all modules and all 20 in control logic. Mutants 98 and 104 are
+caught by run ``fixed``, and 2, 19, 22 and 28 survive as above. The twelve
+runs of the top bench take 18.7 s of simulation together, of which run
+``fixed`` takes 4.4 s.
+
 Size and floorplan
 ------------------
 

@@ -3,7 +3,7 @@
 module rxmd_top_tb;
 
   localparam int LANES = 8;
-  localparam int FFE_TAPS = 2;
+  localparam int FFE_TAPS = 1;
   localparam int STREAM_SYMBOLS = 2048;
   localparam int STREAM_WORDS = STREAM_SYMBOLS / 4;
   localparam int MARKER_PERIOD = 64;
@@ -1709,6 +1709,140 @@ module rxmd_top_tb;
     wait_stream_words(stream_checked + 2 * STREAM_WORDS + 50, 4000.0);
     $display("%0d aligned words checked, %0d of them differ from what was sent", stream_checked, designed_words);
     wait_stream_words(stream_checked + 200, 2000.0);
+
+    adapt_groups();
+  endtask
+
+  // coefficient k of a set: its adaptation group (the bit of adapt_cfg) and
+  // its value on the clean channel
+  function automatic int coefficient_group(input int index);
+    return index < 6 ? 3 : index < 15 ? 4 : index < 21 ? 5 : 6;
+  endfunction
+
+  function automatic int clean_value(input int index);
+    return index >= 21 ? 64 : 0;
+  endfunction
+
+  function automatic bit coefficient_adapts(input int index);
+    return !(index >= 6 && index < 15 && (index - 6) % 3 >= FFE_TAPS);
+  endfunction
+
+  // every adaptive coefficient of the given groups moved off its clean value
+  // in a random direction, 16 to 23 steps for the matrix and the FFE and 14
+  // to 17 for the DFE taps and the levels, which keeps every decision right
+  function automatic logic [255:0] displaced_set(input logic [6:0] groups);
+    logic [255:0] vector;
+    int offset;
+    vector = '0;
+    for (int index = 0; index < 24; index++) begin
+      if (!coefficient_adapts(index))
+        vector[10*index +: 10] = 10'($urandom);
+      else begin
+        offset = 0;
+        if (groups[coefficient_group(index)])
+          offset = index < 15 ? 16 + $urandom_range(7) : 14 + $urandom_range(3);
+        if ($urandom_range(1))
+          offset = -offset;
+        vector[10*index +: 10] = 10'(clean_value(index) + offset);
+      end
+    end
+    vector[255:240] = 16'($urandom);
+    return vector;
+  endfunction
+
+  // on the clean channel every coefficient of an enabled group must get at
+  // least half way back to its clean value, and every other bit of the set
+  // must stay as loaded
+  task automatic adapt_groups();
+    logic [6:0] groups [2][LANES];
+    logic [255:0] loaded [LANES];
+    logic [255:0] saved;
+    logic [6:0] enabled;
+    int alignments;
+    int loaded_value;
+    int adapted_value;
+    int moved;
+    int misses;
+    int distance;
+    int offset;
+    int worst_percent = 0;
+    stream_checking = 1'b0;
+    load_case("clean");
+    for (int lane = 0; lane < LANES; lane++) begin
+      groups[0][lane] = lane % 2 ? 7'b1010000 : 7'b1101000;
+      groups[1][lane] = lane % 2 ? 7'b0101000 : 7'b0010000;
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      step($sformatf("adaptation groups, phase %0d", phase));
+      for (int lane = 0; lane < LANES; lane++) begin
+        loaded[lane] = displaced_set(groups[phase][lane]);
+        store_write_set(lane, 4 + 2 * phase, loaded[lane]);
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        apb_write(ADDR_LANE_CFG + 12'(4 * lane), 32'((4 + 2 * phase) << 8) | 32'((5 + 2 * phase) << 12) |
+                                                 32'(groups[phase][lane]) | 32'd4);
+      apb_write(ADDR_RETRAIN, 32'hFF);
+      wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
+      wait_ns(1000.0);
+
+      for (int lane = 0; lane < LANES; lane++)
+        apb_write(ADDR_LANE_CFG + 12'(4 * lane), 32'((4 + 2 * phase) << 8) | 32'((5 + 2 * phase) << 12) |
+                                                 32'(groups[phase][lane]) | 32'h84);
+      wait_register_zero(ADDR_FROZEN, 32'hFF, 2000.0, "FROZEN inverted", 1'b1);
+      apb_write(ADDR_SAVE, 32'hFF);
+      wait_register_zero(ADDR_SAVE, 32'hFF, 2000.0, "SAVE");
+
+      moved = 0;
+      misses = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        store_read_set(lane, 5 + 2 * phase, saved);
+        enabled = groups[phase][lane];
+        if (saved[255:240] != loaded[lane][255:240]) begin
+          $display("lane %0d spare bits read %04h, %04h loaded", lane, saved[255:240], loaded[lane][255:240]);
+          misses++;
+        end
+        for (int index = 0; index < 24; index++) begin
+          loaded_value = $signed(loaded[lane][10*index +: 10]);
+          adapted_value = $signed(saved[10*index +: 10]);
+          if (coefficient_adapts(index) && enabled[coefficient_group(index)]) begin
+            moved++;
+            distance = adapted_value > clean_value(index) ? adapted_value - clean_value(index) :
+                                                          clean_value(index) - adapted_value;
+            offset = loaded_value > clean_value(index) ? loaded_value - clean_value(index) :
+                                                       clean_value(index) - loaded_value;
+            if (100 * distance / offset > worst_percent)
+              worst_percent = 100 * distance / offset;
+            if (2 * distance > offset) begin
+              $display("lane %0d coefficient %0d adapted from %0d to %0d, clean value %0d", lane, index, loaded_value,
+                       adapted_value, clean_value(index));
+              misses++;
+            end
+          end
+          else if (adapted_value != loaded_value) begin
+            $display("lane %0d coefficient %0d moved from %0d to %0d with group %0d off%s", lane, index, loaded_value,
+                     adapted_value, coefficient_group(index), coefficient_adapts(index) ? "" : " and the tap absent");
+            misses++;
+          end
+        end
+      end
+      $display("adaptation groups, phase %0d: %0d coefficients adapted, the farthest at %0d%% of its first offset", phase,
+               moved, worst_percent);
+      if (misses > 0)
+        fail($sformatf("%0d coefficients of phase %0d missed", misses, phase));
+    end
+
+    step("default set, adaptation on");
+    for (int lane = 0; lane < LANES; lane++)
+      apb_write(ADDR_LANE_CFG + 12'(4 * lane), 32'h7C);
+    apb_write(ADDR_RETRAIN, 32'hFF);
+    wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
+    stream_state = STREAM_WAIT_MARKER;
+    stream_gap_pending = -1;
+    alignments = stream_alignments;
+    stream_checking = 1'b1;
+    wait_realigned(alignments + 1, 3000.0);
+    wait_stream_words(stream_checked + 300, 1000.0);
+    expect_no_overrun(8'hFF);
   endtask
 
   task automatic run_marker_stop();
