@@ -16,7 +16,7 @@ LANE_RESULTS = $(ORFS_WORK)/results/asap7/rxmd_lane/base
 LANE_LOGS = $(ORFS_WORK)/logs/asap7/rxmd_lane/base
 LANE_REPORTS = $(ORFS_WORK)/reports/asap7/rxmd_lane/base
 
-.PHONY: views views-lane views-top fe-pin-order fe-pin-order-write signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop ci ci-function-lane ci-function-top ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane
+.PHONY: proofs views views-lane views-top fe-pin-order fe-pin-order-write signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop ci ci-function-lane ci-function-top ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane
 
 # CI: sign-off's function checks of each level beside the physical chain, at pinned core counts
 CI_FUNCTION_CORES = 4
@@ -191,6 +191,11 @@ gray-report:
 
 xprop:
 	tests/xprop.sh
+
+# equivalence proofs for two mutants that no bench run can catch, outside CI
+proofs:
+	JOBS=4 tests/rbuf_write_edge/run.sh
+	tests/adapt_gate_open/run.sh
 
 # The lane's sign-off runs beside the top's build, and the own checks beside the top's sign-off.
 signoff:

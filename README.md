@@ -134,6 +134,7 @@ own checks cover what it does not check:
 | `scripts/gray_report.tcl` | `make gray-report` | launch-to-synchronizer delay of every Gray bit and spread of every bus per lane (the hand-off report), a missing lane, bus or bit |
 | `scripts/fe_pin_order.tcl` | `make fe-pin-order` | a front-end pin of the routed top or lane whose place differs from the committed order (`scripts/fe_pin_order.txt`, written by `make fe-pin-order-write`) |
 | `tests/xprop.sh` | `make xprop` | an unknown control output after reset in a four-state simulation |
+| `tests/rbuf_write_edge/run.sh`, `tests/adapt_gate_open/run.sh` | `make proofs` (outside CI, about 7 minutes) | an output of `rxmd_rbuf` that changes when its low memory is written on the falling edge, or of `rxmd_adapt` that changes when its clock gate is forced open while every reset lasts two edges (equivalence proofs for two mutants that no bench run can catch) |
 
 The two timing checks write one line per level (`flat` for flat timing),
 mode, corner, path group and endpoint class to `build/timing/level_slack.txt`
