@@ -399,7 +399,7 @@ proc split_leaves {net size name} {
   for {set group 1} {$group < $groups} {incr group} {
     incr split_count
     set copy [copy_cell $buffer ${name}_$split_count]
-    set output [new_clock_net ${name}_$split_count $net]
+    set output [new_clock_net ${name}_${split_count}_net $net]
     [$copy findITerm A] connect $input
     [$copy findITerm Y] connect $output
     foreach entry [lrange $sinks [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]] {
