@@ -60,9 +60,13 @@ export CTS_ARGS := $(CTS_ARGS) -sink_clustering_size 12 -sink_clustering_max_dia
 # In run make-signoff-2 the repair at global routing left 7.7 ps of setup slack, and sign-off read
 # -19.7 ps on the extracted wires, on long nets from the memories' side of the column to the registers'
 # side. Slew at sign-off reached 0.44 ns against the 0.32 ns limit on 23 pins that the repair had left
-# under it. The top repairs setup with 40 ps and slew with 30% to spare.
+# under it. The top repairs setup with 40 ps to spare.
+# With 30% of slew margin, run make-signoff-4 left one pin at 0.350 ns on the extracted wires, at the
+# end of a chain of BUFx2 along the 300 um APB address path, where 34.4 fF of wire sat on the last one.
+# A net that the repair held under 224 ps thus read at least 1.56 times that after routing, and the top
+# repairs slew with 45% to spare.
 export SETUP_SLACK_MARGIN = 40
-export SLEW_MARGIN = 30
+export SLEW_MARGIN = 45
 
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/pre_final_report.tcl
 
