@@ -107,8 +107,9 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# The mux is an AND-OR gate, so its select is the one outside net that enters more than one
-# of its cells (as itself and inverted). Both clock inputs enter once.
+# The mux is an AND-OR gate, so its select is the one outside signal that enters more than one
+# of its cells (as itself and inverted). Both clock inputs enter once. Entries are grouped by the
+# sources they trace back to, since repair can feed the select's two pins from different buffers.
 proc mux_selects {block module} {
   set inside {}
   foreach inst [$module getInsts] {
@@ -128,13 +129,13 @@ proc mux_selects {block module} {
         }
       }
       if {$outside} {
-        dict lappend entries [$net getName] $iterm
+        dict lappend entries [lsort [dict keys [sources $net]]] $iterm
       }
     }
   }
   set selects [dict filter $entries script {net pins} {expr {[llength $pins] > 1}}]
   if {[dict size $selects] != 1} {
-    error "[$module getName] has [dict size $selects] nets entering more than one cell, expected the select alone"
+    error "[$module getName] has [dict size $selects] signals entering more than one cell, expected the select alone"
   }
   return [lindex [dict values $selects] 0]
 }
