@@ -16,16 +16,16 @@ rxmd_lane,wire_length_um,182452
 rxmd_top,bench_relock_after_clock_stop_words,152
 rxmd_top,bench_relock_after_marker_words,192
 rxmd_top,bench_stream_gbps,90.05
-rxmd_top,cell_area_um2,2252.52
+rxmd_top,cell_area_um2,2325.09
 rxmd_top,core_area_um2,111550
 rxmd_top,die_area_um2,111550
-rxmd_top,excepted_endpoints,1110
+rxmd_top,excepted_endpoints,1100
 rxmd_top,exceptions,21
-rxmd_top,hold_slack_ns,0.006801
+rxmd_top,hold_slack_ns,0.006561
 rxmd_top,max_delays_ns,11
 rxmd_top,period_ns,1
-rxmd_top,power_mw,117.632
-rxmd_top,setup_slack_ns,0.048122
+rxmd_top,power_mw,117.865
+rxmd_top,setup_slack_ns,0.045465
 rxmd_top,synth_cells,14842
-rxmd_top,timed_endpoints,11681
-rxmd_top,wire_length_um,209363
+rxmd_top,timed_endpoints,11675
+rxmd_top,wire_length_um,207280
