@@ -182,7 +182,8 @@ synchronizers).
      - ``scripts/check_floorplan.tcl`` on the routed databases holds the
        lane to 57% to 58% and the column to 51% to 52%, and fails on a row
        without a supply via. Run ``closure-1``: lane 57.7% (die 11,463
-       um2); column in runs/outline.rst.
+       um2); column in runs/outline.rst. Run ``make-signoff-5``: lane
+       57.7%, column 51.2%, both inside their windows.
    * - DR-13
      - A reset synchronizer's first stage goes metastable when its clear
        releases. Stitched by location, it can end a chain or feed a flop
@@ -194,4 +195,7 @@ synchronizers).
      - ``scripts/check_floorplan.tcl`` fails when a chain ends on the first
        stage of a synchronizer or passes a reset synchronizer out of order,
        and ``scripts/scan_shift.sh`` names every reset synchronizer that a
-       chain passes, with its stage order.
+       chain passes, with its stage order In run ``make-signoff-5`` both
+       pass: each lane's synchronizer (12 stages) is passed in order on
+       chain 2k, the core's and pclk's (2 stages each) on chains 10 and 15,
+       and every chain shifts.

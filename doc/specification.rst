@@ -867,7 +867,10 @@ Mutants
 
 The mutant check of run ``closure-1`` left four survivors among the 30
 mutants drawn over all modules of the top and two among the 20 in control
-logic. Each is answered by a test, by a proof, or is listed as open.
+logic. Each is answered by a test, by a proof, or is listed as open. In
+run ``make-signoff-5`` the survivors are mutants 2, 19, 22 and 28 of the 30
+(26 caught), and none of the 20 in control logic (sign-off counts one of
+those as proved equivalent).
 
 .. list-table::
    :header-rows: 1
