@@ -9,20 +9,15 @@ layer and the core clock on the north edge, and APB on the east edge. Ports
 and registers are described in :doc:`interface`, and the behaviour behind them
 in :doc:`specification`.
 
-Both levels signed off on the outline of run ``top-rerun-3``. In this pass the
-lane grows to 72.576 x 157.95 um, and the centre column becomes narrower, with
-the three memories in one stack on its west side. Run ``closure-1`` built
-this outline from a clean clone (the lane at commit ``5fe02aa``, the top at
-``4048a37``) and is routed at both levels, but has not been through
-sign-off. The outline, pin and scan figures below come from its databases, and
-the views of both levels were written from them (run ``handoff-1``). What
-waits for the final, signed-off run is listed under `Open items`_. The
-column of ``closure-1`` read 50.9% of its free area, under the 51% to 52%
-window. A column one grid step narrower (40.608 um) stalled the repair at
-global route (run ``make-signoff-3``), so the column stays at 41.040 um and
-the outline is that of ``closure-1``, given in the table below.
-Timing, clock, drop and power figures are those of ``top-rerun-3`` and earlier
-runs, each named where it is given.
+The figures below come from run ``make-signoff-5``, one ``make signoff``
+from a clean clone at commit ``c953c8a``, unless they name another run. In
+it the lane gives SIGNOFF PASS, and the top passed every sign-off check but
+``record``, the comparison of its figures with those recorded on an earlier
+build of the top; run ``record-1`` then recorded them. Run ``make-signoff-6`` at
+commit ``0e3ec9a`` rebuilt both levels from a clean clone to the same
+layout and gives SIGNOFF PASS at both levels, and so does ``signoff run
+--release`` (run ``release-2``). The
+release state is given in the README and in `Open items`_.
 
 Outline
 -------
@@ -32,7 +27,7 @@ west of the column and lanes 4 to 7 east of it. Every lane is placed in R0 at
 the same height, so its pins face the same edges as in its own view.
 
 =================  ==================================  ============================================================
-item               ``closure-1`` (um)                  derivation
+item               ``make-signoff-5`` (um)             derivation
 =================  ==================================  ============================================================
 die                647.568 x 172.260                   eight lanes, six gaps and the column by strip, lane and band
 lane               72.576 x 157.950                    from the lane view
@@ -91,7 +86,7 @@ PLL keep-out
 
 The reference PLL of the port sits in a keep-out of 40 x 30 um, centred on the
 south edge at the foot of the centre column, between lanes 3 and 4. In run
-``closure-1`` it spans x 303.784 to 343.784 um and y 0 to 30.000 um. It
+``make-signoff-5`` it spans x 303.784 to 343.784 um and y 0 to 30.000 um. It
 carries a hard placement blockage, routing blockages on M1 to M7 and no rows,
 so the block has no cell and no signal wire inside it. The rows beside it are
 cut over the full column width. Only the M8 and M9 straps of the power mesh
@@ -117,25 +112,27 @@ clocks are asynchronous to one another.
 =====================================  ==================  =========  =====================
 figure, flat timing at SS              measured            limit      run
 =====================================  ==================  =========  =====================
-core_clk, top pin to any register      428.3 to 534.3 ps   595 ps     ``top-rerun-3``
-core_clk skew across partitions        42.0 ps             100 ps     ``top-rerun-3``
-rclk, lane pin to any register         200.9 to 268.8 ps   350 ps     ``top-rerun-3``
-rclk, top pin to any register          228.5 to 299.8 ps              ``top-rerun-3``
-rclk skew in each lane                 32.6 ps             80 ps      ``top-rerun-3``
+core_clk, top pin to any register      416.2 to 528.5 ps   595 ps     ``make-signoff-5``
+core_clk skew across partitions        52.2 ps             100 ps     ``make-signoff-5``
+rclk, lane pin to any register         207.0 to 271.3 ps   350 ps     ``make-signoff-5``
+rclk, top pin to any register          236.0 to 303.8 ps              ``make-signoff-5``
+rclk skew in each lane                 28.1 ps             80 ps      ``make-signoff-5``
 =====================================  ==================  =========  =====================
 
-These figures are from ``make clock-report``. Insertion at TT and FF was not
-reported.
+These figures are from ``make clock-report`` (runs/clock_report.txt, which
+gives them lane by lane). Insertion at TT and FF was not reported.
 
 The link layer's registers must be balanced to the core_clk insertion inside
 the block, because the stream budgets count from the mean arrival of core_clk
 at the top's registers and not from the core_clk pin. The written SDC names
 the register nearest that mean with ``-reference_pin``. In the routed top of
-run ``closure-1`` the mean is 490.3 ps at SS (reference register
-``u_coef_store/gather_count[3]``), and that of pclk 216.6 ps, as printed by
-``make views`` (run ``handoff-1``). It is to be confirmed from the final run.
-In ``top-rerun-3`` the port registers lay within 16.5 ps of their clock's
-mean arrival (sign-off's port skew).
+run ``make-signoff-5`` the mean is 480.8 ps at SS (reference register
+``u_rbuf/prefetch[8]``), that of pclk 158.0 ps (``u_apb/prdata[7]``) and
+that of scan_clk in shift mode 536.3 ps (``u_regs/lane_cfg_adapt[8]``), as
+printed by ``make views`` (run ``handoff-2``).
+Sign-off of ``make-signoff-5`` found the port registers within 12.3 ps of
+core_clk's mean arrival of 480.8 ps at SS, and within 4.9 ps of pclk's mean
+of 158.0 ps.
 
 The front end needs no such balance. Its window is counted from the
 ``rclkk`` pin itself, and the lane's tree insertion is absorbed inside the
@@ -209,8 +206,8 @@ The clock muxes are held by ``set_case_analysis`` on ``test_mode`` and
 shift. The APB bridge crossings between pclk and core_clk are bounded to one
 core cycle and cut for hold, with their reason in the source constraints.
 
-In ``top-rerun-3`` sign-off passed every budget above, with a worst setup
-slack of +43.5 ps (func, SS) and a worst hold slack of +4.0 ps (FF). Slacks
+In ``make-signoff-5`` sign-off passed every budget above, with a worst setup
+slack of +45.5 ps (func, SS) and a worst hold slack of +6.6 ps (func, FF). Slacks
 on paths through the memories rest on their typical-only models and are
 estimates.
 
@@ -241,37 +238,19 @@ their drops add.
 ===========  =====  ========  =============================
 level        share  measured  run
 ===========  =====  ========  =============================
-lane         1.0%   0.23%     ``make-signoff-2``
-top          2.0%   1.74%     ``top-rerun-3``
+lane         1.0%   0.27%     ``make-signoff-5``
+top          2.0%   1.64%     ``make-signoff-5``
 ===========  =====  ========  =============================
 
 The top's drop was analysed with the supply fed at bump positions, which are
 sign-off's sources. Bumps of 16 um stand in rows 50 um apart, VDD and VSS
 alternate every 25 um along a row, so each rail has a bump every 50 um in
 both directions. Each bump sits on the nearest M9 strap of its rail, with four
-feed points on that strap under the bump. In ``top-rerun-3`` the die of
-656.64 x 166.86 um had 52 bumps per rail, at these centres (um):
-
-=====  ======  ==========================================================================
-rail   y       x
-=====  ======  ==========================================================================
-VDD    8.43    14.4, 64.8, 115.2, 165.6, 216.0, 266.4, 316.8, 367.2, 417.6, 468.0, 518.4,
-               568.8, 619.2
-VDD    58.43   43.2, 93.6, 144.0, 194.4, 237.6, 288.0, 338.4, 388.8, 439.2, 489.6, 540.0,
-               590.4, 640.8
-VDD    108.43  as at 8.43
-VDD    158.43  as at 58.43
-VSS    8.43    40.0, 90.4, 140.8, 191.2, 241.6, 292.0, 342.4, 392.8, 443.2, 493.6, 544.0,
-               594.4, 637.6
-VSS    58.43   18.4, 68.8, 119.2, 162.4, 212.8, 263.2, 313.6, 364.0, 414.4, 464.8, 515.2,
-               565.6, 616.0
-VSS    108.43  as at 8.43
-VSS    158.43  as at 58.43
-=====  ======  ==========================================================================
-
-``make power-sources`` places the bumps by the same rule on the final top's
-grid. On the routed top of ``closure-1`` (647.568 x 172.26 um) it gives
-52 bumps per rail, at these centres (um). No drop analysis has used them yet.
+feed points on that strap under the bump. ``make power-sources`` places the
+bumps by this rule on the final top's grid and writes them into the sign-off
+configuration. On the routed top of ``make-signoff-5`` (647.568 x 172.26 um)
+it gives 52 bumps per rail, at these centres (um), and the drop above was
+analysed with them (VDD 1.54%, VSS 1.64%):
 
 ====  ======  ==========================================================================
 rail  y       x
@@ -295,10 +274,10 @@ again.
 
 Each memory is assumed to draw 4 mW for the static drop analysis, which
 sign-off adds to every memory instance. Sign-off's power analysis of the
-workload gave 117.5 mW for the top in ``top-rerun-3``, 111.6 mW of it in the
-memories, and 10.69 mW for a lane in ``lane-route``. The memories' figure
-rests on their typical-only models and is an estimate, and so is the top's
-drop of 1.74%, which it feeds.
+workload gave 117.9 mW for the top in ``make-signoff-5`` at SS, 112.0 mW of it
+in the memories, and 10.77 mW for a lane. The memories' figure rests on their
+typical-only models and is an estimate, and so is the top's drop of 1.64%,
+which it feeds.
 
 Scan
 ----
@@ -315,11 +294,12 @@ chains               16, from ``scan_in[k]`` to ``scan_out[k]``
 content of a chain   two lane chains, then top flops
 length               1,882 or 1,883 flops and synchronizer stages, shifted
                      in 1,881 to 1,883 cycles
-lockup latches       5 or 6 on each chain, 4 of them in the lane chains and
-                     20 at the top in all (``DLLx1`` to ``DLLx3``)
+lockup latches       5 on chains 0 to 14 and 6 on chain 15, 4 of them in the
+                     two lane chains of each, 17 at the top in all
+                     (``DLLx1`` to ``DLLx3``)
 reset synchronizers  in the chains, each passed from its scan mux through
                      its stages in order: ``u_lanek/u_rclk_reset`` on chain
-                     2k, ``u_core_reset/u_reset_sync`` on chain 8 and
+                     2k, ``u_core_reset/u_reset_sync`` on chain 10 and
                      ``u_pclk_reset`` on chain 15
 shift clock          ``scan_clk``, 10 ns, rising edge
 chain ends           3 ns outside on each side of the shift clock's mean arrival
@@ -327,9 +307,9 @@ chain ends           3 ns outside on each side of the shift clock's mean arrival
 
 The chains invert, because the kit's scan flop has only an inverted output
 and the reset synchronizers' scan mux inverts as well. The figures are traced
-on the final netlists of ``closure-1`` by the shift test's preparation
-step (run ``handoff-1``). The shift simulation itself was not run on them.
-Only shift is a timed mode. A capture cycle, with
+on the final netlists of ``make-signoff-5`` by ``make scan-shift-top``, which
+then shifted a pattern through every chain of that netlist and compared every
+bit (1,947 to 1,949 a chain); all 16 chains passed. Only shift is a timed mode. A capture cycle, with
 ``test_mode`` high and ``scan_en`` low, is not constrained and its timing was
 not analysed.
 
@@ -369,11 +349,15 @@ which is made at SS.
 =============  =============  =================================  ======================================
 level          run            databases                          state
 =============  =============  =================================  ======================================
-``rxmd_lane``  ``handoff-1``  final lane of ``closure-1``        written, Liberty and LEF equal to the
-                                                                 views that its top is built on
-``rxmd_top``   ``handoff-1``  final top of ``closure-1``         written, SPEF and netlist equal to the
-                                                                 flow's own
+``rxmd_lane``  ``handoff-2``  final lane of ``make-signoff-5``   written, every file present
+``rxmd_top``   ``handoff-2``  final top of ``make-signoff-5``    written, every file present, the SDC of
+                                                                 both modes with propagated clocks
 =============  =============  =================================  ======================================
+
+``make views`` checks that every file above exists and is not empty and that
+the written SDC of both modes holds propagated clocks, and it records the
+checksums of the databases that it read. Run ``handoff-2`` took 7 min with
+2 threads, at commit ``0e3ec9a``. The databases equal those of ``make-signoff-6``.
 
 Estimates
 ---------
@@ -389,17 +373,15 @@ with a 10% derate, so every figure that rests on it is an estimate:
 Open items
 ----------
 
-* The new outline has not been through sign-off. Its views, outline, pins and
-  scan figures are those of ``closure-1``, and the drop with the bumps
-  of the new die, the clock insertion and skew, and every timing figure are to
-  be filled from the final, signed-off run. The views must then be written
-  again from it.
 * Not measured: clock insertion at TT and FF, current density in the mesh, and
-  the drop with the chip's own bump plan.
-* The open rows of the sign-off configuration (``signoff/pending``) stand as
-  they are. At this revision they cover the lane's and the column's
-  utilization of ``top-rerun-3`` and the reset synchronizers' scan segments,
-  which no routed build has yet taken through sign-off.
+  the drop with the chip's own bump plan. Capture-cycle timing in test mode
+  is not constrained (see `Scan`_).
+* Figures that rest on the memories' typical-only models are estimates (see
+  `Estimates`_).
+* Mutants 2 and 28 of the top survive the sign-off's mutant check, and their
+  reasons stand in the specification's verification section. The check's
+  bars are met.
+* ``signoff/pending`` holds no row.
 
 Front-end pin order
 -------------------
@@ -409,9 +391,10 @@ lane pin that it feeds. The top pin's x and y are in the top's coordinates and
 the lane pin's in the lane's own, both at the pin's centre, in um. The table is
 written by ``make fe-pin-order-write`` from the top and lane databases, as is
 ``scripts/fe_pin_order.txt``, and ``make fe-pin-order`` fails when the
-databases' order differs from either. This table is that of the placed top
-of run ``floorplan-3`` (this revision's plan, with its 41.040 um column) and
-the routed lane of run ``lane-final-1``.
+databases' order differs from either. This table was written from the placed
+top of run ``floorplan-3`` (this revision's plan, with its 41.040 um column)
+and the routed lane of run ``lane-final-1``. ``make fe-pin-order`` found all
+904 pins of the routed top and lane of ``make-signoff-5`` in this order.
 
 =============== ==== ==== ====== === ===== ===== ======== =======  ============== ===== ===== ======== =======
 port            lane wire sample bit edge  layer     x_um    y_um  lane_pin       edge  layer     x_um    y_um

@@ -32,6 +32,21 @@ run                        level       stage reached   clock     WNS (ps)     TN
 ``closure-1``              rxmd_lane   GDS, sign-off   all       0.0          0.0       +5.5      0    6,472 um2
                            rxmd_top    GDS, sign-off   all       +49.0 (5)    0         +6.8 (5)  0    n/r
 ``lane-final-1``           rxmd_lane   GDS, sign-off   all       0.0          0.0       +7.2      0    6,473 um2
+``column-4``               rxmd_top    global route    n/r       n/r          n/r       n/r       n/a  n/r
+``make-signoff-3``         rxmd_lane   GDS, sign-off   all       n/r          n/r       n/r       0    n/r
+                           rxmd_top    global route    n/r       n/r          n/r       n/r       n/a  n/r
+``floorplan-3``            rxmd_top    GDS, sign-off   all       +51.5 (6)    0         +6.9      n/r  n/r
+``make-signoff-4``         rxmd_lane   GDS, sign-off   all       0.0          0.0       +7.2      0    6,473 um2
+                           rxmd_top    GDS, sign-off   all       n/r (7)      n/r       n/r       n/r  n/r
+``top-final-1``            rxmd_top    GDS             n/r       n/r          n/r       n/r       n/r  n/r
+``release-1``              rxmd_lane   sign-off        all       0.0          0.0       +7.2      0    6,473 um2
+                           rxmd_top    sign-off        n/a (8)   n/a          n/a       n/a       n/a  n/a
+``make-signoff-5``         rxmd_lane   GDS, sign-off   all       0.0          0.0       +7.2      0    6,473 um2
+                           rxmd_top    GDS, sign-off   all       +45.5        0         +6.6      0    2,325 um2
+``make-signoff-6``         rxmd_lane   GDS, sign-off   all       0.0          0.0       +7.2      0    6,473 um2
+                           rxmd_top    GDS, sign-off   all       +45.5        0         +6.6      0    2,325 um2
+``release-2``              rxmd_lane   sign-off        all       0.0          0.0       +7.2      0    6,473 um2
+                           rxmd_top    sign-off        all       +45.5        0         +6.6      0    2,325 um2
 =========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
 
 (1) The hold figure of the ``make-signoff-2`` top is the flat run's func FF
@@ -57,3 +72,10 @@ setup and FF hold); sign-off's own figures of the top are in
 runs/outline.rst. ``lane-final-1`` is the lane of commit ``5c98079`` (one
 RTL change after ``closure-1``), built and signed off from a clean clone;
 no top has been built on it. Records: runs/outline.rst.
+(6) Sign-off run only for ``clocks`` and ``slack``.
+(7) Stopped during DRC; its failures are given in runs/release.rst.
+(8) Stopped by a shutdown of the machine, with no verdict; the lane row is
+the lane of ``make-signoff-4`` under ``--release``.
+The rows from ``column-4`` to ``release-2`` are recorded in
+runs/release.rst. Their lane setup of 0.0 ps is a lockup latch that borrows
+time; the worst setup to a flop is in runs/slack_make-signoff-5.txt.

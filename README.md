@@ -19,29 +19,26 @@ The routed top: eight lanes (as abstracts) along the south edge, the centre
 column with the memories in one stack above the PLL keep-out, and the band along the north
 edge. runs/ holds the routed lane and the clock views of both levels.
 
-**Status.** This revision changes the outline (a lane sized between 57% and
-58% of its routed cells, and a narrower centre column with the three memories
-in one stack on its west side), the elastic buffer's drain (now acknowledged
-by the writer), the reset synchronizers (now scannable as chain segments) and
-the lane's input boundary registers. Run `closure-1` built both levels from a
-clean clone, stage by stage with the targets of `make signoff` (the lane at
-commit `5fe02aa`, the top at `4048a37`, whose lane inputs are equal):
+**Status: release 1.0, tagged `v1.0`.** Both levels are signed off.
 
-* The lane gives **SIGNOFF PASS** (27 checks, lock and the die-area goal
-  among them).
-* The top gives SIGNOFF FAIL with 28 checks passed (lock, DRC, LVS, slack,
-  IR and the die-area goal among them) and one failed: clock slew at TT is
-  61.7 ps against 60 ps on 8 of 2,397 clock pins of the pclk tree.
-* Every own check passes except the column's utilization, 50.9% against a
-  window of 51% to 52%. This revision narrows the column by one grid step.
+* `make signoff` from a clean clone at commit `c953c8a` (run `make-signoff-5`,
+  2 h 4 min) built both levels to GDS. The lane gives **SIGNOFF PASS** (28
+  checks). The top passed 29 checks and failed one, `record`: its cell area
+  (2,325.1 um2) and its count of endpoints under timing exceptions (1,100)
+  had moved from the figures recorded on the top of run `closure-1` (2,252.5
+  um2 and 1,110). Every own check passed.
+* A sign-off run with `--record` on the same top wrote its figures into
+  runs/signoff.csv (commit `0e3ec9a`, run `record-1`).
+* `make signoff` from a clean clone at `0e3ec9a` (run `make-signoff-6`,
+  2 h 21 min) gives **SIGNOFF PASS** at both levels (lane 28 checks, top 30),
+  and every own check passes. Its netlists, DEF, SDC and slack tables equal
+  those of `make-signoff-5`, and its GDS compares equal.
+* `signoff run --release` at `0e3ec9a` (run `release-2`) gives **SIGNOFF
+  PASS** at both levels, and `make views` wrote every view of both levels
+  (run `handoff-2`). Later commits change only runs/ and doc/ and this file.
+* `signoff/pending` is empty: no check is skipped, waived or unmet.
 
-Commit `5c98079` then changed the lane's RTL once more (its input boundary
-registers leave reset with `core_rst_n`, for the lane bench run
-`reset_cycles`). Run `lane-final-1` built that lane from a clean clone, and it
-gives **SIGNOFF PASS** (27 checks); no top has been built on it yet. The block
-is therefore **not signed off** at this revision: one `make signoff` from a
-clean checkout must still give SIGNOFF PASS at both levels. The open items
-stand in `signoff/pending`, and runs/outline.rst records this pass.
+runs/release.rst records this pass.
 
 The RTL was frozen at commit `125bbbd`. Since then it changed for review
 findings DR-11 (acknowledged drain, commit `aa8b269`) and DR-13 (reset
@@ -51,34 +48,37 @@ failing test.
 
 ## Targets and results
 
-Figures come from run `closure-1` (lane at `5fe02aa`, top at `4048a37`)
+Figures come from run `make-signoff-5` (a clean clone at commit `c953c8a`)
 unless the row names another run. Slacks are the worst per class from
-`make level-timing` and `make flat-timing` (runs/slack_closure-1.txt), in
-which lockup latches are reported apart from flop, memory and port endpoints.
+`make level-timing` and `make flat-timing` (runs/slack_make-signoff-5.txt),
+in which lockup latches are reported apart from flop, memory and port
+endpoints. Hold is worst at FF in every row.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks, at `5fe02aa` and again at `5c98079` | `closure-1`, `lane-final-1`, sign-off with `--record` |
-| top, every check | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `clocks` fails on clock slew at TT (61.7 ps against 60 ps on 8 pclk-tree pins, listed); setup +48.1 ps, hold +6.8 ps | `closure-1`, sign-off with `--record` |
-| lane, func, setup / hold | SS, TT and FF, 5% OCV | core_clk +107.1 / +5.5 ps (FF); rclk flops +21.9 ps setup (SS), +6.7 ps hold (FF); rclk lockup latches 0.0 (borrowing) | `closure-1`, `make level-timing` |
-| lane, shift, setup / hold | 100 MHz | flops +2,112.6 ps setup (SS), +6.7 ps hold (FF) | `closure-1`, `make level-timing` |
-| top alone, setup / hold | as above | core_clk +49.0 ps (SS) / +6.8 ps (FF); rclk0..7 +177.7 / +306.8 ps; pclk +3,902.8 / +15.3 ps; shift +4,258.0 / +6.8 ps | `closure-1`, `make level-timing` |
-| flat, setup / hold | as above | core_clk +52.6 ps (SS) / +6.8 ps (FF); rclk flops +21.9 / +6.7 ps; shift flops +4,258.0 / +5.6 ps (FF) | `closure-1`, `make flat-timing` |
+| lane, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup 0.0 (a borrowing lockup latch), hold +7.2 ps | `make-signoff-5`, `make-signoff-6`, `release-2` |
+| top, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +45.5 ps (func, SS), hold +6.6 ps (func, FF) | `make-signoff-6`, `release-2`; `make-signoff-5` failed only `record` |
+| lane alone, func | SS, TT and FF, 5% OCV | core_clk flops +122.9 ps setup (SS), +8.9 ps hold (FF); rclk flops +23.2 ps setup (SS), +7.2 ps hold (FF); rclk lockup latches 0.0 setup (borrowing), +27.7 ps hold | `make level-timing` |
+| lane alone, shift | 100 MHz | scan_clk flops +2,112.0 ps setup (SS), +7.2 ps hold (FF); lockup latches 0.0 setup (borrowing), +26.2 ps hold | `make level-timing` |
+| top alone | as above | core_clk flops +45.5 ps (SS) / +6.6 ps (FF); rclk0..7 +179.4 / +304.0 ps; pclk +4,157.5 / +14.1 ps; asynchronous +794.9 / +26.8 ps; shift +4,215.7 / +6.6 ps | `make level-timing` |
+| flat | as above | core_clk flops +37.9 ps (SS) / +6.6 ps (FF); rclk0..7 flops +23.2 ps (SS) / +7.2 ps (FF), lockup latches 0.0 / +27.7 ps; pclk +4,157.5 / +14.1 ps; shift flops +4,215.7 / +6.6 ps, lockup latches 0.0 / +26.2 ps | `make flat-timing` |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
-| testbenches | every run passes | 12 top runs and 12 lane runs pass on the RTL of this revision; lane and top gate-level runs pass | `signoff run --only bench`, `closure-1` gatesim |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 17 or better; top 26 and 18 | `signoff run --only mutants` |
-| lane cells | 44,000 (twice the 22,000 estimate) | 50,200 synthesized | `closure-1`, sign-off |
-| lane outline | die at most 11,600 um2 | 72.576 x 157.95 um, 11,463 um2 | `closure-1`, sign-off `goals` |
-| top outline | die at most 113,200 um2 | 647.568 x 172.26 um, 111,550 um2; 647.136 x 172.26 um planned at this revision | `closure-1`, plan |
-| utilization | lane 57% to 58%, column 51% to 52% | lane 57.7%; column 50.9% (listed) | `closure-1`, `make check-floorplan-routed` |
+| testbenches | every run passes | 12 lane runs and 12 top runs pass on the RTL, and every run of the gate-level builds (24 items at each level) | sign-off `bench`, `gatesim` |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
+| mutants | 85% of all, 70% in control | lane 30 of 30 and 20 of 20; top 26 of 30 and 20 of 20 (survivors 19 and 22 shown equivalent by `make proofs`, 2 and 28 open with their reasons in the specification) | sign-off `mutants` |
+| lane cells | 44,000 (twice the 22,000 estimate) | 50,200 synthesized | sign-off `design` |
+| lane outline | die at most 11,600 um2 | 72.576 x 157.95 um, 11,463 um2 | sign-off `goals` |
+| top outline | die at most 113,200 um2 | 647.568 x 172.26 um, 111,550 um2 | sign-off `goals` |
+| utilization | lane 57% to 58%, column 51% to 52% | lane 57.7%; column 51.2% (1,994 of 3,894 um2) | `make check-floorplan-routed` |
 | SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
 | channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` |
-| rclk insertion and skew | 350 ps, 80 ps | 205.4 to 271.4 ps from each lane's rclk pin, skew 29.7 ps, in all eight lanes (flat, SS) | `closure-1`, `make clock-report` (runs/clock_report.txt) |
-| core_clk insertion and skew | 595 ps, 100 ps | at most 542.1 ps from the top pin, skew 37.1 ps across partitions | `closure-1`, `make clock-report` |
-| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 124.1 to 308.6 ps, spread at most 32.7 ps | `closure-1`, `make gray-report` (runs/gray_report.txt) |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.27% (`lane-final-1`); top 1.64% (VDD 1.46%, VSS 1.64%), with the bumps of this outline (`closure-1`) | sign-off `ir` |
-| shift-mode hold buffers | none planned | 1,250 in the lane; the cause and why they stay are in runs/outline.rst | `closure-1` |
+| rclk insertion and skew | 350 ps, 80 ps | 207.0 to 271.3 ps from each lane's rclk pin, skew 28.1 ps, in all eight lanes (flat, SS) | `make clock-report` (runs/clock_report.txt) |
+| core_clk insertion and skew | 595 ps, 100 ps | 416.2 to 528.5 ps from the top pin, skew 52.2 ps across all registers of the block | `make clock-report` |
+| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 125.8 to 306.0 ps, spread at most 12.8 ps | `make gray-report` (runs/gray_report.txt) |
+| clock slew at TT | 60 ps | lane 18.0 ps, top 20.2 ps | sign-off `clocks` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.27%; top 1.64% (VDD 1.54%, VSS 1.64%) at the bumps of this outline | sign-off `ir` |
+| power, workload at SS | none | top 117.9 mW (112.0 mW of it in the memories, an estimate on typical-only models), lane 10.77 mW | sign-off `power` |
+| shift-mode hold buffers | none planned | in the lane 1,379 from the repair on the clock tree and 54 from the one at global routing (1,250 on the clock tree in `closure-1`); the cause and why they stay are in runs/outline.rst | flow logs of the lane |
 
 ## Build and test
 
@@ -91,8 +91,8 @@ at both levels, the lane's flow through global placement with its constraint
 and placement checks, `signoff run --early` at both levels, the floorplan
 check and the test-control check. The function checks of lane and top run
 beside the physical chain, each with 4 cores. A clean-clone trial of `.ci/run`
-with an empty HOME passed in 19 minutes (1,147 s) on this machine, at commit
-`67f04ee`.
+with an empty HOME passed in 16 minutes (950 s) on this machine, at commit
+`22f02bd`, held to 11 of its 15 cores while another build ran beside it.
 Builds go to `build/`, which should be a link to a folder under `/var/cache`.
 
     make signoff
@@ -102,9 +102,9 @@ writes the supply bumps, runs `signoff run` on the lane and then the top, and
 runs the project's own checks, with 6 threads for the lane and 4 for the top,
 and writes its logs to `build/signoff-run/`. The lane's sign-off runs beside
 the top's build, and the own checks beside the top's sign-off. Run
-`make-signoff-2` built the lane in 1 h 17 min and the top in about 1 h 40 min
-on a loaded machine, and its sign-off and own checks ran to the end; the first run stopped at the top's placement on a
-scan-stitching fault (runs/closure.rst). The stages can be run alone:
+`make-signoff-5` took 2 h 4 min on this machine: 40 min for the lane to GDS,
+59 min for the top to GDS beside the lane's sign-off, and 23 min for the
+top's sign-off beside the own checks. The stages can be run alone:
 `make place-lane cts-lane route-lane finish-lane`, `make abstract-lane`,
 `make place-top cts-top finish-top`.
 
