@@ -115,13 +115,13 @@ VIEWS_LANE_RESULTS = $(LANE_RESULTS)
 VIEWS_TOP_RESULTS = $(ORFS_WORK)/results/asap7/rxmd_top/base
 VIEWS_DIR = $(CURDIR)/build/views
 VIEWS_THREADS = 2
-VIEWS_FILES = .gds .lef _ss.lib _tt.lib _ff.lib .v _physical.v .spef _func.sdc _shift.sdc
+VIEWS_FILES = .gds .lef _ss.lib _tt.lib _ff.lib .v _physical.v .spef _func.sdc _shift.sdc _capture.sdc
 
 # one openroad session for the layout views and one for each mode and corner
 define write_views
 	rm -rf $(VIEWS_DIR)/$(1) && mkdir -p $(VIEWS_DIR)/$(1)/logs
 	cp $(2)/6_final.gds $(VIEWS_DIR)/$(1)/$(1).gds
-	for step in layout func shift ss tt ff; do \
+	for step in layout func shift capture ss tt ff; do \
 	  echo "views: $(1) $$step"; \
 	  VIEWS_LEVEL=$(1) VIEWS_STEP=$$step VIEWS_RESULTS=$(2) VIEWS_DIR=$(VIEWS_DIR) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -threads $(VIEWS_THREADS) scripts/views.tcl > $(VIEWS_DIR)/$(1)/logs/$$step.log 2>&1 || \
@@ -130,7 +130,7 @@ define write_views
 	for suffix in $(VIEWS_FILES); do \
 	  test -s $(VIEWS_DIR)/$(1)/$(1)$$suffix || { echo "views: $(1)$$suffix missing or empty"; exit 1; }; \
 	done
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	  grep -q '^set_propagated_clock' $(VIEWS_DIR)/$(1)/$(1)_$$mode.sdc || { echo "views: $(1)_$$mode.sdc has no propagated clocks"; exit 1; }; \
 	done
 	cd $(2) && sha1sum 6_final.odb 6_final.gds > $(VIEWS_DIR)/$(1)/sources.sha1
@@ -179,7 +179,7 @@ TIMING_ARGS =
 flat-timing:
 	scripts/timing_run flat threads=$(TIMING_THREADS) $(TIMING_ARGS)
 
-# worst slack per clock and endpoint class at each level alone, in both modes and three corners
+# worst slack per clock and endpoint class at each level alone, in every mode and three corners
 level-timing:
 	scripts/timing_run level threads=$(TIMING_THREADS) $(TIMING_ARGS)
 

@@ -103,7 +103,7 @@ core_clk        core_clk  north   1.000 ns   clock mux, then a balanced tree alo
 rclk0 to rclk7  rclkk     south   1.066 ns   straight up into lane k at the middle of its south edge,
                                              then the lane's clock mux and tree
 pclk            pclk      east    10 ns      clock mux, then the APB slave and bridge
-scan_clk        scan_clk  north   10 ns      every clock mux, used in shift mode only
+scan_clk        scan_clk  north   10 ns      every clock mux, used in shift and capture
 ==============  ========  ======  =========  ==========================================================
 
 The recovered clocks are 937.5 MHz nominal and are timed at +300 ppm. All
@@ -195,15 +195,16 @@ functional ports             shift              one shift period      ``set_max_
 ===========================  ======  =========  ====================  ===================================================
 
 Every exception carries its reason in the source constraints
-(``constraints/rxmd_top_func.sdc`` and ``constraints/rxmd_top_shift.sdc``).
+(``constraints/rxmd_top_func.sdc``, ``constraints/rxmd_top_shift.sdc`` and
+``constraints/rxmd_top_capture.sdc``).
 The written SDC views contain the same constraints as the tool holds them, with
 the reference pins resolved, but without the comments. Times are in ps and
 capacitances in fF, the units of the kit's Liberty files, and the written SDC
 sets no units of its own.
 
 The clock muxes are held by ``set_case_analysis`` on ``test_mode`` and
-``scan_en`` (0 in func, 1 in shift), and the recovered clocks are held at 0 in
-shift. The APB bridge crossings between pclk and core_clk are bounded to one
+``scan_en`` (0 and 0 in func, 1 and 1 in shift, 1 and 0 in capture), and the
+recovered clocks are held at 0 in shift and capture. The APB bridge crossings between pclk and core_clk are bounded to one
 core cycle and cut for hold, with their reason in the source constraints.
 
 In ``make-signoff-5`` sign-off passed every budget above, with a worst setup
@@ -321,20 +322,21 @@ Views
 kept in the repository. Each file below exists for both levels, named after the
 level and followed by the suffix.
 
-===============  =============================================  =================  =====
-suffix           view                                           corner             mode
-===============  =============================================  =================  =====
-``.gds``         layout, the final GDS of the level             all                all
-``.lef``         abstract, pins and obstructions                all                all
-``_ss.lib``      timing model                                   SS, 0.63 V, 100 C  func
-``_tt.lib``      timing model                                   TT, 0.7 V, 25 C    func
-``_ff.lib``      timing model                                   FF, 0.77 V, 0 C    func
-``.v``           netlist without physical-only cells            all                all
-``_physical.v``  netlist with taps, fill, decap and supplies    all                all
-``.spef``        parasitics of the kit's one extraction corner  all                all
-``_func.sdc``    constraints after the clock tree               SS                 func
-``_shift.sdc``   constraints after the clock tree               SS                 shift
-===============  =============================================  =================  =====
+================  =============================================  =================  =====
+suffix            view                                           corner             mode
+================  =============================================  =================  =====
+``.gds``          layout, the final GDS of the level             all                all
+``.lef``          abstract, pins and obstructions                all                all
+``_ss.lib``       timing model                                   SS, 0.63 V, 100 C  func
+``_tt.lib``       timing model                                   TT, 0.7 V, 25 C    func
+``_ff.lib``       timing model                                   FF, 0.77 V, 0 C    func
+``.v``            netlist without physical-only cells            all                all
+``_physical.v``   netlist with taps, fill, decap and supplies    all                all
+``.spef``         parasitics of the kit's one extraction corner  all                all
+``_func.sdc``     constraints after the clock tree               SS                 func
+``_shift.sdc``    constraints after the clock tree               SS                 shift
+``_capture.sdc``  constraints after the clock tree               SS                 capture
+================  =============================================  =================  =====
 
 Each Liberty view is written in an openroad session with its corner alone,
 because with several corners loaded the fast view gets the slow corner's

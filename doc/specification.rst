@@ -627,6 +627,28 @@ The scan flops have only a QN output and the mux inverts, so the data is
 inverted along a chain. The shift test derives each chain's parity from the
 netlist.
 
+Capture. With ``test_mode`` high and ``scan_en`` low, one ``scan_clk``
+pulse at 10 ns loads every flop, reset synchronizer stage, lockup latch and
+memory from its own logic. Every path that crosses between clocks in
+functional mode is then a path of one clock and is timed for setup and hold,
+synchronizer first stages included, because pattern generation expects the
+value that timing gives. The capture constraints are those of shift with
+``scan_en`` low. Only ports carry exceptions: the functional ports are
+bounded to one period, because the tester applies the inputs before the
+pulse and strobes the outputs after it. No endpoint is masked for pattern
+generation.
+
+The top drives each lane's ``scan_clk`` pin from a copy of the lanes'
+``core_clk`` branch without the clock mux's AND gate, so that pin leads the
+lane's ``core_clk`` pin by an amount that changes along the band. In the
+lane's shift and capture constraints the ``scan_clk`` pin therefore carries
+a clock of its own, ``scan_clk_pin``, whose source latency spans -120 to 0 ps
+against the ``core_clk`` pin. That is the window that the routed top of run
+``make-signoff-5`` delivers over all eight lanes at SS, TT and FF (-117.1 to
+-1.6 ps), widened to the next 5 ps. The lane's hold repair works against the
+whole window, and the top's clock report fails when a lane's pins fall
+outside it.
+
 Verification
 ------------
 

@@ -4,8 +4,17 @@ set paths [dict create \
   lane [expr {[info exists ::env(LANE_ODB)] ? $::env(LANE_ODB) : "$results/rxmd_lane/base/3_place.odb"}] \
   top [expr {[info exists ::env(TOP_ODB)] ? $::env(TOP_ODB) : "$results/rxmd_top/base/3_place.odb"}]]
 set configs [dict create lane $root/flow/rxmd_lane/config.mk top $root/flow/rxmd_top/config.mk]
-set limits [dict create lane_utilization {0.57 0.58} top_utilization {0.51 0.52} slvt 0.25 channel 12.0 \
+set limits [dict create lane_utilization {0.57 0.58} top_utilization {0.0 0.52} slvt 0.25 channel 12.0 \
   keepout {40.0 30.0} layer {lane M6 top M7}]
+
+# The released top's column is sized for the release 1.1 ECO, which adds its registers in the same
+# outline, so the released top is held only to 52% and the ECO top (TOP_KIND=eco) to 51% to 52%.
+set top_kind [expr {[info exists ::env(TOP_KIND)] ? $::env(TOP_KIND) : "released"}]
+if {$top_kind eq "eco"} {
+  dict set limits top_utilization {0.51 0.52}
+} elseif {$top_kind ne "released"} {
+  error "TOP_KIND $top_kind, expected released or eco"
+}
 source [file join [file dirname [info script]] check_report.tcl]
 
 proc um {value} {
@@ -403,8 +412,8 @@ proc utilization_verdict {level share window what} {
   lassign $window low high
   set routed [regexp {(5_route|6_final)[^/]*$} [dict get $::paths $level]]
   set ok [expr {$share <= $high && (!$routed || $share >= $low)}]
-  set bounds [expr {$routed ? [format "%.0f%% to %.0f%%" [expr {100 * $low}] [expr {100 * $high}]] : \
-    [format "at most %.0f%% before routing" [expr {100 * $high}]]}]
+  set bounds [expr {$routed && $low > 0 ? [format "%.0f%% to %.0f%%" [expr {100 * $low}] [expr {100 * $high}]] : \
+    [format "at most %.0f%%%s" [expr {100 * $high}] [expr {$routed ? "" : " before routing"}]]}]
   verdict $level utilization $ok [format "%.1f%% of %s (%s)" [expr {100 * $share}] $what $bounds]
 }
 

@@ -12,7 +12,7 @@ set level_sdc [option level_sdc $root/constraints/rxmd_${level}_$mode.sdc]
 proc load_level {} {
   global root level mode corner level_netlist level_spef level_sdc lane_views unannotated_max
   if {$level ni {lane top}} { error "level $level, expected lane or top" }
-  if {$mode ni {func shift}} { error "mode $mode, expected func or shift" }
+  if {$mode ni {func shift capture}} { error "mode $mode, expected func, shift or capture" }
   sta::set_thread_count [option threads 4]
   set_cmd_units -time ps -capacitance fF -distance um
   read_corner_libraries $corner

@@ -95,7 +95,7 @@ proc expected_lanes {} {
 
 proc load_design {} {
   global root mode corner out top_netlist lane_netlist top_spef lane_spef lane_count unannotated_max lanes
-  if {$mode ni {func shift}} { error "mode $mode, expected func or shift" }
+  if {$mode ni {func shift capture}} { error "mode $mode, expected func, shift or capture" }
   sta::set_thread_count [option threads 4]
   set_cmd_units -time ps -capacitance fF -distance um
 

@@ -5,7 +5,7 @@ set results $::env(VIEWS_RESULTS)
 set out $::env(VIEWS_DIR)/$level
 set platform $::env(FLOW_HOME)/platforms/asap7
 if {$level ni {rxmd_lane rxmd_top}} { error "level $level, expected rxmd_lane or rxmd_top" }
-if {$step ni {layout func shift ss tt ff}} { error "step $step, expected layout, func, shift, ss, tt or ff" }
+if {$step ni {layout func shift capture ss tt ff}} { error "step $step, expected layout, func, shift, capture, ss, tt or ff" }
 
 # libraries of one corner
 # The SDC views and the layout session read SS, and each Liberty view reads its own corner alone,
@@ -80,7 +80,7 @@ read_spef $spef
 
 # constraints of one mode as the tool holds them after the tree
 set ::clock_tree_built 1
-if {$step in {func shift}} {
+if {$step in {func shift capture}} {
   read_sdc $root/constraints/${level}_$step.sdc
   set_propagated_clock [all_clocks]
   write_sdc -no_timestamp $out/${level}_$step.sdc

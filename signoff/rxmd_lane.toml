@@ -1,6 +1,10 @@
 include = "signoff/rxmd_lane.limits.toml"
 design = "designs/rxmd_lane.json"
 
+# In the test modes the scan_clk pin carries the core_clk pin's edge, with the window of arrivals that the
+# top delivers as its own clock's source latency.
+related_clocks = [["scan_clk", "scan_clk_pin"]]
+
 [files]
 synth = "build/orfs/results/asap7/rxmd_lane/base/1_2_yosys.v"
 odb = "build/orfs/results/asap7/rxmd_lane/base/6_final.odb"
@@ -13,6 +17,17 @@ sdc = ["constraints/rxmd_lane_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rxmd_lane_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/rxmd_lane_capture.sdc"]
+
+# one scan_clk pulse loads every flop in capture mode, timed as in shift
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -52,7 +67,7 @@ output_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 

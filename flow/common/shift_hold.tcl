@@ -8,7 +8,8 @@ load_design $::env(SHIFT_STAGE_DB) $::env(SHIFT_SDC_NAME)
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so with scan_en set every gated
-# register would go untimed. scan_en is left free, and both SI and D paths are repaired.
+# register would go untimed. scan_en is left free, and both SI and D paths are repaired, which covers
+# capture mode (scan_en low) as well.
 unset_case_analysis [get_ports scan_en]
 
 # parasitics of the stage

@@ -39,10 +39,12 @@ set band 12000
 set keepout_width 40000
 set keepout_height 30000
 set halo 2160
-# The column is sized from the cells that stood in it in the routed top of run closure-1, so that
-# they fill it to the middle of the 51% to 52% window. The keep-out sets the floor.
-set column_cells 1982.0
-set target_utilization 0.515
+# The column is sized for the release 1.1 ECO, which adds its registers in this outline: the 1,994 um2 of
+# cells in the column of the routed top of run make-signoff-5 plus the 51.0 um2 that the ECO's patch adds in
+# synthesis, at 52% and rounded up to the grid. The ECO top then lands inside the 51% to 52% window and
+# the released top below 52%. The keep-out sets the floor.
+set column_cells [expr {1994.0 + 51.0}]
+set target_utilization 0.52
 set column_min $keepout_width
 set column_max 45000
 set hold_buffers_per_pin 5
