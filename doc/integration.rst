@@ -109,18 +109,41 @@ scan_clk        scan_clk  north   10 ns      every clock mux, used in shift mode
 The recovered clocks are 937.5 MHz nominal and are timed at +300 ppm. All
 clocks are asynchronous to one another.
 
-=====================================  ==================  =========  =====================
-figure, flat timing at SS              measured            limit      run
-=====================================  ==================  =========  =====================
-core_clk, top pin to any register      416.2 to 528.5 ps   595 ps     ``make-signoff-5``
-core_clk skew across partitions        52.2 ps             100 ps     ``make-signoff-5``
-rclk, lane pin to any register         207.0 to 271.3 ps   350 ps     ``make-signoff-5``
-rclk, top pin to any register          236.0 to 303.8 ps              ``make-signoff-5``
-rclk skew in each lane                 28.1 ps             80 ps      ``make-signoff-5``
-=====================================  ==================  =========  =====================
+=====================================  ==================  ==================  ==================  ======
+figure, flat timing, func mode         SS                  TT                  FF                  limit
+=====================================  ==================  ==================  ==================  ======
+core_clk, top pin to any register      416.2 to 528.5 ps   298.1 to 384.5 ps   231.4 to 304.1 ps   595 ps
+core_clk skew across partitions        52.2 ps             43.7 ps             40.2 ps             100 ps
+rclk, lane pin to any register         207.0 to 271.3 ps   151.2 to 196.3 ps   120.0 to 155.0 ps   350 ps
+rclk, top pin to any register          236.0 to 303.8 ps   170.8 to 218.3 ps   134.4 to 171.2 ps
+rclk skew in each lane                 28.1 ps             19.5 ps             15.7 ps             80 ps
+=====================================  ==================  ==================  ==================  ======
 
-These figures are from ``make clock-report`` (runs/clock_report.txt, which
-gives them lane by lane). Insertion at TT and FF was not reported.
+These figures are from ``make clock-report`` on run ``make-signoff-5``
+(runs/clock_report.txt, which gives them lane by lane). The limits hold at
+every corner, because the link layer balances against core_clk at each of
+them.
+
+In test mode the top drives each lane's ``scan_clk`` pin from a copy of the
+lanes' core_clk branch that has no clock mux, so it leads the lane's
+``core_clk`` pin, which carries scan_clk through the top's mux. The report
+gives the difference of the two arrivals (``scan_clk`` pin less ``core_clk``
+pin) for every lane, from the early and from the late arrivals:
+
+======  ==================  ==================
+corner  lanes 0 to 3        lanes 4 to 7
+======  ==================  ==================
+SS      -79.0 to -63.0 ps   -75.0 to -59.0 ps
+TT      -53.8 to -40.9 ps   -50.5 to -37.0 ps
+FF      -39.4 to -28.5 ps   -36.5 to -24.8 ps
+======  ==================  ==================
+
+A lane timed alone in shift or capture must therefore give its ``scan_clk``
+port a source latency that covers -79.0 to -24.8 ps against ``core_clk``.
+The report prints this window as ``set_clock_latency -source`` lines and
+fails when the window falls outside the one that
+``constraints/rxmd_lane_capture.sdc`` states. That file does not yet exist,
+so the comparison was not made on ``make-signoff-5``.
 
 The link layer's registers must be balanced to the core_clk insertion inside
 the block, because the stream budgets count from the mean arrival of core_clk
@@ -373,8 +396,8 @@ with a 10% derate, so every figure that rests on it is an estimate:
 Open items
 ----------
 
-* Not measured: clock insertion at TT and FF, current density in the mesh, and
-  the drop with the chip's own bump plan. Capture-cycle timing in test mode
+* Not measured: current density in the mesh, and the drop with the chip's own
+  bump plan. Capture-cycle timing in test mode
   is not constrained (see `Scan`_).
 * Figures that rest on the memories' typical-only models are estimates (see
   `Estimates`_).

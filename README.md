@@ -130,7 +130,7 @@ own checks cover what it does not check:
 | `scripts/scan_shift.sh` | `make scan-shift-lane`, `make scan-shift-top` | a wrong bit shifted through any chain of a final netlist |
 | `scripts/flat_timing.tcl` | `make flat-timing` | negative setup or hold slack per clock and endpoint class in flat timing of both netlists, each lane with its own SPEF, both modes, SS, TT and FF |
 | `scripts/level_timing.tcl` | `make level-timing` | negative setup or hold slack per clock and endpoint class at each level alone (final netlist, its SPEF and constraints, the lane's view of the same corner at the top), both modes, SS, TT and FF |
-| `scripts/clock_report.tcl` | `make clock-report` | rclk insertion and skew from each lane's pin, core_clk latency to each lane's pin and registers, skew across partitions, a missing lane |
+| `scripts/clock_report.tcl` | `make clock-report` | rclk insertion and skew from each lane's pin, core_clk latency to each lane's pin and registers, skew across partitions, each at SS, TT and FF; the scan_clk window at the lanes' clock pins outside the one that the lane's capture constraints state; a missing lane or corner |
 | `scripts/gray_report.tcl` | `make gray-report` | launch-to-synchronizer delay of every Gray bit and spread of every bus per lane (the hand-off report), a missing lane, bus or bit |
 | `scripts/fe_pin_order.tcl` | `make fe-pin-order` | a front-end pin of the routed top or lane whose place differs from the committed order (`scripts/fe_pin_order.txt`, written by `make fe-pin-order-write`) |
 | `tests/xprop.sh` | `make xprop` | an unknown control output after reset in a four-state simulation |
@@ -146,9 +146,12 @@ every other endpoint (flops, memories, clock gates and ports) the class
 would otherwise hide the worst flop path of its clock. The paths into the
 latches stay timed, and a negative slack fails the check in either class.
 
-The clock and Gray-bus reports read the final databases in the func mode at SS
-and write `build/timing/clock/clock.txt` and `build/timing/gray/gray.txt`,
-whose first line names the run given as `TIMING_ARGS=run=NAME`. `TIMING_ARGS`
+The clock report reads the final databases in the func mode at SS, TT and FF,
+and in the shift mode for the arrivals of scan_clk at each lane's `core_clk`
+and `scan_clk` pins, one session each, and joins them in
+`build/timing/clock/clock.txt`. The Gray-bus report reads them in the func
+mode at SS and writes `build/timing/gray/gray.txt`. The first line of each
+names the run given as `TIMING_ARGS=run=NAME`. `TIMING_ARGS`
 passes any setting of `scripts/timing_run` (for example `results=` for another
 ORFS results folder, `lane_views=`, `out=`), and `TIMING_THREADS` sets the
 thread count.
