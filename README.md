@@ -17,7 +17,8 @@ lane. Registers are on APB.
 
 The routed top: eight lanes (as abstracts) along the south edge, the centre
 column with the memories in one stack above the PLL keep-out, and the band along the north
-edge. runs/ holds the routed lane and the clock views of both levels.
+edge. runs/ holds the routed lane, and the clock trees and placement density
+of both levels.
 
 **Status: release 1.0, tagged `v1.0`.** Both levels are signed off.
 
@@ -116,6 +117,16 @@ and without physical-only cells, SPEF and the written SDC of both modes.
 `VIEWS_LANE_RESULTS` and `VIEWS_TOP_RESULTS` point it at the results folders
 of another build. The integration notes list the views and everything else that
 chip integration needs.
+
+    make pictures
+
+writes the routing, clock-tree and placement-density pictures of both final
+databases into `build/pictures/`. The lane's rclk tree is drawn in red from
+its south pin, its core_clk tree in cyan from its north pin, and the cells on
+its signal ports in yellow. At the top, core_clk is cyan, pclk magenta and the
+rclk nets red. `PICTURE_LANE_RESULTS` and `PICTURE_TOP_RESULTS` point it at
+another build, and `PICTURE_RUN` names the run in each picture's comment. The
+pictures in runs/ are those of run `make-signoff-5`.
 
 The project needs the tools of this machine: OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
