@@ -7,7 +7,10 @@ plan and this specification carry, and the test or run that covers it. Rows
 R2-1 to R2-5 come from a second reading of the plan and the requirements, and
 rows DR-11 to DR-13 from the review of the closure changes (a single memory
 stack in a narrower column, the acknowledged drain and the scannable reset
-synchronizers).
+synchronizers). Rows DR-14 to DR-17 come from the review of the post-release
+plan: the scan capture mode of release 1.0.1 and the elastic-buffer peak
+registers that release 1.1 adds to the routed top as an ECO. Their runs have
+not been made, so each of these rows is open.
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +202,70 @@ synchronizers).
        pass: each lane's synchronizer (12 stages) is passed in order on
        chain 2k, the core's and pclk's (2 stages each) on chains 10 and 15,
        and every chain shifts.
+   * - DR-14
+     - In capture a lane timed alone sees one clock edge at both its
+       ``core_clk`` and ``scan_clk`` pins. In the top the ``scan_clk`` pins
+       are driven from a copy of the lanes' core_clk branch without the
+       clock mux, so they arrive early, and by a different amount in each
+       lane. A lane that meets hold alone can then miss it from its rclk
+       registers into its core_clk registers, where no repair at the top
+       can reach.
+     - moderate
+     - The lane's shift and capture constraints give its ``scan_clk`` port
+       the window of arrivals that the top delivers, as a minimum and
+       maximum source latency against ``core_clk``. Capture is timed flat
+       with all eight lanes.
+     - ``make flat-timing`` in capture at SS, TT and FF, in every lane, with
+       flop and latch endpoints apart, and ``make clock-report``, which fails
+       when the top's window falls outside the one in the lane's capture
+       constraints. Run ``make-signoff-5`` measured the window at -79.0 to
+       -24.8 ps (``scan_clk`` pin less ``core_clk`` pin, every corner).
+       Open: the capture runs of release 1.0.1.
+   * - DR-15
+     - The released column holds 1,994 of 3,894 um2 of cells (51.2%). The
+       ECO adds 40 scan flops and about 200 to 260 other cells (45 to 55
+       um2) inside a frozen outline, which brings the column to about
+       52.5%, above the specification's 52%.
+     - serious
+     - The column of release 1.0.1 is sized from its own cells and those of
+       the ECO, rounded up to the grid. The released top is held to at most
+       52% and the ECO top to 51% to 52%.
+     - ``scripts/check_floorplan.tcl`` on the routed top of release 1.0.1
+       and on the ECO top. Open: the runs of release 1.1.
+   * - DR-16
+     - With ``scan_en`` low, the capture pulse loads the first stage of
+       every synchronizer from the crossing source. From the Gray read
+       pointer register into its first stage in a lane, the rclk side
+       clocks about 80 ps later at FF, so the stage can take the new pointer
+       where pattern generation expects the old one, and a good die fails
+       the test. An exception on the path would only hide the race.
+     - serious
+     - No path between registers is excepted in capture. Every first stage
+       is timed and its hold repaired in the flow. An endpoint that cannot
+       be timed is listed in the integration notes as masked for pattern
+       generation.
+     - Capture sign-off at FF with no exception between registers. The
+       capture constraints' exceptions touch ports only and are listed in
+       the run record. Open: the capture runs of release 1.0.1.
+   * - DR-17
+     - Copying the fan-in cones of the changed read-data bits brings the
+       read mux slices in again (about 350 cells, 27 sources on bit 0), and
+       removing the released slices deletes released cells. The ECO then
+       exceeds its cell budget and fails the frozen placement check.
+     - moderate
+     - The released read mux is kept. One gate is placed ahead of the D pin
+       of each of the 20 affected read-data registers, and one ahead of the
+       error flag, to select the peak bits at the two new addresses. An
+       equivalence check against the patched RTL, synthesized with the
+       reference settings, proves the patch.
+     - The ECO's ``[frozen]`` check (no released cell moved or removed), its
+       goal of at most 400 added cells, and sign-off's ``equiv``. Open: the
+       runs of release 1.1.
+
+Two risks of the post-release plan need a run before they can be judged. The
+40 new flops hang on a new leaf of the frozen core_clk tree and can move the
+clock slew or the +6.6 ps of hold at FF, so the clock report and hold figures
+of the ECO top must be compared with those of the released top. In capture
+the pclk registers clock several hundred ps ahead of the core_clk registers
+on scan_clk at SS, so the APB request, address and data paths into the core
+side need hold repair, which the capture run must show.
