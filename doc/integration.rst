@@ -397,8 +397,11 @@ Open items
 ----------
 
 * Not measured: current density in the mesh, and the drop with the chip's own
-  bump plan. Capture-cycle timing in test mode
-  is not constrained (see `Scan`_).
+  bump plan. Capture-cycle timing in test mode is not constrained (see
+  `Scan`_).
+* The scan_clk window at the lanes' clock pins is measured but not yet
+  compared with lane capture constraints, which do not exist at this
+  revision (see `Clocks`_).
 * Figures that rest on the memories' typical-only models are estimates (see
   `Estimates`_).
 * Mutants 2 and 28 of the top survive the sign-off's mutant check, and their
