@@ -129,8 +129,9 @@ proc scan_part {file} {
     }
     lassign [pin_arrival $lane core_clk] core_min core_max
     lassign [pin_arrival $lane scan_clk] scan_min scan_max
-    set early [expr {$scan_min - $core_min}]
-    set late [expr {$scan_max - $core_max}]
+    # hold from one tree into the other pairs an early launch with a late capture
+    set early [expr {$scan_min - $core_max}]
+    set late [expr {$scan_max - $core_min}]
     lappend differences $early $late
     set line [format $scan_format $name $lane {*}[lmap value [list $core_min $core_max $scan_min $scan_max $early $late] { format %.1f $value }]]
     puts $file $line
@@ -144,7 +145,7 @@ proc scan_part {file} {
 
 # The lane constraints are evaluated without a design, with every object reduced to its names. Each
 # set_clock_latency -source on a lane clock port sets that port's window, and an unset port stays at zero.
-# A latency on the clock itself moves both ports alike and states no window.
+# A latency on a clock of one port states that port's window, and on a clock of both ports none.
 proc stated_window {file} {
   set reader [interp create]
   $reader eval {
@@ -160,6 +161,22 @@ proc stated_window {file} {
       proc get_$kind {args} { concat {*}[lsearch -all -inline -not -glob $args -*] }
     }
     proc get_clocks {args} { lmap name [concat {*}[lsearch -all -inline -not -glob $args -*]] { list clock $name } }
+    set clocks {}
+    proc create_clock {args} {
+      set name ""
+      set ports {}
+      for {set i 0} {$i < [llength $args]} {incr i} {
+        set word [lindex $args $i]
+        switch -- $word {
+          -name { set name [lindex $args [incr i]] }
+          -period - -waveform { incr i }
+          -add {}
+          default { lappend ports {*}$word }
+        }
+      }
+      if {$name eq ""} { set name [lindex $ports 0] }
+      dict set ::clocks $name $ports
+    }
     proc set_clock_latency {args} {
       if {"-source" ni $args} return
       set low ""
@@ -195,10 +212,17 @@ proc stated_window {file} {
   close $channel
   $reader eval $text
   set latencies [$reader eval { set latencies }]
+  set clocks [$reader eval { set clocks }]
   interp delete $reader
   set window [dict create scan_clk {0 0} core_clk {0 0}]
   set found 0
   foreach {object low high} $latencies {
+    # a clock of one port states that port's window
+    if {[lindex $object 0] eq "clock" && [llength $object] == 2} {
+      set ports [expr {[dict exists $clocks [lindex $object 1]] ? [dict get $clocks [lindex $object 1]] : {}}]
+      if {[llength $ports] != 1} continue
+      set object [lindex $ports 0]
+    }
     if {![dict exists $window $object]} continue
     if {$low eq "" && $high eq ""} { error "$file: set_clock_latency -source on $object gives no value" }
     lassign [dict get $window $object] old_low old_high

@@ -1,0 +1,68 @@
+Capture mode
+============
+
+Capture mode (``test_mode`` high, ``scan_en`` low, one ``scan_clk`` pulse at
+10 ns) was added to sign-off, to ``make level-timing`` and ``make
+flat-timing``, and to the views. Its constraints are those of shift with
+``scan_en`` low, and their only exceptions are on ports.
+
+Run ``capture-trial-1`` timed the final databases of ``make-signoff-5``
+(release 1.0) with the capture constraints of commit ``df46ba8``: the own
+timing scripts at SS, TT and FF, and sign-off's timing and crossing checks
+(``signoff run --only timing,crossings``) at both levels.
+
+Before
+------
+
+The top and the flat design met hold in capture, because the flow's hold
+repair already ran with ``scan_en`` free on both levels. The lane alone did
+not, once its ``scan_clk`` pin was given the window of arrivals that the
+top delivers:
+
+.. code-block:: text
+
+   fail hold/capture/FF: -0.059689 ns (at least 0), u_eb/wr_held$_SDFF_PN0_/QN to
+        u_eb/u_wr_held_sync/stage1$_DFF_P_/D; 9 of 6933 endpoints miss, by 0.4501 ns in all
+
+The nine endpoints are the first stages of the synchronizers from the rclk
+side into core_clk: ``u_wr_held_sync``, ``u_overrun_sync``,
+``u_frozen_sync`` and the five bits of ``u_wr_gray_sync``. In the routed top
+the lane's ``scan_clk`` pin leads its ``core_clk`` pin by 1.6 to 117.1 ps
+over all lanes and corners (early and late arrivals with 5% derates), while
+the lane had been repaired with both pins on one edge. A source latency of
+-120 ps on the early side moves the launching rclk registers that much ahead
+of the capturing core_clk registers.
+
+The first constraints gave both pins one clock, with the window as the
+``scan_clk`` pin's source latency. The port budgets then counted from a
+register on the rclk tree, which the window moved as well, so that the
+``scan_in``, ``eb_pop``, ``sym_rot`` and ``coef_wdata`` inputs into
+core_clk registers missed hold by up to 59 ps in the analysis alone. The
+``scan_clk`` pin was therefore made a clock of its own, ``scan_clk_pin``,
+declared related to ``scan_clk`` in the lane's sign-off configuration, and
+every port but ``fe_sample`` counts from the ``core_clk`` pin's registers.
+
+Fix
+---
+
+The window is in the lane's shift constraints as well, which the lane's
+hold repair after the clock tree and after global routing reads with
+``scan_en`` free. That repair therefore covers capture at every place in the
+band, and ``make signoff`` rebuilds it.
+
+At the top, sign-off's crossing check found 337 paths from functional inputs
+(APB and ``ll_ready``), which capture bounds without a clock, into scan_clk
+registers. They are listed as static in capture mode, because the tester sets
+them before the pulse.
+
+Worst slack of ``capture-trial-1`` (ps, flops; lockup latches apart):
+
+=====================  ========  ========  ========  ========
+level                  setup SS  hold SS   hold TT   hold FF
+=====================  ========  ========  ========  ========
+lane alone, scan_clk   +4,260.9  -3.8      -39.5     -59.7
+lane alone,            +1,983.3  +33.5     +18.8     +7.2
+scan_clk_pin
+top alone              +4,215.7  +41.8     +22.7     +6.6
+flat                   +4,215.7  +33.5     +18.8     +6.6
+=====================  ========  ========  ========  ========
