@@ -50,6 +50,30 @@ for { set round 0 } { $round < 4 } { incr round } {
   }
 }
 
+# The lane's synchronizer inputs from its rclk tree into its core_clk tree, timed from the window of the
+# scan_clk pin, lost up to 19 ps of hold between the estimate at global routing and the extracted route
+# in run make-signoff-7. They are padded to 35 ps here, a buffer at a time.
+set crossing_margin 35
+if {[llength [get_clocks -quiet scan_clk_pin]]} {
+  for { set round 0 } { $round < 8 } { incr round } {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -from [get_clocks scan_clk_pin] -to [get_clocks scan_clk] \
+                    -slack_max $crossing_margin -group_path_count 200 -endpoint_path_count 1] {
+      lappend pins [get_property $path endpoint]
+    }
+    if { [llength $pins] == 0 } {
+      break
+    }
+    puts "shift hold: a buffer at each of [llength $pins] synchronizer inputs under $crossing_margin ps"
+    set index 0
+    foreach pin $pins {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -buffer_name crossing_hold_${round}_$index -net_name crossing_hold_${round}_${index}_net
+      incr index
+    }
+  }
+}
+
 detailed_placement
 check_placement -verbose
 
