@@ -833,6 +833,34 @@ repeats the checks. Lane run ``dr7`` holds back a lane six words as an
 early lane is held, at -300 and +300 ppm, and asserts every word once and
 in order, no overrun, and a peak ``eb_level`` of at most 13 and at least 6.
 
+Top run ``relock`` (``+run=relock +seed=N``, not one of the twelve runs of
+the sign-off list) corrupts symbol 1 of every marker of each lane in turn
+for 800 ns while the other lanes stay locked, and then restores it. While
+the lane is unlocked, ``STATUS`` must show the other seven lanes locked and
+no alignment, and no word may leave. After the lane relocks, the stream must
+align again and ``OVERRUN`` must read 0. The run misses, and is listed in
+``signoff/pending``:
+
+=====================  ==========================================================
+seeds                  outcome
+=====================  ==========================================================
+4 to 24                12 of 21 seeds miss. Lane 0 overruns after lane 1, 3 or 5
+                       relocks (``OVERRUN`` reads 01, once 11). Seed 10 misses on
+                       lane 1.
+1, 2, 3 and 12         pass
+=====================  ==========================================================
+
+The overrun is a release 1.0 limit of the deskew. When the relocked lane is
+one that runs ahead, deskew can start after the early lanes have passed a
+marker and just as lane 0, the latest, returns it. Lane 0 is then held
+alone until the hold runs out, and the seven words that it falls behind
+are read back at only the difference of the two clock rates. At the next
+marker lane 0 is more than seven words behind the others, so every hold
+runs out and lane 0 gains seven more words each time, until it overruns
+and the drain restarts the alignment. The alignment then returns, and no
+bad word leaves. The cause was read in the RTL and in the levels of a
+debug copy of the bench, which reaches inside the design.
+
 Adaptation groups
 ~~~~~~~~~~~~~~~~~
 
@@ -870,7 +898,8 @@ mutants drawn over all modules of the top and two among the 20 in control
 logic. Each is answered by a test, by a proof, or is listed as open. In
 run ``make-signoff-5`` the survivors are mutants 2, 19, 22 and 28 of the 30
 (26 caught), and none of the 20 in control logic (sign-off counts one of
-those as proved equivalent).
+those as proved equivalent). Run ``top-mutants-2`` repeats the check with
+the level probe and the ``test_mode`` assertion below.
 
 .. list-table::
    :header-rows: 1
@@ -892,18 +921,19 @@ those as proved equivalent).
      - The clock gate of lane 5's adaptation is forced open in functional
        mode.
      - Proved equivalent within ``rxmd_adapt`` under a reset condition by
-       ``tests/adapt_gate_open/run.sh``. Open at the top, because the
-       condition is not proved there.
+       ``tests/adapt_gate_open/run.sh``. At the top the bench asserts the
+       part of the condition that it drives (``test_mode``), and the
+       sequencer's part is not proved, so the mutant stays open there.
    * - 28
      - ``adapting_before`` takes the inverse of ``adapting`` in lane 0.
-     - Open. Stage 12 keeps the coefficients from before the last update
-       for one more recovered-clock cycle after adaptation stops (read in
-       the RTL, and found by a bounded check of ``rxmd_adapt``).
+     - Top run ``invalid`` fails in the level probe: the flag of lane 0
+       moves after the frozen levels have settled.
    * - 2
      - Lane 4's lock is ignored in the aligner's move from acquire to
        deskew.
-     - Open. The deskew can start one core cycle early when lane 4 is the
-       last lane to lock (read in the RTL, not proved).
+     - Open. Deskew can start in the cycle in which lane 4's lock is
+       registered, one cycle early, which the alignment rules allow and no
+       port shows.
 
 The receive-buffer proof compares ``rxmd_rbuf`` with a copy whose
 ``u_rbuf_lo`` is written on the falling edge. Both start with every register
@@ -935,11 +965,70 @@ of mutant 28 with the same script and fails, and a bounded check of that
 change finds stage 12 of the two copies different nine steps from the
 start.
 
-Mutants 28 and 2 shift an event by one cycle. A freeze reaches the
-recovered clock through a synchronizer, and a lock depends on the phase of
-the lane's recovered clock, so the bench cannot place either event to the
-cycle. Every run of the top bench passes with each of them made by hand in a
-copy of the RTL, as it does with mutants 19 and 22.
+The bench may not reach inside the design, so each answer below rests on
+what the ports show.
+
+Level probe. Mutant 28 keeps stage 12 on the set from before the last
+update for one more recovered-clock cycle after adaptation stops. The freeze
+crosses a synchronizer, so the bench cannot place that cycle, and the probe
+makes every cycle show instead. Top run ``invalid`` ends with three freezes
+of every lane on a channel built for it. Each lane is retrained with the
+default set and ``adapt_cfg`` 0x47 (levels alone, step 7) and adapts for
+150 words, and then all eight are frozen. The samples of each
+recovered-clock word (edge ``e`` of the lane's clock) have the mode
+amplitudes below, with the signs of the clean case's symbols and a common
+mode of at most 3 that makes every wire a whole number.
+
+=============  =================  =================  ===========
+word           mode 0             mode 1             mode 2
+=============  =================  =================  ===========
+``e`` even     70, 70, 70, 33     70, 48, 48, 33     80, 80, 48, 49
+``e`` odd      70, 48, 48, 33     70, 70, 70, 33     80, 80, 48, 49
+=============  =================  =================  ===========
+
+For any level between 48 and 70 a word votes one step (4) up for the mode
+with three samples above it and one step down for the other, and mode 2
+votes zero. The levels of modes 0 and 1 therefore alternate word by word
+between two values, 60 and 64 or 64 and 68 from the start at 64, in
+opposite phase, whatever the loop delay. Sample 3 carries 33 on both modes.
+It lies in the dead zone only with a level of 68, and it is the only sample
+that can be flagged, so the flag of every lane word (which covers sample 3
+of exactly one recovered-clock word at any rotation) shows which level
+decided it. On every lane the bench asserts that the flags alternate word
+by word while the levels adapt, that they stop alternating after the freeze,
+and that once two of them are equal they do not change again. In the design
+the first repeat is the last value. With mutant 28 the stale cycle repeats
+the value before it, and the flag changes once more. Made by hand in lane 0,
+it fails run ``invalid`` at the first freeze (``lane 0: probe flag moved to 0
+after the frozen levels had settled (word 134 of the phase)``), and every
+other run passes.
+
+Reset condition of mutant 22. The adaptation proof holds at the top when
+every reset of a lane's recovered-clock domain lasts two edges at least
+with the shadow unchanged over its last two. In functional mode the release
+order gives this, and neither the reset nor the shadow reaches a port. The
+condition fails when ``test_mode`` rises during a load. The bench therefore
+asserts in every run that ``test_mode`` rises only after a bring-up has
+ended: ``RETRAIN`` must have read 0 and then ``STATUS`` every lane up and the
+store ready, both after the last edge of ``rst_n`` and the last write of a
+``RETRAIN`` bit. A copy of run ``retrain`` that raises ``test_mode`` right
+after the retrain request of lane 0 fails this assertion. The sequencer's
+part (the request released only after the load, then 12 edges) is still
+read in the RTL and not proved.
+
+Mutant 2. The aligner enters deskew while lane 4 is not locked, and returns
+to acquire in the next cycle. No lane is stopped in the cycle of entry, so
+the two states read the lanes alike. When lane 4 locks last, deskew can
+therefore start in the cycle in which its lock is registered, one cycle
+early. Every lane is locked in that cycle, as the alignment rules require,
+and a marker requested then belongs to a marker that lane 4 has already
+passed, so the alignment forms on the same marker as in the design. At most
+the time of the first aligned word moves by a few cycles, which the
+specification leaves open. The rule is asserted as the ports show it: no
+alignment forms and no word leaves while one lane cannot lock, on lane 4 in
+run ``marker_stop`` and on every lane in run ``relock``. Every run of the
+sign-off list and run ``relock`` with seed 12 pass with mutant 2 made by
+hand.
 
 In run ``top-mutants-1`` on this revision (``signoff run`` with the bench,
 coverage and mutant checks) the mutant check catches 26 of the 30 mutants

@@ -195,6 +195,41 @@ module rxmd_top_tb;
     return packed_levels;
   endfunction
 
+  // Level probe. Every recovered-clock word votes one step up for the level
+  // of one mode and one step down for the other, in turn (mode 0 up on even
+  // words), and mode 2 votes zero. The levels then alternate between two
+  // values whatever their phase, and sample 3 of every word sits at 33 on
+  // modes 0 and 1, which the dead zone flags only while the level is 68.
+  // Amplitudes on one sample have one parity, so that the wires are whole.
+  bit level_probe = 1'b0;
+
+  function automatic logic [27:0] probe_levels(input logic [2:0] symbol, input longint edge_number, input int position);
+    int hadamard [4][4] = '{'{1, 1, 1, 1}, '{1, -1, 1, -1}, '{1, 1, -1, -1}, '{1, -1, -1, 1}};
+    int amplitude [3];
+    int mode_value [3];
+    int common;
+    int level;
+    bit even;
+    logic [27:0] packed_levels;
+    even = (edge_number % 2 == 0);
+    amplitude[0] = position == 3 ? 33 : (even || position == 0) ? 70 : 48;
+    amplitude[1] = position == 3 ? 33 : (!even || position == 0) ? 70 : 48;
+    amplitude[2] = position == 3 ? 49 : position == 2 ? 48 : 80;
+    for (int mode = 0; mode < 3; mode++)
+      mode_value[mode] = symbol[mode] ? amplitude[mode] : -amplitude[mode];
+    common = 0;
+    for (int candidate = 3; candidate >= -3; candidate--)
+      if ((((candidate + mode_value[0] + mode_value[1] + mode_value[2]) % 4) + 4) % 4 == 0)
+        common = candidate;
+    for (int wire_index = 0; wire_index < 4; wire_index++) begin
+      level = common;
+      for (int mode = 0; mode < 3; mode++)
+        level += mode_value[mode] * hadamard[mode + 1][wire_index];
+      packed_levels[7*wire_index +: 7] = 7'(level / 4);
+    end
+    return packed_levels;
+  endfunction
+
   function automatic logic [111:0] lane_samples(input int lane, input longint edge_number);
     logic [111:0] word;
     longint symbol;
@@ -206,6 +241,8 @@ module rxmd_top_tb;
         word[28*position +: 28] = clean_levels(entry[34:32] ^ 3'b001);
         corrupt_time = $realtime;
       end
+      else if (level_probe)
+        word[28*position +: 28] = probe_levels(entry[34:32], edge_number, position);
       else
         word[28*position +: 28] = entry[27:0];
     end
@@ -314,6 +351,39 @@ module rxmd_top_tb;
   int reset_low_cycles = 0;
   bit core_reset_seen = 1'b0;
 
+  // probe monitor, per lane: while the level adapts the flags alternate word
+  // by word, and once they repeat after a freeze they must not change again,
+  // because one cycle after adaptation stops the set in use is the live set
+  localparam int PROBE_OFF = 0;
+  localparam int PROBE_ADAPTING = 1;
+  localparam int PROBE_STOPPED = 2;
+
+  int probe_state [LANES];
+  bit probe_last [LANES];
+  bit probe_seen [LANES];
+  bit probe_settled [LANES];
+  int probe_words [LANES];
+
+  task automatic probe_word(input logic [7:0] flags);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (probe_state[lane] == PROBE_OFF)
+        continue;
+      if (probe_seen[lane] && probe_state[lane] == PROBE_ADAPTING && flags[lane] == probe_last[lane])
+        fail($sformatf("lane %0d: probe flag %0b twice in a row while the level adapts (word %0d of the phase)", lane,
+                       flags[lane], probe_words[lane]));
+      if (probe_state[lane] == PROBE_STOPPED) begin
+        if (probe_settled[lane] && flags[lane] != probe_last[lane])
+          fail($sformatf("lane %0d: probe flag moved to %0b after the frozen levels had settled (word %0d of the phase)",
+                         lane, flags[lane], probe_words[lane]));
+        if (probe_seen[lane] && flags[lane] == probe_last[lane])
+          probe_settled[lane] = 1'b1;
+      end
+      probe_last[lane] = flags[lane];
+      probe_seen[lane] = 1'b1;
+      probe_words[lane]++;
+    end
+  endtask
+
   function automatic bit word_matches(input int word, input logic [95:0] data, input logic [7:0] flags);
     logic [12:0] expected;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -348,6 +418,9 @@ module rxmd_top_tb;
   task automatic accept_word(input logic [95:0] data, input logic [7:0] flags);
     int found;
     stream_accepted++;
+    probe_word(flags);
+    if (level_probe)
+      flags = 8'h00;
     if (!stream_checking)
       return;
     if (measuring) begin
@@ -566,6 +639,22 @@ module rxmd_top_tb;
     end
   end
 
+  // A lane's coefficient load must not meet a rise of test_mode, which would
+  // release the recovered-clock reset on scan_clk while the shadow is written.
+  // A bring-up ends once RETRAIN has read 0 and then STATUS every lane up and
+  // the store ready, after the last edge of rst_n and the last retrain request.
+  bit retrain_clear_seen = 1'b0;
+  bit lanes_settled = 1'b0;
+
+  always @(rst_n) begin
+    retrain_clear_seen = 1'b0;
+    lanes_settled = 1'b0;
+  end
+
+  always @(posedge test_mode)
+    if (!lanes_settled)
+      fail("test_mode rose during a bring-up, before STATUS showed every lane up after it");
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
                             output logic [31:0] read_data, output bit error);
     int waited;
@@ -601,6 +690,14 @@ module rxmd_top_tb;
     if (trace)
       $display("%0t apb %s %03h %08h -> %08h error %0b", $realtime, write ? "write" : "read", address, write_data,
                read_data, error);
+    if (write && address == ADDR_RETRAIN && write_data[7:0] != 0) begin
+      retrain_clear_seen = 1'b0;
+      lanes_settled = 1'b0;
+    end
+    if (!write && !error && address == ADDR_RETRAIN && read_data[7:0] == 0)
+      retrain_clear_seen = 1'b1;
+    if (!write && !error && address == ADDR_STATUS && retrain_clear_seen && read_data[7:0] == 8'hFF && read_data[17])
+      lanes_settled = 1'b1;
     @(posedge pclk);
     #1.0;
     apb_psel = 1'b0;
@@ -1201,6 +1298,7 @@ module rxmd_top_tb;
     apb_write(ADDR_RETRAIN, 32'h01);
     wait_register_zero(ADDR_RETRAIN, 32'hFF, 2000.0, "RETRAIN");
     apb_write(ADDR_LANE_CFG, 32'h0000_2100);
+    wait_status(32'h0002_00FF, 32'h0002_00FF, 2000.0);
 
     step("test mode on scan_clk");
     stream_checking = 1'b0;
@@ -1594,6 +1692,42 @@ module rxmd_top_tb;
 
     run_limit();
     run_pinned();
+    level_freezes(3);
+  endtask
+
+  // every lane adapts its levels alone from the default set, with step 7,
+  // and is frozen; a retrain before each freeze restarts the levels at 64
+  task automatic level_freezes(input int count);
+    step("level probe: levels adapt and are frozen");
+    stream_checking = 1'b0;
+    load_case("clean");
+    level_probe = 1'b1;
+    for (int index = 0; index < count; index++) begin
+      restart_lanes_fixed(0, 0, {LANES{8'h47}});
+      wait_realigned(stream_alignments + 1, 3000.0);
+      wait_stream_words(stream_checked + 50, 1000.0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        probe_seen[lane] = 1'b0;
+        probe_words[lane] = 0;
+        probe_state[lane] = PROBE_ADAPTING;
+      end
+      wait_stream_words(stream_checked + 100, 1000.0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        probe_settled[lane] = 1'b0;
+        probe_state[lane] = PROBE_STOPPED;
+        apb_write(ADDR_LANE_CFG + 12'(4 * lane), 32'h0000_00C7);
+      end
+      wait_register_zero(ADDR_FROZEN, 32'hFF, 2000.0, "FROZEN inverted", 1'b1);
+      wait_stream_words(stream_checked + 100, 1000.0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!probe_settled[lane])
+          fail($sformatf("lane %0d: probe flags never settled after the freeze", lane));
+        probe_state[lane] = PROBE_OFF;
+      end
+    end
+    // the probe channel stays on to the end of the run, because words still
+    // in flight carry its flags
+    $display("level probe: %0d freezes on every lane, each settled at once", count);
   endtask
 
   // lane 1 decouples into saturation, lane 6 compares off the 8-level grid
@@ -1912,6 +2046,53 @@ module rxmd_top_tb;
     skew_beyond_hold();
   endtask
 
+  // Every lane in turn loses its markers while the others stay locked, and
+  // gets them back. No word may leave and no alignment may form while it is
+  // unlocked, and the relock must not overrun a lane. The run goes on after
+  // a miss and lists the misses at the end.
+  task automatic run_relock();
+    logic [31:0] data;
+    int accepted;
+    int misses;
+    string missed;
+    start_bench("clean", 0);
+    wait_stream_words(400, 6000.0);
+    // the gap of each relock is not measured, so the words after it are not checked
+    misses = 0;
+    missed = "";
+    for (int lane = 0; lane < LANES; lane++) begin
+      step($sformatf("every marker of lane %0d corrupted", lane));
+      stream_checking = 1'b0;
+      corrupt_lane = lane;
+      corrupt_every_marker = 1'b1;
+      wait_ns(400.0);
+      accepted = stream_accepted;
+      wait_ns(400.0);
+      apb_read(ADDR_STATUS, data);
+      if (data[15:8] != ~(8'h01 << lane) || data[16])
+        fail($sformatf("STATUS %08h with no marker on lane %0d", data, lane));
+      if (stream_accepted != accepted)
+        fail($sformatf("%0d words left without lane %0d locked", stream_accepted - accepted, lane));
+      corrupt_every_marker = 1'b0;
+      corrupt_lane = -1;
+      stream_state = STREAM_WAIT_MARKER;
+      stream_gap_pending = -1;
+      stream_checking = 1'b1;
+      wait_status(32'h0001_0000, 32'h0001_0000, 3000.0);
+      wait_stream_words(stream_checked + 100, 1000.0);
+      apb_read(ADDR_OVERRUN, data);
+      if (data[7:0] != 0) begin
+        $display("lane %0d relocked: OVERRUN %02h, ALIGN_DROPS and the stream as follows", lane, data[7:0]);
+        show_state();
+        misses++;
+        missed = {missed, $sformatf(" %0d", lane)};
+        apb_write(ADDR_OVERRUN, 32'hFF);
+      end
+    end
+    if (misses > 0)
+      fail($sformatf("a lane overran in the relock of lanes%s", missed));
+  endtask
+
   // no lane has a word for 12 cycles, so the idle timer alone drops the alignment
   task automatic all_clocks_stop();
     logic [31:0] drops;
@@ -2175,6 +2356,10 @@ module rxmd_top_tb;
       lane_fast[lane] = 0;
       lane_owed[lane] = 0;
       lane_repay_time[lane] = 0.0;
+      probe_state[lane] = PROBE_OFF;
+      probe_seen[lane] = 1'b0;
+      probe_settled[lane] = 1'b0;
+      probe_words[lane] = 0;
     end
     $readmemh("tests/cases/top_fixed_sets.hex", fixed_sets);
     $readmemh("tests/cases/top_limit_sets.hex", limit_sets);
@@ -2202,6 +2387,7 @@ module rxmd_top_tb;
       "invalid": run_invalid();
       "fixed": run_fixed();
       "marker_stop": run_marker_stop();
+      "relock": run_relock();
       "drain", "drain_stop", "drain_overrun", "drain_twice": run_drain(run_name);
       default: fail($sformatf("unknown run %s", run_name));
     endcase
