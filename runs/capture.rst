@@ -55,6 +55,26 @@ At the top, sign-off's crossing check found 337 paths from functional inputs
 registers. They are listed as static in capture mode, because the tester sets
 them before the pulse.
 
+Run ``make-signoff-7`` (``make signoff`` from a clean clone at ``df46ba8``,
+fast-forwarded before any step read it to ``879cd67``, which changes only
+runs/signoff.csv) rebuilt the lane with this repair. The repair at global
+routing reported a worst shift hold of +5.4 ps, but the routed lane still
+missed hold at FF on the same nine first stages (``make level-timing``,
+capture, FF):
+
+.. code-block:: text
+
+   FAIL  lane capture FF scan_clk hold to flop endpoints: worst slack -8.9 ps, TNS -45.6 ps over 9 endpoints
+   -8.9 u_eb/wr_gray_reg[4]$_SDFFE_PP0N_ u_eb/u_wr_gray_sync/stage1[4]$_DFF_P_
+
+The first stages lost up to 19 ps between the estimate at global routing
+and the extracted route, more than the flow's 10 ps hold margin. The run was
+stopped after the lane, because its sign-off could not pass. The repair now
+pads every path from the ``scan_clk_pin`` tree into the ``scan_clk`` tree to
+35 ps, a buffer at a time, after the general hold repair (commit
+``e516060``). This touches the nine first stages and about 20 more endpoints
+of ``u_eb/rd_word`` and ``u_shadow/rdata`` under 35 ps.
+
 Worst slack of ``capture-trial-1`` (ps, flops; lockup latches apart):
 
 =====================  ========  ========  ========  ========
