@@ -47,6 +47,8 @@ run                        level       stage reached   clock     WNS (ps)     TN
                            rxmd_top    GDS, sign-off   all       +45.5        0         +6.6      0    2,325 um2
 ``release-2``              rxmd_lane   sign-off        all       0.0          0.0       +7.2      0    6,473 um2
                            rxmd_top    sign-off        all       +45.5        0         +6.6      0    2,325 um2
+``closure-1-rebuild``      rxmd_lane   GDS             n/r       n/r          n/r       n/r       n/r  n/r
+                           rxmd_top    detailed route  n/r       n/r          n/r       n/r       n/r  n/r
 =========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
 
 (1) The hold figure of the ``make-signoff-2`` top is the flat run's func FF
@@ -64,7 +66,9 @@ and corner in the later rows). Global routing had no overflow.
 Records: :doc:`lane_size` (the first three rows), :doc:`lane_place`,
 :doc:`top_place`, :doc:`lane_route`, :doc:`top_route`, :doc:`flat_timing`,
 :doc:`own_checks`, :doc:`closure`, :doc:`top_rerun`, :doc:`endpoint_timing`, :doc:`handoff_reports`,
-:doc:`handoff_views` (views and pin order, no flow run).
+:doc:`handoff_views` (views and pin order, no flow run), :doc:`exception_change`
+(``closure-1-rebuild``, the lane of ``5fe02aa`` and the top of ``4048a37``
+rebuilt to trace the top's exception counts).
 
 (4) The flow's figure after the repair at global routing.
 (5) ``make level-timing`` on the final netlist and SPEF (func, core_clk, SS

@@ -60,6 +60,7 @@ Release 1.0 (`v1.0`, `cdd81c7`) closed every item that its runs set out to close
 | pclk clock slew at TT (61.7 ps in `closure-1`) | 20.2 ps against 60 ps | `make-signoff-5` |
 | clock insertion and skew at TT and FF | inside the limits of SS at every corner | `make clock-report` on `make-signoff-5` |
 | top mutants 19 and 22 | shown equivalent | `make proofs` at `d84edf8` |
+| 10 excepted and 6 timed endpoints fewer than in `closure-1` | traced to scan chains that cross between pclk and core_clk in other places after a different global placement (runs/exception_change.rst) | `make exception-endpoints` on `closure-1-rebuild` and `make-signoff-5` |
 
 These stay open. They are described in the integration notes, section 'Open
 items', and the design review:
@@ -69,7 +70,6 @@ items', and the design review:
 | capture-mode timing, hold at FF into synchronizer first stages (DR-14, DR-16) | the capture runs of release 1.0.1 |
 | the scan_clk window of the top (-79.0 to -24.8 ps in `make-signoff-5`) against the lane's capture constraints | `make clock-report` once `constraints/rxmd_lane_capture.sdc` exists |
 | a column with room for the peak-register ECO (DR-15) and the ECO's read-data patch (DR-17) | the own utilization check and the ECO sign-off of release 1.1 |
-| the 10 excepted and 6 timed endpoints fewer between `closure-1` and `make-signoff-5` | not traced to the endpoints |
 | current density in the mesh, drop with the chip's own bump plan | no run |
 | memory power and drop, on typical-only models | estimates, no run |
 | top mutants 2 and 28 survive | reasons in the specification, no run |
@@ -170,6 +170,7 @@ own checks cover what it does not check:
 | `scripts/level_timing.tcl` | `make level-timing` | negative setup or hold slack per clock and endpoint class at each level alone (final netlist, its SPEF and constraints, the lane's view of the same corner at the top), both modes, SS, TT and FF |
 | `scripts/clock_report.tcl` | `make clock-report` | rclk insertion and skew from each lane's pin, core_clk latency to each lane's pin and registers, skew across partitions, each at SS, TT and FF; the scan_clk window at the lanes' clock pins outside the one that the lane's capture constraints state; a missing lane or corner |
 | `scripts/gray_report.tcl` | `make gray-report` | launch-to-synchronizer delay of every Gray bit and spread of every bus per lane (the hand-off report), a missing lane, bus or bit |
+| `scripts/exception_endpoints.tcl` | `make exception-endpoints` | an exception of the top that covers no endpoint, or a false path on setup, whose paths it cannot count (it lists the endpoints under each exception and every timed endpoint) |
 | `scripts/fe_pin_order.tcl` | `make fe-pin-order` | a front-end pin of the routed top or lane whose place differs from the committed order (`scripts/fe_pin_order.txt`, written by `make fe-pin-order-write`) |
 | `tests/xprop.sh` | `make xprop` | an unknown control output after reset in a four-state simulation |
 | `tests/rbuf_write_edge/run.sh`, `tests/adapt_gate_open/run.sh` | `make proofs` (outside CI, about 7 minutes) | an output of `rxmd_rbuf` that changes when its low memory is written on the falling edge, or of `rxmd_adapt` that changes when its clock gate is forced open while every reset lasts two edges (equivalence proofs for two mutants that no bench run can catch) |
