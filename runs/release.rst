@@ -209,7 +209,8 @@ What failed or went unchecked
 
 * ``make-signoff-5``'s top failed ``record`` on figures that were recorded
   on an earlier build of the top. Why 10 excepted and 6 timed endpoints
-  fewer are now counted was not traced to the endpoints themselves.
+  fewer are now counted was not traced to the endpoints themselves here. It
+  is traced in :doc:`exception_change`.
 * Top mutants 2 and 28 survive, and their reasons are in the specification.
   Lane mutant 9 survives the main bench alone and is caught by the extra
   bench.
