@@ -50,7 +50,8 @@ failing test.
 
 ## Closed and open
 
-Release 1.0 (`v1.0`, `cdd81c7`) closed every item that its runs set out to close:
+These items are closed, each by the run named. The last two rows were run on
+the databases of release 1.0 (`v1.0`, `cdd81c7`) after its tag.
 
 | item | outcome | run |
 |---|---|---|
