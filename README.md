@@ -59,8 +59,8 @@ the databases of release 1.0 (`v1.0`, `cdd81c7`) after its tag.
 | top figures moved since `closure-1` (cell area, excepted endpoints) | recorded again, `record` passes | `record-1`, then `make-signoff-6` |
 | column utilization (50.9% in `closure-1`) | 51.2%, inside 51% to 52% | `make-signoff-5` |
 | pclk clock slew at TT (61.7 ps in `closure-1`) | 20.2 ps against 60 ps | `make-signoff-5` |
-| clock insertion and skew at TT and FF | inside the limits of SS at every corner | `make clock-report` on `make-signoff-5` |
 | top mutants 19 and 22 | shown equivalent | `make proofs` at `d84edf8` |
+| clock insertion and skew at TT and FF | inside the limits of SS at every corner | `make clock-report` on `make-signoff-5` |
 | 10 excepted and 6 timed endpoints fewer than in `closure-1` | traced to scan chains that cross between pclk and core_clk in other places after a different global placement (runs/exception_change.rst) | `make exception-endpoints` on `closure-1-rebuild` and `make-signoff-5` |
 
 These stay open. They are described in the integration notes, section 'Open
