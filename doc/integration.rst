@@ -879,456 +879,456 @@ fe_sample3[108]    3    3      3   3 south M5     297.468   0.120  fe_sample[108
 fe_sample3[109]    3    3      3   4 south M5     298.044   0.120  fe_sample[109] south M5      67.356   0.120
 fe_sample3[110]    3    3      3   5 south M5     298.620   0.120  fe_sample[110] south M5      67.932   0.120
 fe_sample3[111]    3    3      3   6 south M5     299.196   0.120  fe_sample[111] south M5      68.508   0.120
-fe_sample4[0]      4    0      0   0 south M5     348.300   0.120  fe_sample[0]   south M5       3.996   0.120
-fe_sample4[1]      4    0      0   1 south M5     348.876   0.120  fe_sample[1]   south M5       4.572   0.120
-fe_sample4[2]      4    0      0   2 south M5     349.452   0.120  fe_sample[2]   south M5       5.148   0.120
-fe_sample4[3]      4    0      0   3 south M5     350.028   0.120  fe_sample[3]   south M5       5.724   0.120
-fe_sample4[4]      4    0      0   4 south M5     350.604   0.120  fe_sample[4]   south M5       6.300   0.120
-fe_sample4[5]      4    0      0   5 south M5     351.180   0.120  fe_sample[5]   south M5       6.876   0.120
-fe_sample4[6]      4    0      0   6 south M5     351.756   0.120  fe_sample[6]   south M5       7.452   0.120
-fe_sample4[7]      4    1      0   0 south M5     352.332   0.120  fe_sample[7]   south M5       8.028   0.120
-fe_sample4[8]      4    1      0   1 south M5     352.908   0.120  fe_sample[8]   south M5       8.604   0.120
-fe_sample4[9]      4    1      0   2 south M5     353.484   0.120  fe_sample[9]   south M5       9.180   0.120
-fe_sample4[10]     4    1      0   3 south M5     354.060   0.120  fe_sample[10]  south M5       9.756   0.120
-fe_sample4[11]     4    1      0   4 south M5     354.636   0.120  fe_sample[11]  south M5      10.332   0.120
-fe_sample4[12]     4    1      0   5 south M5     355.212   0.120  fe_sample[12]  south M5      10.908   0.120
-fe_sample4[13]     4    1      0   6 south M5     355.788   0.120  fe_sample[13]  south M5      11.484   0.120
-fe_sample4[14]     4    2      0   0 south M5     356.364   0.120  fe_sample[14]  south M5      12.060   0.120
-fe_sample4[15]     4    2      0   1 south M5     356.940   0.120  fe_sample[15]  south M5      12.636   0.120
-fe_sample4[16]     4    2      0   2 south M5     357.516   0.120  fe_sample[16]  south M5      13.212   0.120
-fe_sample4[17]     4    2      0   3 south M5     358.092   0.120  fe_sample[17]  south M5      13.788   0.120
-fe_sample4[18]     4    2      0   4 south M5     358.668   0.120  fe_sample[18]  south M5      14.364   0.120
-fe_sample4[19]     4    2      0   5 south M5     359.244   0.120  fe_sample[19]  south M5      14.940   0.120
-fe_sample4[20]     4    2      0   6 south M5     359.820   0.120  fe_sample[20]  south M5      15.516   0.120
-fe_sample4[21]     4    3      0   0 south M5     360.396   0.120  fe_sample[21]  south M5      16.092   0.120
-fe_sample4[22]     4    3      0   1 south M5     360.972   0.120  fe_sample[22]  south M5      16.668   0.120
-fe_sample4[23]     4    3      0   2 south M5     361.548   0.120  fe_sample[23]  south M5      17.244   0.120
-fe_sample4[24]     4    3      0   3 south M5     362.124   0.120  fe_sample[24]  south M5      17.820   0.120
-fe_sample4[25]     4    3      0   4 south M5     362.700   0.120  fe_sample[25]  south M5      18.396   0.120
-fe_sample4[26]     4    3      0   5 south M5     363.276   0.120  fe_sample[26]  south M5      18.972   0.120
-fe_sample4[27]     4    3      0   6 south M5     363.852   0.120  fe_sample[27]  south M5      19.548   0.120
-fe_sample4[28]     4    0      1   0 south M5     364.428   0.120  fe_sample[28]  south M5      20.124   0.120
-fe_sample4[29]     4    0      1   1 south M5     365.004   0.120  fe_sample[29]  south M5      20.700   0.120
-fe_sample4[30]     4    0      1   2 south M5     365.580   0.120  fe_sample[30]  south M5      21.276   0.120
-fe_sample4[31]     4    0      1   3 south M5     366.156   0.120  fe_sample[31]  south M5      21.852   0.120
-fe_sample4[32]     4    0      1   4 south M5     366.732   0.120  fe_sample[32]  south M5      22.428   0.120
-fe_sample4[33]     4    0      1   5 south M5     367.308   0.120  fe_sample[33]  south M5      23.004   0.120
-fe_sample4[34]     4    0      1   6 south M5     367.884   0.120  fe_sample[34]  south M5      23.580   0.120
-fe_sample4[35]     4    1      1   0 south M5     368.460   0.120  fe_sample[35]  south M5      24.156   0.120
-fe_sample4[36]     4    1      1   1 south M5     369.036   0.120  fe_sample[36]  south M5      24.732   0.120
-fe_sample4[37]     4    1      1   2 south M5     369.612   0.120  fe_sample[37]  south M5      25.308   0.120
-fe_sample4[38]     4    1      1   3 south M5     370.188   0.120  fe_sample[38]  south M5      25.884   0.120
-fe_sample4[39]     4    1      1   4 south M5     370.764   0.120  fe_sample[39]  south M5      26.460   0.120
-fe_sample4[40]     4    1      1   5 south M5     371.340   0.120  fe_sample[40]  south M5      27.036   0.120
-fe_sample4[41]     4    1      1   6 south M5     371.916   0.120  fe_sample[41]  south M5      27.612   0.120
-fe_sample4[42]     4    2      1   0 south M5     372.492   0.120  fe_sample[42]  south M5      28.188   0.120
-fe_sample4[43]     4    2      1   1 south M5     373.068   0.120  fe_sample[43]  south M5      28.764   0.120
-fe_sample4[44]     4    2      1   2 south M5     373.644   0.120  fe_sample[44]  south M5      29.340   0.120
-fe_sample4[45]     4    2      1   3 south M5     374.220   0.120  fe_sample[45]  south M5      29.916   0.120
-fe_sample4[46]     4    2      1   4 south M5     374.796   0.120  fe_sample[46]  south M5      30.492   0.120
-fe_sample4[47]     4    2      1   5 south M5     375.372   0.120  fe_sample[47]  south M5      31.068   0.120
-fe_sample4[48]     4    2      1   6 south M5     375.948   0.120  fe_sample[48]  south M5      31.644   0.120
-fe_sample4[49]     4    3      1   0 south M5     376.524   0.120  fe_sample[49]  south M5      32.220   0.120
-fe_sample4[50]     4    3      1   1 south M5     377.100   0.120  fe_sample[50]  south M5      32.796   0.120
-fe_sample4[51]     4    3      1   2 south M5     377.676   0.120  fe_sample[51]  south M5      33.372   0.120
-fe_sample4[52]     4    3      1   3 south M5     378.252   0.120  fe_sample[52]  south M5      33.948   0.120
-fe_sample4[53]     4    3      1   4 south M5     378.828   0.120  fe_sample[53]  south M5      34.524   0.120
-fe_sample4[54]     4    3      1   5 south M5     379.404   0.120  fe_sample[54]  south M5      35.100   0.120
-fe_sample4[55]     4    3      1   6 south M5     379.980   0.120  fe_sample[55]  south M5      35.676   0.120
-rclk4              4  n/a    n/a n/a south M5     380.556   0.120  rclk           south M5      36.252   0.120
-fe_sample4[56]     4    0      2   0 south M5     381.132   0.120  fe_sample[56]  south M5      36.828   0.120
-fe_sample4[57]     4    0      2   1 south M5     381.708   0.120  fe_sample[57]  south M5      37.404   0.120
-fe_sample4[58]     4    0      2   2 south M5     382.284   0.120  fe_sample[58]  south M5      37.980   0.120
-fe_sample4[59]     4    0      2   3 south M5     382.860   0.120  fe_sample[59]  south M5      38.556   0.120
-fe_sample4[60]     4    0      2   4 south M5     383.436   0.120  fe_sample[60]  south M5      39.132   0.120
-fe_sample4[61]     4    0      2   5 south M5     384.012   0.120  fe_sample[61]  south M5      39.708   0.120
-fe_sample4[62]     4    0      2   6 south M5     384.588   0.120  fe_sample[62]  south M5      40.284   0.120
-fe_sample4[63]     4    1      2   0 south M5     385.164   0.120  fe_sample[63]  south M5      40.860   0.120
-fe_sample4[64]     4    1      2   1 south M5     385.740   0.120  fe_sample[64]  south M5      41.436   0.120
-fe_sample4[65]     4    1      2   2 south M5     386.316   0.120  fe_sample[65]  south M5      42.012   0.120
-fe_sample4[66]     4    1      2   3 south M5     386.892   0.120  fe_sample[66]  south M5      42.588   0.120
-fe_sample4[67]     4    1      2   4 south M5     387.468   0.120  fe_sample[67]  south M5      43.164   0.120
-fe_sample4[68]     4    1      2   5 south M5     388.044   0.120  fe_sample[68]  south M5      43.740   0.120
-fe_sample4[69]     4    1      2   6 south M5     388.620   0.120  fe_sample[69]  south M5      44.316   0.120
-fe_sample4[70]     4    2      2   0 south M5     389.196   0.120  fe_sample[70]  south M5      44.892   0.120
-fe_sample4[71]     4    2      2   1 south M5     389.772   0.120  fe_sample[71]  south M5      45.468   0.120
-fe_sample4[72]     4    2      2   2 south M5     390.348   0.120  fe_sample[72]  south M5      46.044   0.120
-fe_sample4[73]     4    2      2   3 south M5     390.924   0.120  fe_sample[73]  south M5      46.620   0.120
-fe_sample4[74]     4    2      2   4 south M5     391.500   0.120  fe_sample[74]  south M5      47.196   0.120
-fe_sample4[75]     4    2      2   5 south M5     392.076   0.120  fe_sample[75]  south M5      47.772   0.120
-fe_sample4[76]     4    2      2   6 south M5     392.652   0.120  fe_sample[76]  south M5      48.348   0.120
-fe_sample4[77]     4    3      2   0 south M5     393.228   0.120  fe_sample[77]  south M5      48.924   0.120
-fe_sample4[78]     4    3      2   1 south M5     393.804   0.120  fe_sample[78]  south M5      49.500   0.120
-fe_sample4[79]     4    3      2   2 south M5     394.380   0.120  fe_sample[79]  south M5      50.076   0.120
-fe_sample4[80]     4    3      2   3 south M5     394.956   0.120  fe_sample[80]  south M5      50.652   0.120
-fe_sample4[81]     4    3      2   4 south M5     395.532   0.120  fe_sample[81]  south M5      51.228   0.120
-fe_sample4[82]     4    3      2   5 south M5     396.108   0.120  fe_sample[82]  south M5      51.804   0.120
-fe_sample4[83]     4    3      2   6 south M5     396.684   0.120  fe_sample[83]  south M5      52.380   0.120
-fe_sample4[84]     4    0      3   0 south M5     397.260   0.120  fe_sample[84]  south M5      52.956   0.120
-fe_sample4[85]     4    0      3   1 south M5     397.836   0.120  fe_sample[85]  south M5      53.532   0.120
-fe_sample4[86]     4    0      3   2 south M5     398.412   0.120  fe_sample[86]  south M5      54.108   0.120
-fe_sample4[87]     4    0      3   3 south M5     398.988   0.120  fe_sample[87]  south M5      54.684   0.120
-fe_sample4[88]     4    0      3   4 south M5     399.564   0.120  fe_sample[88]  south M5      55.260   0.120
-fe_sample4[89]     4    0      3   5 south M5     400.140   0.120  fe_sample[89]  south M5      55.836   0.120
-fe_sample4[90]     4    0      3   6 south M5     400.716   0.120  fe_sample[90]  south M5      56.412   0.120
-fe_sample4[91]     4    1      3   0 south M5     401.292   0.120  fe_sample[91]  south M5      56.988   0.120
-fe_sample4[92]     4    1      3   1 south M5     401.868   0.120  fe_sample[92]  south M5      57.564   0.120
-fe_sample4[93]     4    1      3   2 south M5     402.444   0.120  fe_sample[93]  south M5      58.140   0.120
-fe_sample4[94]     4    1      3   3 south M5     403.020   0.120  fe_sample[94]  south M5      58.716   0.120
-fe_sample4[95]     4    1      3   4 south M5     403.596   0.120  fe_sample[95]  south M5      59.292   0.120
-fe_sample4[96]     4    1      3   5 south M5     404.172   0.120  fe_sample[96]  south M5      59.868   0.120
-fe_sample4[97]     4    1      3   6 south M5     404.748   0.120  fe_sample[97]  south M5      60.444   0.120
-fe_sample4[98]     4    2      3   0 south M5     405.324   0.120  fe_sample[98]  south M5      61.020   0.120
-fe_sample4[99]     4    2      3   1 south M5     405.900   0.120  fe_sample[99]  south M5      61.596   0.120
-fe_sample4[100]    4    2      3   2 south M5     406.476   0.120  fe_sample[100] south M5      62.172   0.120
-fe_sample4[101]    4    2      3   3 south M5     407.052   0.120  fe_sample[101] south M5      62.748   0.120
-fe_sample4[102]    4    2      3   4 south M5     407.628   0.120  fe_sample[102] south M5      63.324   0.120
-fe_sample4[103]    4    2      3   5 south M5     408.204   0.120  fe_sample[103] south M5      63.900   0.120
-fe_sample4[104]    4    2      3   6 south M5     408.780   0.120  fe_sample[104] south M5      64.476   0.120
-fe_sample4[105]    4    3      3   0 south M5     409.356   0.120  fe_sample[105] south M5      65.052   0.120
-fe_sample4[106]    4    3      3   1 south M5     409.932   0.120  fe_sample[106] south M5      65.628   0.120
-fe_sample4[107]    4    3      3   2 south M5     410.508   0.120  fe_sample[107] south M5      66.204   0.120
-fe_sample4[108]    4    3      3   3 south M5     411.084   0.120  fe_sample[108] south M5      66.780   0.120
-fe_sample4[109]    4    3      3   4 south M5     411.660   0.120  fe_sample[109] south M5      67.356   0.120
-fe_sample4[110]    4    3      3   5 south M5     412.236   0.120  fe_sample[110] south M5      67.932   0.120
-fe_sample4[111]    4    3      3   6 south M5     412.812   0.120  fe_sample[111] south M5      68.508   0.120
-fe_sample5[0]      5    0      0   0 south M5     425.196   0.120  fe_sample[0]   south M5       3.996   0.120
-fe_sample5[1]      5    0      0   1 south M5     425.772   0.120  fe_sample[1]   south M5       4.572   0.120
-fe_sample5[2]      5    0      0   2 south M5     426.348   0.120  fe_sample[2]   south M5       5.148   0.120
-fe_sample5[3]      5    0      0   3 south M5     426.924   0.120  fe_sample[3]   south M5       5.724   0.120
-fe_sample5[4]      5    0      0   4 south M5     427.500   0.120  fe_sample[4]   south M5       6.300   0.120
-fe_sample5[5]      5    0      0   5 south M5     428.076   0.120  fe_sample[5]   south M5       6.876   0.120
-fe_sample5[6]      5    0      0   6 south M5     428.652   0.120  fe_sample[6]   south M5       7.452   0.120
-fe_sample5[7]      5    1      0   0 south M5     429.228   0.120  fe_sample[7]   south M5       8.028   0.120
-fe_sample5[8]      5    1      0   1 south M5     429.804   0.120  fe_sample[8]   south M5       8.604   0.120
-fe_sample5[9]      5    1      0   2 south M5     430.380   0.120  fe_sample[9]   south M5       9.180   0.120
-fe_sample5[10]     5    1      0   3 south M5     430.956   0.120  fe_sample[10]  south M5       9.756   0.120
-fe_sample5[11]     5    1      0   4 south M5     431.532   0.120  fe_sample[11]  south M5      10.332   0.120
-fe_sample5[12]     5    1      0   5 south M5     432.108   0.120  fe_sample[12]  south M5      10.908   0.120
-fe_sample5[13]     5    1      0   6 south M5     432.684   0.120  fe_sample[13]  south M5      11.484   0.120
-fe_sample5[14]     5    2      0   0 south M5     433.260   0.120  fe_sample[14]  south M5      12.060   0.120
-fe_sample5[15]     5    2      0   1 south M5     433.836   0.120  fe_sample[15]  south M5      12.636   0.120
-fe_sample5[16]     5    2      0   2 south M5     434.412   0.120  fe_sample[16]  south M5      13.212   0.120
-fe_sample5[17]     5    2      0   3 south M5     434.988   0.120  fe_sample[17]  south M5      13.788   0.120
-fe_sample5[18]     5    2      0   4 south M5     435.564   0.120  fe_sample[18]  south M5      14.364   0.120
-fe_sample5[19]     5    2      0   5 south M5     436.140   0.120  fe_sample[19]  south M5      14.940   0.120
-fe_sample5[20]     5    2      0   6 south M5     436.716   0.120  fe_sample[20]  south M5      15.516   0.120
-fe_sample5[21]     5    3      0   0 south M5     437.292   0.120  fe_sample[21]  south M5      16.092   0.120
-fe_sample5[22]     5    3      0   1 south M5     437.868   0.120  fe_sample[22]  south M5      16.668   0.120
-fe_sample5[23]     5    3      0   2 south M5     438.444   0.120  fe_sample[23]  south M5      17.244   0.120
-fe_sample5[24]     5    3      0   3 south M5     439.020   0.120  fe_sample[24]  south M5      17.820   0.120
-fe_sample5[25]     5    3      0   4 south M5     439.596   0.120  fe_sample[25]  south M5      18.396   0.120
-fe_sample5[26]     5    3      0   5 south M5     440.172   0.120  fe_sample[26]  south M5      18.972   0.120
-fe_sample5[27]     5    3      0   6 south M5     440.748   0.120  fe_sample[27]  south M5      19.548   0.120
-fe_sample5[28]     5    0      1   0 south M5     441.324   0.120  fe_sample[28]  south M5      20.124   0.120
-fe_sample5[29]     5    0      1   1 south M5     441.900   0.120  fe_sample[29]  south M5      20.700   0.120
-fe_sample5[30]     5    0      1   2 south M5     442.476   0.120  fe_sample[30]  south M5      21.276   0.120
-fe_sample5[31]     5    0      1   3 south M5     443.052   0.120  fe_sample[31]  south M5      21.852   0.120
-fe_sample5[32]     5    0      1   4 south M5     443.628   0.120  fe_sample[32]  south M5      22.428   0.120
-fe_sample5[33]     5    0      1   5 south M5     444.204   0.120  fe_sample[33]  south M5      23.004   0.120
-fe_sample5[34]     5    0      1   6 south M5     444.780   0.120  fe_sample[34]  south M5      23.580   0.120
-fe_sample5[35]     5    1      1   0 south M5     445.356   0.120  fe_sample[35]  south M5      24.156   0.120
-fe_sample5[36]     5    1      1   1 south M5     445.932   0.120  fe_sample[36]  south M5      24.732   0.120
-fe_sample5[37]     5    1      1   2 south M5     446.508   0.120  fe_sample[37]  south M5      25.308   0.120
-fe_sample5[38]     5    1      1   3 south M5     447.084   0.120  fe_sample[38]  south M5      25.884   0.120
-fe_sample5[39]     5    1      1   4 south M5     447.660   0.120  fe_sample[39]  south M5      26.460   0.120
-fe_sample5[40]     5    1      1   5 south M5     448.236   0.120  fe_sample[40]  south M5      27.036   0.120
-fe_sample5[41]     5    1      1   6 south M5     448.812   0.120  fe_sample[41]  south M5      27.612   0.120
-fe_sample5[42]     5    2      1   0 south M5     449.388   0.120  fe_sample[42]  south M5      28.188   0.120
-fe_sample5[43]     5    2      1   1 south M5     449.964   0.120  fe_sample[43]  south M5      28.764   0.120
-fe_sample5[44]     5    2      1   2 south M5     450.540   0.120  fe_sample[44]  south M5      29.340   0.120
-fe_sample5[45]     5    2      1   3 south M5     451.116   0.120  fe_sample[45]  south M5      29.916   0.120
-fe_sample5[46]     5    2      1   4 south M5     451.692   0.120  fe_sample[46]  south M5      30.492   0.120
-fe_sample5[47]     5    2      1   5 south M5     452.268   0.120  fe_sample[47]  south M5      31.068   0.120
-fe_sample5[48]     5    2      1   6 south M5     452.844   0.120  fe_sample[48]  south M5      31.644   0.120
-fe_sample5[49]     5    3      1   0 south M5     453.420   0.120  fe_sample[49]  south M5      32.220   0.120
-fe_sample5[50]     5    3      1   1 south M5     453.996   0.120  fe_sample[50]  south M5      32.796   0.120
-fe_sample5[51]     5    3      1   2 south M5     454.572   0.120  fe_sample[51]  south M5      33.372   0.120
-fe_sample5[52]     5    3      1   3 south M5     455.148   0.120  fe_sample[52]  south M5      33.948   0.120
-fe_sample5[53]     5    3      1   4 south M5     455.724   0.120  fe_sample[53]  south M5      34.524   0.120
-fe_sample5[54]     5    3      1   5 south M5     456.300   0.120  fe_sample[54]  south M5      35.100   0.120
-fe_sample5[55]     5    3      1   6 south M5     456.876   0.120  fe_sample[55]  south M5      35.676   0.120
-rclk5              5  n/a    n/a n/a south M5     457.452   0.120  rclk           south M5      36.252   0.120
-fe_sample5[56]     5    0      2   0 south M5     458.028   0.120  fe_sample[56]  south M5      36.828   0.120
-fe_sample5[57]     5    0      2   1 south M5     458.604   0.120  fe_sample[57]  south M5      37.404   0.120
-fe_sample5[58]     5    0      2   2 south M5     459.180   0.120  fe_sample[58]  south M5      37.980   0.120
-fe_sample5[59]     5    0      2   3 south M5     459.756   0.120  fe_sample[59]  south M5      38.556   0.120
-fe_sample5[60]     5    0      2   4 south M5     460.332   0.120  fe_sample[60]  south M5      39.132   0.120
-fe_sample5[61]     5    0      2   5 south M5     460.908   0.120  fe_sample[61]  south M5      39.708   0.120
-fe_sample5[62]     5    0      2   6 south M5     461.484   0.120  fe_sample[62]  south M5      40.284   0.120
-fe_sample5[63]     5    1      2   0 south M5     462.060   0.120  fe_sample[63]  south M5      40.860   0.120
-fe_sample5[64]     5    1      2   1 south M5     462.636   0.120  fe_sample[64]  south M5      41.436   0.120
-fe_sample5[65]     5    1      2   2 south M5     463.212   0.120  fe_sample[65]  south M5      42.012   0.120
-fe_sample5[66]     5    1      2   3 south M5     463.788   0.120  fe_sample[66]  south M5      42.588   0.120
-fe_sample5[67]     5    1      2   4 south M5     464.364   0.120  fe_sample[67]  south M5      43.164   0.120
-fe_sample5[68]     5    1      2   5 south M5     464.940   0.120  fe_sample[68]  south M5      43.740   0.120
-fe_sample5[69]     5    1      2   6 south M5     465.516   0.120  fe_sample[69]  south M5      44.316   0.120
-fe_sample5[70]     5    2      2   0 south M5     466.092   0.120  fe_sample[70]  south M5      44.892   0.120
-fe_sample5[71]     5    2      2   1 south M5     466.668   0.120  fe_sample[71]  south M5      45.468   0.120
-fe_sample5[72]     5    2      2   2 south M5     467.244   0.120  fe_sample[72]  south M5      46.044   0.120
-fe_sample5[73]     5    2      2   3 south M5     467.820   0.120  fe_sample[73]  south M5      46.620   0.120
-fe_sample5[74]     5    2      2   4 south M5     468.396   0.120  fe_sample[74]  south M5      47.196   0.120
-fe_sample5[75]     5    2      2   5 south M5     468.972   0.120  fe_sample[75]  south M5      47.772   0.120
-fe_sample5[76]     5    2      2   6 south M5     469.548   0.120  fe_sample[76]  south M5      48.348   0.120
-fe_sample5[77]     5    3      2   0 south M5     470.124   0.120  fe_sample[77]  south M5      48.924   0.120
-fe_sample5[78]     5    3      2   1 south M5     470.700   0.120  fe_sample[78]  south M5      49.500   0.120
-fe_sample5[79]     5    3      2   2 south M5     471.276   0.120  fe_sample[79]  south M5      50.076   0.120
-fe_sample5[80]     5    3      2   3 south M5     471.852   0.120  fe_sample[80]  south M5      50.652   0.120
-fe_sample5[81]     5    3      2   4 south M5     472.428   0.120  fe_sample[81]  south M5      51.228   0.120
-fe_sample5[82]     5    3      2   5 south M5     473.004   0.120  fe_sample[82]  south M5      51.804   0.120
-fe_sample5[83]     5    3      2   6 south M5     473.580   0.120  fe_sample[83]  south M5      52.380   0.120
-fe_sample5[84]     5    0      3   0 south M5     474.156   0.120  fe_sample[84]  south M5      52.956   0.120
-fe_sample5[85]     5    0      3   1 south M5     474.732   0.120  fe_sample[85]  south M5      53.532   0.120
-fe_sample5[86]     5    0      3   2 south M5     475.308   0.120  fe_sample[86]  south M5      54.108   0.120
-fe_sample5[87]     5    0      3   3 south M5     475.884   0.120  fe_sample[87]  south M5      54.684   0.120
-fe_sample5[88]     5    0      3   4 south M5     476.460   0.120  fe_sample[88]  south M5      55.260   0.120
-fe_sample5[89]     5    0      3   5 south M5     477.036   0.120  fe_sample[89]  south M5      55.836   0.120
-fe_sample5[90]     5    0      3   6 south M5     477.612   0.120  fe_sample[90]  south M5      56.412   0.120
-fe_sample5[91]     5    1      3   0 south M5     478.188   0.120  fe_sample[91]  south M5      56.988   0.120
-fe_sample5[92]     5    1      3   1 south M5     478.764   0.120  fe_sample[92]  south M5      57.564   0.120
-fe_sample5[93]     5    1      3   2 south M5     479.340   0.120  fe_sample[93]  south M5      58.140   0.120
-fe_sample5[94]     5    1      3   3 south M5     479.916   0.120  fe_sample[94]  south M5      58.716   0.120
-fe_sample5[95]     5    1      3   4 south M5     480.492   0.120  fe_sample[95]  south M5      59.292   0.120
-fe_sample5[96]     5    1      3   5 south M5     481.068   0.120  fe_sample[96]  south M5      59.868   0.120
-fe_sample5[97]     5    1      3   6 south M5     481.644   0.120  fe_sample[97]  south M5      60.444   0.120
-fe_sample5[98]     5    2      3   0 south M5     482.220   0.120  fe_sample[98]  south M5      61.020   0.120
-fe_sample5[99]     5    2      3   1 south M5     482.796   0.120  fe_sample[99]  south M5      61.596   0.120
-fe_sample5[100]    5    2      3   2 south M5     483.372   0.120  fe_sample[100] south M5      62.172   0.120
-fe_sample5[101]    5    2      3   3 south M5     483.948   0.120  fe_sample[101] south M5      62.748   0.120
-fe_sample5[102]    5    2      3   4 south M5     484.524   0.120  fe_sample[102] south M5      63.324   0.120
-fe_sample5[103]    5    2      3   5 south M5     485.100   0.120  fe_sample[103] south M5      63.900   0.120
-fe_sample5[104]    5    2      3   6 south M5     485.676   0.120  fe_sample[104] south M5      64.476   0.120
-fe_sample5[105]    5    3      3   0 south M5     486.252   0.120  fe_sample[105] south M5      65.052   0.120
-fe_sample5[106]    5    3      3   1 south M5     486.828   0.120  fe_sample[106] south M5      65.628   0.120
-fe_sample5[107]    5    3      3   2 south M5     487.404   0.120  fe_sample[107] south M5      66.204   0.120
-fe_sample5[108]    5    3      3   3 south M5     487.980   0.120  fe_sample[108] south M5      66.780   0.120
-fe_sample5[109]    5    3      3   4 south M5     488.556   0.120  fe_sample[109] south M5      67.356   0.120
-fe_sample5[110]    5    3      3   5 south M5     489.132   0.120  fe_sample[110] south M5      67.932   0.120
-fe_sample5[111]    5    3      3   6 south M5     489.708   0.120  fe_sample[111] south M5      68.508   0.120
-fe_sample6[0]      6    0      0   0 south M5     502.092   0.120  fe_sample[0]   south M5       3.996   0.120
-fe_sample6[1]      6    0      0   1 south M5     502.668   0.120  fe_sample[1]   south M5       4.572   0.120
-fe_sample6[2]      6    0      0   2 south M5     503.244   0.120  fe_sample[2]   south M5       5.148   0.120
-fe_sample6[3]      6    0      0   3 south M5     503.820   0.120  fe_sample[3]   south M5       5.724   0.120
-fe_sample6[4]      6    0      0   4 south M5     504.396   0.120  fe_sample[4]   south M5       6.300   0.120
-fe_sample6[5]      6    0      0   5 south M5     504.972   0.120  fe_sample[5]   south M5       6.876   0.120
-fe_sample6[6]      6    0      0   6 south M5     505.548   0.120  fe_sample[6]   south M5       7.452   0.120
-fe_sample6[7]      6    1      0   0 south M5     506.124   0.120  fe_sample[7]   south M5       8.028   0.120
-fe_sample6[8]      6    1      0   1 south M5     506.700   0.120  fe_sample[8]   south M5       8.604   0.120
-fe_sample6[9]      6    1      0   2 south M5     507.276   0.120  fe_sample[9]   south M5       9.180   0.120
-fe_sample6[10]     6    1      0   3 south M5     507.852   0.120  fe_sample[10]  south M5       9.756   0.120
-fe_sample6[11]     6    1      0   4 south M5     508.428   0.120  fe_sample[11]  south M5      10.332   0.120
-fe_sample6[12]     6    1      0   5 south M5     509.004   0.120  fe_sample[12]  south M5      10.908   0.120
-fe_sample6[13]     6    1      0   6 south M5     509.580   0.120  fe_sample[13]  south M5      11.484   0.120
-fe_sample6[14]     6    2      0   0 south M5     510.156   0.120  fe_sample[14]  south M5      12.060   0.120
-fe_sample6[15]     6    2      0   1 south M5     510.732   0.120  fe_sample[15]  south M5      12.636   0.120
-fe_sample6[16]     6    2      0   2 south M5     511.308   0.120  fe_sample[16]  south M5      13.212   0.120
-fe_sample6[17]     6    2      0   3 south M5     511.884   0.120  fe_sample[17]  south M5      13.788   0.120
-fe_sample6[18]     6    2      0   4 south M5     512.460   0.120  fe_sample[18]  south M5      14.364   0.120
-fe_sample6[19]     6    2      0   5 south M5     513.036   0.120  fe_sample[19]  south M5      14.940   0.120
-fe_sample6[20]     6    2      0   6 south M5     513.612   0.120  fe_sample[20]  south M5      15.516   0.120
-fe_sample6[21]     6    3      0   0 south M5     514.188   0.120  fe_sample[21]  south M5      16.092   0.120
-fe_sample6[22]     6    3      0   1 south M5     514.764   0.120  fe_sample[22]  south M5      16.668   0.120
-fe_sample6[23]     6    3      0   2 south M5     515.340   0.120  fe_sample[23]  south M5      17.244   0.120
-fe_sample6[24]     6    3      0   3 south M5     515.916   0.120  fe_sample[24]  south M5      17.820   0.120
-fe_sample6[25]     6    3      0   4 south M5     516.492   0.120  fe_sample[25]  south M5      18.396   0.120
-fe_sample6[26]     6    3      0   5 south M5     517.068   0.120  fe_sample[26]  south M5      18.972   0.120
-fe_sample6[27]     6    3      0   6 south M5     517.644   0.120  fe_sample[27]  south M5      19.548   0.120
-fe_sample6[28]     6    0      1   0 south M5     518.220   0.120  fe_sample[28]  south M5      20.124   0.120
-fe_sample6[29]     6    0      1   1 south M5     518.796   0.120  fe_sample[29]  south M5      20.700   0.120
-fe_sample6[30]     6    0      1   2 south M5     519.372   0.120  fe_sample[30]  south M5      21.276   0.120
-fe_sample6[31]     6    0      1   3 south M5     519.948   0.120  fe_sample[31]  south M5      21.852   0.120
-fe_sample6[32]     6    0      1   4 south M5     520.524   0.120  fe_sample[32]  south M5      22.428   0.120
-fe_sample6[33]     6    0      1   5 south M5     521.100   0.120  fe_sample[33]  south M5      23.004   0.120
-fe_sample6[34]     6    0      1   6 south M5     521.676   0.120  fe_sample[34]  south M5      23.580   0.120
-fe_sample6[35]     6    1      1   0 south M5     522.252   0.120  fe_sample[35]  south M5      24.156   0.120
-fe_sample6[36]     6    1      1   1 south M5     522.828   0.120  fe_sample[36]  south M5      24.732   0.120
-fe_sample6[37]     6    1      1   2 south M5     523.404   0.120  fe_sample[37]  south M5      25.308   0.120
-fe_sample6[38]     6    1      1   3 south M5     523.980   0.120  fe_sample[38]  south M5      25.884   0.120
-fe_sample6[39]     6    1      1   4 south M5     524.556   0.120  fe_sample[39]  south M5      26.460   0.120
-fe_sample6[40]     6    1      1   5 south M5     525.132   0.120  fe_sample[40]  south M5      27.036   0.120
-fe_sample6[41]     6    1      1   6 south M5     525.708   0.120  fe_sample[41]  south M5      27.612   0.120
-fe_sample6[42]     6    2      1   0 south M5     526.284   0.120  fe_sample[42]  south M5      28.188   0.120
-fe_sample6[43]     6    2      1   1 south M5     526.860   0.120  fe_sample[43]  south M5      28.764   0.120
-fe_sample6[44]     6    2      1   2 south M5     527.436   0.120  fe_sample[44]  south M5      29.340   0.120
-fe_sample6[45]     6    2      1   3 south M5     528.012   0.120  fe_sample[45]  south M5      29.916   0.120
-fe_sample6[46]     6    2      1   4 south M5     528.588   0.120  fe_sample[46]  south M5      30.492   0.120
-fe_sample6[47]     6    2      1   5 south M5     529.164   0.120  fe_sample[47]  south M5      31.068   0.120
-fe_sample6[48]     6    2      1   6 south M5     529.740   0.120  fe_sample[48]  south M5      31.644   0.120
-fe_sample6[49]     6    3      1   0 south M5     530.316   0.120  fe_sample[49]  south M5      32.220   0.120
-fe_sample6[50]     6    3      1   1 south M5     530.892   0.120  fe_sample[50]  south M5      32.796   0.120
-fe_sample6[51]     6    3      1   2 south M5     531.468   0.120  fe_sample[51]  south M5      33.372   0.120
-fe_sample6[52]     6    3      1   3 south M5     532.044   0.120  fe_sample[52]  south M5      33.948   0.120
-fe_sample6[53]     6    3      1   4 south M5     532.620   0.120  fe_sample[53]  south M5      34.524   0.120
-fe_sample6[54]     6    3      1   5 south M5     533.196   0.120  fe_sample[54]  south M5      35.100   0.120
-fe_sample6[55]     6    3      1   6 south M5     533.772   0.120  fe_sample[55]  south M5      35.676   0.120
-rclk6              6  n/a    n/a n/a south M5     534.348   0.120  rclk           south M5      36.252   0.120
-fe_sample6[56]     6    0      2   0 south M5     534.924   0.120  fe_sample[56]  south M5      36.828   0.120
-fe_sample6[57]     6    0      2   1 south M5     535.500   0.120  fe_sample[57]  south M5      37.404   0.120
-fe_sample6[58]     6    0      2   2 south M5     536.076   0.120  fe_sample[58]  south M5      37.980   0.120
-fe_sample6[59]     6    0      2   3 south M5     536.652   0.120  fe_sample[59]  south M5      38.556   0.120
-fe_sample6[60]     6    0      2   4 south M5     537.228   0.120  fe_sample[60]  south M5      39.132   0.120
-fe_sample6[61]     6    0      2   5 south M5     537.804   0.120  fe_sample[61]  south M5      39.708   0.120
-fe_sample6[62]     6    0      2   6 south M5     538.380   0.120  fe_sample[62]  south M5      40.284   0.120
-fe_sample6[63]     6    1      2   0 south M5     538.956   0.120  fe_sample[63]  south M5      40.860   0.120
-fe_sample6[64]     6    1      2   1 south M5     539.532   0.120  fe_sample[64]  south M5      41.436   0.120
-fe_sample6[65]     6    1      2   2 south M5     540.108   0.120  fe_sample[65]  south M5      42.012   0.120
-fe_sample6[66]     6    1      2   3 south M5     540.684   0.120  fe_sample[66]  south M5      42.588   0.120
-fe_sample6[67]     6    1      2   4 south M5     541.260   0.120  fe_sample[67]  south M5      43.164   0.120
-fe_sample6[68]     6    1      2   5 south M5     541.836   0.120  fe_sample[68]  south M5      43.740   0.120
-fe_sample6[69]     6    1      2   6 south M5     542.412   0.120  fe_sample[69]  south M5      44.316   0.120
-fe_sample6[70]     6    2      2   0 south M5     542.988   0.120  fe_sample[70]  south M5      44.892   0.120
-fe_sample6[71]     6    2      2   1 south M5     543.564   0.120  fe_sample[71]  south M5      45.468   0.120
-fe_sample6[72]     6    2      2   2 south M5     544.140   0.120  fe_sample[72]  south M5      46.044   0.120
-fe_sample6[73]     6    2      2   3 south M5     544.716   0.120  fe_sample[73]  south M5      46.620   0.120
-fe_sample6[74]     6    2      2   4 south M5     545.292   0.120  fe_sample[74]  south M5      47.196   0.120
-fe_sample6[75]     6    2      2   5 south M5     545.868   0.120  fe_sample[75]  south M5      47.772   0.120
-fe_sample6[76]     6    2      2   6 south M5     546.444   0.120  fe_sample[76]  south M5      48.348   0.120
-fe_sample6[77]     6    3      2   0 south M5     547.020   0.120  fe_sample[77]  south M5      48.924   0.120
-fe_sample6[78]     6    3      2   1 south M5     547.596   0.120  fe_sample[78]  south M5      49.500   0.120
-fe_sample6[79]     6    3      2   2 south M5     548.172   0.120  fe_sample[79]  south M5      50.076   0.120
-fe_sample6[80]     6    3      2   3 south M5     548.748   0.120  fe_sample[80]  south M5      50.652   0.120
-fe_sample6[81]     6    3      2   4 south M5     549.324   0.120  fe_sample[81]  south M5      51.228   0.120
-fe_sample6[82]     6    3      2   5 south M5     549.900   0.120  fe_sample[82]  south M5      51.804   0.120
-fe_sample6[83]     6    3      2   6 south M5     550.476   0.120  fe_sample[83]  south M5      52.380   0.120
-fe_sample6[84]     6    0      3   0 south M5     551.052   0.120  fe_sample[84]  south M5      52.956   0.120
-fe_sample6[85]     6    0      3   1 south M5     551.628   0.120  fe_sample[85]  south M5      53.532   0.120
-fe_sample6[86]     6    0      3   2 south M5     552.204   0.120  fe_sample[86]  south M5      54.108   0.120
-fe_sample6[87]     6    0      3   3 south M5     552.780   0.120  fe_sample[87]  south M5      54.684   0.120
-fe_sample6[88]     6    0      3   4 south M5     553.356   0.120  fe_sample[88]  south M5      55.260   0.120
-fe_sample6[89]     6    0      3   5 south M5     553.932   0.120  fe_sample[89]  south M5      55.836   0.120
-fe_sample6[90]     6    0      3   6 south M5     554.508   0.120  fe_sample[90]  south M5      56.412   0.120
-fe_sample6[91]     6    1      3   0 south M5     555.084   0.120  fe_sample[91]  south M5      56.988   0.120
-fe_sample6[92]     6    1      3   1 south M5     555.660   0.120  fe_sample[92]  south M5      57.564   0.120
-fe_sample6[93]     6    1      3   2 south M5     556.236   0.120  fe_sample[93]  south M5      58.140   0.120
-fe_sample6[94]     6    1      3   3 south M5     556.812   0.120  fe_sample[94]  south M5      58.716   0.120
-fe_sample6[95]     6    1      3   4 south M5     557.388   0.120  fe_sample[95]  south M5      59.292   0.120
-fe_sample6[96]     6    1      3   5 south M5     557.964   0.120  fe_sample[96]  south M5      59.868   0.120
-fe_sample6[97]     6    1      3   6 south M5     558.540   0.120  fe_sample[97]  south M5      60.444   0.120
-fe_sample6[98]     6    2      3   0 south M5     559.116   0.120  fe_sample[98]  south M5      61.020   0.120
-fe_sample6[99]     6    2      3   1 south M5     559.692   0.120  fe_sample[99]  south M5      61.596   0.120
-fe_sample6[100]    6    2      3   2 south M5     560.268   0.120  fe_sample[100] south M5      62.172   0.120
-fe_sample6[101]    6    2      3   3 south M5     560.844   0.120  fe_sample[101] south M5      62.748   0.120
-fe_sample6[102]    6    2      3   4 south M5     561.420   0.120  fe_sample[102] south M5      63.324   0.120
-fe_sample6[103]    6    2      3   5 south M5     561.996   0.120  fe_sample[103] south M5      63.900   0.120
-fe_sample6[104]    6    2      3   6 south M5     562.572   0.120  fe_sample[104] south M5      64.476   0.120
-fe_sample6[105]    6    3      3   0 south M5     563.148   0.120  fe_sample[105] south M5      65.052   0.120
-fe_sample6[106]    6    3      3   1 south M5     563.724   0.120  fe_sample[106] south M5      65.628   0.120
-fe_sample6[107]    6    3      3   2 south M5     564.300   0.120  fe_sample[107] south M5      66.204   0.120
-fe_sample6[108]    6    3      3   3 south M5     564.876   0.120  fe_sample[108] south M5      66.780   0.120
-fe_sample6[109]    6    3      3   4 south M5     565.452   0.120  fe_sample[109] south M5      67.356   0.120
-fe_sample6[110]    6    3      3   5 south M5     566.028   0.120  fe_sample[110] south M5      67.932   0.120
-fe_sample6[111]    6    3      3   6 south M5     566.604   0.120  fe_sample[111] south M5      68.508   0.120
-fe_sample7[0]      7    0      0   0 south M5     578.988   0.120  fe_sample[0]   south M5       3.996   0.120
-fe_sample7[1]      7    0      0   1 south M5     579.564   0.120  fe_sample[1]   south M5       4.572   0.120
-fe_sample7[2]      7    0      0   2 south M5     580.140   0.120  fe_sample[2]   south M5       5.148   0.120
-fe_sample7[3]      7    0      0   3 south M5     580.716   0.120  fe_sample[3]   south M5       5.724   0.120
-fe_sample7[4]      7    0      0   4 south M5     581.292   0.120  fe_sample[4]   south M5       6.300   0.120
-fe_sample7[5]      7    0      0   5 south M5     581.868   0.120  fe_sample[5]   south M5       6.876   0.120
-fe_sample7[6]      7    0      0   6 south M5     582.444   0.120  fe_sample[6]   south M5       7.452   0.120
-fe_sample7[7]      7    1      0   0 south M5     583.020   0.120  fe_sample[7]   south M5       8.028   0.120
-fe_sample7[8]      7    1      0   1 south M5     583.596   0.120  fe_sample[8]   south M5       8.604   0.120
-fe_sample7[9]      7    1      0   2 south M5     584.172   0.120  fe_sample[9]   south M5       9.180   0.120
-fe_sample7[10]     7    1      0   3 south M5     584.748   0.120  fe_sample[10]  south M5       9.756   0.120
-fe_sample7[11]     7    1      0   4 south M5     585.324   0.120  fe_sample[11]  south M5      10.332   0.120
-fe_sample7[12]     7    1      0   5 south M5     585.900   0.120  fe_sample[12]  south M5      10.908   0.120
-fe_sample7[13]     7    1      0   6 south M5     586.476   0.120  fe_sample[13]  south M5      11.484   0.120
-fe_sample7[14]     7    2      0   0 south M5     587.052   0.120  fe_sample[14]  south M5      12.060   0.120
-fe_sample7[15]     7    2      0   1 south M5     587.628   0.120  fe_sample[15]  south M5      12.636   0.120
-fe_sample7[16]     7    2      0   2 south M5     588.204   0.120  fe_sample[16]  south M5      13.212   0.120
-fe_sample7[17]     7    2      0   3 south M5     588.780   0.120  fe_sample[17]  south M5      13.788   0.120
-fe_sample7[18]     7    2      0   4 south M5     589.356   0.120  fe_sample[18]  south M5      14.364   0.120
-fe_sample7[19]     7    2      0   5 south M5     589.932   0.120  fe_sample[19]  south M5      14.940   0.120
-fe_sample7[20]     7    2      0   6 south M5     590.508   0.120  fe_sample[20]  south M5      15.516   0.120
-fe_sample7[21]     7    3      0   0 south M5     591.084   0.120  fe_sample[21]  south M5      16.092   0.120
-fe_sample7[22]     7    3      0   1 south M5     591.660   0.120  fe_sample[22]  south M5      16.668   0.120
-fe_sample7[23]     7    3      0   2 south M5     592.236   0.120  fe_sample[23]  south M5      17.244   0.120
-fe_sample7[24]     7    3      0   3 south M5     592.812   0.120  fe_sample[24]  south M5      17.820   0.120
-fe_sample7[25]     7    3      0   4 south M5     593.388   0.120  fe_sample[25]  south M5      18.396   0.120
-fe_sample7[26]     7    3      0   5 south M5     593.964   0.120  fe_sample[26]  south M5      18.972   0.120
-fe_sample7[27]     7    3      0   6 south M5     594.540   0.120  fe_sample[27]  south M5      19.548   0.120
-fe_sample7[28]     7    0      1   0 south M5     595.116   0.120  fe_sample[28]  south M5      20.124   0.120
-fe_sample7[29]     7    0      1   1 south M5     595.692   0.120  fe_sample[29]  south M5      20.700   0.120
-fe_sample7[30]     7    0      1   2 south M5     596.268   0.120  fe_sample[30]  south M5      21.276   0.120
-fe_sample7[31]     7    0      1   3 south M5     596.844   0.120  fe_sample[31]  south M5      21.852   0.120
-fe_sample7[32]     7    0      1   4 south M5     597.420   0.120  fe_sample[32]  south M5      22.428   0.120
-fe_sample7[33]     7    0      1   5 south M5     597.996   0.120  fe_sample[33]  south M5      23.004   0.120
-fe_sample7[34]     7    0      1   6 south M5     598.572   0.120  fe_sample[34]  south M5      23.580   0.120
-fe_sample7[35]     7    1      1   0 south M5     599.148   0.120  fe_sample[35]  south M5      24.156   0.120
-fe_sample7[36]     7    1      1   1 south M5     599.724   0.120  fe_sample[36]  south M5      24.732   0.120
-fe_sample7[37]     7    1      1   2 south M5     600.300   0.120  fe_sample[37]  south M5      25.308   0.120
-fe_sample7[38]     7    1      1   3 south M5     600.876   0.120  fe_sample[38]  south M5      25.884   0.120
-fe_sample7[39]     7    1      1   4 south M5     601.452   0.120  fe_sample[39]  south M5      26.460   0.120
-fe_sample7[40]     7    1      1   5 south M5     602.028   0.120  fe_sample[40]  south M5      27.036   0.120
-fe_sample7[41]     7    1      1   6 south M5     602.604   0.120  fe_sample[41]  south M5      27.612   0.120
-fe_sample7[42]     7    2      1   0 south M5     603.180   0.120  fe_sample[42]  south M5      28.188   0.120
-fe_sample7[43]     7    2      1   1 south M5     603.756   0.120  fe_sample[43]  south M5      28.764   0.120
-fe_sample7[44]     7    2      1   2 south M5     604.332   0.120  fe_sample[44]  south M5      29.340   0.120
-fe_sample7[45]     7    2      1   3 south M5     604.908   0.120  fe_sample[45]  south M5      29.916   0.120
-fe_sample7[46]     7    2      1   4 south M5     605.484   0.120  fe_sample[46]  south M5      30.492   0.120
-fe_sample7[47]     7    2      1   5 south M5     606.060   0.120  fe_sample[47]  south M5      31.068   0.120
-fe_sample7[48]     7    2      1   6 south M5     606.636   0.120  fe_sample[48]  south M5      31.644   0.120
-fe_sample7[49]     7    3      1   0 south M5     607.212   0.120  fe_sample[49]  south M5      32.220   0.120
-fe_sample7[50]     7    3      1   1 south M5     607.788   0.120  fe_sample[50]  south M5      32.796   0.120
-fe_sample7[51]     7    3      1   2 south M5     608.364   0.120  fe_sample[51]  south M5      33.372   0.120
-fe_sample7[52]     7    3      1   3 south M5     608.940   0.120  fe_sample[52]  south M5      33.948   0.120
-fe_sample7[53]     7    3      1   4 south M5     609.516   0.120  fe_sample[53]  south M5      34.524   0.120
-fe_sample7[54]     7    3      1   5 south M5     610.092   0.120  fe_sample[54]  south M5      35.100   0.120
-fe_sample7[55]     7    3      1   6 south M5     610.668   0.120  fe_sample[55]  south M5      35.676   0.120
-rclk7              7  n/a    n/a n/a south M5     611.244   0.120  rclk           south M5      36.252   0.120
-fe_sample7[56]     7    0      2   0 south M5     611.820   0.120  fe_sample[56]  south M5      36.828   0.120
-fe_sample7[57]     7    0      2   1 south M5     612.396   0.120  fe_sample[57]  south M5      37.404   0.120
-fe_sample7[58]     7    0      2   2 south M5     612.972   0.120  fe_sample[58]  south M5      37.980   0.120
-fe_sample7[59]     7    0      2   3 south M5     613.548   0.120  fe_sample[59]  south M5      38.556   0.120
-fe_sample7[60]     7    0      2   4 south M5     614.124   0.120  fe_sample[60]  south M5      39.132   0.120
-fe_sample7[61]     7    0      2   5 south M5     614.700   0.120  fe_sample[61]  south M5      39.708   0.120
-fe_sample7[62]     7    0      2   6 south M5     615.276   0.120  fe_sample[62]  south M5      40.284   0.120
-fe_sample7[63]     7    1      2   0 south M5     615.852   0.120  fe_sample[63]  south M5      40.860   0.120
-fe_sample7[64]     7    1      2   1 south M5     616.428   0.120  fe_sample[64]  south M5      41.436   0.120
-fe_sample7[65]     7    1      2   2 south M5     617.004   0.120  fe_sample[65]  south M5      42.012   0.120
-fe_sample7[66]     7    1      2   3 south M5     617.580   0.120  fe_sample[66]  south M5      42.588   0.120
-fe_sample7[67]     7    1      2   4 south M5     618.156   0.120  fe_sample[67]  south M5      43.164   0.120
-fe_sample7[68]     7    1      2   5 south M5     618.732   0.120  fe_sample[68]  south M5      43.740   0.120
-fe_sample7[69]     7    1      2   6 south M5     619.308   0.120  fe_sample[69]  south M5      44.316   0.120
-fe_sample7[70]     7    2      2   0 south M5     619.884   0.120  fe_sample[70]  south M5      44.892   0.120
-fe_sample7[71]     7    2      2   1 south M5     620.460   0.120  fe_sample[71]  south M5      45.468   0.120
-fe_sample7[72]     7    2      2   2 south M5     621.036   0.120  fe_sample[72]  south M5      46.044   0.120
-fe_sample7[73]     7    2      2   3 south M5     621.612   0.120  fe_sample[73]  south M5      46.620   0.120
-fe_sample7[74]     7    2      2   4 south M5     622.188   0.120  fe_sample[74]  south M5      47.196   0.120
-fe_sample7[75]     7    2      2   5 south M5     622.764   0.120  fe_sample[75]  south M5      47.772   0.120
-fe_sample7[76]     7    2      2   6 south M5     623.340   0.120  fe_sample[76]  south M5      48.348   0.120
-fe_sample7[77]     7    3      2   0 south M5     623.916   0.120  fe_sample[77]  south M5      48.924   0.120
-fe_sample7[78]     7    3      2   1 south M5     624.492   0.120  fe_sample[78]  south M5      49.500   0.120
-fe_sample7[79]     7    3      2   2 south M5     625.068   0.120  fe_sample[79]  south M5      50.076   0.120
-fe_sample7[80]     7    3      2   3 south M5     625.644   0.120  fe_sample[80]  south M5      50.652   0.120
-fe_sample7[81]     7    3      2   4 south M5     626.220   0.120  fe_sample[81]  south M5      51.228   0.120
-fe_sample7[82]     7    3      2   5 south M5     626.796   0.120  fe_sample[82]  south M5      51.804   0.120
-fe_sample7[83]     7    3      2   6 south M5     627.372   0.120  fe_sample[83]  south M5      52.380   0.120
-fe_sample7[84]     7    0      3   0 south M5     627.948   0.120  fe_sample[84]  south M5      52.956   0.120
-fe_sample7[85]     7    0      3   1 south M5     628.524   0.120  fe_sample[85]  south M5      53.532   0.120
-fe_sample7[86]     7    0      3   2 south M5     629.100   0.120  fe_sample[86]  south M5      54.108   0.120
-fe_sample7[87]     7    0      3   3 south M5     629.676   0.120  fe_sample[87]  south M5      54.684   0.120
-fe_sample7[88]     7    0      3   4 south M5     630.252   0.120  fe_sample[88]  south M5      55.260   0.120
-fe_sample7[89]     7    0      3   5 south M5     630.828   0.120  fe_sample[89]  south M5      55.836   0.120
-fe_sample7[90]     7    0      3   6 south M5     631.404   0.120  fe_sample[90]  south M5      56.412   0.120
-fe_sample7[91]     7    1      3   0 south M5     631.980   0.120  fe_sample[91]  south M5      56.988   0.120
-fe_sample7[92]     7    1      3   1 south M5     632.556   0.120  fe_sample[92]  south M5      57.564   0.120
-fe_sample7[93]     7    1      3   2 south M5     633.132   0.120  fe_sample[93]  south M5      58.140   0.120
-fe_sample7[94]     7    1      3   3 south M5     633.708   0.120  fe_sample[94]  south M5      58.716   0.120
-fe_sample7[95]     7    1      3   4 south M5     634.284   0.120  fe_sample[95]  south M5      59.292   0.120
-fe_sample7[96]     7    1      3   5 south M5     634.860   0.120  fe_sample[96]  south M5      59.868   0.120
-fe_sample7[97]     7    1      3   6 south M5     635.436   0.120  fe_sample[97]  south M5      60.444   0.120
-fe_sample7[98]     7    2      3   0 south M5     636.012   0.120  fe_sample[98]  south M5      61.020   0.120
-fe_sample7[99]     7    2      3   1 south M5     636.588   0.120  fe_sample[99]  south M5      61.596   0.120
-fe_sample7[100]    7    2      3   2 south M5     637.164   0.120  fe_sample[100] south M5      62.172   0.120
-fe_sample7[101]    7    2      3   3 south M5     637.740   0.120  fe_sample[101] south M5      62.748   0.120
-fe_sample7[102]    7    2      3   4 south M5     638.316   0.120  fe_sample[102] south M5      63.324   0.120
-fe_sample7[103]    7    2      3   5 south M5     638.892   0.120  fe_sample[103] south M5      63.900   0.120
-fe_sample7[104]    7    2      3   6 south M5     639.468   0.120  fe_sample[104] south M5      64.476   0.120
-fe_sample7[105]    7    3      3   0 south M5     640.044   0.120  fe_sample[105] south M5      65.052   0.120
-fe_sample7[106]    7    3      3   1 south M5     640.620   0.120  fe_sample[106] south M5      65.628   0.120
-fe_sample7[107]    7    3      3   2 south M5     641.196   0.120  fe_sample[107] south M5      66.204   0.120
-fe_sample7[108]    7    3      3   3 south M5     641.772   0.120  fe_sample[108] south M5      66.780   0.120
-fe_sample7[109]    7    3      3   4 south M5     642.348   0.120  fe_sample[109] south M5      67.356   0.120
-fe_sample7[110]    7    3      3   5 south M5     642.924   0.120  fe_sample[110] south M5      67.932   0.120
-fe_sample7[111]    7    3      3   6 south M5     643.500   0.120  fe_sample[111] south M5      68.508   0.120
+fe_sample4[0]      4    0      0   0 south M5     348.732   0.120  fe_sample[0]   south M5       3.996   0.120
+fe_sample4[1]      4    0      0   1 south M5     349.308   0.120  fe_sample[1]   south M5       4.572   0.120
+fe_sample4[2]      4    0      0   2 south M5     349.884   0.120  fe_sample[2]   south M5       5.148   0.120
+fe_sample4[3]      4    0      0   3 south M5     350.460   0.120  fe_sample[3]   south M5       5.724   0.120
+fe_sample4[4]      4    0      0   4 south M5     351.036   0.120  fe_sample[4]   south M5       6.300   0.120
+fe_sample4[5]      4    0      0   5 south M5     351.612   0.120  fe_sample[5]   south M5       6.876   0.120
+fe_sample4[6]      4    0      0   6 south M5     352.188   0.120  fe_sample[6]   south M5       7.452   0.120
+fe_sample4[7]      4    1      0   0 south M5     352.764   0.120  fe_sample[7]   south M5       8.028   0.120
+fe_sample4[8]      4    1      0   1 south M5     353.340   0.120  fe_sample[8]   south M5       8.604   0.120
+fe_sample4[9]      4    1      0   2 south M5     353.916   0.120  fe_sample[9]   south M5       9.180   0.120
+fe_sample4[10]     4    1      0   3 south M5     354.492   0.120  fe_sample[10]  south M5       9.756   0.120
+fe_sample4[11]     4    1      0   4 south M5     355.068   0.120  fe_sample[11]  south M5      10.332   0.120
+fe_sample4[12]     4    1      0   5 south M5     355.644   0.120  fe_sample[12]  south M5      10.908   0.120
+fe_sample4[13]     4    1      0   6 south M5     356.220   0.120  fe_sample[13]  south M5      11.484   0.120
+fe_sample4[14]     4    2      0   0 south M5     356.796   0.120  fe_sample[14]  south M5      12.060   0.120
+fe_sample4[15]     4    2      0   1 south M5     357.372   0.120  fe_sample[15]  south M5      12.636   0.120
+fe_sample4[16]     4    2      0   2 south M5     357.948   0.120  fe_sample[16]  south M5      13.212   0.120
+fe_sample4[17]     4    2      0   3 south M5     358.524   0.120  fe_sample[17]  south M5      13.788   0.120
+fe_sample4[18]     4    2      0   4 south M5     359.100   0.120  fe_sample[18]  south M5      14.364   0.120
+fe_sample4[19]     4    2      0   5 south M5     359.676   0.120  fe_sample[19]  south M5      14.940   0.120
+fe_sample4[20]     4    2      0   6 south M5     360.252   0.120  fe_sample[20]  south M5      15.516   0.120
+fe_sample4[21]     4    3      0   0 south M5     360.828   0.120  fe_sample[21]  south M5      16.092   0.120
+fe_sample4[22]     4    3      0   1 south M5     361.404   0.120  fe_sample[22]  south M5      16.668   0.120
+fe_sample4[23]     4    3      0   2 south M5     361.980   0.120  fe_sample[23]  south M5      17.244   0.120
+fe_sample4[24]     4    3      0   3 south M5     362.556   0.120  fe_sample[24]  south M5      17.820   0.120
+fe_sample4[25]     4    3      0   4 south M5     363.132   0.120  fe_sample[25]  south M5      18.396   0.120
+fe_sample4[26]     4    3      0   5 south M5     363.708   0.120  fe_sample[26]  south M5      18.972   0.120
+fe_sample4[27]     4    3      0   6 south M5     364.284   0.120  fe_sample[27]  south M5      19.548   0.120
+fe_sample4[28]     4    0      1   0 south M5     364.860   0.120  fe_sample[28]  south M5      20.124   0.120
+fe_sample4[29]     4    0      1   1 south M5     365.436   0.120  fe_sample[29]  south M5      20.700   0.120
+fe_sample4[30]     4    0      1   2 south M5     366.012   0.120  fe_sample[30]  south M5      21.276   0.120
+fe_sample4[31]     4    0      1   3 south M5     366.588   0.120  fe_sample[31]  south M5      21.852   0.120
+fe_sample4[32]     4    0      1   4 south M5     367.164   0.120  fe_sample[32]  south M5      22.428   0.120
+fe_sample4[33]     4    0      1   5 south M5     367.740   0.120  fe_sample[33]  south M5      23.004   0.120
+fe_sample4[34]     4    0      1   6 south M5     368.316   0.120  fe_sample[34]  south M5      23.580   0.120
+fe_sample4[35]     4    1      1   0 south M5     368.892   0.120  fe_sample[35]  south M5      24.156   0.120
+fe_sample4[36]     4    1      1   1 south M5     369.468   0.120  fe_sample[36]  south M5      24.732   0.120
+fe_sample4[37]     4    1      1   2 south M5     370.044   0.120  fe_sample[37]  south M5      25.308   0.120
+fe_sample4[38]     4    1      1   3 south M5     370.620   0.120  fe_sample[38]  south M5      25.884   0.120
+fe_sample4[39]     4    1      1   4 south M5     371.196   0.120  fe_sample[39]  south M5      26.460   0.120
+fe_sample4[40]     4    1      1   5 south M5     371.772   0.120  fe_sample[40]  south M5      27.036   0.120
+fe_sample4[41]     4    1      1   6 south M5     372.348   0.120  fe_sample[41]  south M5      27.612   0.120
+fe_sample4[42]     4    2      1   0 south M5     372.924   0.120  fe_sample[42]  south M5      28.188   0.120
+fe_sample4[43]     4    2      1   1 south M5     373.500   0.120  fe_sample[43]  south M5      28.764   0.120
+fe_sample4[44]     4    2      1   2 south M5     374.076   0.120  fe_sample[44]  south M5      29.340   0.120
+fe_sample4[45]     4    2      1   3 south M5     374.652   0.120  fe_sample[45]  south M5      29.916   0.120
+fe_sample4[46]     4    2      1   4 south M5     375.228   0.120  fe_sample[46]  south M5      30.492   0.120
+fe_sample4[47]     4    2      1   5 south M5     375.804   0.120  fe_sample[47]  south M5      31.068   0.120
+fe_sample4[48]     4    2      1   6 south M5     376.380   0.120  fe_sample[48]  south M5      31.644   0.120
+fe_sample4[49]     4    3      1   0 south M5     376.956   0.120  fe_sample[49]  south M5      32.220   0.120
+fe_sample4[50]     4    3      1   1 south M5     377.532   0.120  fe_sample[50]  south M5      32.796   0.120
+fe_sample4[51]     4    3      1   2 south M5     378.108   0.120  fe_sample[51]  south M5      33.372   0.120
+fe_sample4[52]     4    3      1   3 south M5     378.684   0.120  fe_sample[52]  south M5      33.948   0.120
+fe_sample4[53]     4    3      1   4 south M5     379.260   0.120  fe_sample[53]  south M5      34.524   0.120
+fe_sample4[54]     4    3      1   5 south M5     379.836   0.120  fe_sample[54]  south M5      35.100   0.120
+fe_sample4[55]     4    3      1   6 south M5     380.412   0.120  fe_sample[55]  south M5      35.676   0.120
+rclk4              4  n/a    n/a n/a south M5     380.988   0.120  rclk           south M5      36.252   0.120
+fe_sample4[56]     4    0      2   0 south M5     381.564   0.120  fe_sample[56]  south M5      36.828   0.120
+fe_sample4[57]     4    0      2   1 south M5     382.140   0.120  fe_sample[57]  south M5      37.404   0.120
+fe_sample4[58]     4    0      2   2 south M5     382.716   0.120  fe_sample[58]  south M5      37.980   0.120
+fe_sample4[59]     4    0      2   3 south M5     383.292   0.120  fe_sample[59]  south M5      38.556   0.120
+fe_sample4[60]     4    0      2   4 south M5     383.868   0.120  fe_sample[60]  south M5      39.132   0.120
+fe_sample4[61]     4    0      2   5 south M5     384.444   0.120  fe_sample[61]  south M5      39.708   0.120
+fe_sample4[62]     4    0      2   6 south M5     385.020   0.120  fe_sample[62]  south M5      40.284   0.120
+fe_sample4[63]     4    1      2   0 south M5     385.596   0.120  fe_sample[63]  south M5      40.860   0.120
+fe_sample4[64]     4    1      2   1 south M5     386.172   0.120  fe_sample[64]  south M5      41.436   0.120
+fe_sample4[65]     4    1      2   2 south M5     386.748   0.120  fe_sample[65]  south M5      42.012   0.120
+fe_sample4[66]     4    1      2   3 south M5     387.324   0.120  fe_sample[66]  south M5      42.588   0.120
+fe_sample4[67]     4    1      2   4 south M5     387.900   0.120  fe_sample[67]  south M5      43.164   0.120
+fe_sample4[68]     4    1      2   5 south M5     388.476   0.120  fe_sample[68]  south M5      43.740   0.120
+fe_sample4[69]     4    1      2   6 south M5     389.052   0.120  fe_sample[69]  south M5      44.316   0.120
+fe_sample4[70]     4    2      2   0 south M5     389.628   0.120  fe_sample[70]  south M5      44.892   0.120
+fe_sample4[71]     4    2      2   1 south M5     390.204   0.120  fe_sample[71]  south M5      45.468   0.120
+fe_sample4[72]     4    2      2   2 south M5     390.780   0.120  fe_sample[72]  south M5      46.044   0.120
+fe_sample4[73]     4    2      2   3 south M5     391.356   0.120  fe_sample[73]  south M5      46.620   0.120
+fe_sample4[74]     4    2      2   4 south M5     391.932   0.120  fe_sample[74]  south M5      47.196   0.120
+fe_sample4[75]     4    2      2   5 south M5     392.508   0.120  fe_sample[75]  south M5      47.772   0.120
+fe_sample4[76]     4    2      2   6 south M5     393.084   0.120  fe_sample[76]  south M5      48.348   0.120
+fe_sample4[77]     4    3      2   0 south M5     393.660   0.120  fe_sample[77]  south M5      48.924   0.120
+fe_sample4[78]     4    3      2   1 south M5     394.236   0.120  fe_sample[78]  south M5      49.500   0.120
+fe_sample4[79]     4    3      2   2 south M5     394.812   0.120  fe_sample[79]  south M5      50.076   0.120
+fe_sample4[80]     4    3      2   3 south M5     395.388   0.120  fe_sample[80]  south M5      50.652   0.120
+fe_sample4[81]     4    3      2   4 south M5     395.964   0.120  fe_sample[81]  south M5      51.228   0.120
+fe_sample4[82]     4    3      2   5 south M5     396.540   0.120  fe_sample[82]  south M5      51.804   0.120
+fe_sample4[83]     4    3      2   6 south M5     397.116   0.120  fe_sample[83]  south M5      52.380   0.120
+fe_sample4[84]     4    0      3   0 south M5     397.692   0.120  fe_sample[84]  south M5      52.956   0.120
+fe_sample4[85]     4    0      3   1 south M5     398.268   0.120  fe_sample[85]  south M5      53.532   0.120
+fe_sample4[86]     4    0      3   2 south M5     398.844   0.120  fe_sample[86]  south M5      54.108   0.120
+fe_sample4[87]     4    0      3   3 south M5     399.420   0.120  fe_sample[87]  south M5      54.684   0.120
+fe_sample4[88]     4    0      3   4 south M5     399.996   0.120  fe_sample[88]  south M5      55.260   0.120
+fe_sample4[89]     4    0      3   5 south M5     400.572   0.120  fe_sample[89]  south M5      55.836   0.120
+fe_sample4[90]     4    0      3   6 south M5     401.148   0.120  fe_sample[90]  south M5      56.412   0.120
+fe_sample4[91]     4    1      3   0 south M5     401.724   0.120  fe_sample[91]  south M5      56.988   0.120
+fe_sample4[92]     4    1      3   1 south M5     402.300   0.120  fe_sample[92]  south M5      57.564   0.120
+fe_sample4[93]     4    1      3   2 south M5     402.876   0.120  fe_sample[93]  south M5      58.140   0.120
+fe_sample4[94]     4    1      3   3 south M5     403.452   0.120  fe_sample[94]  south M5      58.716   0.120
+fe_sample4[95]     4    1      3   4 south M5     404.028   0.120  fe_sample[95]  south M5      59.292   0.120
+fe_sample4[96]     4    1      3   5 south M5     404.604   0.120  fe_sample[96]  south M5      59.868   0.120
+fe_sample4[97]     4    1      3   6 south M5     405.180   0.120  fe_sample[97]  south M5      60.444   0.120
+fe_sample4[98]     4    2      3   0 south M5     405.756   0.120  fe_sample[98]  south M5      61.020   0.120
+fe_sample4[99]     4    2      3   1 south M5     406.332   0.120  fe_sample[99]  south M5      61.596   0.120
+fe_sample4[100]    4    2      3   2 south M5     406.908   0.120  fe_sample[100] south M5      62.172   0.120
+fe_sample4[101]    4    2      3   3 south M5     407.484   0.120  fe_sample[101] south M5      62.748   0.120
+fe_sample4[102]    4    2      3   4 south M5     408.060   0.120  fe_sample[102] south M5      63.324   0.120
+fe_sample4[103]    4    2      3   5 south M5     408.636   0.120  fe_sample[103] south M5      63.900   0.120
+fe_sample4[104]    4    2      3   6 south M5     409.212   0.120  fe_sample[104] south M5      64.476   0.120
+fe_sample4[105]    4    3      3   0 south M5     409.788   0.120  fe_sample[105] south M5      65.052   0.120
+fe_sample4[106]    4    3      3   1 south M5     410.364   0.120  fe_sample[106] south M5      65.628   0.120
+fe_sample4[107]    4    3      3   2 south M5     410.940   0.120  fe_sample[107] south M5      66.204   0.120
+fe_sample4[108]    4    3      3   3 south M5     411.516   0.120  fe_sample[108] south M5      66.780   0.120
+fe_sample4[109]    4    3      3   4 south M5     412.092   0.120  fe_sample[109] south M5      67.356   0.120
+fe_sample4[110]    4    3      3   5 south M5     412.668   0.120  fe_sample[110] south M5      67.932   0.120
+fe_sample4[111]    4    3      3   6 south M5     413.244   0.120  fe_sample[111] south M5      68.508   0.120
+fe_sample5[0]      5    0      0   0 south M5     425.628   0.120  fe_sample[0]   south M5       3.996   0.120
+fe_sample5[1]      5    0      0   1 south M5     426.204   0.120  fe_sample[1]   south M5       4.572   0.120
+fe_sample5[2]      5    0      0   2 south M5     426.780   0.120  fe_sample[2]   south M5       5.148   0.120
+fe_sample5[3]      5    0      0   3 south M5     427.356   0.120  fe_sample[3]   south M5       5.724   0.120
+fe_sample5[4]      5    0      0   4 south M5     427.932   0.120  fe_sample[4]   south M5       6.300   0.120
+fe_sample5[5]      5    0      0   5 south M5     428.508   0.120  fe_sample[5]   south M5       6.876   0.120
+fe_sample5[6]      5    0      0   6 south M5     429.084   0.120  fe_sample[6]   south M5       7.452   0.120
+fe_sample5[7]      5    1      0   0 south M5     429.660   0.120  fe_sample[7]   south M5       8.028   0.120
+fe_sample5[8]      5    1      0   1 south M5     430.236   0.120  fe_sample[8]   south M5       8.604   0.120
+fe_sample5[9]      5    1      0   2 south M5     430.812   0.120  fe_sample[9]   south M5       9.180   0.120
+fe_sample5[10]     5    1      0   3 south M5     431.388   0.120  fe_sample[10]  south M5       9.756   0.120
+fe_sample5[11]     5    1      0   4 south M5     431.964   0.120  fe_sample[11]  south M5      10.332   0.120
+fe_sample5[12]     5    1      0   5 south M5     432.540   0.120  fe_sample[12]  south M5      10.908   0.120
+fe_sample5[13]     5    1      0   6 south M5     433.116   0.120  fe_sample[13]  south M5      11.484   0.120
+fe_sample5[14]     5    2      0   0 south M5     433.692   0.120  fe_sample[14]  south M5      12.060   0.120
+fe_sample5[15]     5    2      0   1 south M5     434.268   0.120  fe_sample[15]  south M5      12.636   0.120
+fe_sample5[16]     5    2      0   2 south M5     434.844   0.120  fe_sample[16]  south M5      13.212   0.120
+fe_sample5[17]     5    2      0   3 south M5     435.420   0.120  fe_sample[17]  south M5      13.788   0.120
+fe_sample5[18]     5    2      0   4 south M5     435.996   0.120  fe_sample[18]  south M5      14.364   0.120
+fe_sample5[19]     5    2      0   5 south M5     436.572   0.120  fe_sample[19]  south M5      14.940   0.120
+fe_sample5[20]     5    2      0   6 south M5     437.148   0.120  fe_sample[20]  south M5      15.516   0.120
+fe_sample5[21]     5    3      0   0 south M5     437.724   0.120  fe_sample[21]  south M5      16.092   0.120
+fe_sample5[22]     5    3      0   1 south M5     438.300   0.120  fe_sample[22]  south M5      16.668   0.120
+fe_sample5[23]     5    3      0   2 south M5     438.876   0.120  fe_sample[23]  south M5      17.244   0.120
+fe_sample5[24]     5    3      0   3 south M5     439.452   0.120  fe_sample[24]  south M5      17.820   0.120
+fe_sample5[25]     5    3      0   4 south M5     440.028   0.120  fe_sample[25]  south M5      18.396   0.120
+fe_sample5[26]     5    3      0   5 south M5     440.604   0.120  fe_sample[26]  south M5      18.972   0.120
+fe_sample5[27]     5    3      0   6 south M5     441.180   0.120  fe_sample[27]  south M5      19.548   0.120
+fe_sample5[28]     5    0      1   0 south M5     441.756   0.120  fe_sample[28]  south M5      20.124   0.120
+fe_sample5[29]     5    0      1   1 south M5     442.332   0.120  fe_sample[29]  south M5      20.700   0.120
+fe_sample5[30]     5    0      1   2 south M5     442.908   0.120  fe_sample[30]  south M5      21.276   0.120
+fe_sample5[31]     5    0      1   3 south M5     443.484   0.120  fe_sample[31]  south M5      21.852   0.120
+fe_sample5[32]     5    0      1   4 south M5     444.060   0.120  fe_sample[32]  south M5      22.428   0.120
+fe_sample5[33]     5    0      1   5 south M5     444.636   0.120  fe_sample[33]  south M5      23.004   0.120
+fe_sample5[34]     5    0      1   6 south M5     445.212   0.120  fe_sample[34]  south M5      23.580   0.120
+fe_sample5[35]     5    1      1   0 south M5     445.788   0.120  fe_sample[35]  south M5      24.156   0.120
+fe_sample5[36]     5    1      1   1 south M5     446.364   0.120  fe_sample[36]  south M5      24.732   0.120
+fe_sample5[37]     5    1      1   2 south M5     446.940   0.120  fe_sample[37]  south M5      25.308   0.120
+fe_sample5[38]     5    1      1   3 south M5     447.516   0.120  fe_sample[38]  south M5      25.884   0.120
+fe_sample5[39]     5    1      1   4 south M5     448.092   0.120  fe_sample[39]  south M5      26.460   0.120
+fe_sample5[40]     5    1      1   5 south M5     448.668   0.120  fe_sample[40]  south M5      27.036   0.120
+fe_sample5[41]     5    1      1   6 south M5     449.244   0.120  fe_sample[41]  south M5      27.612   0.120
+fe_sample5[42]     5    2      1   0 south M5     449.820   0.120  fe_sample[42]  south M5      28.188   0.120
+fe_sample5[43]     5    2      1   1 south M5     450.396   0.120  fe_sample[43]  south M5      28.764   0.120
+fe_sample5[44]     5    2      1   2 south M5     450.972   0.120  fe_sample[44]  south M5      29.340   0.120
+fe_sample5[45]     5    2      1   3 south M5     451.548   0.120  fe_sample[45]  south M5      29.916   0.120
+fe_sample5[46]     5    2      1   4 south M5     452.124   0.120  fe_sample[46]  south M5      30.492   0.120
+fe_sample5[47]     5    2      1   5 south M5     452.700   0.120  fe_sample[47]  south M5      31.068   0.120
+fe_sample5[48]     5    2      1   6 south M5     453.276   0.120  fe_sample[48]  south M5      31.644   0.120
+fe_sample5[49]     5    3      1   0 south M5     453.852   0.120  fe_sample[49]  south M5      32.220   0.120
+fe_sample5[50]     5    3      1   1 south M5     454.428   0.120  fe_sample[50]  south M5      32.796   0.120
+fe_sample5[51]     5    3      1   2 south M5     455.004   0.120  fe_sample[51]  south M5      33.372   0.120
+fe_sample5[52]     5    3      1   3 south M5     455.580   0.120  fe_sample[52]  south M5      33.948   0.120
+fe_sample5[53]     5    3      1   4 south M5     456.156   0.120  fe_sample[53]  south M5      34.524   0.120
+fe_sample5[54]     5    3      1   5 south M5     456.732   0.120  fe_sample[54]  south M5      35.100   0.120
+fe_sample5[55]     5    3      1   6 south M5     457.308   0.120  fe_sample[55]  south M5      35.676   0.120
+rclk5              5  n/a    n/a n/a south M5     457.884   0.120  rclk           south M5      36.252   0.120
+fe_sample5[56]     5    0      2   0 south M5     458.460   0.120  fe_sample[56]  south M5      36.828   0.120
+fe_sample5[57]     5    0      2   1 south M5     459.036   0.120  fe_sample[57]  south M5      37.404   0.120
+fe_sample5[58]     5    0      2   2 south M5     459.612   0.120  fe_sample[58]  south M5      37.980   0.120
+fe_sample5[59]     5    0      2   3 south M5     460.188   0.120  fe_sample[59]  south M5      38.556   0.120
+fe_sample5[60]     5    0      2   4 south M5     460.764   0.120  fe_sample[60]  south M5      39.132   0.120
+fe_sample5[61]     5    0      2   5 south M5     461.340   0.120  fe_sample[61]  south M5      39.708   0.120
+fe_sample5[62]     5    0      2   6 south M5     461.916   0.120  fe_sample[62]  south M5      40.284   0.120
+fe_sample5[63]     5    1      2   0 south M5     462.492   0.120  fe_sample[63]  south M5      40.860   0.120
+fe_sample5[64]     5    1      2   1 south M5     463.068   0.120  fe_sample[64]  south M5      41.436   0.120
+fe_sample5[65]     5    1      2   2 south M5     463.644   0.120  fe_sample[65]  south M5      42.012   0.120
+fe_sample5[66]     5    1      2   3 south M5     464.220   0.120  fe_sample[66]  south M5      42.588   0.120
+fe_sample5[67]     5    1      2   4 south M5     464.796   0.120  fe_sample[67]  south M5      43.164   0.120
+fe_sample5[68]     5    1      2   5 south M5     465.372   0.120  fe_sample[68]  south M5      43.740   0.120
+fe_sample5[69]     5    1      2   6 south M5     465.948   0.120  fe_sample[69]  south M5      44.316   0.120
+fe_sample5[70]     5    2      2   0 south M5     466.524   0.120  fe_sample[70]  south M5      44.892   0.120
+fe_sample5[71]     5    2      2   1 south M5     467.100   0.120  fe_sample[71]  south M5      45.468   0.120
+fe_sample5[72]     5    2      2   2 south M5     467.676   0.120  fe_sample[72]  south M5      46.044   0.120
+fe_sample5[73]     5    2      2   3 south M5     468.252   0.120  fe_sample[73]  south M5      46.620   0.120
+fe_sample5[74]     5    2      2   4 south M5     468.828   0.120  fe_sample[74]  south M5      47.196   0.120
+fe_sample5[75]     5    2      2   5 south M5     469.404   0.120  fe_sample[75]  south M5      47.772   0.120
+fe_sample5[76]     5    2      2   6 south M5     469.980   0.120  fe_sample[76]  south M5      48.348   0.120
+fe_sample5[77]     5    3      2   0 south M5     470.556   0.120  fe_sample[77]  south M5      48.924   0.120
+fe_sample5[78]     5    3      2   1 south M5     471.132   0.120  fe_sample[78]  south M5      49.500   0.120
+fe_sample5[79]     5    3      2   2 south M5     471.708   0.120  fe_sample[79]  south M5      50.076   0.120
+fe_sample5[80]     5    3      2   3 south M5     472.284   0.120  fe_sample[80]  south M5      50.652   0.120
+fe_sample5[81]     5    3      2   4 south M5     472.860   0.120  fe_sample[81]  south M5      51.228   0.120
+fe_sample5[82]     5    3      2   5 south M5     473.436   0.120  fe_sample[82]  south M5      51.804   0.120
+fe_sample5[83]     5    3      2   6 south M5     474.012   0.120  fe_sample[83]  south M5      52.380   0.120
+fe_sample5[84]     5    0      3   0 south M5     474.588   0.120  fe_sample[84]  south M5      52.956   0.120
+fe_sample5[85]     5    0      3   1 south M5     475.164   0.120  fe_sample[85]  south M5      53.532   0.120
+fe_sample5[86]     5    0      3   2 south M5     475.740   0.120  fe_sample[86]  south M5      54.108   0.120
+fe_sample5[87]     5    0      3   3 south M5     476.316   0.120  fe_sample[87]  south M5      54.684   0.120
+fe_sample5[88]     5    0      3   4 south M5     476.892   0.120  fe_sample[88]  south M5      55.260   0.120
+fe_sample5[89]     5    0      3   5 south M5     477.468   0.120  fe_sample[89]  south M5      55.836   0.120
+fe_sample5[90]     5    0      3   6 south M5     478.044   0.120  fe_sample[90]  south M5      56.412   0.120
+fe_sample5[91]     5    1      3   0 south M5     478.620   0.120  fe_sample[91]  south M5      56.988   0.120
+fe_sample5[92]     5    1      3   1 south M5     479.196   0.120  fe_sample[92]  south M5      57.564   0.120
+fe_sample5[93]     5    1      3   2 south M5     479.772   0.120  fe_sample[93]  south M5      58.140   0.120
+fe_sample5[94]     5    1      3   3 south M5     480.348   0.120  fe_sample[94]  south M5      58.716   0.120
+fe_sample5[95]     5    1      3   4 south M5     480.924   0.120  fe_sample[95]  south M5      59.292   0.120
+fe_sample5[96]     5    1      3   5 south M5     481.500   0.120  fe_sample[96]  south M5      59.868   0.120
+fe_sample5[97]     5    1      3   6 south M5     482.076   0.120  fe_sample[97]  south M5      60.444   0.120
+fe_sample5[98]     5    2      3   0 south M5     482.652   0.120  fe_sample[98]  south M5      61.020   0.120
+fe_sample5[99]     5    2      3   1 south M5     483.228   0.120  fe_sample[99]  south M5      61.596   0.120
+fe_sample5[100]    5    2      3   2 south M5     483.804   0.120  fe_sample[100] south M5      62.172   0.120
+fe_sample5[101]    5    2      3   3 south M5     484.380   0.120  fe_sample[101] south M5      62.748   0.120
+fe_sample5[102]    5    2      3   4 south M5     484.956   0.120  fe_sample[102] south M5      63.324   0.120
+fe_sample5[103]    5    2      3   5 south M5     485.532   0.120  fe_sample[103] south M5      63.900   0.120
+fe_sample5[104]    5    2      3   6 south M5     486.108   0.120  fe_sample[104] south M5      64.476   0.120
+fe_sample5[105]    5    3      3   0 south M5     486.684   0.120  fe_sample[105] south M5      65.052   0.120
+fe_sample5[106]    5    3      3   1 south M5     487.260   0.120  fe_sample[106] south M5      65.628   0.120
+fe_sample5[107]    5    3      3   2 south M5     487.836   0.120  fe_sample[107] south M5      66.204   0.120
+fe_sample5[108]    5    3      3   3 south M5     488.412   0.120  fe_sample[108] south M5      66.780   0.120
+fe_sample5[109]    5    3      3   4 south M5     488.988   0.120  fe_sample[109] south M5      67.356   0.120
+fe_sample5[110]    5    3      3   5 south M5     489.564   0.120  fe_sample[110] south M5      67.932   0.120
+fe_sample5[111]    5    3      3   6 south M5     490.140   0.120  fe_sample[111] south M5      68.508   0.120
+fe_sample6[0]      6    0      0   0 south M5     502.524   0.120  fe_sample[0]   south M5       3.996   0.120
+fe_sample6[1]      6    0      0   1 south M5     503.100   0.120  fe_sample[1]   south M5       4.572   0.120
+fe_sample6[2]      6    0      0   2 south M5     503.676   0.120  fe_sample[2]   south M5       5.148   0.120
+fe_sample6[3]      6    0      0   3 south M5     504.252   0.120  fe_sample[3]   south M5       5.724   0.120
+fe_sample6[4]      6    0      0   4 south M5     504.828   0.120  fe_sample[4]   south M5       6.300   0.120
+fe_sample6[5]      6    0      0   5 south M5     505.404   0.120  fe_sample[5]   south M5       6.876   0.120
+fe_sample6[6]      6    0      0   6 south M5     505.980   0.120  fe_sample[6]   south M5       7.452   0.120
+fe_sample6[7]      6    1      0   0 south M5     506.556   0.120  fe_sample[7]   south M5       8.028   0.120
+fe_sample6[8]      6    1      0   1 south M5     507.132   0.120  fe_sample[8]   south M5       8.604   0.120
+fe_sample6[9]      6    1      0   2 south M5     507.708   0.120  fe_sample[9]   south M5       9.180   0.120
+fe_sample6[10]     6    1      0   3 south M5     508.284   0.120  fe_sample[10]  south M5       9.756   0.120
+fe_sample6[11]     6    1      0   4 south M5     508.860   0.120  fe_sample[11]  south M5      10.332   0.120
+fe_sample6[12]     6    1      0   5 south M5     509.436   0.120  fe_sample[12]  south M5      10.908   0.120
+fe_sample6[13]     6    1      0   6 south M5     510.012   0.120  fe_sample[13]  south M5      11.484   0.120
+fe_sample6[14]     6    2      0   0 south M5     510.588   0.120  fe_sample[14]  south M5      12.060   0.120
+fe_sample6[15]     6    2      0   1 south M5     511.164   0.120  fe_sample[15]  south M5      12.636   0.120
+fe_sample6[16]     6    2      0   2 south M5     511.740   0.120  fe_sample[16]  south M5      13.212   0.120
+fe_sample6[17]     6    2      0   3 south M5     512.316   0.120  fe_sample[17]  south M5      13.788   0.120
+fe_sample6[18]     6    2      0   4 south M5     512.892   0.120  fe_sample[18]  south M5      14.364   0.120
+fe_sample6[19]     6    2      0   5 south M5     513.468   0.120  fe_sample[19]  south M5      14.940   0.120
+fe_sample6[20]     6    2      0   6 south M5     514.044   0.120  fe_sample[20]  south M5      15.516   0.120
+fe_sample6[21]     6    3      0   0 south M5     514.620   0.120  fe_sample[21]  south M5      16.092   0.120
+fe_sample6[22]     6    3      0   1 south M5     515.196   0.120  fe_sample[22]  south M5      16.668   0.120
+fe_sample6[23]     6    3      0   2 south M5     515.772   0.120  fe_sample[23]  south M5      17.244   0.120
+fe_sample6[24]     6    3      0   3 south M5     516.348   0.120  fe_sample[24]  south M5      17.820   0.120
+fe_sample6[25]     6    3      0   4 south M5     516.924   0.120  fe_sample[25]  south M5      18.396   0.120
+fe_sample6[26]     6    3      0   5 south M5     517.500   0.120  fe_sample[26]  south M5      18.972   0.120
+fe_sample6[27]     6    3      0   6 south M5     518.076   0.120  fe_sample[27]  south M5      19.548   0.120
+fe_sample6[28]     6    0      1   0 south M5     518.652   0.120  fe_sample[28]  south M5      20.124   0.120
+fe_sample6[29]     6    0      1   1 south M5     519.228   0.120  fe_sample[29]  south M5      20.700   0.120
+fe_sample6[30]     6    0      1   2 south M5     519.804   0.120  fe_sample[30]  south M5      21.276   0.120
+fe_sample6[31]     6    0      1   3 south M5     520.380   0.120  fe_sample[31]  south M5      21.852   0.120
+fe_sample6[32]     6    0      1   4 south M5     520.956   0.120  fe_sample[32]  south M5      22.428   0.120
+fe_sample6[33]     6    0      1   5 south M5     521.532   0.120  fe_sample[33]  south M5      23.004   0.120
+fe_sample6[34]     6    0      1   6 south M5     522.108   0.120  fe_sample[34]  south M5      23.580   0.120
+fe_sample6[35]     6    1      1   0 south M5     522.684   0.120  fe_sample[35]  south M5      24.156   0.120
+fe_sample6[36]     6    1      1   1 south M5     523.260   0.120  fe_sample[36]  south M5      24.732   0.120
+fe_sample6[37]     6    1      1   2 south M5     523.836   0.120  fe_sample[37]  south M5      25.308   0.120
+fe_sample6[38]     6    1      1   3 south M5     524.412   0.120  fe_sample[38]  south M5      25.884   0.120
+fe_sample6[39]     6    1      1   4 south M5     524.988   0.120  fe_sample[39]  south M5      26.460   0.120
+fe_sample6[40]     6    1      1   5 south M5     525.564   0.120  fe_sample[40]  south M5      27.036   0.120
+fe_sample6[41]     6    1      1   6 south M5     526.140   0.120  fe_sample[41]  south M5      27.612   0.120
+fe_sample6[42]     6    2      1   0 south M5     526.716   0.120  fe_sample[42]  south M5      28.188   0.120
+fe_sample6[43]     6    2      1   1 south M5     527.292   0.120  fe_sample[43]  south M5      28.764   0.120
+fe_sample6[44]     6    2      1   2 south M5     527.868   0.120  fe_sample[44]  south M5      29.340   0.120
+fe_sample6[45]     6    2      1   3 south M5     528.444   0.120  fe_sample[45]  south M5      29.916   0.120
+fe_sample6[46]     6    2      1   4 south M5     529.020   0.120  fe_sample[46]  south M5      30.492   0.120
+fe_sample6[47]     6    2      1   5 south M5     529.596   0.120  fe_sample[47]  south M5      31.068   0.120
+fe_sample6[48]     6    2      1   6 south M5     530.172   0.120  fe_sample[48]  south M5      31.644   0.120
+fe_sample6[49]     6    3      1   0 south M5     530.748   0.120  fe_sample[49]  south M5      32.220   0.120
+fe_sample6[50]     6    3      1   1 south M5     531.324   0.120  fe_sample[50]  south M5      32.796   0.120
+fe_sample6[51]     6    3      1   2 south M5     531.900   0.120  fe_sample[51]  south M5      33.372   0.120
+fe_sample6[52]     6    3      1   3 south M5     532.476   0.120  fe_sample[52]  south M5      33.948   0.120
+fe_sample6[53]     6    3      1   4 south M5     533.052   0.120  fe_sample[53]  south M5      34.524   0.120
+fe_sample6[54]     6    3      1   5 south M5     533.628   0.120  fe_sample[54]  south M5      35.100   0.120
+fe_sample6[55]     6    3      1   6 south M5     534.204   0.120  fe_sample[55]  south M5      35.676   0.120
+rclk6              6  n/a    n/a n/a south M5     534.780   0.120  rclk           south M5      36.252   0.120
+fe_sample6[56]     6    0      2   0 south M5     535.356   0.120  fe_sample[56]  south M5      36.828   0.120
+fe_sample6[57]     6    0      2   1 south M5     535.932   0.120  fe_sample[57]  south M5      37.404   0.120
+fe_sample6[58]     6    0      2   2 south M5     536.508   0.120  fe_sample[58]  south M5      37.980   0.120
+fe_sample6[59]     6    0      2   3 south M5     537.084   0.120  fe_sample[59]  south M5      38.556   0.120
+fe_sample6[60]     6    0      2   4 south M5     537.660   0.120  fe_sample[60]  south M5      39.132   0.120
+fe_sample6[61]     6    0      2   5 south M5     538.236   0.120  fe_sample[61]  south M5      39.708   0.120
+fe_sample6[62]     6    0      2   6 south M5     538.812   0.120  fe_sample[62]  south M5      40.284   0.120
+fe_sample6[63]     6    1      2   0 south M5     539.388   0.120  fe_sample[63]  south M5      40.860   0.120
+fe_sample6[64]     6    1      2   1 south M5     539.964   0.120  fe_sample[64]  south M5      41.436   0.120
+fe_sample6[65]     6    1      2   2 south M5     540.540   0.120  fe_sample[65]  south M5      42.012   0.120
+fe_sample6[66]     6    1      2   3 south M5     541.116   0.120  fe_sample[66]  south M5      42.588   0.120
+fe_sample6[67]     6    1      2   4 south M5     541.692   0.120  fe_sample[67]  south M5      43.164   0.120
+fe_sample6[68]     6    1      2   5 south M5     542.268   0.120  fe_sample[68]  south M5      43.740   0.120
+fe_sample6[69]     6    1      2   6 south M5     542.844   0.120  fe_sample[69]  south M5      44.316   0.120
+fe_sample6[70]     6    2      2   0 south M5     543.420   0.120  fe_sample[70]  south M5      44.892   0.120
+fe_sample6[71]     6    2      2   1 south M5     543.996   0.120  fe_sample[71]  south M5      45.468   0.120
+fe_sample6[72]     6    2      2   2 south M5     544.572   0.120  fe_sample[72]  south M5      46.044   0.120
+fe_sample6[73]     6    2      2   3 south M5     545.148   0.120  fe_sample[73]  south M5      46.620   0.120
+fe_sample6[74]     6    2      2   4 south M5     545.724   0.120  fe_sample[74]  south M5      47.196   0.120
+fe_sample6[75]     6    2      2   5 south M5     546.300   0.120  fe_sample[75]  south M5      47.772   0.120
+fe_sample6[76]     6    2      2   6 south M5     546.876   0.120  fe_sample[76]  south M5      48.348   0.120
+fe_sample6[77]     6    3      2   0 south M5     547.452   0.120  fe_sample[77]  south M5      48.924   0.120
+fe_sample6[78]     6    3      2   1 south M5     548.028   0.120  fe_sample[78]  south M5      49.500   0.120
+fe_sample6[79]     6    3      2   2 south M5     548.604   0.120  fe_sample[79]  south M5      50.076   0.120
+fe_sample6[80]     6    3      2   3 south M5     549.180   0.120  fe_sample[80]  south M5      50.652   0.120
+fe_sample6[81]     6    3      2   4 south M5     549.756   0.120  fe_sample[81]  south M5      51.228   0.120
+fe_sample6[82]     6    3      2   5 south M5     550.332   0.120  fe_sample[82]  south M5      51.804   0.120
+fe_sample6[83]     6    3      2   6 south M5     550.908   0.120  fe_sample[83]  south M5      52.380   0.120
+fe_sample6[84]     6    0      3   0 south M5     551.484   0.120  fe_sample[84]  south M5      52.956   0.120
+fe_sample6[85]     6    0      3   1 south M5     552.060   0.120  fe_sample[85]  south M5      53.532   0.120
+fe_sample6[86]     6    0      3   2 south M5     552.636   0.120  fe_sample[86]  south M5      54.108   0.120
+fe_sample6[87]     6    0      3   3 south M5     553.212   0.120  fe_sample[87]  south M5      54.684   0.120
+fe_sample6[88]     6    0      3   4 south M5     553.788   0.120  fe_sample[88]  south M5      55.260   0.120
+fe_sample6[89]     6    0      3   5 south M5     554.364   0.120  fe_sample[89]  south M5      55.836   0.120
+fe_sample6[90]     6    0      3   6 south M5     554.940   0.120  fe_sample[90]  south M5      56.412   0.120
+fe_sample6[91]     6    1      3   0 south M5     555.516   0.120  fe_sample[91]  south M5      56.988   0.120
+fe_sample6[92]     6    1      3   1 south M5     556.092   0.120  fe_sample[92]  south M5      57.564   0.120
+fe_sample6[93]     6    1      3   2 south M5     556.668   0.120  fe_sample[93]  south M5      58.140   0.120
+fe_sample6[94]     6    1      3   3 south M5     557.244   0.120  fe_sample[94]  south M5      58.716   0.120
+fe_sample6[95]     6    1      3   4 south M5     557.820   0.120  fe_sample[95]  south M5      59.292   0.120
+fe_sample6[96]     6    1      3   5 south M5     558.396   0.120  fe_sample[96]  south M5      59.868   0.120
+fe_sample6[97]     6    1      3   6 south M5     558.972   0.120  fe_sample[97]  south M5      60.444   0.120
+fe_sample6[98]     6    2      3   0 south M5     559.548   0.120  fe_sample[98]  south M5      61.020   0.120
+fe_sample6[99]     6    2      3   1 south M5     560.124   0.120  fe_sample[99]  south M5      61.596   0.120
+fe_sample6[100]    6    2      3   2 south M5     560.700   0.120  fe_sample[100] south M5      62.172   0.120
+fe_sample6[101]    6    2      3   3 south M5     561.276   0.120  fe_sample[101] south M5      62.748   0.120
+fe_sample6[102]    6    2      3   4 south M5     561.852   0.120  fe_sample[102] south M5      63.324   0.120
+fe_sample6[103]    6    2      3   5 south M5     562.428   0.120  fe_sample[103] south M5      63.900   0.120
+fe_sample6[104]    6    2      3   6 south M5     563.004   0.120  fe_sample[104] south M5      64.476   0.120
+fe_sample6[105]    6    3      3   0 south M5     563.580   0.120  fe_sample[105] south M5      65.052   0.120
+fe_sample6[106]    6    3      3   1 south M5     564.156   0.120  fe_sample[106] south M5      65.628   0.120
+fe_sample6[107]    6    3      3   2 south M5     564.732   0.120  fe_sample[107] south M5      66.204   0.120
+fe_sample6[108]    6    3      3   3 south M5     565.308   0.120  fe_sample[108] south M5      66.780   0.120
+fe_sample6[109]    6    3      3   4 south M5     565.884   0.120  fe_sample[109] south M5      67.356   0.120
+fe_sample6[110]    6    3      3   5 south M5     566.460   0.120  fe_sample[110] south M5      67.932   0.120
+fe_sample6[111]    6    3      3   6 south M5     567.036   0.120  fe_sample[111] south M5      68.508   0.120
+fe_sample7[0]      7    0      0   0 south M5     579.420   0.120  fe_sample[0]   south M5       3.996   0.120
+fe_sample7[1]      7    0      0   1 south M5     579.996   0.120  fe_sample[1]   south M5       4.572   0.120
+fe_sample7[2]      7    0      0   2 south M5     580.572   0.120  fe_sample[2]   south M5       5.148   0.120
+fe_sample7[3]      7    0      0   3 south M5     581.148   0.120  fe_sample[3]   south M5       5.724   0.120
+fe_sample7[4]      7    0      0   4 south M5     581.724   0.120  fe_sample[4]   south M5       6.300   0.120
+fe_sample7[5]      7    0      0   5 south M5     582.300   0.120  fe_sample[5]   south M5       6.876   0.120
+fe_sample7[6]      7    0      0   6 south M5     582.876   0.120  fe_sample[6]   south M5       7.452   0.120
+fe_sample7[7]      7    1      0   0 south M5     583.452   0.120  fe_sample[7]   south M5       8.028   0.120
+fe_sample7[8]      7    1      0   1 south M5     584.028   0.120  fe_sample[8]   south M5       8.604   0.120
+fe_sample7[9]      7    1      0   2 south M5     584.604   0.120  fe_sample[9]   south M5       9.180   0.120
+fe_sample7[10]     7    1      0   3 south M5     585.180   0.120  fe_sample[10]  south M5       9.756   0.120
+fe_sample7[11]     7    1      0   4 south M5     585.756   0.120  fe_sample[11]  south M5      10.332   0.120
+fe_sample7[12]     7    1      0   5 south M5     586.332   0.120  fe_sample[12]  south M5      10.908   0.120
+fe_sample7[13]     7    1      0   6 south M5     586.908   0.120  fe_sample[13]  south M5      11.484   0.120
+fe_sample7[14]     7    2      0   0 south M5     587.484   0.120  fe_sample[14]  south M5      12.060   0.120
+fe_sample7[15]     7    2      0   1 south M5     588.060   0.120  fe_sample[15]  south M5      12.636   0.120
+fe_sample7[16]     7    2      0   2 south M5     588.636   0.120  fe_sample[16]  south M5      13.212   0.120
+fe_sample7[17]     7    2      0   3 south M5     589.212   0.120  fe_sample[17]  south M5      13.788   0.120
+fe_sample7[18]     7    2      0   4 south M5     589.788   0.120  fe_sample[18]  south M5      14.364   0.120
+fe_sample7[19]     7    2      0   5 south M5     590.364   0.120  fe_sample[19]  south M5      14.940   0.120
+fe_sample7[20]     7    2      0   6 south M5     590.940   0.120  fe_sample[20]  south M5      15.516   0.120
+fe_sample7[21]     7    3      0   0 south M5     591.516   0.120  fe_sample[21]  south M5      16.092   0.120
+fe_sample7[22]     7    3      0   1 south M5     592.092   0.120  fe_sample[22]  south M5      16.668   0.120
+fe_sample7[23]     7    3      0   2 south M5     592.668   0.120  fe_sample[23]  south M5      17.244   0.120
+fe_sample7[24]     7    3      0   3 south M5     593.244   0.120  fe_sample[24]  south M5      17.820   0.120
+fe_sample7[25]     7    3      0   4 south M5     593.820   0.120  fe_sample[25]  south M5      18.396   0.120
+fe_sample7[26]     7    3      0   5 south M5     594.396   0.120  fe_sample[26]  south M5      18.972   0.120
+fe_sample7[27]     7    3      0   6 south M5     594.972   0.120  fe_sample[27]  south M5      19.548   0.120
+fe_sample7[28]     7    0      1   0 south M5     595.548   0.120  fe_sample[28]  south M5      20.124   0.120
+fe_sample7[29]     7    0      1   1 south M5     596.124   0.120  fe_sample[29]  south M5      20.700   0.120
+fe_sample7[30]     7    0      1   2 south M5     596.700   0.120  fe_sample[30]  south M5      21.276   0.120
+fe_sample7[31]     7    0      1   3 south M5     597.276   0.120  fe_sample[31]  south M5      21.852   0.120
+fe_sample7[32]     7    0      1   4 south M5     597.852   0.120  fe_sample[32]  south M5      22.428   0.120
+fe_sample7[33]     7    0      1   5 south M5     598.428   0.120  fe_sample[33]  south M5      23.004   0.120
+fe_sample7[34]     7    0      1   6 south M5     599.004   0.120  fe_sample[34]  south M5      23.580   0.120
+fe_sample7[35]     7    1      1   0 south M5     599.580   0.120  fe_sample[35]  south M5      24.156   0.120
+fe_sample7[36]     7    1      1   1 south M5     600.156   0.120  fe_sample[36]  south M5      24.732   0.120
+fe_sample7[37]     7    1      1   2 south M5     600.732   0.120  fe_sample[37]  south M5      25.308   0.120
+fe_sample7[38]     7    1      1   3 south M5     601.308   0.120  fe_sample[38]  south M5      25.884   0.120
+fe_sample7[39]     7    1      1   4 south M5     601.884   0.120  fe_sample[39]  south M5      26.460   0.120
+fe_sample7[40]     7    1      1   5 south M5     602.460   0.120  fe_sample[40]  south M5      27.036   0.120
+fe_sample7[41]     7    1      1   6 south M5     603.036   0.120  fe_sample[41]  south M5      27.612   0.120
+fe_sample7[42]     7    2      1   0 south M5     603.612   0.120  fe_sample[42]  south M5      28.188   0.120
+fe_sample7[43]     7    2      1   1 south M5     604.188   0.120  fe_sample[43]  south M5      28.764   0.120
+fe_sample7[44]     7    2      1   2 south M5     604.764   0.120  fe_sample[44]  south M5      29.340   0.120
+fe_sample7[45]     7    2      1   3 south M5     605.340   0.120  fe_sample[45]  south M5      29.916   0.120
+fe_sample7[46]     7    2      1   4 south M5     605.916   0.120  fe_sample[46]  south M5      30.492   0.120
+fe_sample7[47]     7    2      1   5 south M5     606.492   0.120  fe_sample[47]  south M5      31.068   0.120
+fe_sample7[48]     7    2      1   6 south M5     607.068   0.120  fe_sample[48]  south M5      31.644   0.120
+fe_sample7[49]     7    3      1   0 south M5     607.644   0.120  fe_sample[49]  south M5      32.220   0.120
+fe_sample7[50]     7    3      1   1 south M5     608.220   0.120  fe_sample[50]  south M5      32.796   0.120
+fe_sample7[51]     7    3      1   2 south M5     608.796   0.120  fe_sample[51]  south M5      33.372   0.120
+fe_sample7[52]     7    3      1   3 south M5     609.372   0.120  fe_sample[52]  south M5      33.948   0.120
+fe_sample7[53]     7    3      1   4 south M5     609.948   0.120  fe_sample[53]  south M5      34.524   0.120
+fe_sample7[54]     7    3      1   5 south M5     610.524   0.120  fe_sample[54]  south M5      35.100   0.120
+fe_sample7[55]     7    3      1   6 south M5     611.100   0.120  fe_sample[55]  south M5      35.676   0.120
+rclk7              7  n/a    n/a n/a south M5     611.676   0.120  rclk           south M5      36.252   0.120
+fe_sample7[56]     7    0      2   0 south M5     612.252   0.120  fe_sample[56]  south M5      36.828   0.120
+fe_sample7[57]     7    0      2   1 south M5     612.828   0.120  fe_sample[57]  south M5      37.404   0.120
+fe_sample7[58]     7    0      2   2 south M5     613.404   0.120  fe_sample[58]  south M5      37.980   0.120
+fe_sample7[59]     7    0      2   3 south M5     613.980   0.120  fe_sample[59]  south M5      38.556   0.120
+fe_sample7[60]     7    0      2   4 south M5     614.556   0.120  fe_sample[60]  south M5      39.132   0.120
+fe_sample7[61]     7    0      2   5 south M5     615.132   0.120  fe_sample[61]  south M5      39.708   0.120
+fe_sample7[62]     7    0      2   6 south M5     615.708   0.120  fe_sample[62]  south M5      40.284   0.120
+fe_sample7[63]     7    1      2   0 south M5     616.284   0.120  fe_sample[63]  south M5      40.860   0.120
+fe_sample7[64]     7    1      2   1 south M5     616.860   0.120  fe_sample[64]  south M5      41.436   0.120
+fe_sample7[65]     7    1      2   2 south M5     617.436   0.120  fe_sample[65]  south M5      42.012   0.120
+fe_sample7[66]     7    1      2   3 south M5     618.012   0.120  fe_sample[66]  south M5      42.588   0.120
+fe_sample7[67]     7    1      2   4 south M5     618.588   0.120  fe_sample[67]  south M5      43.164   0.120
+fe_sample7[68]     7    1      2   5 south M5     619.164   0.120  fe_sample[68]  south M5      43.740   0.120
+fe_sample7[69]     7    1      2   6 south M5     619.740   0.120  fe_sample[69]  south M5      44.316   0.120
+fe_sample7[70]     7    2      2   0 south M5     620.316   0.120  fe_sample[70]  south M5      44.892   0.120
+fe_sample7[71]     7    2      2   1 south M5     620.892   0.120  fe_sample[71]  south M5      45.468   0.120
+fe_sample7[72]     7    2      2   2 south M5     621.468   0.120  fe_sample[72]  south M5      46.044   0.120
+fe_sample7[73]     7    2      2   3 south M5     622.044   0.120  fe_sample[73]  south M5      46.620   0.120
+fe_sample7[74]     7    2      2   4 south M5     622.620   0.120  fe_sample[74]  south M5      47.196   0.120
+fe_sample7[75]     7    2      2   5 south M5     623.196   0.120  fe_sample[75]  south M5      47.772   0.120
+fe_sample7[76]     7    2      2   6 south M5     623.772   0.120  fe_sample[76]  south M5      48.348   0.120
+fe_sample7[77]     7    3      2   0 south M5     624.348   0.120  fe_sample[77]  south M5      48.924   0.120
+fe_sample7[78]     7    3      2   1 south M5     624.924   0.120  fe_sample[78]  south M5      49.500   0.120
+fe_sample7[79]     7    3      2   2 south M5     625.500   0.120  fe_sample[79]  south M5      50.076   0.120
+fe_sample7[80]     7    3      2   3 south M5     626.076   0.120  fe_sample[80]  south M5      50.652   0.120
+fe_sample7[81]     7    3      2   4 south M5     626.652   0.120  fe_sample[81]  south M5      51.228   0.120
+fe_sample7[82]     7    3      2   5 south M5     627.228   0.120  fe_sample[82]  south M5      51.804   0.120
+fe_sample7[83]     7    3      2   6 south M5     627.804   0.120  fe_sample[83]  south M5      52.380   0.120
+fe_sample7[84]     7    0      3   0 south M5     628.380   0.120  fe_sample[84]  south M5      52.956   0.120
+fe_sample7[85]     7    0      3   1 south M5     628.956   0.120  fe_sample[85]  south M5      53.532   0.120
+fe_sample7[86]     7    0      3   2 south M5     629.532   0.120  fe_sample[86]  south M5      54.108   0.120
+fe_sample7[87]     7    0      3   3 south M5     630.108   0.120  fe_sample[87]  south M5      54.684   0.120
+fe_sample7[88]     7    0      3   4 south M5     630.684   0.120  fe_sample[88]  south M5      55.260   0.120
+fe_sample7[89]     7    0      3   5 south M5     631.260   0.120  fe_sample[89]  south M5      55.836   0.120
+fe_sample7[90]     7    0      3   6 south M5     631.836   0.120  fe_sample[90]  south M5      56.412   0.120
+fe_sample7[91]     7    1      3   0 south M5     632.412   0.120  fe_sample[91]  south M5      56.988   0.120
+fe_sample7[92]     7    1      3   1 south M5     632.988   0.120  fe_sample[92]  south M5      57.564   0.120
+fe_sample7[93]     7    1      3   2 south M5     633.564   0.120  fe_sample[93]  south M5      58.140   0.120
+fe_sample7[94]     7    1      3   3 south M5     634.140   0.120  fe_sample[94]  south M5      58.716   0.120
+fe_sample7[95]     7    1      3   4 south M5     634.716   0.120  fe_sample[95]  south M5      59.292   0.120
+fe_sample7[96]     7    1      3   5 south M5     635.292   0.120  fe_sample[96]  south M5      59.868   0.120
+fe_sample7[97]     7    1      3   6 south M5     635.868   0.120  fe_sample[97]  south M5      60.444   0.120
+fe_sample7[98]     7    2      3   0 south M5     636.444   0.120  fe_sample[98]  south M5      61.020   0.120
+fe_sample7[99]     7    2      3   1 south M5     637.020   0.120  fe_sample[99]  south M5      61.596   0.120
+fe_sample7[100]    7    2      3   2 south M5     637.596   0.120  fe_sample[100] south M5      62.172   0.120
+fe_sample7[101]    7    2      3   3 south M5     638.172   0.120  fe_sample[101] south M5      62.748   0.120
+fe_sample7[102]    7    2      3   4 south M5     638.748   0.120  fe_sample[102] south M5      63.324   0.120
+fe_sample7[103]    7    2      3   5 south M5     639.324   0.120  fe_sample[103] south M5      63.900   0.120
+fe_sample7[104]    7    2      3   6 south M5     639.900   0.120  fe_sample[104] south M5      64.476   0.120
+fe_sample7[105]    7    3      3   0 south M5     640.476   0.120  fe_sample[105] south M5      65.052   0.120
+fe_sample7[106]    7    3      3   1 south M5     641.052   0.120  fe_sample[106] south M5      65.628   0.120
+fe_sample7[107]    7    3      3   2 south M5     641.628   0.120  fe_sample[107] south M5      66.204   0.120
+fe_sample7[108]    7    3      3   3 south M5     642.204   0.120  fe_sample[108] south M5      66.780   0.120
+fe_sample7[109]    7    3      3   4 south M5     642.780   0.120  fe_sample[109] south M5      67.356   0.120
+fe_sample7[110]    7    3      3   5 south M5     643.356   0.120  fe_sample[110] south M5      67.932   0.120
+fe_sample7[111]    7    3      3   6 south M5     643.932   0.120  fe_sample[111] south M5      68.508   0.120
 =============== ==== ==== ====== === ===== ===== ======== =======  ============== ===== ===== ======== =======
