@@ -1,0 +1,78 @@
+source [file join [file dirname [info script]] common.tcl]
+load_eco $::env(ECO_INPUT)
+read_mode func
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# global route
+# The router keeps the released wires. Each changed net loses its wires and has its pins joined
+# again inside the incremental window, so that the global router takes it up.
+source $::env(FASTROUTE_TCL)
+source_step_tcl PRE GLOBAL_ROUTE
+global_route -start_incremental
+set changed [changed_nets]
+foreach net $changed {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The detailed router routes every net that has guides, so the released nets lose theirs and keep
+# their wires.
+set rerouted [dict create]
+foreach net $changed {
+  dict set rerouted $net 1
+}
+foreach net [$block getNets] {
+  if {![dict exists $rerouted $net]} {
+    $net clearGuides
+  }
+}
+
+# detailed route, as the flow runs it
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
+append_env_var route_arguments OR_SEED -or_seed 1
+append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_arguments
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# figures against the released top, fill cells apart
+set added 0
+set resized 0
+set moved 0
+set fill 0
+set left $::start_cells
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set filler [string match FILLER* $name]
+  if {![dict exists $left $name]} {
+    incr [expr {$filler ? "fill" : "added"}]
+    continue
+  }
+  lassign [dict get $left $name] location master
+  dict unset left $name
+  if {$location ne [$inst getLocation]} {
+    incr [expr {$filler ? "fill" : "moved"}]
+  } elseif {$master ne [[$inst getMaster] getName]} {
+    incr [expr {$filler ? "fill" : "resized"}]
+  }
+}
+set removed 0
+foreach name [dict keys $left] {
+  incr [expr {[string match FILLER* $name] ? "fill" : "removed"}]
+}
+puts "eco: cells added $added, removed $removed, moved $moved, resized $resized; fill cells added, removed or\
+  changed $fill; nets rerouted [llength $changed]; [expr {[clock seconds] - $started}] s"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
