@@ -51,3 +51,49 @@ eco-top-finish:
 	cp $(ECO_START)/6_final.sdc $(ECO_TOP_RESULTS)/6_final.sdc
 	$(ECO_TOP_ORFS) do-6_report
 	$(ECO_TOP_ORFS) do-gds
+
+# own checks on the ECO top, beside the lane it was built on
+ECO_LANE_RESULTS ?= $(ECO_TOP_ROOT)/build/orfs/results/asap7/rxmd_lane/base
+ECO_LANE_VIEWS ?= $(ECO_TOP_ROOT)/build/top-flow/lane
+ECO_TIMING_OUT = $(ECO_TOP_ROOT)/build/timing-eco
+ECO_TIMING = top_netlist=$(ECO_TOP_RESULTS)/6_final.v top_spef=$(ECO_TOP_RESULTS)/6_final.spef \
+             lane_netlist=$(ECO_LANE_RESULTS)/6_final.v lane_spef=$(ECO_LANE_RESULTS)/6_final.spef \
+             out=$(ECO_TIMING_OUT) threads=$(ECO_TOP_THREADS)
+ECO_CHECKS = check-floorplan-eco check-test-controls-eco scan-shift-eco level-timing-eco flat-timing-eco \
+             clock-report-eco gray-report-eco
+
+.PHONY: eco-checks $(ECO_CHECKS)
+
+eco-checks:
+	status=0; \
+	for check in $(ECO_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+check-floorplan-eco:
+	LANE_ODB=$(ECO_LANE_RESULTS)/6_final.odb TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb TOP_KIND=eco \
+	  openroad -exit -no_init -threads $(ECO_TOP_THREADS) $(ECO_TOP_ROOT)/scripts/check_floorplan.tcl
+
+check-test-controls-eco:
+	LANE_ODB=$(ECO_LANE_RESULTS)/6_final.odb TOP_ODB=$(ECO_TOP_RESULTS)/6_final.odb LANE_LIB=$(ECO_LANE_VIEWS)/rxmd_lane_slow.lib \
+	  openroad -exit -no_init -threads 1 $(ECO_TOP_ROOT)/scripts/check_test_controls.tcl
+
+scan-shift-eco:
+	SCAN_SHIFT_WORK=$(ECO_TOP_ROOT)/build/tb/scan_shift/eco \
+	  $(ECO_TOP_ROOT)/scripts/scan_shift.sh top $(ECO_TOP_RESULTS)/6_final.v $(ECO_LANE_RESULTS)/6_final.v
+
+# the lane is the released one, so only the top is timed alone
+level-timing-eco:
+	$(ECO_TOP_ROOT)/scripts/timing_run level levels=top level_netlist=$(ECO_TOP_RESULTS)/6_final.v \
+	  level_spef=$(ECO_TOP_RESULTS)/6_final.spef lane_views=$(ECO_LANE_VIEWS) out=$(ECO_TIMING_OUT) \
+	  threads=$(ECO_TOP_THREADS)
+
+flat-timing-eco:
+	$(ECO_TOP_ROOT)/scripts/timing_run flat $(ECO_TIMING)
+
+clock-report-eco:
+	$(ECO_TOP_ROOT)/scripts/timing_run clock $(ECO_TIMING)
+
+gray-report-eco:
+	$(ECO_TOP_ROOT)/scripts/timing_run gray $(ECO_TIMING)
