@@ -119,6 +119,62 @@ Requests that meet
   not.
 * ``MARKER_PERIOD`` takes effect at the next search.
 
+Elastic-buffer peaks (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds two registers by a functional ECO on the top of release
+1.0.1. They exist only in the ECO top. In releases 1.0 and 1.0.1 both
+offsets are unmapped, so a read returns zero and a write changes nothing,
+and both end with ``apb_pslverr`` high.
+
+=======  ================  ======  ============  ===========================================================
+offset   name              access  reset         fields
+=======  ================  ======  ============  ===========================================================
+0x028    ``EB_PEAK_LO``    RO/WC   0             [8k+4:8k] peak ``eb_level`` of lane k, k = 0 to 3
+0x02C    ``EB_PEAK_HI``    RO/WC   0             [8k+4:8k] peak ``eb_level`` of lane k + 4, k = 0 to 3
+=======  ================  ======  ============  ===========================================================
+
+A lane's peak is the highest ``eb_level`` that the top has taken from the
+lane while the lane was up, since the last write to its register or the last
+core reset. A lane is up while its bit of ``STATUS`` [7:0] is set, which is
+from the release of its buffer read side (step 4 of the release order in
+:doc:`specification`) until its next retrain or core reset. In each core
+cycle in which lane k is up and its ``eb_level`` is above its peak, the peak
+takes that level at the next edge. A lane that is not up leaves its peak as
+it is. A drain does not take a lane down, so the peak holds through it.
+
+A read returns the peaks as they stand in the core cycle in which the access
+is decoded. A write clears all four bytes of its register whatever the data,
+and leaves the other register alone. Either access ends with
+``apb_pslverr`` low. Bits 7:5 of each byte read zero.
+
+A core reset clears both registers. ``presetn``, a retrain and a drain do
+not.
+
+Requests that meet:
+
+* A write and an update in the same core cycle. The write wins, so the four
+  bytes of the written register are zero after that cycle and the update of
+  that cycle is dropped for its four lanes. A read after the write therefore
+  never shows a level from before it. Because ``eb_level`` moves by at most
+  one entry per core cycle, the dropped level is at most one above the next
+  level taken, and the peak reads at most one low.
+* An access in the first cycle after a core reset. Both registers are zero,
+  and no lane is up before the default fill of the coefficient store and
+  its own load have finished. A read returns zero, and a write clears
+  registers that are already zero.
+* An access in the first cycle after a retrain. A lane is not up from the
+  start of its retrain until step 4, and its peak is neither cleared nor
+  updated in that time. Its buffer has just been drained when it is up
+  again, so its ``eb_level`` starts from zero and a read returns the peak from
+  before the retrain until the level goes above it. A write clears it as
+  at any other time.
+* An APB access that meets a core reset. As for every register, the access
+  waits and is carried out after the release, when both registers are zero
+  and no lane is up yet. A read returns zero. A write that had already
+  reached the core before the reset is carried out a second time, and
+  clears registers that are already zero.
+
 Lane ports
 ----------
 

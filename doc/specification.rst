@@ -580,6 +580,31 @@ in order of number. A request that is being served is finished before the
 next starts, so an APB write to a set is entirely before or after a load or
 save of that set. The memory is busy with a save only for its four writes.
 
+Elastic-buffer peaks (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO top of release 1.1 keeps the peak buffer level of each lane in
+``rxmd_regs``, read as ``EB_PEAK_LO`` and ``EB_PEAK_HI`` (see
+:doc:`interface` for the registers and their requests that meet). The RTL
+of release 1.0 is locked, so the change is a patch, ``eco/rtl.patch``,
+that ``make eco-sources`` applies to a copy of the RTL in ``build/eco/rtl``.
+The released top and its build are not changed.
+
+``rxmd_regs`` takes the lanes' ``eb_level`` bus, the same 40 bits that the
+aligner reads, and ``lane_up`` from the reset sequencer. Both are core-clock
+registers. Lane k has a 5-bit register ``eb_peak[5k+4:5k]`` and a 5-bit
+compare. The 40 flops are plain flops in the RTL and become scan flops in
+layout like every other flop. The clear of a write is decoded from the
+access address in the write's execute cycle. A registered decode, as the
+released registers have, would add two more flops.
+
+The released read mux is not changed, because it already returns zero for
+both addresses. In the decode cycle of an access to either address, one gate
+ahead of the D pin of each of the 20 read-data flops (``apb_rdata`` bits
+4:0, 12:8, 20:16 and 28:24) selects the peak bits of a read, and one gate
+ahead of ``apb_error`` clears the flag of a read or a write. The gate
+selects after the reset branch, so its select includes the core reset.
+
 Scan
 ----
 
