@@ -605,6 +605,25 @@ ahead of the D pin of each of the 20 read-data flops (``apb_rdata`` bits
 ahead of ``apb_error`` clears the flag of a read or a write. The gate
 selects after the reset branch, so its select includes the core reset.
 
+Both tops are synthesized with the released settings, and the lane is a
+macro in each (``make eco-synth-released``, ``make eco-synth`` and
+``make eco-area`` on this revision). The patched netlist is
+``build/eco/orfs/results/asap7/rxmd_top/eco/1_2_yosys.v``. Cell areas are
+those of the synthesis report.
+
+==============  ========  =======  =====  ================
+module          released  patched  added  area added (um2)
+==============  ========  =======  =====  ================
+``rxmd_regs``   4,548     4,944    396    44.892
+``rxmd_align``  4,692     4,698    6      6.109
+top             14,853    15,255   402    51.001
+==============  ========  =======  =====  ================
+
+All 40 added flops are in ``rxmd_regs``. The RTL of ``rxmd_align`` is not
+patched, but synthesis maps it to six more cells. Each synthesis repeats to
+the same figures, and the unpatched RTL synthesized from another folder
+gives the released ones. The layout ECO takes no cell of ``rxmd_align``.
+
 Scan
 ----
 
