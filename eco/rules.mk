@@ -52,7 +52,7 @@ ECO_TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(
                DONT_USE_CELLS='$(DONT_USE_CELLS)' ECO_START_ODB=$(ECO_START_ODB) ECO_NETLIST=$(ECO_NETLIST) \
                ECO_CONSTRAINTS=$(ECO_ROOT)/constraints ECO_RESULTS=$(ECO_TOP_RESULTS)
 
-.PHONY: eco-top eco-top-edit eco-top-hold eco-top-route eco-top-finish
+.PHONY: eco-top eco-top-edit eco-top-hold eco-top-route eco-top-finish eco-picture
 
 # the ECO on the released top's final database, to the same file names as the top's own flow
 eco-top:
@@ -137,3 +137,10 @@ clock-report-eco:
 
 gray-report-eco:
 	$(ECO_ROOT)/scripts/timing_run gray $(ECO_TIMING)
+
+# the column around the new cells, new logic red, new flops orange, the new clock leaf yellow
+eco-picture:
+	PICTURE_ODB=$(ECO_TOP_RESULTS)/6_final.odb PICTURE_START=$(ECO_START_ODB) PICTURE_WIDTH=600 \
+	  PICTURE_PPM=$(ECO_TOP_RESULTS)/eco_column.ppm openroad -exit -no_init -threads 1 $(ECO_ROOT)/eco/picture.tcl
+	convert $(ECO_TOP_RESULTS)/eco_column.ppm $(ECO_ROOT)/runs/eco_top_column.png
+	rm $(ECO_TOP_RESULTS)/eco_column.ppm

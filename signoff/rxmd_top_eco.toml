@@ -24,6 +24,17 @@ sdc = ["constraints/rxmd_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rxmd_top_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/rxmd_top_capture.sdc"]
+
+# one scan_clk pulse loads every flop in capture mode, timed as in shift
+[[timing.clock]]
+name = "scan_clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.v"]
@@ -52,7 +63,7 @@ load_ff = 10.0
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
@@ -72,6 +83,12 @@ names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
 
 # clock-domain crossings at the top, those inside the lanes are listed in rxmd_lane.toml
+[[crossing]]
+scheme = "static"
+from = ["ll_ready", "apb_psel", "apb_penable", "apb_pwrite", "apb_paddr", "apb_pwdata"]
+modes = ["capture"]
+reason = "in capture mode the tester sets the functional inputs before the scan_clk pulse and holds them through it, so they are bounded in the capture constraints and do not change at the pulse"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request"]
