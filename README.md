@@ -117,6 +117,16 @@ and without physical-only cells, SPEF and the written SDC of both modes.
 of another build. The integration notes list the views and everything else that
 chip integration needs.
 
+    make eco-synth eco-top eco-checks
+
+builds the ECO top of release 1.1 (the elastic-buffer peak registers) on the
+released top's final database: the patched RTL is synthesized as the
+reference, its new registers and their fan-in are copied into the routed top,
+and the result is routed incrementally and written to
+`build/orfs/results/asap7/rxmd_top/eco/6_final.*`. `ECO_START_ODB` names
+another released top. `signoff/rxmd_top_eco.toml` signs it off, and
+`eco/README.rst` describes the stage.
+
 The project needs the tools of this machine: OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
 KLayout and Python 3. Sign-off is the installed command `signoff`, configured
