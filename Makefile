@@ -158,7 +158,7 @@ fe-pin-order:
 fe-pin-order-write:
 	$(PIN_ORDER) PIN_ORDER_WRITE=1 openroad -exit -no_init -threads 1 scripts/fe_pin_order.tcl
 
-# Full build from a clean checkout to GDS at both levels, then sign-off and the own checks.
+# Full build from a clean checkout to GDS at both levels and the ECO top, then sign-off and the own checks.
 # Every step runs even when an earlier check fails, and the target fails at the end if any did.
 SIGNOFF_OUT = $(CURDIR)/build/signoff-run
 OWN_CHECKS = check-floorplan-routed fe-pin-order check-test-controls scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report xprop
@@ -215,7 +215,17 @@ signoff:
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1 || status=1; \
 	done; \
+	{ $(MAKE) --no-print-directory eco-synth && \
+	  $(MAKE) --no-print-directory eco-top; } > $(SIGNOFF_OUT)/eco-build.log 2>&1 || eco=no; \
 	wait; \
 	test "$$(cat $(SIGNOFF_OUT)/rxmd_top.rc)" = 0 || status=1; \
+	if [ -z "$$eco" ]; then \
+	  ( signoff run signoff/rxmd_top_eco.toml > $(SIGNOFF_OUT)/rxmd_top_eco.log 2>&1; echo $$? > $(SIGNOFF_OUT)/rxmd_top_eco.rc ) & \
+	  $(MAKE) --no-print-directory eco-checks > $(SIGNOFF_OUT)/eco-checks.log 2>&1 || status=1; \
+	  wait; \
+	  test "$$(cat $(SIGNOFF_OUT)/rxmd_top_eco.rc)" = 0 || status=1; \
+	else \
+	  tail -n 20 $(SIGNOFF_OUT)/eco-build.log; status=1; \
+	fi; \
 	tail -n 1 $(SIGNOFF_OUT)/*.log; \
 	exit $$status
