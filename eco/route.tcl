@@ -23,16 +23,45 @@ foreach net $changed {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # The detailed router routes every net that has guides, so the released nets lose theirs and keep
-# their wires.
+# their wires. Those whose guides pass within a micron of a new cell keep them, because a wire
+# of theirs over a new pin can only be moved by routing them again.
+set dbu [$block getDbUnitsPerMicron]
+set near [dict create]
+foreach inst [new_cells] {
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $dbu - 1}]} {$x <= [$box xMax] / $dbu + 1} {incr x} {
+    for {set y [expr {[$box yMin] / $dbu - 1}]} {$y <= [$box yMax] / $dbu + 1} {incr y} {
+      dict set near $x,$y 1
+    }
+  }
+}
 set rerouted [dict create]
 foreach net $changed {
   dict set rerouted $net 1
 }
+set neighbours 0
 foreach net [$block getNets] {
-  if {![dict exists $rerouted $net]} {
+  if {[dict exists $rerouted $net]} continue
+  set keep 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $dbu}]} {$x <= [$box xMax] / $dbu && !$keep} {incr x} {
+      for {set y [expr {[$box yMin] / $dbu}]} {$y <= [$box yMax] / $dbu} {incr y} {
+        if {[dict exists $near $x,$y]} {
+          set keep 1
+          break
+        }
+      }
+    }
+    if {$keep} break
+  }
+  if {$keep} {
+    incr neighbours
+  } else {
     $net clearGuides
   }
 }
+puts "eco: [llength $changed] changed nets and $neighbours released nets beside the new cells keep their guides"
 
 # detailed route, as the flow runs it
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
