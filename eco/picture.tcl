@@ -36,7 +36,8 @@ set scale [expr {double($::env(PICTURE_WIDTH)) / ($x1 - $x0)}]
 set width $::env(PICTURE_WIDTH)
 set height [expr {int(ceil(($y1 - $y0) * $scale))}]
 
-# released cells grey, new logic red, new flops orange, the new clock leaf yellow, memories blue
+# released cells grey and the read-data flops cyan, new logic red, new flops orange, the new clock
+# leaf yellow, memories blue
 proc paint {inst colour} {
   set box [$inst getBBox]
   set left [expr {max(0, int(([$box xMin] - $::x0) * $::scale))}]
@@ -52,7 +53,13 @@ proc paint {inst colour} {
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match TAPCELL* $master] || [string match FILLER* [$inst getName]] || $inst in $new} continue
-  paint $inst [expr {[[$inst getMaster] isBlock] ? {60 80 170} : {120 120 120}}]
+  if {[[$inst getMaster] isBlock]} {
+    paint $inst {60 80 170}
+  } elseif {[string match u_regs/apb_rdata* [$inst getName]]} {
+    paint $inst {40 220 230}
+  } else {
+    paint $inst {120 120 120}
+  }
 }
 foreach inst $new {
   set master [[$inst getMaster] getName]

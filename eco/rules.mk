@@ -138,7 +138,7 @@ clock-report-eco:
 gray-report-eco:
 	$(ECO_ROOT)/scripts/timing_run gray $(ECO_TIMING)
 
-# the column around the new cells, new logic red, new flops orange, the new clock leaf yellow
+# the column around the new cells, drawn as eco/picture.tcl says
 eco-picture:
 	PICTURE_ODB=$(ECO_TOP_RESULTS)/6_final.odb PICTURE_START=$(ECO_START_ODB) PICTURE_WIDTH=600 \
 	  PICTURE_PPM=$(ECO_TOP_RESULTS)/eco_column.ppm openroad -exit -no_init -threads 1 $(ECO_ROOT)/eco/picture.tcl
