@@ -5,22 +5,25 @@ set block [ord::get_db_block]
 set started [clock seconds]
 
 # global route
-# The router keeps the released wires. Each changed net loses its wires and has its pins joined
-# again inside the incremental window, so that the global router takes it up.
+# The edits were made in earlier sessions, so an incremental window here would see no changed net
+# and give the new nets no guides. Global routing runs on the whole design instead, which writes
+# guides only. The changed nets lose their wires, and the detailed router keeps every other wire.
 source $::env(FASTROUTE_TCL)
 source_step_tcl PRE GLOBAL_ROUTE
-global_route -start_incremental
 set changed [changed_nets]
 foreach net $changed {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set unguided [lmap net $changed {
+  if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  $net getName
+}]
+if {[llength $unguided]} {
+  error "eco: [llength $unguided] changed nets have no guides, such as [lrange $unguided 0 2]"
+}
 
 # The detailed router routes every net that has guides, so the released nets lose theirs and keep
 # their wires. Those whose guides pass within a micron of a new cell keep them, because a wire
@@ -70,6 +73,13 @@ append_env_var route_arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_arguments
+set open [lmap net $changed {
+  if {[$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  $net getName
+}]
+if {[llength $open]} {
+  error "eco: [llength $open] changed nets have no wires after detailed routing, such as [lrange $open 0 2]"
+}
 
 # fill
 filler_placement $::env(FILL_CELLS)
