@@ -69,9 +69,13 @@ session repairs slew and hold, and each test mode whose constraints exist
 constraints once, with port budgets from the built tree, since OpenSTA
 cannot replace an input delay that has a reference pin.
 
-Global routing is incremental: the changed nets lose their wires and are
-routed again, and every other net keeps its wires and loses its guides,
-because the detailed router routes every net that has guides.
+The route step runs in a session of its own, after the edits, so an
+incremental global-routing window would see no changed net. Global routing
+runs on the whole design and writes guides only. The changed nets lose their
+wires, and so do the guides of every released net that passes more than
+1 um from a new cell, because the detailed router routes every net that has
+guides. The released wires near the new cells can then be moved, and all
+others stay. The step stops on a changed net left without guides or wires.
 
 Flow
 ----
