@@ -580,6 +580,50 @@ in order of number. A request that is being served is finished before the
 next starts, so an APB write to a set is entirely before or after a load or
 save of that set. The memory is busy with a save only for its four writes.
 
+Elastic-buffer peaks (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO top of release 1.1 keeps the peak buffer level of each lane in
+``rxmd_regs``, read as ``EB_PEAK_LO`` and ``EB_PEAK_HI`` (see
+:doc:`interface` for the registers and their requests that meet). The RTL
+of release 1.0 is locked, so the change is a patch, ``eco/rtl.patch``,
+that ``make eco-sources`` applies to a copy of the RTL in ``build/eco/rtl``.
+The released top and its build are not changed.
+
+``rxmd_regs`` takes the lanes' ``eb_level`` bus, the same 40 bits that the
+aligner reads, and ``lane_up`` from the reset sequencer. Both are core-clock
+registers. Lane k has a 5-bit register ``eb_peak[5k+4:5k]`` and a 5-bit
+compare. The 40 flops are plain flops in the RTL and become scan flops in
+layout like every other flop. The clear of a write is decoded from the
+access address in the write's execute cycle. A registered decode, as the
+released registers have, would add two more flops.
+
+The released read mux is not changed, because it already returns zero for
+both addresses. In the decode cycle of an access to either address, one gate
+ahead of the D pin of each of the 20 read-data flops (``apb_rdata`` bits
+4:0, 12:8, 20:16 and 28:24) selects the peak bits of a read, and one gate
+ahead of ``apb_error`` clears the flag of a read or a write. The gate
+selects after the reset branch, so its select includes the core reset.
+
+Both tops are synthesized with the released settings, and the lane is a
+macro in each (``make eco-synth-released``, ``make eco-synth`` and
+``make eco-area`` on this revision). The patched netlist is
+``build/eco/orfs/results/asap7/rxmd_top/eco/1_2_yosys.v``. Cell areas are
+those of the synthesis report.
+
+==============  ========  =======  =====  ================
+module          released  patched  added  area added (um2)
+==============  ========  =======  =====  ================
+``rxmd_regs``   4,548     4,944    396    44.892
+``rxmd_align``  4,692     4,698    6      6.109
+top             14,853    15,255   402    51.001
+==============  ========  =======  =====  ================
+
+All 40 added flops are in ``rxmd_regs``. The RTL of ``rxmd_align`` is not
+patched, but synthesis maps it to six more cells. Each synthesis repeats to
+the same figures, and the unpatched RTL synthesized from another folder
+gives the released ones. The layout ECO takes no cell of ``rxmd_align``.
+
 Scan
 ----
 

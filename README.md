@@ -159,6 +159,16 @@ rclk nets red. `PICTURE_LANE_RESULTS` and `PICTURE_TOP_RESULTS` point it at
 another build, and `PICTURE_RUN` names the run in each picture's comment. The
 pictures in runs/ are those of run `make-signoff-5`.
 
+    make eco-synth eco-top eco-checks
+
+builds the ECO top of release 1.1 (the elastic-buffer peak registers) on the
+released top's final database: the patched RTL is synthesized as the
+reference, its new registers and their fan-in are copied into the routed top,
+and the result is routed incrementally and written to
+`build/orfs/results/asap7/rxmd_top/eco/6_final.*`. `ECO_START_ODB` names
+another released top. `signoff/rxmd_top_eco.toml` signs it off, and
+`eco/README.rst` describes the stage.
+
 The project needs the tools of this machine: OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
 KLayout and Python 3. Sign-off is the installed command `signoff`, configured
