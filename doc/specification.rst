@@ -1074,12 +1074,28 @@ run ``marker_stop`` and on every lane in run ``relock``. Every run of the
 sign-off list and run ``relock`` with seed 12 pass with mutant 2 made by
 hand.
 
-In run ``top-mutants-1`` on this revision (``signoff run`` with the bench,
-coverage and mutant checks) the mutant check catches 26 of the 30 mutants
-drawn over all modules and all 20 in control logic. Mutants 98 and 104 are
-caught by run ``fixed``, and 2, 19, 22 and 28 survive as above. The twelve
-runs of the top bench take 18.7 s of simulation together, of which run
-``fixed`` takes 4.4 s.
+In run ``top-mutants-1`` (``signoff run`` with the bench, coverage and
+mutant checks, before the level probe) the mutant check catches 26 of the 30
+mutants drawn over all modules and all 20 in control logic. Mutants 98 and
+104 are caught by run ``fixed``, and 2, 19, 22 and 28 survive as above. The
+twelve runs of the top bench take 18.7 s of simulation together, of which
+run ``fixed`` takes 4.4 s.
+
+Run ``top-mutants-2`` (``signoff run signoff/rxmd_top.toml --only mutants``,
+664 s with 4 cores) is the first with the level probe and the ``test_mode``
+assertion. It draws the same mutants.
+
+==========  ==============  ==========================  =====================================
+draw        caught          survivors                   caught by
+==========  ==============  ==========================  =====================================
+all         27 of 30 (90%)  2, 19, 22                   28 by run ``invalid``
+control     20 of 20        none (105 proved            98 and 104 by run ``fixed``
+                            equivalent by sign-off)
+==========  ==============  ==========================  =====================================
+
+In run ``top-bench-2`` (``signoff run`` with the lock, design and bench
+checks) every run passes, and the twelve runs take 21.6 s of simulation
+together.
 
 Size and floorplan
 ------------------

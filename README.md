@@ -68,7 +68,7 @@ endpoints. Hold is worst at FF in every row.
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
 | testbenches | every run passes | 12 lane runs and 12 top runs pass on the RTL, and every run of the gate-level builds (24 items at each level) | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| mutants | 85% of all, 70% in control | lane 30 of 30 and 20 of 20; top 26 of 30 and 20 of 20 (survivor 19 shown equivalent by `make proofs`; 22 proved equivalent only within `rxmd_adapt`, its reset condition asserted at the top only where the bench drives it; 2 and 28 open with their reasons in the specification) | sign-off `mutants` |
+| mutants | 85% of all, 70% in control | lane 30 of 30 and 20 of 20; top 27 of 30 and 20 of 20 in run `top-mutants-2` (28 caught by the level probe of run `invalid`; survivor 19 shown equivalent by `make proofs`; 22 proved equivalent only within `rxmd_adapt`, its reset condition asserted at the top only where the bench drives it; 2 open, with its reason in the specification) | sign-off `mutants` |
 | lane cells | 44,000 (twice the 22,000 estimate) | 50,200 synthesized | sign-off `design` |
 | lane outline | die at most 11,600 um2 | 72.576 x 157.95 um, 11,463 um2 | sign-off `goals` |
 | top outline | die at most 113,200 um2 | 647.568 x 172.26 um, 111,550 um2 | sign-off `goals` |
