@@ -624,6 +624,53 @@ patched, but synthesis maps it to six more cells. Each synthesis repeats to
 the same figures, and the unpatched RTL synthesized from another folder
 gives the released ones. The layout ECO takes no cell of ``rxmd_align``.
 
+The reference model and the top bench of release 1.1 are patches too.
+``eco/model.patch`` adds ``EbPeaks`` to ``model/rxmd_model.py``, which takes
+the levels and ``lane_up`` of each core cycle, and a write that wins over
+that cycle's update. ``eco/tb.patch`` adds the peak checks to the top bench,
+and ``make eco-sources`` applies both to copies in ``build/eco/model`` and
+``build/eco/tb``. The design file ``designs/rxmd_top_eco.json`` runs that
+bench on the patched RTL. Its twelve runs are those of the released top
+with two changes: run ``align`` is split into ``align_m300`` (which keeps the
+random start) and ``align_p300``, so that each rate has its own peak cases,
+and the second ``resets`` run (seed 4) is left out, because seed 5 does the
+same cases from a random start.
+
+==============  ================================================================
+run             peak checks
+==============  ================================================================
+``align_m300``  After 2,000 aligned words every lane's peak is 1 to 13 and bits
+                7:5 of every byte read 0. A burst of three words on lane 2 and
+                then on lane 6 raises each peak by 2 at least. A write of
+                ``EB_PEAK_LO`` lowers lanes 0 to 3 below their burst level and
+                leaves lanes 4 to 7 alone. Eight writes of ``EB_PEAK_HI`` at
+                random pclk phases in mid-traffic, each followed by a read,
+                never show lane 6's burst level again.
+``align_p300``  A read of ``EB_PEAK_LO`` meets ``rst_n`` 0, 16 and 32 core cycles
+                into the access. Carried out after the release, it returns 0,
+                and the first access after the release (a read of
+                ``EB_PEAK_HI``) returns 0 with no error. After each reset the
+                peaks are 1 to 13 again.
+``workload``    ``presetn`` in mid-traffic lowers no peak. The first access after
+                a retrain of lane 3 shows lane 3's peak no lower than before
+                the retrain. The largest peak read in the run is printed as the
+                figure ``eb_peak_level``.
+==============  ================================================================
+
+A write and an update in the same cycle cannot be placed from the pins,
+because ``eb_level`` is not a port. The writes in mid-traffic meet updates
+at phases that the bench does not know, and the model holds the rule. A
+drain is not checked, because the bench cannot request one at the top.
+
+In run ``eco-bench-1`` (``signoff run`` of a configuration that names
+``designs/rxmd_top_eco.json``, with the design and bench checks, after
+``make eco-sources``) all twelve runs pass on the patched RTL, and
+``bench_eb_peak_level`` is 8. The patched bench fails on two broken copies
+of the patched ``rxmd_regs``: a write that clears nothing (``align_m300``:
+``lane 2 peak 9 after the write, its burst level 9 shows``) and a peak that
+a core reset does not clear (``align_p300``: ``EB_PEAK_LO read carried out
+after the reset returned 08060904``).
+
 Scan
 ----
 
