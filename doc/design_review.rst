@@ -9,8 +9,9 @@ rows DR-11 to DR-13 from the review of the closure changes (a single memory
 stack in a narrower column, the acknowledged drain and the scannable reset
 synchronizers). Rows DR-14 to DR-17 come from the review of the post-release
 plan: the scan capture mode of release 1.0.1 and the elastic-buffer peak
-registers that release 1.1 adds to the routed top as an ECO. Their runs have
-not been made, so each of these rows is open.
+registers that release 1.1 adds to the routed top as an ECO. DR-14 and DR-16
+are covered by the capture runs of release 1.0.1 (runs/capture.rst), DR-15 by
+its column and by the ECO run, and DR-17 by the ECO run (runs/eco_top.rst).
 
 .. list-table::
    :header-rows: 1
@@ -218,9 +219,15 @@ not been made, so each of these rows is open.
      - ``make flat-timing`` in capture at SS, TT and FF, in every lane, with
        flop and latch endpoints apart, and ``make clock-report``, which fails
        when the top's window falls outside the one in the lane's capture
-       constraints. Run ``make-signoff-5`` measured the window at -79.0 to
-       -24.8 ps (``scan_clk`` pin less ``core_clk`` pin, every corner).
-       Open: the capture runs of release 1.0.1.
+       constraints. The window of the routed top of ``make-signoff-5``,
+       an early arrival on one pin against a late one on the other, is
+       -117.1 to -1.6 ps, and the lane's shift and capture constraints state
+       -120 to 0 ps on a clock of the ``scan_clk`` pin's own. Run
+       ``capture-trial-1`` showed the release 1.0 lane short of hold by
+       59.7 ps at FF on nine synchronizer first stages under this window, and
+       run ``make-signoff-7`` by 8.9 ps after the first repair. With the
+       stages padded to 35 ps, the lane of ``make-signoff-8`` signs off with
+       a worst hold of +3.7 ps in every mode.
    * - DR-15
      - The released column holds 1,994 of 3,894 um2 of cells (51.2%). The
        ECO adds 40 scan flops and about 200 to 260 other cells (45 to 55
@@ -231,7 +238,10 @@ not been made, so each of these rows is open.
        the ECO, rounded up to the grid. The released top is held to at most
        52% and the ECO top to 51% to 52%.
      - ``scripts/check_floorplan.tcl`` on the routed top of release 1.0.1
-       and on the ECO top. Open: the runs of release 1.1.
+       and on the ECO top. The column of ``make-signoff-8`` is 41.472 um wide
+       and holds 1,985 of 3,955 um2 (50.2%). With the 51.0 um2 that the
+       ECO's patch adds in synthesis it would hold 51.5%. Open: the ECO has
+       not been run on this top (run ``eco-1`` used the release 1.0 top).
    * - DR-16
      - With ``scan_en`` low, the capture pulse loads the first stage of
        every synchronizer from the crossing source. From the Gray read
@@ -246,7 +256,8 @@ not been made, so each of these rows is open.
        generation.
      - Capture sign-off at FF with no exception between registers. The
        capture constraints' exceptions touch ports only and are listed in
-       the run record. Open: the capture runs of release 1.0.1.
+       runs/capture.rst. Both levels of ``make-signoff-8`` sign off with
+       capture timed at SS, TT and FF.
    * - DR-17
      - Copying the fan-in cones of the changed read-data bits brings the
        read mux slices in again (about 350 cells, 27 sources on bit 0), and
@@ -259,13 +270,17 @@ not been made, so each of these rows is open.
        equivalence check against the patched RTL, synthesized with the
        reference settings, proves the patch.
      - The ECO's ``[frozen]`` check (no released cell moved or removed), its
-       goal of at most 400 added cells, and sign-off's ``equiv``. Open: the
-       runs of release 1.1.
+       goal of at most 400 added cells, and sign-off's ``equiv``. Run
+       ``eco-1`` on the release 1.0 top passed ``frozen`` (314 cells added,
+       none moved or removed), ``equiv``, ``placement`` and ``routing``.
+       Open: setup at SS (-19.3 ps) and the new leaf's clock slew (95.6 ps)
+       of that run, and the run on the release 1.0.1 top.
 
-Two risks of the post-release plan need a run before they can be judged. The
-40 new flops hang on a new leaf of the frozen core_clk tree and can move the
-clock slew or the +6.6 ps of hold at FF, so the clock report and hold figures
-of the ECO top must be compared with those of the released top. In capture
-the pclk registers clock several hundred ps ahead of the core_clk registers
-on scan_clk at SS, so the APB request, address and data paths into the core
-side need hold repair, which the capture run must show.
+Two risks of the post-release plan needed a run. The 40 new flops hang on a
+new leaf of the frozen core_clk tree. In run ``eco-1`` hold at FF stayed at
++6.5 ps, but the leaf's clock slew rose to 95.6 ps and the skew across
+partitions to 75.1 ps, so the leaf must be split (open). In capture the pclk
+registers clock ahead of the core_clk registers on scan_clk, and the APB
+paths into the core side meet hold because the flow's hold repair already
+runs with ``scan_en`` free: the top of release 1.0 met capture hold at FF
+with +6.6 ps before any change (run ``capture-trial-1``).

@@ -27,17 +27,17 @@ west of the column and lanes 4 to 7 east of it. Every lane is placed in R0 at
 the same height, so its pins face the same edges as in its own view.
 
 =================  ==================================  ============================================================
-item               ``make-signoff-5`` (um)             derivation
+item               ``make-signoff-8`` (um)             derivation
 =================  ==================================  ============================================================
-die                647.568 x 172.260                   eight lanes, six gaps and the column by strip, lane and band
+die                648.000 x 172.260                   eight lanes, six gaps and the column by strip, lane and band
 lane               72.576 x 157.950                    from the lane view
 lane pitch         76.896                              lane width and 4 um, on the 0.432 um grid
 gap between lanes  4.320                               pitch less lane width
 port-buffer strip  2.160                               y 0 to 2.160
-centre column      41.040 wide, x 303.264 to 344.304   sized for its cells, at least the keep-out
+centre column      41.472 wide, x 303.264 to 344.736   sized for its cells and the ECO's, at least the keep-out
 routing band       12.150, y 160.110 to 172.260        die height less strip and lane
 lane origins, x    0, 76.896, 153.792, 230.688,        lanes 0 to 7
-                   344.304, 421.200, 498.096, 574.992
+                   344.736, 421.632, 498.528, 575.424
 lane origins, y    2.160                               on the strip
 =================  ==================================  ============================================================
 
@@ -272,7 +272,7 @@ alternate every 25 um along a row, so each rail has a bump every 50 um in
 both directions. Each bump sits on the nearest M9 strap of its rail, with four
 feed points on that strap under the bump. ``make power-sources`` places the
 bumps by this rule on the final top's grid and writes them into the sign-off
-configuration. On the routed top of ``make-signoff-5`` (647.568 x 172.26 um)
+configuration. On the routed top of ``make-signoff-8`` (648.000 x 172.26 um)
 it gives 52 bumps per rail, at these centres (um), and the drop above was
 analysed with them (VDD 1.54%, VSS 1.64%):
 
@@ -281,11 +281,11 @@ rail  y       x
 ====  ======  ==========================================================================
 VDD   11.13   14.4, 64.8, 108.0, 158.4, 208.8, 259.2, 309.6, 360.0, 410.4, 460.8, 511.2,
               561.6, 612.0
-VDD   61.13   36.0, 86.4, 136.8, 187.2, 237.6, 288.0, 338.4, 388.8, 439.2, 489.6, 532.8,
+VDD   61.13   36.0, 86.4, 136.8, 187.2, 237.6, 288.0, 338.4, 388.8, 439.2, 489.6, 540.0,
               583.2, 633.6
 VDD   111.13  as at 11.13
 VDD   161.13  as at 61.13
-VSS   11.13   32.8, 83.2, 133.6, 184.0, 234.4, 284.8, 335.2, 385.6, 436.0, 486.4, 536.8,
+VSS   11.13   40.0, 83.2, 133.6, 184.0, 234.4, 284.8, 335.2, 385.6, 436.0, 486.4, 536.8,
               587.2, 637.6
 VSS   61.13   11.2, 61.6, 112.0, 162.4, 212.8, 263.2, 313.6, 364.0, 414.4, 464.8, 508.0,
               558.4, 608.8
@@ -333,9 +333,21 @@ The chains invert, because the kit's scan flop has only an inverted output
 and the reset synchronizers' scan mux inverts as well. The figures are traced
 on the final netlists of ``make-signoff-5`` by ``make scan-shift-top``, which
 then shifted a pattern through every chain of that netlist and compared every
-bit (1,947 to 1,949 a chain); all 16 chains passed. Only shift is a timed mode. A capture cycle, with
-``test_mode`` high and ``scan_en`` low, is not constrained and its timing was
-not analysed.
+bit (1,947 to 1,949 a chain); all 16 chains passed.
+
+Capture (``test_mode`` high, ``scan_en`` low, one ``scan_clk`` pulse at 10 ns)
+is a timed mode of its own, with ``constraints/rxmd_top_capture.sdc`` and
+``constraints/rxmd_lane_capture.sdc``. No path between registers is excepted
+in it, synchronizer first stages included. The functional ports are bounded to
+one period as in shift, because the tester applies the inputs before the pulse
+and strobes the outputs after it, and the functional inputs are declared
+static in capture in the sign-off configuration. No endpoint is masked for
+pattern generation. The lane's shift and capture constraints give its
+``scan_clk`` pin a clock of its own, ``scan_clk_pin``, with a source latency of
+-120 to 0 ps against its ``core_clk`` pin, which covers the arrivals that the
+top delivers to every lane at every corner. ``make clock-report`` fails when
+the top's arrivals fall outside that window. runs/capture.rst records the
+capture runs.
 
 Views
 -----
@@ -399,17 +411,20 @@ Open items
 ----------
 
 * Not measured: current density in the mesh, and the drop with the chip's own
-  bump plan. Capture-cycle timing in test mode is not constrained (see
-  `Scan`_).
-* The scan_clk window at the lanes' clock pins is measured but not yet
-  compared with lane capture constraints, which do not exist at this
-  revision (see `Clocks`_).
+  bump plan.
 * Figures that rest on the memories' typical-only models are estimates (see
   `Estimates`_).
-* Mutants 2 and 28 of the top survive the sign-off's mutant check, and their
-  reasons stand in the specification's verification section. The check's
-  bars are met.
-* ``signoff/pending`` holds no row.
+* Mutants 2, 19 and 22 of the top survive the sign-off's mutant check (run
+  ``top-mutants-2``). 19 is proved equivalent, 22 only within ``rxmd_adapt``,
+  and 2 changes nothing that a port shows. The specification's verification
+  section gives the reasons. The check's bars are met.
+* The project's own top run ``relock`` misses in 12 of 21 seeds: lane 0
+  overruns its buffer after another lane relocks, a limit of the deskew of
+  the locked RTL. The alignment returns after the drain and no bad word
+  leaves. It stands in ``signoff/pending``.
+* The release 1.1 ECO top (elastic-buffer peak registers) is not signed off:
+  run ``eco-1`` on the release 1.0 top misses setup at SS by 19.3 ps and its
+  new clock leaf breaks the slew limit (runs/eco_top.rst).
 
 Front-end pin order
 -------------------
@@ -420,9 +435,10 @@ the lane pin's in the lane's own, both at the pin's centre, in um. The table is
 written by ``make fe-pin-order-write`` from the top and lane databases, as is
 ``scripts/fe_pin_order.txt``, and ``make fe-pin-order`` fails when the
 databases' order differs from either. This table was written from the placed
-top of run ``floorplan-3`` (this revision's plan, with its 41.040 um column)
-and the routed lane of run ``lane-final-1``. ``make fe-pin-order`` found all
-904 pins of the routed top and lane of ``make-signoff-5`` in this order.
+top and lane of run ``make-signoff-8`` (the 41.472 um column of release
+1.0.1, which moves the pins of lanes 4 to 7 0.432 um east of those of release
+1.0), and ``make fe-pin-order`` finds all 904 pins of those databases in this
+order.
 
 =============== ==== ==== ====== === ===== ===== ======== =======  ============== ===== ===== ======== =======
 port            lane wire sample bit edge  layer     x_um    y_um  lane_pin       edge  layer     x_um    y_um

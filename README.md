@@ -20,30 +20,35 @@ column with the memories in one stack above the PLL keep-out, and the band along
 edge. runs/ holds the routed lane, and the clock trees and placement density
 of both levels.
 
-**Status: release 1.0 (tag `v1.0` at commit `cdd81c7`, built from commit
-`0e3ec9a`).** Both levels are signed off.
+**Status: release 1.0.1 candidate (commit `eb70fed` and later, which change
+only docs and runs/, on the databases of `make-signoff-8`).** Both levels sign
+off with the capture mode timed. It is not tagged, because the one clean
+`make signoff` (`make-signoff-8`) failed one own check, `fe-pin-order`, on a
+pin order written for the release 1.0 outline.
 
-* `make signoff` from a clean clone at commit `c953c8a` (run `make-signoff-5`,
-  2 h 4 min) built both levels to GDS. The lane gives **SIGNOFF PASS** (28
-  checks). The top passed 29 checks and failed one, `record`: its cell area
-  (2,325.1 um2) and its count of endpoints under timing exceptions (1,100)
-  had moved from the figures recorded on the top of run `closure-1` (2,252.5
-  um2 and 1,110). Every own check passed.
-* A sign-off run with `--record` on the same top wrote its figures into
-  runs/signoff.csv (commit `0e3ec9a`, run `record-1`).
-* `make signoff` from a clean clone at `0e3ec9a` (run `make-signoff-6`,
-  2 h 21 min) gives **SIGNOFF PASS** at both levels (lane 28 checks, top 30),
-  and every own check passes. Its netlists, DEF, SDC and slack tables equal
-  those of `make-signoff-5`, and its GDS compares equal.
-* `signoff run --release` at `0e3ec9a` (run `release-2`) gives **SIGNOFF
-  PASS** at both levels, and `make views` wrote every view of both levels
-  (run `handoff-2`). Later commits change only runs/ and doc/ and this file.
-* `signoff/pending` holds no sign-off row: no check is skipped, waived or
-  unmet. Its one row is the project's own top run `relock`, which is not in
-  the sign-off list and misses (lane 0 overruns after another lane relocks,
-  a limit of the deskew given in the specification).
+* `make signoff` from a clean clone at commit `e516060` (run `make-signoff-8`)
+  built both levels to GDS with capture mode and the column sized for the
+  release 1.1 ECO. The lane gives **SIGNOFF PASS** (28 checks, worst hold
+  +3.7 ps) and the top **SIGNOFF PASS** (30 checks, setup +34.8 ps, hold
+  +2.9 ps). The lane took 63 min to GDS and the top 52 min. The own checks
+  that the run reached passed, except `fe-pin-order`: the column is 0.432 um
+  wider, so the pins of lanes 4 to 7 moved east of the committed order. The
+  order was written again from these databases (commit `eb70fed`), and
+  `make fe-pin-order` then passes. The session ended before the run's own
+  checks had all run, so `level-timing`, `clock-report` and `gray-report`
+  were run beside it on the same databases from commit `eb70fed`.
+* `signoff run --release` on the same databases (run `release-3`): the lane
+  gives **SIGNOFF PASS** at commit `5b1a5ce`, and the top's result is in
+  runs/release.rst.
+* `make views` at commit `ffe8b79` wrote every view of both levels, the capture
+  SDC included (run `handoff-3`, 26 min).
+* A clean `make signoff` took 2 h 4 min to 2 h 21 min on an idle machine of
+  this kind (release 1.0), 4 h 16 min on another such machine, and about
+  2 h 50 min for `make-signoff-8` beside other builds. Start it early.
+* Release 1.0 is tag `v1.0` at commit `cdd81c7`, built from commit `0e3ec9a`.
+  Its figures stay in runs/ as history.
 
-runs/release.rst records this pass.
+runs/release.rst and runs/capture.rst record these runs.
 
 The RTL was frozen at commit `125bbbd`. Since then it changed for review
 findings DR-11 (acknowledged drain, commit `aa8b269`) and DR-13 (reset
@@ -53,46 +58,46 @@ failing test.
 
 ## Closed and open
 
-These items are closed, each by the run named. The last two rows were run on
-the databases of release 1.0 (`v1.0`, `cdd81c7`) after its tag.
+Closed, each by the run named:
 
 | item | outcome | run |
 |---|---|---|
-| sign-off of both levels | SIGNOFF PASS, lane 28 checks, top 30 | `make-signoff-6`, `release-2` |
-| top figures moved since `closure-1` (cell area, excepted endpoints) | recorded again, `record` passes | `record-1`, then `make-signoff-6` |
-| column utilization (50.9% in `closure-1`) | 51.2%, inside 51% to 52% | `make-signoff-5` |
-| pclk clock slew at TT (61.7 ps in `closure-1`) | 20.2 ps against 60 ps | `make-signoff-5` |
-| top mutants 19 and 22 | shown equivalent | `make proofs` at `d84edf8` |
-| clock insertion and skew at TT and FF | inside the limits of SS at every corner | `make clock-report` on `make-signoff-5` |
-| 10 excepted and 6 timed endpoints fewer than in `closure-1` | traced to scan chains that cross between pclk and core_clk in other places after a different global placement (runs/exception_change.rst) | `make exception-endpoints` on `closure-1-rebuild` and `make-signoff-5` |
+| capture mode at both levels, no exception between registers | SIGNOFF PASS with capture timed at SS, TT and FF; lane capture hold +3.7 ps, top +2.9 ps (FF) | `make-signoff-8` |
+| lane hold into synchronizer first stages under the top's scan_clk window (DR-14, DR-16) | -59.7 ps before the repair, +3.7 ps worst in the lane after it | `capture-trial-1`, `make-signoff-7`, `make-signoff-8` (runs/capture.rst) |
+| column sized for the release 1.1 ECO (DR-15) | 41.472 um, 1,985 of 3,955 um2 (50.2%); 51.5% with the ECO's synthesized area | `make-signoff-8` |
+| top mutant 28 | caught by the level probe of run `invalid` | `top-mutants-2` |
+| top mutant 19 | shown equivalent | `make proofs` at `d84edf8` |
+| exception change between `closure-1` and `make-signoff-5` | three lockup latches and their scan crossings moved with the new lane views; no functional endpoint moved (runs/exception_change.rst) | `closure-1-rebuild`, `make-signoff-5` |
+| clock report at SS, TT and FF | limits met at every corner in release 1.0 | `make clock-report` on `make-signoff-5` |
+| release 1.0 | SIGNOFF PASS at both levels, tag `v1.0` at `cdd81c7` | `make-signoff-6`, `release-2` |
 
-These stay open. They are described in the integration notes, section 'Open
+Open, with their runs, described in the integration notes, section 'Open
 items', and the design review:
 
-| item | covered by |
-|---|---|
-| capture-mode timing, hold at FF into synchronizer first stages (DR-14, DR-16) | the capture runs of release 1.0.1 |
-| the scan_clk window of the top (-79.0 to -24.8 ps in `make-signoff-5`) against the lane's capture constraints | `make clock-report` once `constraints/rxmd_lane_capture.sdc` exists |
-| a column with room for the peak-register ECO (DR-15) and the ECO's read-data patch (DR-17) | the own utilization check and the ECO sign-off of release 1.1 |
-| current density in the mesh, drop with the chip's own bump plan | no run |
-| memory power and drop, on typical-only models | estimates, no run |
-| top mutants 2 and 28 survive | reasons in the specification, no run |
+| item | state | run |
+|---|---|---|
+| one clean `make signoff` at the release commit with every own check passing | `fe-pin-order` failed on the old outline's pin order, since written again | `make-signoff-8` |
+| release 1.1 ECO top (DR-17) | built on the release 1.0 top; `frozen`, `equiv`, `placement` and `routing` pass; setup -19.3 ps at SS and clock slew 95.6 ps on the new leaf; not run on the 1.0.1 top | `eco-1` (runs/eco_top.rst) |
+| top mutants 2 and 22 | 2 changes nothing that a port shows; 22 proved only within `rxmd_adapt`, its `test_mode` part asserted at the top | `top-mutants-2` |
+| lane 0 overruns after another lane relocks | project run `relock` misses in 12 of 21 seeds, a limit of the locked RTL's deskew | `top-bench-2` |
+| current density in the mesh, drop with the chip's own bump plan | no run | none |
+| memory power and drop on typical-only models | estimates | `make-signoff-8` |
 
 ## Targets and results
 
-Figures come from run `make-signoff-5` (a clean clone at commit `c953c8a`)
+Figures come from run `make-signoff-8` (a clean clone at commit `e516060`)
 unless the row names another run. Slacks are the worst per class from
-`make level-timing` and `make flat-timing` (runs/slack_make-signoff-5.txt),
+`make level-timing` and `make flat-timing` (runs/slack_make-signoff-8.txt),
 in which lockup latches are reported apart from flop, memory and port
 endpoints. Hold is worst at FF in every row.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks; setup 0.0 (a borrowing lockup latch), hold +7.2 ps | `make-signoff-5`, `make-signoff-6`, `release-2` |
-| top, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks; setup +45.5 ps (func, SS), hold +6.6 ps (func, FF) | `make-signoff-6`, `release-2`; `make-signoff-5` failed only `record` |
-| lane alone, func | SS, TT and FF, 5% OCV | core_clk flops +122.9 ps setup (SS), +8.9 ps hold (FF); rclk flops +23.2 ps setup (SS), +7.2 ps hold (FF); rclk lockup latches 0.0 setup (borrowing), +27.7 ps hold | `make level-timing` |
-| lane alone, shift | 100 MHz | scan_clk flops +2,112.0 ps setup (SS), +7.2 ps hold (FF); lockup latches 0.0 setup (borrowing), +26.2 ps hold | `make level-timing` |
-| top alone | as above | core_clk flops +45.5 ps (SS) / +6.6 ps (FF); rclk0..7 +179.4 / +304.0 ps; pclk +4,157.5 / +14.1 ps; asynchronous +794.9 / +26.8 ps; shift +4,215.7 / +6.6 ps | `make level-timing` |
+| lane, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks in func, shift and capture; setup 0.0 (a borrowing lockup latch), hold +3.7 ps | `make-signoff-8`, `release-3` |
+| top, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks in func, shift and capture; setup +34.8 ps (func, SS), hold +2.9 ps (FF) | `make-signoff-8` |
+| lane alone, func | SS, TT and FF, 5% OCV | core_clk flops +123.3 ps setup (SS), +3.7 ps hold (FF); rclk flops +24.3 ps setup (SS), +7.1 ps hold (FF); rclk lockup latches 0.0 setup (borrowing), +27.4 ps hold | `make level-timing` |
+| lane alone, shift and capture | 100 MHz | scan_clk flops at least +4,257.5 ps setup (SS), hold +4.7 ps in shift and +3.7 ps in capture (FF); scan_clk_pin flops +1,983.4 ps / +7.1 ps; lockup latches 0.0 setup (borrowing), at least +26.1 ps hold | `make level-timing` |
+| top alone | as above | core_clk flops +35.2 ps (SS) / +2.9 ps (FF); rclk0..7 +180.0 / +303.9 ps; pclk +3,928.3 / +10.8 ps; asynchronous +788.8 / +33.2 ps; shift and capture +4,257.5 / +2.9 ps | `make level-timing` |
 | flat | as above | core_clk flops +37.9 ps (SS) / +6.6 ps (FF); rclk0..7 flops +23.2 ps (SS) / +7.2 ps (FF), lockup latches 0.0 / +27.7 ps; pclk +4,157.5 / +14.1 ps; shift flops +4,215.7 / +6.6 ps, lockup latches 0.0 / +26.2 ps | `make flat-timing` |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
 | testbenches | every run passes | 12 lane runs and 12 top runs pass on the RTL, and every run of the gate-level builds (24 items at each level) | sign-off `bench`, `gatesim` |
@@ -100,17 +105,17 @@ endpoints. Hold is worst at FF in every row.
 | mutants | 85% of all, 70% in control | lane 30 of 30 and 20 of 20; top 27 of 30 and 20 of 20 in run `top-mutants-2` (28 caught by the level probe of run `invalid`; survivor 19 shown equivalent by `make proofs`; 22 proved equivalent only within `rxmd_adapt`, its reset condition asserted at the top only where the bench drives it; 2 open, with its reason in the specification) | sign-off `mutants` |
 | lane cells | about 50,000 a lane as the plan was corrected after the first synthesis; sign-off reads the planned size as 44,000 (twice the first estimate of 22,000), an estimate that the synthesized count may exceed by half (66,000) | 50,200 synthesized | sign-off `design` |
 | lane outline | die at most 11,600 um2 | 72.576 x 157.95 um, 11,463 um2 | sign-off `goals` |
-| top outline | die at most 113,200 um2 | 647.568 x 172.26 um, 111,550 um2 | sign-off `goals` |
-| utilization | lane 57% to 58%, column 51% to 52% | lane 57.7%; column 51.2% (1,994 of 3,894 um2) | `make check-floorplan-routed` |
+| top outline | die at most 113,200 um2 | 648.000 x 172.26 um, 111,624 um2 | sign-off `goals` |
+| utilization | lane 57% to 58%; column at most 52%, and 51% to 52% with the release 1.1 ECO | lane 57.7%; column 50.2% (1,985 of 3,955 um2) | `make check-floorplan-routed` |
 | SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
 | channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` |
 | rclk insertion and skew | 350 ps, 80 ps | 207.0 to 271.3 ps from each lane's rclk pin, skew 28.1 ps, in all eight lanes (flat, SS) | `make clock-report` (runs/clock_report.txt) |
 | core_clk insertion and skew | 595 ps, 100 ps | 416.2 to 528.5 ps from the top pin, skew 52.2 ps across all registers of the block | `make clock-report` |
-| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 125.8 to 306.0 ps, spread at most 12.8 ps | `make gray-report` (runs/gray_report.txt) |
-| clock slew at TT | 60 ps | lane 18.0 ps, top 20.2 ps | sign-off `clocks` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.27%; top 1.64% (VDD 1.54%, VSS 1.64%) at the bumps of this outline | sign-off `ir` |
-| power, workload at SS | none | top 117.9 mW (112.0 mW of it in the memories, an estimate on typical-only models), lane 10.77 mW | sign-off `power` |
-| shift-mode hold buffers | none planned | in the lane 1,379 from the repair on the clock tree and 54 from the one at global routing (1,250 on the clock tree in `closure-1`); the cause and why they stay are in runs/outline.rst | flow logs of the lane |
+| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 284.7 to 333.3 ps, spread at most 33.8 ps | `make gray-report` (runs/gray_report.txt) |
+| clock slew at TT | 60 ps | lane 18.6 ps, top 23.3 ps | sign-off `clocks` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.27%; top 1.63% (VDD 1.57%, VSS 1.63%) at the bumps of this outline | sign-off `ir` |
+| power, workload at SS | none | top 117.8 mW (112.0 mW of it in the memories, an estimate on typical-only models), lane 10.77 mW | sign-off `power` |
+| shift-mode hold buffers | none planned | in the lane 1,367 from the repair on the clock tree, 26 that pad the synchronizer inputs from the scan_clk pin to 35 ps, and 51 from the repair at global routing; the cause and why they stay are in runs/outline.rst and runs/capture.rst | flow logs of the lane, `make-signoff-8` |
 
 ## Build and test
 
@@ -157,7 +162,7 @@ its south pin, its core_clk tree in cyan from its north pin, and the cells on
 its signal ports in yellow. At the top, core_clk is cyan, pclk magenta and the
 rclk nets red. `PICTURE_LANE_RESULTS` and `PICTURE_TOP_RESULTS` point it at
 another build, and `PICTURE_RUN` names the run in each picture's comment. The
-pictures in runs/ are those of run `make-signoff-5`.
+pictures in runs/ are those of run `make-signoff-8`, except runs/rxmd_top_place.png (placement of an earlier run) and the ECO column picture.
 
     make eco-synth eco-top eco-checks
 
