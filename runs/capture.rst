@@ -86,3 +86,45 @@ scan_clk_pin
 top alone              +4,215.7  +41.8     +22.7     +6.6
 flat                   +4,215.7  +33.5     +18.8     +6.6
 =====================  ========  ========  ========  ========
+
+Exceptions in capture
+---------------------
+
+The lane's capture constraints hold no exception. The top's hold six, all on
+ports, each with its reason in ``constraints/rxmd_top_capture.sdc``:
+
+* ``set_max_delay 1000`` with its paired ``set_false_path -hold`` from
+  ``rst_n`` and ``presetn``, the asynchronous resets into their synchronizers;
+* ``set_max_delay 10000`` with its paired hold cut from ``fe_sample*``,
+  ``ll_ready`` and the APB inputs, which the tester sets before the pulse;
+* ``set_max_delay 10000`` with its paired hold cut to ``ll_data*``,
+  ``ll_flag*``, ``ll_valid`` and the APB outputs, which it strobes after the
+  pulse.
+
+No path between registers is excepted, and no endpoint is masked for pattern
+generation.
+
+After
+-----
+
+Run ``make-signoff-8`` (``make signoff`` from a clean clone at ``e516060``)
+signs off both levels with capture timed at SS, TT and FF. Worst capture
+slack by level, clock and corner (ps, flops; lockup latches apart), from
+``make level-timing`` and ``make flat-timing`` on its databases
+(runs/slack_make-signoff-8.txt):
+
+=====================  ========  ========  ========  ========  ========  ========
+level, clock           setup SS  setup TT  setup FF  hold SS   hold TT   hold FF
+=====================  ========  ========  ========  ========  ========  ========
+lane, scan_clk         +4,257.5  +4,395.0  +4,469.6  +14.5     +8.2      +3.7
+lane, scan_clk_pin     +1,983.4  +2,011.6  +2,029.0  +34.2     +18.7     +7.1
+top, scan_clk          +4,257.5  +4,387.9  +4,454.2  +39.8     +20.8     +2.9
+=====================  ========  ========  ========  ========  ========  ========
+
+===========================  ========  ========
+before and after, hold FF    lane      top
+===========================  ========  ========
+``capture-trial-1``          -59.7     +6.6
+``make-signoff-7``           -8.9      n/r
+``make-signoff-8``           +3.7      +2.9
+===========================  ========  ========

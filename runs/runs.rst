@@ -49,6 +49,10 @@ run                        level       stage reached   clock     WNS (ps)     TN
                            rxmd_top    sign-off        all       +45.5        0         +6.6      0    2,325 um2
 ``closure-1-rebuild``      rxmd_lane   GDS             n/r       n/r          n/r       n/r       n/r  n/r
                            rxmd_top    detailed route  n/r       n/r          n/r       n/r       n/r  n/r
+``make-signoff-7``         rxmd_lane   GDS             all       n/r          n/r       -8.9 (9)  0    n/r
+``make-signoff-8``         rxmd_lane   GDS, sign-off   all       0.0          0.0       +3.7      0    6,474 um2
+                           rxmd_top    GDS, sign-off   all       +34.8        0         +2.9      0    2,310 um2
+``release-3``              rxmd_lane   sign-off        all       0.0          0.0       +3.7      0    6,474 um2
 =========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
 
 (1) The hold figure of the ``make-signoff-2`` top is the flat run's func FF
@@ -83,3 +87,8 @@ the lane of ``make-signoff-4`` under ``--release``.
 The rows from ``column-4`` to ``release-2`` are recorded in
 runs/release.rst. Their lane setup of 0.0 ps is a lockup latch that borrows
 time; the worst setup to a flop is in runs/slack_make-signoff-5.txt.
+
+(9) ``make level-timing`` of the routed lane, capture mode, FF; the run was
+stopped after the lane. The rows ``make-signoff-7`` to ``release-3`` are
+recorded in runs/capture.rst and runs/release.rst. Their hold is of every
+mode at FF, capture included.
