@@ -227,7 +227,9 @@ its column and by the ECO run, and DR-17 by the ECO run (runs/eco_top.rst).
        59.7 ps at FF on nine synchronizer first stages under this window, and
        run ``make-signoff-7`` by 8.9 ps after the first repair. With the
        stages padded to 35 ps, the lane of ``make-signoff-8`` signs off with
-       a worst hold of +3.7 ps in every mode.
+       a worst hold of +3.7 ps in every mode. Open: the rebuilt top of that
+       run delivers -127.8 ps at SS, 7.8 ps beyond the lane's window, so
+       ``make clock-report`` fails there, while flat capture timing passes.
    * - DR-15
      - The released column holds 1,994 of 3,894 um2 of cells (51.2%). The
        ECO adds 40 scan flops and about 200 to 260 other cells (45 to 55

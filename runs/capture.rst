@@ -119,6 +119,7 @@ level, clock           setup SS  setup TT  setup FF  hold SS   hold TT   hold FF
 lane, scan_clk         +4,257.5  +4,395.0  +4,469.6  +14.5     +8.2      +3.7
 lane, scan_clk_pin     +1,983.4  +2,011.6  +2,029.0  +34.2     +18.7     +7.1
 top, scan_clk          +4,257.5  +4,387.9  +4,454.2  +39.8     +20.8     +2.9
+flat, scan_clk         +4,253.4  +4,382.4  +4,454.0  +34.2     +18.7     +2.9
 =====================  ========  ========  ========  ========  ========  ========
 
 ===========================  ========  ========

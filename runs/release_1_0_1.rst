@@ -64,9 +64,21 @@ writes it from these databases, and ``make fe-pin-order`` then passes. The
 run's flat timing was still in progress when the session ended, so
 ``level-timing``, ``clock-report``, ``gray-report``, ``fe-pin-order`` and
 ``xprop`` were run beside it on the same databases from a checkout at
-``eb70fed``. Every one of them that finished passed (see below). A clean
-``make signoff`` with every own check passing at one commit is still to be
-run.
+``eb70fed``. ``level-timing``, ``gray-report``, ``fe-pin-order`` and ``xprop``
+pass. ``clock-report`` fails on the window of the ``scan_clk`` pins:
+
+.. code-block:: text
+
+   FAIL  scan_clk window -127.8 to -7.4 ps outside -120.0 to 0.0 ps of constraints/rxmd_lane_capture.sdc
+
+The window is -127.8 to -31.1 ps at SS, -88.2 to -15.7 ps at TT and -66.2 to
+-7.4 ps at FF. The lane's constraints took -117.1 ps from the top of release
+1.0, and the rebuilt top's tree delivers 10.7 ps more at SS. The report
+measures at the first cell behind each pin, so the lane's own wire from the
+pin to that cell is counted as well. Flat capture timing, on the real
+arrivals, holds +34.2 ps at SS. The next step is to widen the lane's window to
+-130 ps, rebuild, and compare again. A clean ``make signoff`` with every own
+check passing at one commit is still to be run.
 
 Hold at FF fell from +6.6 ps (release 1.0) to +2.9 ps at the top, on the
 path from ``u_coef_store/ram_enable`` into the coefficient memory's enable,

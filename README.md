@@ -36,7 +36,11 @@ pin order written for the release 1.0 outline.
   order was written again from these databases (commit `eb70fed`), and
   `make fe-pin-order` then passes. The session ended before the run's own
   checks had all run, so `level-timing`, `clock-report` and `gray-report`
-  were run beside it on the same databases from commit `eb70fed`.
+  were run beside it on the same databases from commit `eb70fed`. Level
+  timing and the Gray report pass. The clock report fails on one item: the
+  top delivers the lanes' `scan_clk` pins -127.8 to -7.4 ps against their
+  `core_clk` pins, 7.8 ps beyond the -120 ps that the lane's constraints
+  state at SS. Flat capture timing on the real arrivals passes.
 * `signoff run --release` on the same databases (run `release-3`): the lane
   gives **SIGNOFF PASS** at commit `5b1a5ce`, and the top's result is in
   runs/release.rst.
@@ -63,7 +67,7 @@ Closed, each by the run named:
 | item | outcome | run |
 |---|---|---|
 | capture mode at both levels, no exception between registers | SIGNOFF PASS with capture timed at SS, TT and FF; lane capture hold +3.7 ps, top +2.9 ps (FF) | `make-signoff-8` |
-| lane hold into synchronizer first stages under the top's scan_clk window (DR-14, DR-16) | -59.7 ps before the repair, +3.7 ps worst in the lane after it | `capture-trial-1`, `make-signoff-7`, `make-signoff-8` (runs/capture.rst) |
+| lane hold into synchronizer first stages under the top's scan_clk window (DR-16) | -59.7 ps before the repair, +3.7 ps worst in the lane after it | `capture-trial-1`, `make-signoff-7`, `make-signoff-8` (runs/capture.rst) |
 | column sized for the release 1.1 ECO (DR-15) | 41.472 um, 1,985 of 3,955 um2 (50.2%); 51.5% with the ECO's synthesized area | `make-signoff-8` |
 | top mutant 28 | caught by the level probe of run `invalid` | `top-mutants-2` |
 | top mutant 19 | shown equivalent | `make proofs` at `d84edf8` |
@@ -77,6 +81,7 @@ items', and the design review:
 | item | state | run |
 |---|---|---|
 | one clean `make signoff` at the release commit with every own check passing | `fe-pin-order` failed on the old outline's pin order, since written again | `make-signoff-8` |
+| scan_clk window of the 1.0.1 top inside the lane's (DR-14) | -127.8 ps at SS against -120 ps; the lane window is to be widened and the lane rebuilt | `make clock-report` on `make-signoff-8` |
 | release 1.1 ECO top (DR-17) | built on the release 1.0 top; `frozen`, `equiv`, `placement` and `routing` pass; setup -19.3 ps at SS and clock slew 95.6 ps on the new leaf; not run on the 1.0.1 top | `eco-1` (runs/eco_top.rst) |
 | top mutants 2 and 22 | 2 changes nothing that a port shows; 22 proved only within `rxmd_adapt`, its `test_mode` part asserted at the top | `top-mutants-2` |
 | lane 0 overruns after another lane relocks | project run `relock` misses in 12 of 21 seeds, a limit of the locked RTL's deskew | `top-bench-2` |
@@ -98,7 +103,7 @@ endpoints. Hold is worst at FF in every row.
 | lane alone, func | SS, TT and FF, 5% OCV | core_clk flops +123.3 ps setup (SS), +3.7 ps hold (FF); rclk flops +24.3 ps setup (SS), +7.1 ps hold (FF); rclk lockup latches 0.0 setup (borrowing), +27.4 ps hold | `make level-timing` |
 | lane alone, shift and capture | 100 MHz | scan_clk flops at least +4,257.5 ps setup (SS), hold +4.7 ps in shift and +3.7 ps in capture (FF); scan_clk_pin flops +1,983.4 ps / +7.1 ps; lockup latches 0.0 setup (borrowing), at least +26.1 ps hold | `make level-timing` |
 | top alone | as above | core_clk flops +35.2 ps (SS) / +2.9 ps (FF); rclk0..7 +180.0 / +303.9 ps; pclk +3,928.3 / +10.8 ps; asynchronous +788.8 / +33.2 ps; shift and capture +4,257.5 / +2.9 ps | `make level-timing` |
-| flat | as above | core_clk flops +37.9 ps (SS) / +6.6 ps (FF); rclk0..7 flops +23.2 ps (SS) / +7.2 ps (FF), lockup latches 0.0 / +27.7 ps; pclk +4,157.5 / +14.1 ps; shift flops +4,215.7 / +6.6 ps, lockup latches 0.0 / +26.2 ps | `make flat-timing` |
+| flat | as above | core_clk flops +42.2 ps (SS) / +2.9 ps (FF); rclk0..7 flops +24.4 / +7.1 ps, lockup latches 0.0 / +27.4 ps; pclk +3,928.3 / +10.8 ps; shift and capture flops +4,253.4 / +2.9 ps, lockup latches 0.0 / +26.1 ps | `make flat-timing` |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
 | testbenches | every run passes | 12 lane runs and 12 top runs pass on the RTL, and every run of the gate-level builds (24 items at each level) | sign-off `bench`, `gatesim` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
@@ -109,8 +114,9 @@ endpoints. Hold is worst at FF in every row.
 | utilization | lane 57% to 58%; column at most 52%, and 51% to 52% with the release 1.1 ECO | lane 57.7%; column 50.2% (1,985 of 3,955 um2) | `make check-floorplan-routed` |
 | SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
 | channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` |
-| rclk insertion and skew | 350 ps, 80 ps | 207.0 to 271.3 ps from each lane's rclk pin, skew 28.1 ps, in all eight lanes (flat, SS) | `make clock-report` (runs/clock_report.txt) |
-| core_clk insertion and skew | 595 ps, 100 ps | 416.2 to 528.5 ps from the top pin, skew 52.2 ps across all registers of the block | `make clock-report` |
+| rclk insertion and skew | 350 ps, 80 ps at every corner | 206.8 to 271.1 ps from each lane's rclk pin, skew 28.1 ps (SS); 151.1 to 196.4 ps, 19.7 ps (TT); 119.8 to 155.0 ps, 16.0 ps (FF); all eight lanes, flat | `make clock-report` (runs/clock_report.txt) |
+| core_clk insertion and skew | 595 ps, 100 ps at every corner | 423.3 to 532.6 ps from the top pin, skew 48.2 ps across all registers of the block (SS); 303.2 to 388.1 ps, 41.6 ps (TT); 235.6 to 307.3 ps, 38.8 ps (FF) | `make clock-report` |
+| scan_clk window at the lanes' clock pins | inside the -120 to 0 ps of the lane's shift and capture constraints | -127.8 to -31.1 ps (SS), -88.2 to -15.7 ps (TT), -66.2 to -7.4 ps (FF): **miss at SS by 7.8 ps**, measured at the first cell behind each pin; flat capture hold, on the real arrivals, is +34.2 ps at SS | `make clock-report` |
 | Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 284.7 to 333.3 ps, spread at most 33.8 ps | `make gray-report` (runs/gray_report.txt) |
 | clock slew at TT | 60 ps | lane 18.6 ps, top 23.3 ps | sign-off `clocks` |
 | static IR drop | 1.0% lane, 2.0% top | lane 0.27%; top 1.63% (VDD 1.57%, VSS 1.63%) at the bumps of this outline | sign-off `ir` |
