@@ -134,8 +134,8 @@ at both levels, the lane's flow through global placement with its constraint
 and placement checks, `signoff run --early` at both levels, the floorplan
 check and the test-control check. The function checks of lane and top run
 beside the physical chain, each with 4 cores. A clean-clone trial of `.ci/run`
-with an empty HOME passed in 16 minutes (950 s) on this machine, at commit
-`22f02bd`, held to 11 of its 15 cores while another build ran beside it.
+with an empty HOME passed in 19 minutes (1,151 s) on this machine at commit
+`5b1a5ce`, beside two sign-off runs and a build (run `ci-trial-3`).
 Builds go to `build/`, which should be a link to a folder under `/var/cache`.
 
     make signoff
@@ -144,10 +144,14 @@ rebuilds both levels from a clean checkout to GDS (lane, lane views, top),
 writes the supply bumps, runs `signoff run` on the lane and then the top, and
 runs the project's own checks, with 6 threads for the lane and 4 for the top,
 and writes its logs to `build/signoff-run/`. The lane's sign-off runs beside
-the top's build, and the own checks beside the top's sign-off. Run
-`make-signoff-5` took 2 h 4 min on this machine: 40 min for the lane to GDS,
-59 min for the top to GDS beside the lane's sign-off, and 23 min for the
-top's sign-off beside the own checks. The stages can be run alone:
+the top's build, and the own checks beside the top's sign-off. It takes 2 to
+4.5 hours on a machine of this kind. Run `make-signoff-5` took 2 h 4 min on an
+idle machine: 40 min for the lane to GDS, 59 min for the top to GDS beside
+the lane's sign-off, and 23 min for the top's sign-off beside the own checks.
+Run `make-signoff-8`, beside other builds, took 63 min for the lane, 52 min
+for the top and 26 min for the top's sign-off, and its flat timing in three
+modes took 37 min beside it. A clean run of release 1.0 took 4 h 16 min
+on another machine of this kind. The stages can be run alone:
 `make place-lane cts-lane route-lane finish-lane`, `make abstract-lane`,
 `make place-top cts-top finish-top`.
 
