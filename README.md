@@ -47,7 +47,7 @@ pin order written for the release 1.0 outline.
 * `make views` at commit `ffe8b79` wrote every view of both levels, the capture
   SDC included (run `handoff-3`, 26 min).
 * A clean `make signoff` took 2 h 4 min to 2 h 21 min on an idle machine of
-  this kind (release 1.0), 4 h 16 min on another such machine, and about
+  this kind (release 1.0), 4 h 16 min on another such machine, and
   over 2 h 40 min for `make-signoff-8` beside other builds. Start it early.
 * Release 1.0 is tag `v1.0` at commit `cdd81c7`, built from commit `0e3ec9a`.
   Its figures stay in runs/ as history.
