@@ -412,6 +412,14 @@ Open items
 
 * Not measured: current density in the mesh, and the drop with the chip's own
   bump plan.
+* The top of run ``make-signoff-8`` delivers the lanes' ``scan_clk`` pins
+  -127.8 to -7.4 ps against their ``core_clk`` pins (-127.8 ps at SS), beyond
+  the -120 ps of the lane's shift and capture constraints, so ``make
+  clock-report`` fails on that item. Flat capture timing on the real arrivals
+  holds +34.2 ps at SS and +2.9 ps at FF. The lane window is to be widened.
+* No ``make signoff`` at one commit has yet passed every own check: in
+  ``make-signoff-8`` the front-end pin order of the release 1.0 outline
+  failed, and it was written again afterwards.
 * Figures that rest on the memories' typical-only models are estimates (see
   `Estimates`_).
 * Mutants 2, 19 and 22 of the top survive the sign-off's mutant check (run
