@@ -18,6 +18,7 @@ run                    what was run
 ``handoff-3``          ``make views`` on the same databases at ``ffe8b79``, 26 min
 ``ci-trial-3``         ``.ci/run`` from a clean clone at ``5b1a5ce`` with an empty HOME, 1,151 s,
                        beside the builds above
+``ci-trial-4``         the same at ``e3abff6``, 987 s
 =====================  ==========================================================================
 
 make-signoff-8
