@@ -85,3 +85,19 @@ Hold at FF fell from +6.6 ps (release 1.0) to +2.9 ps at the top, on the
 path from ``u_coef_store/ram_enable`` into the coefficient memory's enable,
 and from +7.2 ps to +3.7 ps in the lane, on ``scan_in[2]`` into
 ``u_shadow/bytes[204]``. Both are above zero at every corner.
+
+release-3
+---------
+
+``signoff run --release`` on the databases of ``make-signoff-8`` passed at
+both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS rxmd_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rxmd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane ran at ``5b1a5ce`` and the top at ``ffe8b79``. The top's checkout
+moved to ``eb70fed`` during the run, which changes only the pin order file and
+the integration notes. The top took 88 min beside other work, most of it in
+DRC and the mutant check.

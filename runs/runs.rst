@@ -53,6 +53,7 @@ run                        level       stage reached   clock     WNS (ps)     TN
 ``make-signoff-8``         rxmd_lane   GDS, sign-off   all       0.0          0.0       +3.7      0    6,474 um2
                            rxmd_top    GDS, sign-off   all       +34.8        0         +2.9      0    2,310 um2
 ``release-3``              rxmd_lane   sign-off        all       0.0          0.0       +3.7      0    6,474 um2
+                           rxmd_top    sign-off        all       +34.8        0         +2.9      0    2,310 um2
 =========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
 
 (1) The hold figure of the ``make-signoff-2`` top is the flat run's func FF

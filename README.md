@@ -42,8 +42,9 @@ pin order written for the release 1.0 outline.
   `core_clk` pins, 7.8 ps beyond the -120 ps that the lane's constraints
   state at SS. Flat capture timing on the real arrivals passes.
 * `signoff run --release` on the same databases (run `release-3`): the lane
-  gives **SIGNOFF PASS** at commit `5b1a5ce`, and the top's result is in
-  runs/release.rst.
+  gives **SIGNOFF PASS** at commit `5b1a5ce` (28 checks), and the top
+  **SIGNOFF PASS** at commit `ffe8b79` (30 checks, mutants and DRC included,
+  88 min).
 * `make views` at commit `ffe8b79` wrote every view of both levels, the capture
   SDC included (run `handoff-3`, 26 min).
 * A clean `make signoff` took 2 h 4 min to 2 h 21 min on an idle machine of
