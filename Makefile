@@ -132,7 +132,6 @@ early-top:
 	signoff run signoff/rxmd_top.toml --early $(CURDIR)/build/orfs/results/asap7/rxmd_top/base/3_3_place_gp.odb
 
 -include flow/rxmd_top/rules.mk
--include eco/rules.mk
 
 # hand-off views from the final databases, into build/views/LEVEL
 # The results folders may point at another build, for example VIEWS_LANE_RESULTS=/some/build/orfs/results/asap7/rxmd_lane/base.

@@ -22,6 +22,7 @@ module rxmd_regs (
   input  wire         align_drop,
   input  wire         word_valid,
   input  wire [7:0]   word_flag,
+  input  wire [39:0]  eb_level,
 
   // lane control
   output reg  [7:0]   retrain_start,
@@ -58,6 +59,8 @@ module rxmd_regs (
   localparam [9:0] ADDR_ALIGN_DROPS   = 10'h007;
   localparam [9:0] ADDR_SAVE          = 10'h008;
   localparam [9:0] ADDR_FROZEN        = 10'h009;
+  localparam [9:0] ADDR_EB_PEAK_LO    = 10'h00A;
+  localparam [9:0] ADDR_EB_PEAK_HI    = 10'h00B;
   localparam [9:0] ADDR_COEF_ADDR     = 10'h020;
   localparam [9:0] ADDR_COEF_DATA_LO  = 10'h021;
   localparam [9:0] ADDR_COEF_DATA_HI  = 10'h022;
@@ -85,6 +88,8 @@ module rxmd_regs (
   reg         hit_coef_data_lo;
   reg         hit_coef_data_hi;
   reg         hit_store;
+  reg         hit_eb_peak_lo;
+  reg         hit_eb_peak_hi;
   reg  [9:0]  access_address;
   reg         access_write;
   reg  [31:0] access_wdata;
@@ -95,6 +100,7 @@ module rxmd_regs (
   reg  [31:0]  align_drops;
   reg  [255:0] invalid_count;
   reg  [63:0]  lane_cfg_adapt;
+  reg  [39:0]  eb_peak;
 
   reg  [31:0] read_value;
   reg         mapped;
@@ -125,6 +131,8 @@ module rxmd_regs (
       ADDR_ALIGN_DROPS:   read_value = align_drops;
       ADDR_SAVE:          read_value = {24'd0, save_busy};
       ADDR_FROZEN:        read_value = {24'd0, frozen};
+      ADDR_EB_PEAK_LO:    read_value = {3'd0, eb_peak[19:15], 3'd0, eb_peak[14:10], 3'd0, eb_peak[9:5], 3'd0, eb_peak[4:0]};
+      ADDR_EB_PEAK_HI:    read_value = {3'd0, eb_peak[39:35], 3'd0, eb_peak[34:30], 3'd0, eb_peak[29:25], 3'd0, eb_peak[24:20]};
       ADDR_COEF_ADDR:     read_value = {24'd0, store_address};
       ADDR_COEF_DATA_LO:  read_value = store_data[31:0];
       ADDR_COEF_DATA_HI:  read_value = store_data[63:32];
@@ -159,6 +167,8 @@ module rxmd_regs (
       hit_coef_data_lo  <= 1'b0;
       hit_coef_data_hi  <= 1'b0;
       hit_store         <= 1'b0;
+      hit_eb_peak_lo    <= 1'b0;
+      hit_eb_peak_hi    <= 1'b0;
       apb_acknowledge   <= 1'b0;
       apb_rdata         <= 32'd0;
       apb_error         <= 1'b0;
@@ -187,6 +197,8 @@ module rxmd_regs (
           hit_coef_data_lo  <= (access_address == ADDR_COEF_DATA_LO);
           hit_coef_data_hi  <= (access_address == ADDR_COEF_DATA_HI);
           hit_store         <= store_command;
+          hit_eb_peak_lo    <= (access_address == ADDR_EB_PEAK_LO);
+          hit_eb_peak_hi    <= (access_address == ADDR_EB_PEAK_HI);
           apb_rdata         <= access_write ? 32'd0 : read_value;
           apb_error         <= !mapped;
           state             <= EXEC;
@@ -307,6 +319,21 @@ module rxmd_regs (
       align_drops <= 32'd0;
     end else if (align_drop && !(&align_drops)) begin
       align_drops <= align_drops + 32'd1;
+    end
+  end
+
+  // highest level of each up lane, a write clears its register and drops that cycle's update
+  always @(posedge clk) begin : peak_levels
+    integer k;
+    if (!rst_n) begin
+      eb_peak <= 40'd0;
+    end else begin
+      for (k = 0; k < 8; k = k + 1) begin
+        if (write_strobe && (k < 4 ? hit_eb_peak_lo : hit_eb_peak_hi))
+          eb_peak[5*k +: 5] <= 5'd0;
+        else if (lane_up[k] && eb_level[5*k +: 5] > eb_peak[5*k +: 5])
+          eb_peak[5*k +: 5] <= eb_level[5*k +: 5];
+      end
     end
   end
 

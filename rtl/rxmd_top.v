@@ -265,6 +265,7 @@ module rxmd_top (
     .align_drop      (align_drop),
     .word_valid      (word_valid),
     .word_flag       (word_flag),
+    .eb_level        (lane_eb_level),
     .retrain_start   (retrain_start),
     .retrain_busy    (retrain_busy),
     .save_start      (save_start),
