@@ -5,11 +5,11 @@ set_units -time ps -capacitance fF
 # copy of the lanes' core_clk branch without the mux's AND gate. Both pins carry one edge, but the scan_clk
 # pin leads by an amount that changes along the band and with the corner, so it is a clock of its own with
 # that window as source latency. The window is the earliest and latest arrival at the scan_clk pin against
-# the core_clk pin over all eight lanes at SS, TT and FF in the routed top of run make-signoff-5
-# (-117.1 to -1.6 ps), widened to the next 5 ps, so that the lane's own hold repair holds in every place.
+# the core_clk pin over all eight lanes at SS, TT and FF in the routed top of run make-signoff-8
+# (-127.8 to -7.4 ps), widened to the next 5 ps, so that the lane's own hold repair holds in every place.
 create_clock -name scan_clk -period 10000 [get_ports core_clk]
 create_clock -name scan_clk_pin -period 10000 [get_ports scan_clk]
-set_clock_latency -source -early -120 [get_clocks scan_clk_pin]
+set_clock_latency -source -early -130 [get_clocks scan_clk_pin]
 set_clock_latency -source -late 0 [get_clocks scan_clk_pin]
 set_clock_uncertainty -setup 300 [get_clocks {scan_clk scan_clk_pin}]
 set_clock_uncertainty -hold 8 [get_clocks {scan_clk scan_clk_pin}]

@@ -95,7 +95,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_cells u_control/u_free
 set_max_delay 600 -ignore_clock_latency -from [get_cells sym_rot_q*] -to [get_cells u_control/rotation\[*]
 set_false_path -hold -from [get_cells sym_rot_q*] -to [get_cells u_control/rotation\[*]
 
-# adaptation controls change only while the lane is frozen or down, and are taken while the synchronized freeze is high
+# adaptation controls change only while the lane is up or frozen, and are taken only in reset or while the synchronized freeze is high
 set_max_delay 600 -ignore_clock_latency -from [get_cells adapt_cfg_q*] -to [get_cells u_control/cfg*]
 set_false_path -hold -from [get_cells adapt_cfg_q*] -to [get_cells u_control/cfg*]
 

@@ -344,7 +344,7 @@ and strobes the outputs after it, and the functional inputs are declared
 static in capture in the sign-off configuration. No endpoint is masked for
 pattern generation. The lane's shift and capture constraints give its
 ``scan_clk`` pin a clock of its own, ``scan_clk_pin``, with a source latency of
--120 to 0 ps against its ``core_clk`` pin, which covers the arrivals that the
+-130 to 0 ps against its ``core_clk`` pin, which covers the arrivals that the
 top delivers to every lane at every corner. ``make clock-report`` fails when
 the top's arrivals fall outside that window. runs/capture.rst records the
 capture runs.

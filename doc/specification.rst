@@ -733,7 +733,7 @@ The top drives each lane's ``scan_clk`` pin from a copy of the lanes'
 ``core_clk`` branch without the clock mux's AND gate, so that pin leads the
 lane's ``core_clk`` pin by an amount that changes along the band. In the
 lane's shift and capture constraints the ``scan_clk`` pin therefore carries
-a clock of its own, ``scan_clk_pin``, whose source latency spans -120 to 0 ps
+a clock of its own, ``scan_clk_pin``, whose source latency spans -130 to 0 ps
 against the ``core_clk`` pin. That is the window that the routed top of run
 ``make-signoff-5`` delivers over all eight lanes at SS, TT and FF (-117.1 to
 -1.6 ps), widened to the next 5 ps. The lane's hold repair works against the
