@@ -109,7 +109,8 @@
   ],
   "seconds": 10,
   "plusargs": [
-   "+run=align +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+   "+run=align_m300 +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+   "+run=align_p300 +seed=3",
    "+run=workload +seed=1",
    "+run=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
    "+run=reset_transfer +seed=6",
@@ -119,8 +120,7 @@
    "+run=invalid +seed=10",
    "+run=fixed +seed=11",
    "+run=marker_stop +seed=12",
-   "+run=drain +seed=13",
-   "+run=resets +seed=4"
+   "+run=drain +seed=13"
   ],
   "timescale": "1ns/1ps"
  },

@@ -42,7 +42,8 @@ Stream
 ~~~~~~
 
 A word moves in each ``core_clk`` cycle in which ``ll_valid`` and ``ll_ready``
-are both high. ``ll_valid`` stays high with the same word until it moves.
+are both high. ``ll_valid`` stays high with the same word until it moves
+or the core enters reset, which drops it.
 The link layer may hold ``ll_ready`` low for any time. When the receive
 buffer is full, new aligned words are dropped and counted in
 ``RBUF_DROPS``, and words already in the buffer keep their order. No word
@@ -70,11 +71,14 @@ offset   name              access  reset         fields
 0x00C    ``STATUS``        RO      0             [7:0] lane up, [15:8] lane locked, [16] aligned, [17] store ready
 0x010    ``MARKER_PERIOD`` RW      64            [15:0] words from one marker to the next, at least 16
 0x014    ``OVERRUN``       W1C     0             [7:0] a write met a full elastic buffer in lane k
-0x018    ``RBUF_DROPS``    RO/WC   0             aligned words dropped at a full receive buffer, saturating
-0x01C    ``ALIGN_DROPS``   RO/WC   0             alignments dropped, saturating
+0x018    ``RBUF_DROPS``    RO/WC   0             aligned words dropped at a full receive buffer, 32 bits, saturating at 0xFFFFFFFF
+0x01C    ``ALIGN_DROPS``   RO/WC   0             alignments dropped, 32 bits, saturating at 0xFFFFFFFF
 0x020    ``SAVE``          W1S     0             bit k saves lane k's live set; reads saves still running
 0x024    ``FROZEN``        RO      0             [7:0] adaptation of lane k is frozen (``adapt_frozen``)
-0x040    ``INVALID0..7``   RO/WC   0             aligned words of lane k with the flag set, saturating, at 0x040 + 4k
+0x028    ``EB_PEAK_LO``    RO/WC   0             [8k+4:8k] peak ``eb_level`` of lane k, k = 0 to 3
+0x02C    ``EB_PEAK_HI``    RO/WC   0             [8k+4:8k] peak ``eb_level`` of lane k + 4, k = 0 to 3
+0x040    ``INVALID0..7``   RO/WC   0             aligned words of lane k with the flag set, those dropped at a full receive
+                                                  buffer included, 32 bits, saturating at 0xFFFFFFFF, at 0x040 + 4k
 0x060    ``LANE_CFG0..7``  RW      0x0000007C    [7:0] ``adapt_cfg``, [10:8] load set, [14:12] save set, at 0x060 + 4k
 0x080    ``COEF_ADDR``     RW      0             [7:0] coefficient store word ``{lane, set, word}``
 0x084    ``COEF_DATA_LO``  RW      0             bits 31:0 of the word to write, or of the word read
@@ -98,8 +102,9 @@ bits  name      meaning
 7     freeze    stop all adaptation; acknowledged in ``FROZEN``
 ====  ========  =====================================================
 
-Bits 6 to 0 may change only while the lane is frozen (``FROZEN`` bit set)
-or down. A change at another time takes effect at the next freeze.
+Bits 6 to 0 may change only while the lane is up or frozen (``FROZEN`` bit
+set). A change while it is up and not frozen takes effect at its next freeze
+or retrain.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -119,20 +124,8 @@ Requests that meet
   not.
 * ``MARKER_PERIOD`` takes effect at the next search.
 
-Elastic-buffer peaks (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 adds two registers by a functional ECO on the top of release
-1.0.1. They exist only in the ECO top. In releases 1.0 and 1.0.1 both
-offsets are unmapped, so a read returns zero and a write changes nothing,
-and both end with ``apb_pslverr`` high.
-
-=======  ================  ======  ============  ===========================================================
-offset   name              access  reset         fields
-=======  ================  ======  ============  ===========================================================
-0x028    ``EB_PEAK_LO``    RO/WC   0             [8k+4:8k] peak ``eb_level`` of lane k, k = 0 to 3
-0x02C    ``EB_PEAK_HI``    RO/WC   0             [8k+4:8k] peak ``eb_level`` of lane k + 4, k = 0 to 3
-=======  ================  ======  ============  ===========================================================
+Elastic-buffer peaks
+~~~~~~~~~~~~~~~~~~~~
 
 A lane's peak is the highest ``eb_level`` that the top has taken from the
 lane while the lane was up, since the last write to its register or the last
@@ -145,8 +138,7 @@ it is. A drain does not take a lane down, so the peak holds through it.
 
 A read returns the peaks as they stand in the core cycle in which the access
 is decoded. A write clears all four bytes of its register whatever the data,
-and leaves the other register alone. Either access ends with
-``apb_pslverr`` low. Bits 7:5 of each byte read zero.
+and leaves the other register alone. Bits 7:5 of each byte read zero.
 
 A core reset clears both registers. ``presetn``, a retrain and a drain do
 not.

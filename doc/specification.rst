@@ -244,7 +244,8 @@ covers exactly its own four symbols. The 12 data bits and the flag form one
 lane detects a change on its registered copy and toggles a strobe that goes
 through ``rxmd_sync``; the recovered-clock side takes the new value on the
 toggle. While the recovered-clock domain is in reset it takes ``sym_rot``
-every cycle. ``sym_rot`` must be held for 16 core cycles after a change, and
+every cycle. ``sym_rot`` must be held for 16 core cycles, and until ``rclk``
+has had four edges, after a change, and
 the first 32 words that the top reads after a change may be rotated either
 way.
 
@@ -270,8 +271,8 @@ registered at the boundary, reads the head entry and returns it on
 cycle. ``eb_level`` in cycle ``t`` is the occupancy that the read side sees,
 with every request of cycles up to ``t - 2`` taken off. A request that finds
 the buffer empty is dropped and returns nothing, so the top must count its
-requests in flight: in cycle ``t`` it may request only if ``eb_level`` exceeds
-the number of its requests in cycles ``t - 1`` and ``t``.
+requests in flight: a request in cycle ``t`` returns a word if ``eb_level`` in
+cycle ``t`` exceeds the number of requests in cycle ``t - 1``.
 
 While the read side is in a drain, its pointer is zero, requests are
 dropped, and ``eb_valid``, ``eb_level`` and ``eb_overrun`` are low.
@@ -382,13 +383,15 @@ Occupancy
 ~~~~~~~~~
 
 The reader is faster than the writer (1.0 GHz against 937.5 MHz at most
-+300 ppm), so the buffer holds only what the top leaves in it. Entries that
-the read side does not yet see are the word written in the current
-recovered-clock cycle, the Gray register, two synchronizer stages, the
-``eb_level`` register and the top's two requests in flight: at most seven
-entries with a running reader. A lane that is ahead by up to 20 symbols,
-plus up to three symbols of rotation, is held back by up to six words. The
-peak is therefore 13 of 16 entries, with three to spare.
++300 ppm), so the buffer holds only what the top leaves in it. The read side
+does not yet see four entries: the word last written, whose pointer is in
+the Gray register, and the words whose pointers are in the two synchronizer
+stages and the ``eb_level`` register. A running reader leaves up to three
+entries that it sees, its two requests in flight and one more, so a lane
+holds at most seven entries and its ``eb_level`` reads at most 3. A lane that
+is ahead by up to 20 symbols, plus up to three symbols of rotation, is held
+back by up to six words. The peak is therefore 13 of 16 entries, with three
+to spare, and the ``eb_level`` of such an early lane reads at most 9.
 
 Clocks, resets and crossings
 ----------------------------
@@ -444,7 +447,14 @@ the default set into all 256 words of the coefficient store. Then
    back as ``rclk_rst_ack``.
 4. Once ``rclk_rst_ack`` is seen high, ``eb_rd_rst_n`` is released.
 5. The read side leaves its drain once the writer has acknowledged it, and
-   the writer starts writing once it sees the read side released.
+   the writer starts writing once it sees the read side released. It writes
+   what the datapath holds, reset contents included: its first write comes
+   at the eighth ``rclk`` edge after the domain has left reset at the
+   earliest, and the first word decided from samples reaches it at the
+   eleventh, because stage 9 keeps its reset value until eight edges have
+   passed. Up to three words of reset contents (data 0xFFF, flag clear) are
+   therefore written first, and a fourth that is partly reset contents when
+   ``sym_rot`` is not 0. The top drops them while it searches.
 
 A lane whose ``rclk`` never runs stays in step 3. A retrain, requested by
 register, lowers both requests of its lane alone and repeats steps 2 to 5.
@@ -527,12 +537,14 @@ the marker word exactly every ``MARKER_PERIOD`` words, all in the same
 aligned word. Alignment is dropped when a marker is missing, a lane reports
 an overrun, a lane goes down, a lane's ``eb_level`` reaches 11, or no
 aligned read happens for 12 core cycles. The level bound catches a stopped
-recovered clock on another lane in time: aligned, an early lane shows at
-most seven entries, and about three more are on their way through the
-synchronizers, so a level of 11 leaves two entries before an overrun, where
-the 12-cycle timer alone would let the early lanes overrun. On a drop the aligner stops writing the receive
-buffer, asks the sequencer to drain all lanes and searches again on all
-eight. Words already in the receive buffer still leave.
+recovered clock on another lane in time. Aligned, an early lane's
+``eb_level`` reads at most 9 (see Occupancy), so the bound lies two above any
+level of aligned traffic. Once the reads stop, the read side does not yet
+see the four entries that Occupancy counts, so the buffer holds at most 15
+entries when the aligner sees 11, one short of full. The 12-cycle timer
+alone would let the early lanes overrun. On a drop the aligner stops writing
+the receive buffer, asks the sequencer to drain all lanes and searches again
+on all eight. Words already in the receive buffer still leave.
 
 The drain reaches the read sides through the sequencer's and the lane's
 boundary registers, so the aligner reads no lane for four cycles from its
@@ -556,7 +568,9 @@ Receive buffer and stream
 and ``ll_flag``, its top 24 bits unused). Lane ``k`` gives
 ``ll_data[12k +: 12]`` and ``ll_flag[k]``. A prefetch register lets a word
 leave in every cycle in which ``ll_ready`` is high. A word that meets a full
-buffer is dropped and counted in ``RBUF_DROPS``. The stream carries one word
+buffer is dropped and counted in ``RBUF_DROPS``. Through a stall the buffer
+holds 131 words before it drops: the 128 entries, the memory's output stage,
+the prefetch register and the output register. The stream carries one word
 per recovered-clock cycle, 96 bits at 937.5 MHz or 90 Gb/s. ``ll_valid`` is
 low while the core is in reset.
 
@@ -580,61 +594,21 @@ in order of number. A request that is being served is finished before the
 next starts, so an APB write to a set is entirely before or after a load or
 save of that set. The memory is busy with a save only for its four writes.
 
-Elastic-buffer peaks (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Elastic-buffer peaks
+~~~~~~~~~~~~~~~~~~~~
 
-The ECO top of release 1.1 keeps the peak buffer level of each lane in
-``rxmd_regs``, read as ``EB_PEAK_LO`` and ``EB_PEAK_HI`` (see
-:doc:`interface` for the registers and their requests that meet). The RTL
-of release 1.0 is locked, so the change is a patch, ``eco/rtl.patch``,
-that ``make eco-sources`` applies to a copy of the RTL in ``build/eco/rtl``.
-The released top and its build are not changed.
+``rxmd_regs`` keeps the peak buffer level of each lane, read as
+``EB_PEAK_LO`` and ``EB_PEAK_HI`` (see :doc:`interface` for the registers
+and their requests that meet). It takes the lanes' ``eb_level`` bus, the
+same 40 bits that the aligner reads, and ``lane_up`` from the reset
+sequencer. Both are core-clock registers. Lane k has a 5-bit register
+``eb_peak[5k+4:5k]`` and a 5-bit compare. The clear of a write is decoded in
+the decode cycle of the access, like every other register's, and acts in
+its execute cycle. The reference model (``EbPeaks`` in
+``model/rxmd_model.py``) takes the levels and ``lane_up`` of each core cycle,
+and a write that wins over that cycle's update.
 
-``rxmd_regs`` takes the lanes' ``eb_level`` bus, the same 40 bits that the
-aligner reads, and ``lane_up`` from the reset sequencer. Both are core-clock
-registers. Lane k has a 5-bit register ``eb_peak[5k+4:5k]`` and a 5-bit
-compare. The 40 flops are plain flops in the RTL and become scan flops in
-layout like every other flop. The clear of a write is decoded from the
-access address in the write's execute cycle. A registered decode, as the
-released registers have, would add two more flops.
-
-The released read mux is not changed, because it already returns zero for
-both addresses. In the decode cycle of an access to either address, one gate
-ahead of the D pin of each of the 20 read-data flops (``apb_rdata`` bits
-4:0, 12:8, 20:16 and 28:24) selects the peak bits of a read, and one gate
-ahead of ``apb_error`` clears the flag of a read or a write. The gate
-selects after the reset branch, so its select includes the core reset.
-
-Both tops are synthesized with the released settings, and the lane is a
-macro in each (``make eco-synth-released``, ``make eco-synth`` and
-``make eco-area`` on this revision). The patched netlist is
-``build/eco/orfs/results/asap7/rxmd_top/eco/1_2_yosys.v``. Cell areas are
-those of the synthesis report.
-
-==============  ========  =======  =====  ================
-module          released  patched  added  area added (um2)
-==============  ========  =======  =====  ================
-``rxmd_regs``   4,548     4,944    396    44.892
-``rxmd_align``  4,692     4,698    6      6.109
-top             14,853    15,255   402    51.001
-==============  ========  =======  =====  ================
-
-All 40 added flops are in ``rxmd_regs``. The RTL of ``rxmd_align`` is not
-patched, but synthesis maps it to six more cells. Each synthesis repeats to
-the same figures, and the unpatched RTL synthesized from another folder
-gives the released ones. The layout ECO takes no cell of ``rxmd_align``.
-
-The reference model and the top bench of release 1.1 are patches too.
-``eco/model.patch`` adds ``EbPeaks`` to ``model/rxmd_model.py``, which takes
-the levels and ``lane_up`` of each core cycle, and a write that wins over
-that cycle's update. ``eco/tb.patch`` adds the peak checks to the top bench,
-and ``make eco-sources`` applies both to copies in ``build/eco/model`` and
-``build/eco/tb``. The design file ``designs/rxmd_top_eco.json`` runs that
-bench on the patched RTL. Its twelve runs are those of the released top
-with two changes: run ``align`` is split into ``align_m300`` (which keeps the
-random start) and ``align_p300``, so that each rate has its own peak cases,
-and the second ``resets`` run (seed 4) is left out, because seed 5 does the
-same cases from a random start.
+The top bench checks the peaks in three runs:
 
 ==============  ================================================================
 run             peak checks
@@ -661,15 +635,6 @@ A write and an update in the same cycle cannot be placed from the pins,
 because ``eb_level`` is not a port. The writes in mid-traffic meet updates
 at phases that the bench does not know, and the model holds the rule. A
 drain is not checked, because the bench cannot request one at the top.
-
-In run ``eco-bench-1`` (``signoff run`` of a configuration that names
-``designs/rxmd_top_eco.json``, with the design and bench checks, after
-``make eco-sources``) all twelve runs pass on the patched RTL, and
-``bench_eb_peak_level`` is 8. The patched bench fails on two broken copies
-of the patched ``rxmd_regs``: a write that clears nothing (``align_m300``:
-``lane 2 peak 9 after the write, its burst level 9 shows``) and a peak that
-a core reset does not clear (``align_p300``: ``EB_PEAK_LO read carried out
-after the reset returned 08060904``).
 
 Scan
 ----
@@ -881,7 +846,7 @@ A run that misses is listed in ``signoff/pending`` with its figure.
        release of the drain takes two more.
      - pass
    * - from a random start state
-     - top ``align``, ``resets`` (seed 5), lane ``resets``
+     - top ``align_m300``, ``resets`` (seed 5), lane ``resets``
      - Every flop and memory bit random at time zero, then the first reset:
        ``rst_n`` for 100 ns at the top, all lane resets for 20 cycles in the
        lane. The sign-off gate-level check repeats every run from three
@@ -938,11 +903,10 @@ Alignment
 ~~~~~~~~~
 
 Lane alignment is tested at 20 symbols of skew between lanes and at both
-rate limits. Top run ``align`` starts every lane at -300 ppm from a random
-start state, checks 1,500 words against the model, ``STATUS`` (all lanes
-up, locked and aligned), no overrun and no dropped alignment or word, and
-500 more words. It then resets the core, moves every lane to +300 ppm and
-repeats the checks. Lane run ``dr7`` holds back a lane six words as an
+rate limits. Top runs ``align_m300`` and ``align_p300`` start every lane at
+-300 and +300 ppm, the first from a random start state. Each checks 1,500
+words against the model, ``STATUS`` (all lanes up, locked and aligned), no
+overrun and no dropped alignment or word, and 500 more words. Lane run ``dr7`` holds back a lane six words as an
 early lane is held, at -300 and +300 ppm, and asserts every word once and
 in order, no overrun, and a peak ``eb_level`` of at most 13 and at least 6.
 
