@@ -206,7 +206,7 @@ port                 dir   width  clock      meaning
 ``coef_wdata``       in    8      core_clk
 ``coef_rdata``       out   8      core_clk   live byte at ``coef_addr`` of two cycles before
 ``adapt_cfg``        in    8      core_clk   adaptation controls, see above
-``adapt_frozen``     out   1      core_clk   freeze acknowledge
+``adapt_frozen``     out   1      core_clk   freeze acknowledge, low while the rclk domain is in reset
 ``test_mode``        in    1
 ``scan_en``          in    1
 ``scan_in``          in    4      scan_clk

@@ -94,17 +94,18 @@ module rxmd_lane #(
   wire       freeze;
 
   rxmd_lane_control u_control (
-    .core_clk     (core_clk),
-    .core_rst_n   (core_rst_n_q),
-    .sym_rot      (sym_rot_q),
-    .adapt_cfg    (adapt_cfg_q),
-    .rclk_rst_ack (rclk_rst_ack),
-    .adapt_frozen (adapt_frozen),
-    .rclk         (rclk_muxed),
-    .rclk_rst_n   (rclk_rst_n),
-    .rotation     (rotation),
-    .cfg          (cfg),
-    .freeze       (freeze)
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n_q),
+    .rclk_rst_req_n (rclk_rst_req_n_q),
+    .sym_rot        (sym_rot_q),
+    .adapt_cfg      (adapt_cfg_q),
+    .rclk_rst_ack   (rclk_rst_ack),
+    .adapt_frozen   (adapt_frozen),
+    .rclk           (rclk_muxed),
+    .rclk_rst_n     (rclk_rst_n),
+    .rotation       (rotation),
+    .cfg            (cfg),
+    .freeze         (freeze)
   );
 
   // coefficients

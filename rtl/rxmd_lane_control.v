@@ -1,6 +1,7 @@
 module rxmd_lane_control (
   input  wire       core_clk,
   input  wire       core_rst_n,
+  input  wire       rclk_rst_req_n,
   input  wire [1:0] sym_rot,
   input  wire [7:0] adapt_cfg,
   output reg        rclk_rst_ack,
@@ -83,12 +84,14 @@ module rxmd_lane_control (
     .q   (rclk_rst_seen)
   );
 
+  // frozen keeps its power-up value until rclk runs, so its acknowledge is
+  // masked until the recovered-clock domain is released and seen out of reset
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       adapt_frozen <= 1'b0;
       rclk_rst_ack <= 1'b0;
     end else begin
-      adapt_frozen <= frozen_seen;
+      adapt_frozen <= frozen_seen && rclk_rst_seen && rclk_rst_req_n;
       rclk_rst_ack <= rclk_rst_seen;
     end
   end
