@@ -59,6 +59,16 @@ release. A write that had already reached the core before the reset is then
 carried out a second time. An access to an address that is not in the table
 below ends with ``apb_pslverr`` high, reads zero and writes nothing.
 
+Each access crosses to the core side as a four-phase handshake. The bridge
+raises its request with the address, direction and write data, and lowers it
+once the acknowledge is seen. The core side raises the acknowledge when the
+access is done and returns to idle only after it has seen the request fall.
+``presetn`` lowers the request of a transfer in progress. The core side may
+still carry that access out, whole, but never answers it. A transfer that
+starts in the first pclk cycle after ``presetn`` rises waits until the core
+side has finished the cut access, and is then carried out and answered on its
+own.
+
 Registers
 ---------
 

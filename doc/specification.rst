@@ -411,10 +411,12 @@ Resets
 ~~~~~~
 
 Every flop takes a synchronous reset from its own domain's reset, except the
-reset synchronizers themselves. A reset synchronizer (``rxmd_reset_sync``) is
-cleared at once by its request, without a clock, and releases through its
-stages on its own clock. Its asynchronous clear is held inactive while
-``test_mode`` is high, so that shifting through the chains never clears it.
+reset synchronizers themselves and the APB bridge's address, direction and
+write data, which hold their value through ``presetn``. A reset synchronizer
+(``rxmd_reset_sync``) is cleared at once by its request, without a clock, and
+releases through its stages on its own clock. Its asynchronous clear is held
+inactive while ``test_mode`` is high, so that shifting through the chains
+never clears it.
 
 =====================  ======================  =====================================  ====================
 domain                 request                 release                                minimum length

@@ -39,15 +39,14 @@ module rxmd_apb (
     .q   (core_up)
   );
 
-  // an acknowledge is ignored while the core reset is seen, so the request
-  // stays up through the reset and is served again after the release
+  // An acknowledge is ignored while the core reset is seen, so the request
+  // stays up through the reset and is served again after the release.
+  // Address and data keep their value through presetn, because the core side
+  // can still take them on a request that is in its synchronizer.
   always @(posedge clk) begin
     if (!rst_n) begin
       state   <= IDLE;
       request <= 1'b0;
-      address <= 10'd0;
-      write   <= 1'b0;
-      wdata   <= 32'd0;
       prdata  <= 32'd0;
       pready  <= 1'b0;
       pslverr <= 1'b0;

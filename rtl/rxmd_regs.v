@@ -49,6 +49,7 @@ module rxmd_regs (
   localparam EXEC   = 3'd2;
   localparam STORE  = 3'd3;
   localparam HOLD   = 3'd4;
+  localparam ORPHAN = 3'd5;
 
   localparam [9:0] ADDR_ID            = 10'h000;
   localparam [9:0] ADDR_RETRAIN       = 10'h002;
@@ -213,6 +214,8 @@ module rxmd_regs (
             state           <= HOLD;
           end
         end
+        // A store access can outlast a request that presetn drops. It is then
+        // finished without an acknowledge, which would answer the next access.
         STORE: begin
           if (store_done) begin
             store_request   <= 1'b0;
@@ -220,6 +223,14 @@ module rxmd_regs (
             apb_error       <= 1'b0;
             apb_acknowledge <= 1'b1;
             state           <= HOLD;
+          end else if (!request_seen) begin
+            state <= ORPHAN;
+          end
+        end
+        ORPHAN: begin
+          if (store_done) begin
+            store_request <= 1'b0;
+            state         <= IDLE;
           end
         end
         default: begin
