@@ -577,6 +577,14 @@ It then serves three kinds of request, one at a time, each as a whole:
   then lifts the freeze;
 * an APB read or write of one word.
 
+A save counts only an acknowledge that follows its own freeze. When a save
+starts while ``adapt_frozen`` is still high but no freeze is sent to the lane,
+that acknowledge is left from a freeze that has been lifted. The save then
+holds its freeze back until ``adapt_frozen`` has fallen, and only then
+freezes the lane and waits for the acknowledge. A lane frozen by its
+``LANE_CFG`` bit is sent the freeze throughout, so its acknowledge counts at
+once.
+
 When requests meet, loads go first, then saves, then APB accesses, and lanes
 in order of number. A request that is being served is finished before the
 next starts, so an APB write to a set is entirely before or after a load or

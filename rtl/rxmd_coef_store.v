@@ -16,6 +16,7 @@ module rxmd_coef_store (
   output wire [7:0]   save_busy,
   output wire [7:0]   save_locked,
   output wire [7:0]   freeze_force,
+  input  wire [7:0]   freeze_sent,
 
   // lane coefficient ports
   input  wire [7:0]   adapt_frozen,
@@ -64,6 +65,7 @@ module rxmd_coef_store (
   wire [63:0]  ram_rdata;
 
   reg  [15:0]  save_state;
+  reg  [7:0]   stale;
   reg          gather_active;
   reg  [2:0]   gather_lane;
   reg  [5:0]   gather_issue;
@@ -88,7 +90,7 @@ module rxmd_coef_store (
       wire [1:0] current = save_state[2*lane +: 2];
       assign save_busy[lane]    = (current != SAVE_IDLE);
       assign save_locked[lane]  = current[1];
-      assign freeze_force[lane] = (current != SAVE_IDLE);
+      assign freeze_force[lane] = (current != SAVE_IDLE) && !stale[lane];
       assign save_ready[lane]   = (current == SAVE_READY);
     end
   endgenerate
@@ -246,21 +248,29 @@ module rxmd_coef_store (
   end
 
   // per-lane save requests
+  // A save that starts while the acknowledge is high and no freeze is sent
+  // marks it stale and holds its own freeze back until it has fallen,
+  // because it is left from an earlier freeze that the lane may have lifted.
   always @(posedge clk) begin : save_requests
     integer k;
     if (!rst_n) begin
       save_state <= {8{SAVE_IDLE}};
+      stale      <= 8'd0;
     end else begin
       for (k = 0; k < 8; k = k + 1) begin
+        if (!frozen[k])
+          stale[k] <= 1'b0;
         case (save_state[2*k +: 2])
           SAVE_IDLE: begin
-            if (save_start[k] && !save_cancel[k])
+            if (save_start[k] && !save_cancel[k]) begin
               save_state[2*k +: 2] <= SAVE_WAIT;
+              stale[k]             <= frozen[k] && !freeze_sent[k];
+            end
           end
           SAVE_WAIT: begin
             if (save_cancel[k])
               save_state[2*k +: 2] <= SAVE_IDLE;
-            else if (frozen[k] && lane_up[k])
+            else if (frozen[k] && lane_up[k] && !stale[k])
               save_state[2*k +: 2] <= SAVE_READY;
           end
           SAVE_READY: begin

@@ -209,6 +209,7 @@ module rxmd_top (
     .save_busy      (save_busy),
     .save_locked    (save_locked),
     .freeze_force   (freeze_force),
+    .freeze_sent    ({lane_adapt_cfg[63], lane_adapt_cfg[55], lane_adapt_cfg[47], lane_adapt_cfg[39], lane_adapt_cfg[31], lane_adapt_cfg[23], lane_adapt_cfg[15], lane_adapt_cfg[7]}),
     .adapt_frozen   (lane_adapt_frozen),
     .frozen         (frozen),
     .coef_rdata     (lane_coef_rdata),
