@@ -60,6 +60,16 @@ release. A write that had already reached the core before the reset is then
 carried out a second time. An access to an address that is not in the table
 below ends with ``apb_pslverr`` high, reads zero and writes nothing.
 
+Each access crosses to the core side as a four-phase handshake. The bridge
+raises its request with the address, direction and write data, and lowers it
+once the acknowledge is seen. The core side raises the acknowledge when the
+access is done and returns to idle only after it has seen the request fall.
+``presetn`` lowers the request of a transfer in progress. The core side may
+still carry that access out, whole, but never answers it. A transfer that
+starts in the first pclk cycle after ``presetn`` rises waits until the core
+side has finished the cut access, and is then carried out and answered on its
+own.
+
 Registers
 ---------
 
@@ -198,7 +208,7 @@ port                 dir   width  clock      meaning
 ``coef_wdata``       in    8      core_clk
 ``coef_rdata``       out   8      core_clk   live byte at ``coef_addr`` of two cycles before
 ``adapt_cfg``        in    8      core_clk   adaptation controls, see above
-``adapt_frozen``     out   1      core_clk   freeze acknowledge
+``adapt_frozen``     out   1      core_clk   freeze acknowledge, low while the rclk domain is in reset
 ``test_mode``        in    1
 ``scan_en``          in    1
 ``scan_in``          in    4      scan_clk

@@ -414,10 +414,12 @@ Resets
 ~~~~~~
 
 Every flop takes a synchronous reset from its own domain's reset, except the
-reset synchronizers themselves. A reset synchronizer (``rxmd_reset_sync``) is
-cleared at once by its request, without a clock, and releases through its
-stages on its own clock. Its asynchronous clear is held inactive while
-``test_mode`` is high, so that shifting through the chains never clears it.
+reset synchronizers themselves and the APB bridge's address, direction and
+write data, which hold their value through ``presetn``. A reset synchronizer
+(``rxmd_reset_sync``) is cleared at once by its request, without a clock, and
+releases through its stages on its own clock. Its asynchronous clear is held
+inactive while ``test_mode`` is high, so that shifting through the chains
+never clears it.
 
 =====================  ======================  =====================================  ====================
 domain                 request                 release                                minimum length
@@ -588,6 +590,14 @@ It then serves three kinds of request, one at a time, each as a whole:
   reads the 32 live bytes and writes the four words of the lane's save set,
   then lifts the freeze;
 * an APB read or write of one word.
+
+A save counts only an acknowledge that follows its own freeze. When a save
+starts while ``adapt_frozen`` is still high but no freeze is sent to the lane,
+that acknowledge is left from a freeze that has been lifted. The save then
+holds its freeze back until ``adapt_frozen`` has fallen, and only then
+freezes the lane and waits for the acknowledge. A lane frozen by its
+``LANE_CFG`` bit is sent the freeze throughout, so its acknowledge counts at
+once.
 
 When requests meet, loads go first, then saves, then APB accesses, and lanes
 in order of number. A request that is being served is finished before the
