@@ -36,9 +36,14 @@ module rxmd_align (
   // the request. a lane still waiting for its writer reads empty from then on
   localparam [1:0] DRAIN_CYCLES = 2'd3;
 
-  localparam SEARCH = 2'd0;
-  localparam VERIFY = 2'd1;
-  localparam LOCKED = 2'd2;
+  localparam SEARCH  = 2'd0;
+  localparam VERIFY  = 2'd1;
+  localparam LOCKED  = 2'd2;
+  localparam CONFIRM = 2'd3;
+
+  // a lane that passed its marker fewer places ago than this keeps a hold
+  // from starting, because it cannot return that marker
+  localparam [15:0] RECENT_PLACES = 16'd8;
 
   // returned words, one cycle behind the lane pins
   reg  [7:0]   valid_q;
@@ -64,6 +69,7 @@ module rxmd_align (
   reg  [95:0]  previous;
   reg  [7:0]   previous_valid;
   reg  [47:0]  ignore;
+  reg  [15:0]  candidate;
   reg  [127:0] position;
   reg  [7:0]   stopped;
   reg  [7:0]   held;
@@ -78,6 +84,9 @@ module rxmd_align (
   wire [7:0]   tag_fail;
   wire [7:0]   marker_back;
   wire [7:0]   searching;
+  wire [7:0]   recent;
+  wire [7:0]   hold_open;
+  wire [7:0]   rephase;
   wire         all_up = &lane_up;
   wire         all_have = &have;
   wire         overrun_hit = |(overrun & lane_up);
@@ -85,7 +94,9 @@ module rxmd_align (
   wire [7:0]   crowded;
   wire         align_fail = (|tag_fail) || overrun_hit || !all_up || idle_expired || (|crowded);
   wire         marker_complete = &(held | marker_back);
-  wire         release_holds = (state == DESKEW) && (|stopped) && !(&stopped) && (hold_timer == 3'd7);
+  wire         hold_expired = (state == DESKEW) && (|stopped) && !(&stopped) && (hold_timer == 3'd7);
+  wire         lane_lost = !all_up || !(&lane_locked) || (|tag_fail);
+  wire         deskew_fail = overrun_hit || (|crowded) || hold_expired || ((|stopped) && lane_lost);
   wire         restart = (state == DRAIN);
 
   assign aligned = (state == ALIGNED);
@@ -132,15 +143,34 @@ module rxmd_align (
       assign lane_locked[lane] = (mode == LOCKED);
       assign searching[lane]   = (mode == SEARCH);
 
+      // deskew holds start only at a marker that no other lane has passed
+      assign recent[lane]    = tag_1[lane] || (position[16*lane +: 16] < RECENT_PLACES);
+      assign hold_open[lane] = (|stopped) || !(|(recent & ~(8'd1 << lane)));
+
       // search window of the last two words, offset 0 is the previous word
       wire found_0 = (window[11:0] == MARKER);
       wire found_1 = (window[14:3] == MARKER);
       wire found_2 = (window[17:6] == MARKER);
       wire found_3 = (window[20:9] == MARKER);
 
+      wire [1:0] found_offset = found_1 ? 2'd1 : found_2 ? 2'd2 : 2'd3;
+      wire       found_other  = found_1 || found_2 || found_3;
+      wire [1:0] offset       = candidate[2*lane +: 2];
+      wire       confirmed    = (offset == 2'd1) ? found_1 : (offset == 2'd2) ? found_2 : found_3;
+      wire       looking      = arrive[lane] && (ignore[6*lane +: 6] == 6'd0) && previous_valid[lane];
+
+      // a candidate's own check may be requested in this cycle, and its tag
+      // cannot be dropped before it is registered, so the find waits
+      wire       found_marker = found_0 && !((mode == CONFIRM) && at_marker_1);
+
       // the marker was the previous word and this word is place 1, so the
       // requests in flight take the next places
       wire [2:0] entry_place = 3'd2 + {2'd0, eb_pop[lane]} + {2'd0, pop_2[lane]} + {2'd0, pop_3[lane]};
+
+      // a new marker place drops the marker requests still in flight
+      wire check = (mode == CONFIRM) && marker_due[lane];
+      assign rephase[lane] = ((mode == SEARCH) || (mode == CONFIRM)) &&
+                             ((check && confirmed) || (looking && (found_marker || ((mode == SEARCH) && found_other))));
 
       always @(posedge clk) begin
         if (!rst_n) begin
@@ -149,6 +179,7 @@ module rxmd_align (
           previous[12*lane +: 12] <= 12'd0;
           previous_valid[lane]    <= 1'b0;
           ignore[6*lane +: 6]     <= 6'd0;
+          candidate[2*lane +: 2]  <= 2'd0;
           position[16*lane +: 16] <= 16'd0;
         end else if (!lane_up[lane] || restart) begin
           lane_state[2*lane +: 2] <= SEARCH;
@@ -158,32 +189,56 @@ module rxmd_align (
           if (arrive[lane])
             previous[12*lane +: 12] <= word;
 
+          if (arrive[lane] && (ignore[6*lane +: 6] != 6'd0))
+            ignore[6*lane +: 6] <= ignore[6*lane +: 6] - 6'd1;
+
           // a marker request restarts the count at place 1
           if (tag_1[lane])
             position[16*lane +: 16] <= 16'd1;
           else if (eb_pop[lane])
             position[16*lane +: 16] <= position_next;
 
+          // at the right rotation the only find at offset 0 is the marker
+          // itself, once a period, so a failed check or a second find at
+          // offset 0 within a period steps the rotation
           case (mode)
-            SEARCH: begin
-              if (arrive[lane]) begin
-                if (ignore[6*lane +: 6] != 6'd0) begin
-                  ignore[6*lane +: 6] <= ignore[6*lane +: 6] - 6'd1;
-                end else if (!previous_valid[lane]) begin
-                  previous_valid[lane] <= 1'b1;
-                end else if (found_0) begin
-                  lane_state[2*lane +: 2]  <= VERIFY;
-                  position[16*lane +: 16]  <= {13'd0, entry_place};
-                end else if (found_1 || found_2 || found_3) begin
-                  sym_rot[2*lane +: 2] <= sym_rot[2*lane +: 2] + (found_1 ? 2'd1 : found_2 ? 2'd2 : 2'd3);
-                  ignore[6*lane +: 6]  <= 6'd32;
-                  previous_valid[lane] <= 1'b0;
-                end
+            SEARCH, CONFIRM: begin
+              if (check && confirmed) begin
+                sym_rot[2*lane +: 2]    <= sym_rot[2*lane +: 2] + offset;
+                ignore[6*lane +: 6]     <= 6'd32;
+                previous_valid[lane]    <= 1'b0;
+                lane_state[2*lane +: 2] <= VERIFY;
+                position[16*lane +: 16] <= {13'd0, entry_place};
+              end else if (looking && found_marker) begin
+                lane_state[2*lane +: 2] <= VERIFY;
+                position[16*lane +: 16] <= {13'd0, entry_place};
+              end else if (check) begin
+                sym_rot[2*lane +: 2]    <= sym_rot[2*lane +: 2] + 2'd1;
+                ignore[6*lane +: 6]     <= 6'd32;
+                previous_valid[lane]    <= 1'b0;
+                lane_state[2*lane +: 2] <= SEARCH;
+              end else if (arrive[lane] && (ignore[6*lane +: 6] == 6'd0) && !previous_valid[lane]) begin
+                previous_valid[lane] <= 1'b1;
+              end else if (looking && found_other && (mode == SEARCH)) begin
+                // this word stands for the marker, so that the check falls
+                // on the word that completes the window one period on
+                candidate[2*lane +: 2]  <= found_offset;
+                lane_state[2*lane +: 2] <= CONFIRM;
+                position[16*lane +: 16] <= {13'd0, entry_place - 3'd1};
               end
             end
             VERIFY: begin
-              if (marker_due[lane])
-                lane_state[2*lane +: 2] <= is_marker[lane] ? LOCKED : SEARCH;
+              if (marker_due[lane] && is_marker[lane]) begin
+                lane_state[2*lane +: 2] <= LOCKED;
+              end else if ((marker_due[lane] || (looking && found_0)) && (ignore[6*lane +: 6] == 6'd0)) begin
+                sym_rot[2*lane +: 2]    <= sym_rot[2*lane +: 2] + 2'd1;
+                ignore[6*lane +: 6]     <= 6'd32;
+                previous_valid[lane]    <= 1'b0;
+                lane_state[2*lane +: 2] <= SEARCH;
+              end else if (marker_due[lane]) begin
+                // the rotation may not have reached the lane yet
+                lane_state[2*lane +: 2] <= SEARCH;
+              end
             end
             default: begin
               if (tag_fail[lane])
@@ -218,9 +273,9 @@ module rxmd_align (
       pop_2   <= eb_pop;
       pop_3   <= pop_2;
       tag_1   <= marker_request;
-      tag_2   <= tag_1;
-      tag_3   <= tag_2;
-      tag_4   <= tag_3;
+      tag_2   <= tag_1 & ~rephase;
+      tag_3   <= tag_2 & ~rephase;
+      tag_4   <= tag_3 & ~rephase;
     end
   end
 
@@ -262,7 +317,7 @@ module rxmd_align (
         end
         DESKEW: begin
           for (k = 0; k < 8; k = k + 1) begin
-            if (marker_request[k])
+            if (marker_request[k] && hold_open[k])
               stopped[k] <= 1'b1;
             if (marker_back[k] && stopped[k]) begin
               held[k]      <= 1'b1;
@@ -270,21 +325,18 @@ module rxmd_align (
             end
           end
           hold_timer <= (|stopped) ? hold_timer + 3'd1 : 3'd0;
-          if (overrun_hit) begin
+          // a held lane cannot be released without the words that it
+          // gathered, so a hold that fails drains every lane
+          if (deskew_fail) begin
             drain       <= 1'b1;
             drain_timer <= DRAIN_CYCLES;
             state       <= DRAIN;
-          end else if (!all_up || !(&lane_locked) || (|tag_fail)) begin
+          end else if (lane_lost) begin
             state <= ACQUIRE;
           end else if (&stopped) begin
             marker_pending <= 1'b1;
             idle_timer     <= 4'd0;
             state          <= ALIGNED;
-          end else if (release_holds) begin
-            // the held markers are dropped and the next ones are held
-            stopped    <= 8'd0;
-            held       <= 8'd0;
-            hold_timer <= 3'd0;
           end
         end
         ALIGNED: begin
