@@ -502,24 +502,82 @@ Alignment
 ~~~~~~~~~
 
 ``rxmd_align`` reads the lanes through their elastic buffers. Each up lane
-goes through three states of its own:
+goes through four states of its own:
 
 * Search. Words are read as they come and dropped. The aligner looks for
   the marker at each of the four symbol offsets of the last two words
-  (``{previous, current}``). When it finds it at offset ``q`` it adds ``q``
-  to the lane's ``sym_rot`` (modulo 4) and ignores the next 32 words. A
-  marker at offset 0 moves the lane to verify.
+  (``{previous, current}``). A marker at offset 0 moves the lane to verify.
+  A marker at offset ``q`` of 1 to 3 is a candidate and moves the lane to
+  confirm.
+* Confirm. Words are read and dropped. Exactly ``MARKER_PERIOD`` words
+  later the window must show the marker at offset ``q`` again. The lane then
+  adds ``q`` to its ``sym_rot`` (modulo 4) and goes to verify, expecting the
+  marker word one period on. Otherwise the rotation steps. A marker found at
+  offset 0 in the meantime drops the candidate and moves the lane to verify.
 * Verify. Words are read and dropped. The lane is locked when the marker
-  word comes again at exactly ``MARKER_PERIOD`` words, else it returns to
-  search.
+  word comes again at exactly ``MARKER_PERIOD`` words. Otherwise, or when a
+  second marker is found at offset 0 before then, the rotation steps.
 * Locked. The lane is read in step with the others as below.
 
+A step adds 1 to ``sym_rot`` and returns the lane to search. The far end's
+data words never equal the marker word, so at the right rotation the only
+find at offset 0 is the marker itself, once a period, and a failed check
+means a wrong rotation. Random data holds the marker's four symbols across
+two words at offset 1 to 3 about once in 1,365 words, which is why such a
+find must repeat one period later before the rotation changes. After every
+change of ``sym_rot`` the lane ignores finds for the next 32 words, the
+time that the lane may take to apply it. A verify check within those words
+that fails (with periods below about 33 words) returns the lane to search
+without a step.
+
+From the right rotation, which a lane keeps through drops and drains, the
+first marker after the start of the search moves it to verify and it locks
+one period later. Alignment then forms on the next marker, within three
+periods of the search start at any period. From a wrong rotation at short
+periods the first marker is a candidate that is confirmed one period later,
+so the lane locks within three periods. At longer periods the search steps
+through the rotations, once per failed check, and at most three steps reach
+the right one. The table gives estimates from a word-level simulation of
+these rules (3,000 starts of eight lanes at random rotations and marker
+phases with random data for each period), in periods from the search start
+to the aligned marker.
+
+==============  ======  ===============  =======
+period (words)  median  99th percentile  largest
+==============  ======  ===============  =======
+64              3.9     6.8              8.7
+1,000           5.5     8.3              9.7
+4,095           6.1     8.1              8.8
+16,384          4.3     5.8              6.6
+65,535          3.2     3.7              4.0
+==============  ======  ===============  =======
+
+At long periods a wrong rotation shows a false marker at offset 0 about
+once in 4,096 words, and a second one within the period steps it, so each
+step takes a small part of a period. Near 4,095 words false finds are rare
+enough that most steps wait for a failed check, one period each.
+
 When all eight lanes are up and locked, the aligner deskews: a lane that
-returns its marker word is no longer read, and its marker is held until
+requests its marker word is no longer read, and its marker is held until
 every lane holds one. The held markers then leave as one aligned word, and
-all eight lanes are read together from then on. A hold is bounded at
-seven words (8 core cycles from the first held marker). When it runs out,
-the held words are dropped and the deskew starts again at the next marker.
+all eight lanes are read together from then on. A hold starts only at a
+marker that no lane has passed. While no lane is held, a marker request
+does not stop its lane if another lane requested its own marker fewer than
+8 places before (its next place is below 8). The lanes lie at most six
+words apart (20 symbols of skew and 3 of rotation), and a lane's requests
+can lead or trail by one more place, so a lane that has passed the marker
+is at place 7 at most. A lane that has yet to reach it is at place 9 at
+least, because the shortest period is 16 words.
+
+A hold is bounded at seven words (8 core cycles from the first stopped
+lane). A stopped lane gathers words that it can work off only at the
+difference of the two clock rates, one word in 16, so a hold that runs out
+is not released. It drains every lane, and all eight search again, as on a
+drop. So does a lane that goes down or unlocks while lanes are held, an
+overrun, and a level of 11 as below. A drain in deskew does not count in
+``ALIGN_DROPS``. A recovered clock that stops in deskew therefore costs one
+hold at most, and the other lanes are then read and dropped as after any
+drain.
 
 Aligned, the aligner reads all eight lanes in the same cycle, and only when
 each one has a word to give. It checks every marker: each lane must return
@@ -951,28 +1009,7 @@ the sign-off list) corrupts symbol 1 of every marker of each lane in turn
 for 800 ns while the other lanes stay locked, and then restores it. While
 the lane is unlocked, ``STATUS`` must show the other seven lanes locked and
 no alignment, and no word may leave. After the lane relocks, the stream must
-align again and ``OVERRUN`` must read 0. The run misses, and is listed in
-``signoff/pending``:
-
-=====================  ==========================================================
-seeds                  outcome
-=====================  ==========================================================
-4 to 24                12 of 21 seeds miss. Lane 0 overruns after lane 1, 3 or 5
-                       relocks (``OVERRUN`` reads 01, once 11). Seed 10 misses on
-                       lane 1.
-1, 2, 3 and 12         pass
-=====================  ==========================================================
-
-The overrun is a release 1.0 limit of the deskew. When the relocked lane is
-one that runs ahead, deskew can start after the early lanes have passed a
-marker and just as lane 0, the latest, returns it. Lane 0 is then held
-alone until the hold runs out, and the seven words that it falls behind
-are read back at only the difference of the two clock rates. At the next
-marker lane 0 is more than seven words behind the others, so every hold
-runs out and lane 0 gains seven more words each time, until it overruns
-and the drain restarts the alignment. The alignment then returns, and no
-bad word leaves. The cause was read in the RTL and in the levels of a
-debug copy of the bench, which reaches inside the design.
+align again and ``OVERRUN`` must read 0. It passes with seeds 1 to 24.
 
 Adaptation groups
 ~~~~~~~~~~~~~~~~~
