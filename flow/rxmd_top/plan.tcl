@@ -39,12 +39,12 @@ set band 12000
 set keepout_width 40000
 set keepout_height 30000
 set halo 2160
-# The column is sized for the release 1.1 ECO, which adds its registers in this outline: the 1,994 um2 of
-# cells in the column of the routed top of run make-signoff-5 plus the 51.0 um2 that the ECO's patch adds in
-# synthesis, at 52% and rounded up to the grid. The ECO top then lands inside the 51% to 52% window and
-# the released top below 52%. The keep-out sets the floor.
-set column_cells [expr {1994.0 + 51.0}]
-set target_utilization 0.52
+# The column is sized from the 1,985 um2 of cells in the column of the routed top of run make-signoff-8
+# plus the 132.3 um2 that synthesis adds for the peak registers, the aligner, bridge and store repairs
+# against that run's RTL, at 51% and rounded up to the grid, so that the routed column stays below the
+# 52% limit. The keep-out sets the floor.
+set column_cells [expr {1985.0 + 132.3}]
+set target_utilization 0.51
 set column_min $keepout_width
 set column_max 45000
 set hold_buffers_per_pin 5
