@@ -27,17 +27,17 @@ west of the column and lanes 4 to 7 east of it. Every lane is placed in R0 at
 the same height, so its pins face the same edges as in its own view.
 
 =================  ==================================  ============================================================
-item               ``make-signoff-8`` (um)             derivation
+item               size (um)                           derivation
 =================  ==================================  ============================================================
-die                648.000 x 172.260                   eight lanes, six gaps and the column by strip, lane and band
+die                649.728 x 172.260                   eight lanes, six gaps and the column by strip, lane and band
 lane               72.576 x 157.950                    from the lane view
 lane pitch         76.896                              lane width and 4 um, on the 0.432 um grid
 gap between lanes  4.320                               pitch less lane width
 port-buffer strip  2.160                               y 0 to 2.160
-centre column      41.472 wide, x 303.264 to 344.736   sized for its cells and the ECO's, at least the keep-out
+centre column      43.200 wide, x 303.264 to 346.464   sized for its cells at 51%, at least the keep-out
 routing band       12.150, y 160.110 to 172.260        die height less strip and lane
 lane origins, x    0, 76.896, 153.792, 230.688,        lanes 0 to 7
-                   344.736, 421.632, 498.528, 575.424
+                   346.464, 423.360, 500.256, 577.152
 lane origins, y    2.160                               on the strip
 =================  ==================================  ============================================================
 
@@ -443,10 +443,8 @@ the lane pin's in the lane's own, both at the pin's centre, in um. The table is
 written by ``make fe-pin-order-write`` from the top and lane databases, as is
 ``scripts/fe_pin_order.txt``, and ``make fe-pin-order`` fails when the
 databases' order differs from either. This table was written from the placed
-top and lane of run ``make-signoff-8`` (the 41.472 um column of release
-1.0.1, which moves the pins of lanes 4 to 7 0.432 um east of those of release
-1.0), and ``make fe-pin-order`` finds all 904 pins of those databases in this
-order.
+top and lane of run ``plan-trial-9`` (the 43.200 um column), and ``make
+fe-pin-order`` finds all 904 pins of those databases in this order.
 
 =============== ==== ==== ====== === ===== ===== ======== =======  ============== ===== ===== ======== =======
 port            lane wire sample bit edge  layer     x_um    y_um  lane_pin       edge  layer     x_um    y_um
@@ -903,456 +901,456 @@ fe_sample3[108]    3    3      3   3 south M5     297.468   0.120  fe_sample[108
 fe_sample3[109]    3    3      3   4 south M5     298.044   0.120  fe_sample[109] south M5      67.356   0.120
 fe_sample3[110]    3    3      3   5 south M5     298.620   0.120  fe_sample[110] south M5      67.932   0.120
 fe_sample3[111]    3    3      3   6 south M5     299.196   0.120  fe_sample[111] south M5      68.508   0.120
-fe_sample4[0]      4    0      0   0 south M5     348.732   0.120  fe_sample[0]   south M5       3.996   0.120
-fe_sample4[1]      4    0      0   1 south M5     349.308   0.120  fe_sample[1]   south M5       4.572   0.120
-fe_sample4[2]      4    0      0   2 south M5     349.884   0.120  fe_sample[2]   south M5       5.148   0.120
-fe_sample4[3]      4    0      0   3 south M5     350.460   0.120  fe_sample[3]   south M5       5.724   0.120
-fe_sample4[4]      4    0      0   4 south M5     351.036   0.120  fe_sample[4]   south M5       6.300   0.120
-fe_sample4[5]      4    0      0   5 south M5     351.612   0.120  fe_sample[5]   south M5       6.876   0.120
-fe_sample4[6]      4    0      0   6 south M5     352.188   0.120  fe_sample[6]   south M5       7.452   0.120
-fe_sample4[7]      4    1      0   0 south M5     352.764   0.120  fe_sample[7]   south M5       8.028   0.120
-fe_sample4[8]      4    1      0   1 south M5     353.340   0.120  fe_sample[8]   south M5       8.604   0.120
-fe_sample4[9]      4    1      0   2 south M5     353.916   0.120  fe_sample[9]   south M5       9.180   0.120
-fe_sample4[10]     4    1      0   3 south M5     354.492   0.120  fe_sample[10]  south M5       9.756   0.120
-fe_sample4[11]     4    1      0   4 south M5     355.068   0.120  fe_sample[11]  south M5      10.332   0.120
-fe_sample4[12]     4    1      0   5 south M5     355.644   0.120  fe_sample[12]  south M5      10.908   0.120
-fe_sample4[13]     4    1      0   6 south M5     356.220   0.120  fe_sample[13]  south M5      11.484   0.120
-fe_sample4[14]     4    2      0   0 south M5     356.796   0.120  fe_sample[14]  south M5      12.060   0.120
-fe_sample4[15]     4    2      0   1 south M5     357.372   0.120  fe_sample[15]  south M5      12.636   0.120
-fe_sample4[16]     4    2      0   2 south M5     357.948   0.120  fe_sample[16]  south M5      13.212   0.120
-fe_sample4[17]     4    2      0   3 south M5     358.524   0.120  fe_sample[17]  south M5      13.788   0.120
-fe_sample4[18]     4    2      0   4 south M5     359.100   0.120  fe_sample[18]  south M5      14.364   0.120
-fe_sample4[19]     4    2      0   5 south M5     359.676   0.120  fe_sample[19]  south M5      14.940   0.120
-fe_sample4[20]     4    2      0   6 south M5     360.252   0.120  fe_sample[20]  south M5      15.516   0.120
-fe_sample4[21]     4    3      0   0 south M5     360.828   0.120  fe_sample[21]  south M5      16.092   0.120
-fe_sample4[22]     4    3      0   1 south M5     361.404   0.120  fe_sample[22]  south M5      16.668   0.120
-fe_sample4[23]     4    3      0   2 south M5     361.980   0.120  fe_sample[23]  south M5      17.244   0.120
-fe_sample4[24]     4    3      0   3 south M5     362.556   0.120  fe_sample[24]  south M5      17.820   0.120
-fe_sample4[25]     4    3      0   4 south M5     363.132   0.120  fe_sample[25]  south M5      18.396   0.120
-fe_sample4[26]     4    3      0   5 south M5     363.708   0.120  fe_sample[26]  south M5      18.972   0.120
-fe_sample4[27]     4    3      0   6 south M5     364.284   0.120  fe_sample[27]  south M5      19.548   0.120
-fe_sample4[28]     4    0      1   0 south M5     364.860   0.120  fe_sample[28]  south M5      20.124   0.120
-fe_sample4[29]     4    0      1   1 south M5     365.436   0.120  fe_sample[29]  south M5      20.700   0.120
-fe_sample4[30]     4    0      1   2 south M5     366.012   0.120  fe_sample[30]  south M5      21.276   0.120
-fe_sample4[31]     4    0      1   3 south M5     366.588   0.120  fe_sample[31]  south M5      21.852   0.120
-fe_sample4[32]     4    0      1   4 south M5     367.164   0.120  fe_sample[32]  south M5      22.428   0.120
-fe_sample4[33]     4    0      1   5 south M5     367.740   0.120  fe_sample[33]  south M5      23.004   0.120
-fe_sample4[34]     4    0      1   6 south M5     368.316   0.120  fe_sample[34]  south M5      23.580   0.120
-fe_sample4[35]     4    1      1   0 south M5     368.892   0.120  fe_sample[35]  south M5      24.156   0.120
-fe_sample4[36]     4    1      1   1 south M5     369.468   0.120  fe_sample[36]  south M5      24.732   0.120
-fe_sample4[37]     4    1      1   2 south M5     370.044   0.120  fe_sample[37]  south M5      25.308   0.120
-fe_sample4[38]     4    1      1   3 south M5     370.620   0.120  fe_sample[38]  south M5      25.884   0.120
-fe_sample4[39]     4    1      1   4 south M5     371.196   0.120  fe_sample[39]  south M5      26.460   0.120
-fe_sample4[40]     4    1      1   5 south M5     371.772   0.120  fe_sample[40]  south M5      27.036   0.120
-fe_sample4[41]     4    1      1   6 south M5     372.348   0.120  fe_sample[41]  south M5      27.612   0.120
-fe_sample4[42]     4    2      1   0 south M5     372.924   0.120  fe_sample[42]  south M5      28.188   0.120
-fe_sample4[43]     4    2      1   1 south M5     373.500   0.120  fe_sample[43]  south M5      28.764   0.120
-fe_sample4[44]     4    2      1   2 south M5     374.076   0.120  fe_sample[44]  south M5      29.340   0.120
-fe_sample4[45]     4    2      1   3 south M5     374.652   0.120  fe_sample[45]  south M5      29.916   0.120
-fe_sample4[46]     4    2      1   4 south M5     375.228   0.120  fe_sample[46]  south M5      30.492   0.120
-fe_sample4[47]     4    2      1   5 south M5     375.804   0.120  fe_sample[47]  south M5      31.068   0.120
-fe_sample4[48]     4    2      1   6 south M5     376.380   0.120  fe_sample[48]  south M5      31.644   0.120
-fe_sample4[49]     4    3      1   0 south M5     376.956   0.120  fe_sample[49]  south M5      32.220   0.120
-fe_sample4[50]     4    3      1   1 south M5     377.532   0.120  fe_sample[50]  south M5      32.796   0.120
-fe_sample4[51]     4    3      1   2 south M5     378.108   0.120  fe_sample[51]  south M5      33.372   0.120
-fe_sample4[52]     4    3      1   3 south M5     378.684   0.120  fe_sample[52]  south M5      33.948   0.120
-fe_sample4[53]     4    3      1   4 south M5     379.260   0.120  fe_sample[53]  south M5      34.524   0.120
-fe_sample4[54]     4    3      1   5 south M5     379.836   0.120  fe_sample[54]  south M5      35.100   0.120
-fe_sample4[55]     4    3      1   6 south M5     380.412   0.120  fe_sample[55]  south M5      35.676   0.120
-rclk4              4  n/a    n/a n/a south M5     380.988   0.120  rclk           south M5      36.252   0.120
-fe_sample4[56]     4    0      2   0 south M5     381.564   0.120  fe_sample[56]  south M5      36.828   0.120
-fe_sample4[57]     4    0      2   1 south M5     382.140   0.120  fe_sample[57]  south M5      37.404   0.120
-fe_sample4[58]     4    0      2   2 south M5     382.716   0.120  fe_sample[58]  south M5      37.980   0.120
-fe_sample4[59]     4    0      2   3 south M5     383.292   0.120  fe_sample[59]  south M5      38.556   0.120
-fe_sample4[60]     4    0      2   4 south M5     383.868   0.120  fe_sample[60]  south M5      39.132   0.120
-fe_sample4[61]     4    0      2   5 south M5     384.444   0.120  fe_sample[61]  south M5      39.708   0.120
-fe_sample4[62]     4    0      2   6 south M5     385.020   0.120  fe_sample[62]  south M5      40.284   0.120
-fe_sample4[63]     4    1      2   0 south M5     385.596   0.120  fe_sample[63]  south M5      40.860   0.120
-fe_sample4[64]     4    1      2   1 south M5     386.172   0.120  fe_sample[64]  south M5      41.436   0.120
-fe_sample4[65]     4    1      2   2 south M5     386.748   0.120  fe_sample[65]  south M5      42.012   0.120
-fe_sample4[66]     4    1      2   3 south M5     387.324   0.120  fe_sample[66]  south M5      42.588   0.120
-fe_sample4[67]     4    1      2   4 south M5     387.900   0.120  fe_sample[67]  south M5      43.164   0.120
-fe_sample4[68]     4    1      2   5 south M5     388.476   0.120  fe_sample[68]  south M5      43.740   0.120
-fe_sample4[69]     4    1      2   6 south M5     389.052   0.120  fe_sample[69]  south M5      44.316   0.120
-fe_sample4[70]     4    2      2   0 south M5     389.628   0.120  fe_sample[70]  south M5      44.892   0.120
-fe_sample4[71]     4    2      2   1 south M5     390.204   0.120  fe_sample[71]  south M5      45.468   0.120
-fe_sample4[72]     4    2      2   2 south M5     390.780   0.120  fe_sample[72]  south M5      46.044   0.120
-fe_sample4[73]     4    2      2   3 south M5     391.356   0.120  fe_sample[73]  south M5      46.620   0.120
-fe_sample4[74]     4    2      2   4 south M5     391.932   0.120  fe_sample[74]  south M5      47.196   0.120
-fe_sample4[75]     4    2      2   5 south M5     392.508   0.120  fe_sample[75]  south M5      47.772   0.120
-fe_sample4[76]     4    2      2   6 south M5     393.084   0.120  fe_sample[76]  south M5      48.348   0.120
-fe_sample4[77]     4    3      2   0 south M5     393.660   0.120  fe_sample[77]  south M5      48.924   0.120
-fe_sample4[78]     4    3      2   1 south M5     394.236   0.120  fe_sample[78]  south M5      49.500   0.120
-fe_sample4[79]     4    3      2   2 south M5     394.812   0.120  fe_sample[79]  south M5      50.076   0.120
-fe_sample4[80]     4    3      2   3 south M5     395.388   0.120  fe_sample[80]  south M5      50.652   0.120
-fe_sample4[81]     4    3      2   4 south M5     395.964   0.120  fe_sample[81]  south M5      51.228   0.120
-fe_sample4[82]     4    3      2   5 south M5     396.540   0.120  fe_sample[82]  south M5      51.804   0.120
-fe_sample4[83]     4    3      2   6 south M5     397.116   0.120  fe_sample[83]  south M5      52.380   0.120
-fe_sample4[84]     4    0      3   0 south M5     397.692   0.120  fe_sample[84]  south M5      52.956   0.120
-fe_sample4[85]     4    0      3   1 south M5     398.268   0.120  fe_sample[85]  south M5      53.532   0.120
-fe_sample4[86]     4    0      3   2 south M5     398.844   0.120  fe_sample[86]  south M5      54.108   0.120
-fe_sample4[87]     4    0      3   3 south M5     399.420   0.120  fe_sample[87]  south M5      54.684   0.120
-fe_sample4[88]     4    0      3   4 south M5     399.996   0.120  fe_sample[88]  south M5      55.260   0.120
-fe_sample4[89]     4    0      3   5 south M5     400.572   0.120  fe_sample[89]  south M5      55.836   0.120
-fe_sample4[90]     4    0      3   6 south M5     401.148   0.120  fe_sample[90]  south M5      56.412   0.120
-fe_sample4[91]     4    1      3   0 south M5     401.724   0.120  fe_sample[91]  south M5      56.988   0.120
-fe_sample4[92]     4    1      3   1 south M5     402.300   0.120  fe_sample[92]  south M5      57.564   0.120
-fe_sample4[93]     4    1      3   2 south M5     402.876   0.120  fe_sample[93]  south M5      58.140   0.120
-fe_sample4[94]     4    1      3   3 south M5     403.452   0.120  fe_sample[94]  south M5      58.716   0.120
-fe_sample4[95]     4    1      3   4 south M5     404.028   0.120  fe_sample[95]  south M5      59.292   0.120
-fe_sample4[96]     4    1      3   5 south M5     404.604   0.120  fe_sample[96]  south M5      59.868   0.120
-fe_sample4[97]     4    1      3   6 south M5     405.180   0.120  fe_sample[97]  south M5      60.444   0.120
-fe_sample4[98]     4    2      3   0 south M5     405.756   0.120  fe_sample[98]  south M5      61.020   0.120
-fe_sample4[99]     4    2      3   1 south M5     406.332   0.120  fe_sample[99]  south M5      61.596   0.120
-fe_sample4[100]    4    2      3   2 south M5     406.908   0.120  fe_sample[100] south M5      62.172   0.120
-fe_sample4[101]    4    2      3   3 south M5     407.484   0.120  fe_sample[101] south M5      62.748   0.120
-fe_sample4[102]    4    2      3   4 south M5     408.060   0.120  fe_sample[102] south M5      63.324   0.120
-fe_sample4[103]    4    2      3   5 south M5     408.636   0.120  fe_sample[103] south M5      63.900   0.120
-fe_sample4[104]    4    2      3   6 south M5     409.212   0.120  fe_sample[104] south M5      64.476   0.120
-fe_sample4[105]    4    3      3   0 south M5     409.788   0.120  fe_sample[105] south M5      65.052   0.120
-fe_sample4[106]    4    3      3   1 south M5     410.364   0.120  fe_sample[106] south M5      65.628   0.120
-fe_sample4[107]    4    3      3   2 south M5     410.940   0.120  fe_sample[107] south M5      66.204   0.120
-fe_sample4[108]    4    3      3   3 south M5     411.516   0.120  fe_sample[108] south M5      66.780   0.120
-fe_sample4[109]    4    3      3   4 south M5     412.092   0.120  fe_sample[109] south M5      67.356   0.120
-fe_sample4[110]    4    3      3   5 south M5     412.668   0.120  fe_sample[110] south M5      67.932   0.120
-fe_sample4[111]    4    3      3   6 south M5     413.244   0.120  fe_sample[111] south M5      68.508   0.120
-fe_sample5[0]      5    0      0   0 south M5     425.628   0.120  fe_sample[0]   south M5       3.996   0.120
-fe_sample5[1]      5    0      0   1 south M5     426.204   0.120  fe_sample[1]   south M5       4.572   0.120
-fe_sample5[2]      5    0      0   2 south M5     426.780   0.120  fe_sample[2]   south M5       5.148   0.120
-fe_sample5[3]      5    0      0   3 south M5     427.356   0.120  fe_sample[3]   south M5       5.724   0.120
-fe_sample5[4]      5    0      0   4 south M5     427.932   0.120  fe_sample[4]   south M5       6.300   0.120
-fe_sample5[5]      5    0      0   5 south M5     428.508   0.120  fe_sample[5]   south M5       6.876   0.120
-fe_sample5[6]      5    0      0   6 south M5     429.084   0.120  fe_sample[6]   south M5       7.452   0.120
-fe_sample5[7]      5    1      0   0 south M5     429.660   0.120  fe_sample[7]   south M5       8.028   0.120
-fe_sample5[8]      5    1      0   1 south M5     430.236   0.120  fe_sample[8]   south M5       8.604   0.120
-fe_sample5[9]      5    1      0   2 south M5     430.812   0.120  fe_sample[9]   south M5       9.180   0.120
-fe_sample5[10]     5    1      0   3 south M5     431.388   0.120  fe_sample[10]  south M5       9.756   0.120
-fe_sample5[11]     5    1      0   4 south M5     431.964   0.120  fe_sample[11]  south M5      10.332   0.120
-fe_sample5[12]     5    1      0   5 south M5     432.540   0.120  fe_sample[12]  south M5      10.908   0.120
-fe_sample5[13]     5    1      0   6 south M5     433.116   0.120  fe_sample[13]  south M5      11.484   0.120
-fe_sample5[14]     5    2      0   0 south M5     433.692   0.120  fe_sample[14]  south M5      12.060   0.120
-fe_sample5[15]     5    2      0   1 south M5     434.268   0.120  fe_sample[15]  south M5      12.636   0.120
-fe_sample5[16]     5    2      0   2 south M5     434.844   0.120  fe_sample[16]  south M5      13.212   0.120
-fe_sample5[17]     5    2      0   3 south M5     435.420   0.120  fe_sample[17]  south M5      13.788   0.120
-fe_sample5[18]     5    2      0   4 south M5     435.996   0.120  fe_sample[18]  south M5      14.364   0.120
-fe_sample5[19]     5    2      0   5 south M5     436.572   0.120  fe_sample[19]  south M5      14.940   0.120
-fe_sample5[20]     5    2      0   6 south M5     437.148   0.120  fe_sample[20]  south M5      15.516   0.120
-fe_sample5[21]     5    3      0   0 south M5     437.724   0.120  fe_sample[21]  south M5      16.092   0.120
-fe_sample5[22]     5    3      0   1 south M5     438.300   0.120  fe_sample[22]  south M5      16.668   0.120
-fe_sample5[23]     5    3      0   2 south M5     438.876   0.120  fe_sample[23]  south M5      17.244   0.120
-fe_sample5[24]     5    3      0   3 south M5     439.452   0.120  fe_sample[24]  south M5      17.820   0.120
-fe_sample5[25]     5    3      0   4 south M5     440.028   0.120  fe_sample[25]  south M5      18.396   0.120
-fe_sample5[26]     5    3      0   5 south M5     440.604   0.120  fe_sample[26]  south M5      18.972   0.120
-fe_sample5[27]     5    3      0   6 south M5     441.180   0.120  fe_sample[27]  south M5      19.548   0.120
-fe_sample5[28]     5    0      1   0 south M5     441.756   0.120  fe_sample[28]  south M5      20.124   0.120
-fe_sample5[29]     5    0      1   1 south M5     442.332   0.120  fe_sample[29]  south M5      20.700   0.120
-fe_sample5[30]     5    0      1   2 south M5     442.908   0.120  fe_sample[30]  south M5      21.276   0.120
-fe_sample5[31]     5    0      1   3 south M5     443.484   0.120  fe_sample[31]  south M5      21.852   0.120
-fe_sample5[32]     5    0      1   4 south M5     444.060   0.120  fe_sample[32]  south M5      22.428   0.120
-fe_sample5[33]     5    0      1   5 south M5     444.636   0.120  fe_sample[33]  south M5      23.004   0.120
-fe_sample5[34]     5    0      1   6 south M5     445.212   0.120  fe_sample[34]  south M5      23.580   0.120
-fe_sample5[35]     5    1      1   0 south M5     445.788   0.120  fe_sample[35]  south M5      24.156   0.120
-fe_sample5[36]     5    1      1   1 south M5     446.364   0.120  fe_sample[36]  south M5      24.732   0.120
-fe_sample5[37]     5    1      1   2 south M5     446.940   0.120  fe_sample[37]  south M5      25.308   0.120
-fe_sample5[38]     5    1      1   3 south M5     447.516   0.120  fe_sample[38]  south M5      25.884   0.120
-fe_sample5[39]     5    1      1   4 south M5     448.092   0.120  fe_sample[39]  south M5      26.460   0.120
-fe_sample5[40]     5    1      1   5 south M5     448.668   0.120  fe_sample[40]  south M5      27.036   0.120
-fe_sample5[41]     5    1      1   6 south M5     449.244   0.120  fe_sample[41]  south M5      27.612   0.120
-fe_sample5[42]     5    2      1   0 south M5     449.820   0.120  fe_sample[42]  south M5      28.188   0.120
-fe_sample5[43]     5    2      1   1 south M5     450.396   0.120  fe_sample[43]  south M5      28.764   0.120
-fe_sample5[44]     5    2      1   2 south M5     450.972   0.120  fe_sample[44]  south M5      29.340   0.120
-fe_sample5[45]     5    2      1   3 south M5     451.548   0.120  fe_sample[45]  south M5      29.916   0.120
-fe_sample5[46]     5    2      1   4 south M5     452.124   0.120  fe_sample[46]  south M5      30.492   0.120
-fe_sample5[47]     5    2      1   5 south M5     452.700   0.120  fe_sample[47]  south M5      31.068   0.120
-fe_sample5[48]     5    2      1   6 south M5     453.276   0.120  fe_sample[48]  south M5      31.644   0.120
-fe_sample5[49]     5    3      1   0 south M5     453.852   0.120  fe_sample[49]  south M5      32.220   0.120
-fe_sample5[50]     5    3      1   1 south M5     454.428   0.120  fe_sample[50]  south M5      32.796   0.120
-fe_sample5[51]     5    3      1   2 south M5     455.004   0.120  fe_sample[51]  south M5      33.372   0.120
-fe_sample5[52]     5    3      1   3 south M5     455.580   0.120  fe_sample[52]  south M5      33.948   0.120
-fe_sample5[53]     5    3      1   4 south M5     456.156   0.120  fe_sample[53]  south M5      34.524   0.120
-fe_sample5[54]     5    3      1   5 south M5     456.732   0.120  fe_sample[54]  south M5      35.100   0.120
-fe_sample5[55]     5    3      1   6 south M5     457.308   0.120  fe_sample[55]  south M5      35.676   0.120
-rclk5              5  n/a    n/a n/a south M5     457.884   0.120  rclk           south M5      36.252   0.120
-fe_sample5[56]     5    0      2   0 south M5     458.460   0.120  fe_sample[56]  south M5      36.828   0.120
-fe_sample5[57]     5    0      2   1 south M5     459.036   0.120  fe_sample[57]  south M5      37.404   0.120
-fe_sample5[58]     5    0      2   2 south M5     459.612   0.120  fe_sample[58]  south M5      37.980   0.120
-fe_sample5[59]     5    0      2   3 south M5     460.188   0.120  fe_sample[59]  south M5      38.556   0.120
-fe_sample5[60]     5    0      2   4 south M5     460.764   0.120  fe_sample[60]  south M5      39.132   0.120
-fe_sample5[61]     5    0      2   5 south M5     461.340   0.120  fe_sample[61]  south M5      39.708   0.120
-fe_sample5[62]     5    0      2   6 south M5     461.916   0.120  fe_sample[62]  south M5      40.284   0.120
-fe_sample5[63]     5    1      2   0 south M5     462.492   0.120  fe_sample[63]  south M5      40.860   0.120
-fe_sample5[64]     5    1      2   1 south M5     463.068   0.120  fe_sample[64]  south M5      41.436   0.120
-fe_sample5[65]     5    1      2   2 south M5     463.644   0.120  fe_sample[65]  south M5      42.012   0.120
-fe_sample5[66]     5    1      2   3 south M5     464.220   0.120  fe_sample[66]  south M5      42.588   0.120
-fe_sample5[67]     5    1      2   4 south M5     464.796   0.120  fe_sample[67]  south M5      43.164   0.120
-fe_sample5[68]     5    1      2   5 south M5     465.372   0.120  fe_sample[68]  south M5      43.740   0.120
-fe_sample5[69]     5    1      2   6 south M5     465.948   0.120  fe_sample[69]  south M5      44.316   0.120
-fe_sample5[70]     5    2      2   0 south M5     466.524   0.120  fe_sample[70]  south M5      44.892   0.120
-fe_sample5[71]     5    2      2   1 south M5     467.100   0.120  fe_sample[71]  south M5      45.468   0.120
-fe_sample5[72]     5    2      2   2 south M5     467.676   0.120  fe_sample[72]  south M5      46.044   0.120
-fe_sample5[73]     5    2      2   3 south M5     468.252   0.120  fe_sample[73]  south M5      46.620   0.120
-fe_sample5[74]     5    2      2   4 south M5     468.828   0.120  fe_sample[74]  south M5      47.196   0.120
-fe_sample5[75]     5    2      2   5 south M5     469.404   0.120  fe_sample[75]  south M5      47.772   0.120
-fe_sample5[76]     5    2      2   6 south M5     469.980   0.120  fe_sample[76]  south M5      48.348   0.120
-fe_sample5[77]     5    3      2   0 south M5     470.556   0.120  fe_sample[77]  south M5      48.924   0.120
-fe_sample5[78]     5    3      2   1 south M5     471.132   0.120  fe_sample[78]  south M5      49.500   0.120
-fe_sample5[79]     5    3      2   2 south M5     471.708   0.120  fe_sample[79]  south M5      50.076   0.120
-fe_sample5[80]     5    3      2   3 south M5     472.284   0.120  fe_sample[80]  south M5      50.652   0.120
-fe_sample5[81]     5    3      2   4 south M5     472.860   0.120  fe_sample[81]  south M5      51.228   0.120
-fe_sample5[82]     5    3      2   5 south M5     473.436   0.120  fe_sample[82]  south M5      51.804   0.120
-fe_sample5[83]     5    3      2   6 south M5     474.012   0.120  fe_sample[83]  south M5      52.380   0.120
-fe_sample5[84]     5    0      3   0 south M5     474.588   0.120  fe_sample[84]  south M5      52.956   0.120
-fe_sample5[85]     5    0      3   1 south M5     475.164   0.120  fe_sample[85]  south M5      53.532   0.120
-fe_sample5[86]     5    0      3   2 south M5     475.740   0.120  fe_sample[86]  south M5      54.108   0.120
-fe_sample5[87]     5    0      3   3 south M5     476.316   0.120  fe_sample[87]  south M5      54.684   0.120
-fe_sample5[88]     5    0      3   4 south M5     476.892   0.120  fe_sample[88]  south M5      55.260   0.120
-fe_sample5[89]     5    0      3   5 south M5     477.468   0.120  fe_sample[89]  south M5      55.836   0.120
-fe_sample5[90]     5    0      3   6 south M5     478.044   0.120  fe_sample[90]  south M5      56.412   0.120
-fe_sample5[91]     5    1      3   0 south M5     478.620   0.120  fe_sample[91]  south M5      56.988   0.120
-fe_sample5[92]     5    1      3   1 south M5     479.196   0.120  fe_sample[92]  south M5      57.564   0.120
-fe_sample5[93]     5    1      3   2 south M5     479.772   0.120  fe_sample[93]  south M5      58.140   0.120
-fe_sample5[94]     5    1      3   3 south M5     480.348   0.120  fe_sample[94]  south M5      58.716   0.120
-fe_sample5[95]     5    1      3   4 south M5     480.924   0.120  fe_sample[95]  south M5      59.292   0.120
-fe_sample5[96]     5    1      3   5 south M5     481.500   0.120  fe_sample[96]  south M5      59.868   0.120
-fe_sample5[97]     5    1      3   6 south M5     482.076   0.120  fe_sample[97]  south M5      60.444   0.120
-fe_sample5[98]     5    2      3   0 south M5     482.652   0.120  fe_sample[98]  south M5      61.020   0.120
-fe_sample5[99]     5    2      3   1 south M5     483.228   0.120  fe_sample[99]  south M5      61.596   0.120
-fe_sample5[100]    5    2      3   2 south M5     483.804   0.120  fe_sample[100] south M5      62.172   0.120
-fe_sample5[101]    5    2      3   3 south M5     484.380   0.120  fe_sample[101] south M5      62.748   0.120
-fe_sample5[102]    5    2      3   4 south M5     484.956   0.120  fe_sample[102] south M5      63.324   0.120
-fe_sample5[103]    5    2      3   5 south M5     485.532   0.120  fe_sample[103] south M5      63.900   0.120
-fe_sample5[104]    5    2      3   6 south M5     486.108   0.120  fe_sample[104] south M5      64.476   0.120
-fe_sample5[105]    5    3      3   0 south M5     486.684   0.120  fe_sample[105] south M5      65.052   0.120
-fe_sample5[106]    5    3      3   1 south M5     487.260   0.120  fe_sample[106] south M5      65.628   0.120
-fe_sample5[107]    5    3      3   2 south M5     487.836   0.120  fe_sample[107] south M5      66.204   0.120
-fe_sample5[108]    5    3      3   3 south M5     488.412   0.120  fe_sample[108] south M5      66.780   0.120
-fe_sample5[109]    5    3      3   4 south M5     488.988   0.120  fe_sample[109] south M5      67.356   0.120
-fe_sample5[110]    5    3      3   5 south M5     489.564   0.120  fe_sample[110] south M5      67.932   0.120
-fe_sample5[111]    5    3      3   6 south M5     490.140   0.120  fe_sample[111] south M5      68.508   0.120
-fe_sample6[0]      6    0      0   0 south M5     502.524   0.120  fe_sample[0]   south M5       3.996   0.120
-fe_sample6[1]      6    0      0   1 south M5     503.100   0.120  fe_sample[1]   south M5       4.572   0.120
-fe_sample6[2]      6    0      0   2 south M5     503.676   0.120  fe_sample[2]   south M5       5.148   0.120
-fe_sample6[3]      6    0      0   3 south M5     504.252   0.120  fe_sample[3]   south M5       5.724   0.120
-fe_sample6[4]      6    0      0   4 south M5     504.828   0.120  fe_sample[4]   south M5       6.300   0.120
-fe_sample6[5]      6    0      0   5 south M5     505.404   0.120  fe_sample[5]   south M5       6.876   0.120
-fe_sample6[6]      6    0      0   6 south M5     505.980   0.120  fe_sample[6]   south M5       7.452   0.120
-fe_sample6[7]      6    1      0   0 south M5     506.556   0.120  fe_sample[7]   south M5       8.028   0.120
-fe_sample6[8]      6    1      0   1 south M5     507.132   0.120  fe_sample[8]   south M5       8.604   0.120
-fe_sample6[9]      6    1      0   2 south M5     507.708   0.120  fe_sample[9]   south M5       9.180   0.120
-fe_sample6[10]     6    1      0   3 south M5     508.284   0.120  fe_sample[10]  south M5       9.756   0.120
-fe_sample6[11]     6    1      0   4 south M5     508.860   0.120  fe_sample[11]  south M5      10.332   0.120
-fe_sample6[12]     6    1      0   5 south M5     509.436   0.120  fe_sample[12]  south M5      10.908   0.120
-fe_sample6[13]     6    1      0   6 south M5     510.012   0.120  fe_sample[13]  south M5      11.484   0.120
-fe_sample6[14]     6    2      0   0 south M5     510.588   0.120  fe_sample[14]  south M5      12.060   0.120
-fe_sample6[15]     6    2      0   1 south M5     511.164   0.120  fe_sample[15]  south M5      12.636   0.120
-fe_sample6[16]     6    2      0   2 south M5     511.740   0.120  fe_sample[16]  south M5      13.212   0.120
-fe_sample6[17]     6    2      0   3 south M5     512.316   0.120  fe_sample[17]  south M5      13.788   0.120
-fe_sample6[18]     6    2      0   4 south M5     512.892   0.120  fe_sample[18]  south M5      14.364   0.120
-fe_sample6[19]     6    2      0   5 south M5     513.468   0.120  fe_sample[19]  south M5      14.940   0.120
-fe_sample6[20]     6    2      0   6 south M5     514.044   0.120  fe_sample[20]  south M5      15.516   0.120
-fe_sample6[21]     6    3      0   0 south M5     514.620   0.120  fe_sample[21]  south M5      16.092   0.120
-fe_sample6[22]     6    3      0   1 south M5     515.196   0.120  fe_sample[22]  south M5      16.668   0.120
-fe_sample6[23]     6    3      0   2 south M5     515.772   0.120  fe_sample[23]  south M5      17.244   0.120
-fe_sample6[24]     6    3      0   3 south M5     516.348   0.120  fe_sample[24]  south M5      17.820   0.120
-fe_sample6[25]     6    3      0   4 south M5     516.924   0.120  fe_sample[25]  south M5      18.396   0.120
-fe_sample6[26]     6    3      0   5 south M5     517.500   0.120  fe_sample[26]  south M5      18.972   0.120
-fe_sample6[27]     6    3      0   6 south M5     518.076   0.120  fe_sample[27]  south M5      19.548   0.120
-fe_sample6[28]     6    0      1   0 south M5     518.652   0.120  fe_sample[28]  south M5      20.124   0.120
-fe_sample6[29]     6    0      1   1 south M5     519.228   0.120  fe_sample[29]  south M5      20.700   0.120
-fe_sample6[30]     6    0      1   2 south M5     519.804   0.120  fe_sample[30]  south M5      21.276   0.120
-fe_sample6[31]     6    0      1   3 south M5     520.380   0.120  fe_sample[31]  south M5      21.852   0.120
-fe_sample6[32]     6    0      1   4 south M5     520.956   0.120  fe_sample[32]  south M5      22.428   0.120
-fe_sample6[33]     6    0      1   5 south M5     521.532   0.120  fe_sample[33]  south M5      23.004   0.120
-fe_sample6[34]     6    0      1   6 south M5     522.108   0.120  fe_sample[34]  south M5      23.580   0.120
-fe_sample6[35]     6    1      1   0 south M5     522.684   0.120  fe_sample[35]  south M5      24.156   0.120
-fe_sample6[36]     6    1      1   1 south M5     523.260   0.120  fe_sample[36]  south M5      24.732   0.120
-fe_sample6[37]     6    1      1   2 south M5     523.836   0.120  fe_sample[37]  south M5      25.308   0.120
-fe_sample6[38]     6    1      1   3 south M5     524.412   0.120  fe_sample[38]  south M5      25.884   0.120
-fe_sample6[39]     6    1      1   4 south M5     524.988   0.120  fe_sample[39]  south M5      26.460   0.120
-fe_sample6[40]     6    1      1   5 south M5     525.564   0.120  fe_sample[40]  south M5      27.036   0.120
-fe_sample6[41]     6    1      1   6 south M5     526.140   0.120  fe_sample[41]  south M5      27.612   0.120
-fe_sample6[42]     6    2      1   0 south M5     526.716   0.120  fe_sample[42]  south M5      28.188   0.120
-fe_sample6[43]     6    2      1   1 south M5     527.292   0.120  fe_sample[43]  south M5      28.764   0.120
-fe_sample6[44]     6    2      1   2 south M5     527.868   0.120  fe_sample[44]  south M5      29.340   0.120
-fe_sample6[45]     6    2      1   3 south M5     528.444   0.120  fe_sample[45]  south M5      29.916   0.120
-fe_sample6[46]     6    2      1   4 south M5     529.020   0.120  fe_sample[46]  south M5      30.492   0.120
-fe_sample6[47]     6    2      1   5 south M5     529.596   0.120  fe_sample[47]  south M5      31.068   0.120
-fe_sample6[48]     6    2      1   6 south M5     530.172   0.120  fe_sample[48]  south M5      31.644   0.120
-fe_sample6[49]     6    3      1   0 south M5     530.748   0.120  fe_sample[49]  south M5      32.220   0.120
-fe_sample6[50]     6    3      1   1 south M5     531.324   0.120  fe_sample[50]  south M5      32.796   0.120
-fe_sample6[51]     6    3      1   2 south M5     531.900   0.120  fe_sample[51]  south M5      33.372   0.120
-fe_sample6[52]     6    3      1   3 south M5     532.476   0.120  fe_sample[52]  south M5      33.948   0.120
-fe_sample6[53]     6    3      1   4 south M5     533.052   0.120  fe_sample[53]  south M5      34.524   0.120
-fe_sample6[54]     6    3      1   5 south M5     533.628   0.120  fe_sample[54]  south M5      35.100   0.120
-fe_sample6[55]     6    3      1   6 south M5     534.204   0.120  fe_sample[55]  south M5      35.676   0.120
-rclk6              6  n/a    n/a n/a south M5     534.780   0.120  rclk           south M5      36.252   0.120
-fe_sample6[56]     6    0      2   0 south M5     535.356   0.120  fe_sample[56]  south M5      36.828   0.120
-fe_sample6[57]     6    0      2   1 south M5     535.932   0.120  fe_sample[57]  south M5      37.404   0.120
-fe_sample6[58]     6    0      2   2 south M5     536.508   0.120  fe_sample[58]  south M5      37.980   0.120
-fe_sample6[59]     6    0      2   3 south M5     537.084   0.120  fe_sample[59]  south M5      38.556   0.120
-fe_sample6[60]     6    0      2   4 south M5     537.660   0.120  fe_sample[60]  south M5      39.132   0.120
-fe_sample6[61]     6    0      2   5 south M5     538.236   0.120  fe_sample[61]  south M5      39.708   0.120
-fe_sample6[62]     6    0      2   6 south M5     538.812   0.120  fe_sample[62]  south M5      40.284   0.120
-fe_sample6[63]     6    1      2   0 south M5     539.388   0.120  fe_sample[63]  south M5      40.860   0.120
-fe_sample6[64]     6    1      2   1 south M5     539.964   0.120  fe_sample[64]  south M5      41.436   0.120
-fe_sample6[65]     6    1      2   2 south M5     540.540   0.120  fe_sample[65]  south M5      42.012   0.120
-fe_sample6[66]     6    1      2   3 south M5     541.116   0.120  fe_sample[66]  south M5      42.588   0.120
-fe_sample6[67]     6    1      2   4 south M5     541.692   0.120  fe_sample[67]  south M5      43.164   0.120
-fe_sample6[68]     6    1      2   5 south M5     542.268   0.120  fe_sample[68]  south M5      43.740   0.120
-fe_sample6[69]     6    1      2   6 south M5     542.844   0.120  fe_sample[69]  south M5      44.316   0.120
-fe_sample6[70]     6    2      2   0 south M5     543.420   0.120  fe_sample[70]  south M5      44.892   0.120
-fe_sample6[71]     6    2      2   1 south M5     543.996   0.120  fe_sample[71]  south M5      45.468   0.120
-fe_sample6[72]     6    2      2   2 south M5     544.572   0.120  fe_sample[72]  south M5      46.044   0.120
-fe_sample6[73]     6    2      2   3 south M5     545.148   0.120  fe_sample[73]  south M5      46.620   0.120
-fe_sample6[74]     6    2      2   4 south M5     545.724   0.120  fe_sample[74]  south M5      47.196   0.120
-fe_sample6[75]     6    2      2   5 south M5     546.300   0.120  fe_sample[75]  south M5      47.772   0.120
-fe_sample6[76]     6    2      2   6 south M5     546.876   0.120  fe_sample[76]  south M5      48.348   0.120
-fe_sample6[77]     6    3      2   0 south M5     547.452   0.120  fe_sample[77]  south M5      48.924   0.120
-fe_sample6[78]     6    3      2   1 south M5     548.028   0.120  fe_sample[78]  south M5      49.500   0.120
-fe_sample6[79]     6    3      2   2 south M5     548.604   0.120  fe_sample[79]  south M5      50.076   0.120
-fe_sample6[80]     6    3      2   3 south M5     549.180   0.120  fe_sample[80]  south M5      50.652   0.120
-fe_sample6[81]     6    3      2   4 south M5     549.756   0.120  fe_sample[81]  south M5      51.228   0.120
-fe_sample6[82]     6    3      2   5 south M5     550.332   0.120  fe_sample[82]  south M5      51.804   0.120
-fe_sample6[83]     6    3      2   6 south M5     550.908   0.120  fe_sample[83]  south M5      52.380   0.120
-fe_sample6[84]     6    0      3   0 south M5     551.484   0.120  fe_sample[84]  south M5      52.956   0.120
-fe_sample6[85]     6    0      3   1 south M5     552.060   0.120  fe_sample[85]  south M5      53.532   0.120
-fe_sample6[86]     6    0      3   2 south M5     552.636   0.120  fe_sample[86]  south M5      54.108   0.120
-fe_sample6[87]     6    0      3   3 south M5     553.212   0.120  fe_sample[87]  south M5      54.684   0.120
-fe_sample6[88]     6    0      3   4 south M5     553.788   0.120  fe_sample[88]  south M5      55.260   0.120
-fe_sample6[89]     6    0      3   5 south M5     554.364   0.120  fe_sample[89]  south M5      55.836   0.120
-fe_sample6[90]     6    0      3   6 south M5     554.940   0.120  fe_sample[90]  south M5      56.412   0.120
-fe_sample6[91]     6    1      3   0 south M5     555.516   0.120  fe_sample[91]  south M5      56.988   0.120
-fe_sample6[92]     6    1      3   1 south M5     556.092   0.120  fe_sample[92]  south M5      57.564   0.120
-fe_sample6[93]     6    1      3   2 south M5     556.668   0.120  fe_sample[93]  south M5      58.140   0.120
-fe_sample6[94]     6    1      3   3 south M5     557.244   0.120  fe_sample[94]  south M5      58.716   0.120
-fe_sample6[95]     6    1      3   4 south M5     557.820   0.120  fe_sample[95]  south M5      59.292   0.120
-fe_sample6[96]     6    1      3   5 south M5     558.396   0.120  fe_sample[96]  south M5      59.868   0.120
-fe_sample6[97]     6    1      3   6 south M5     558.972   0.120  fe_sample[97]  south M5      60.444   0.120
-fe_sample6[98]     6    2      3   0 south M5     559.548   0.120  fe_sample[98]  south M5      61.020   0.120
-fe_sample6[99]     6    2      3   1 south M5     560.124   0.120  fe_sample[99]  south M5      61.596   0.120
-fe_sample6[100]    6    2      3   2 south M5     560.700   0.120  fe_sample[100] south M5      62.172   0.120
-fe_sample6[101]    6    2      3   3 south M5     561.276   0.120  fe_sample[101] south M5      62.748   0.120
-fe_sample6[102]    6    2      3   4 south M5     561.852   0.120  fe_sample[102] south M5      63.324   0.120
-fe_sample6[103]    6    2      3   5 south M5     562.428   0.120  fe_sample[103] south M5      63.900   0.120
-fe_sample6[104]    6    2      3   6 south M5     563.004   0.120  fe_sample[104] south M5      64.476   0.120
-fe_sample6[105]    6    3      3   0 south M5     563.580   0.120  fe_sample[105] south M5      65.052   0.120
-fe_sample6[106]    6    3      3   1 south M5     564.156   0.120  fe_sample[106] south M5      65.628   0.120
-fe_sample6[107]    6    3      3   2 south M5     564.732   0.120  fe_sample[107] south M5      66.204   0.120
-fe_sample6[108]    6    3      3   3 south M5     565.308   0.120  fe_sample[108] south M5      66.780   0.120
-fe_sample6[109]    6    3      3   4 south M5     565.884   0.120  fe_sample[109] south M5      67.356   0.120
-fe_sample6[110]    6    3      3   5 south M5     566.460   0.120  fe_sample[110] south M5      67.932   0.120
-fe_sample6[111]    6    3      3   6 south M5     567.036   0.120  fe_sample[111] south M5      68.508   0.120
-fe_sample7[0]      7    0      0   0 south M5     579.420   0.120  fe_sample[0]   south M5       3.996   0.120
-fe_sample7[1]      7    0      0   1 south M5     579.996   0.120  fe_sample[1]   south M5       4.572   0.120
-fe_sample7[2]      7    0      0   2 south M5     580.572   0.120  fe_sample[2]   south M5       5.148   0.120
-fe_sample7[3]      7    0      0   3 south M5     581.148   0.120  fe_sample[3]   south M5       5.724   0.120
-fe_sample7[4]      7    0      0   4 south M5     581.724   0.120  fe_sample[4]   south M5       6.300   0.120
-fe_sample7[5]      7    0      0   5 south M5     582.300   0.120  fe_sample[5]   south M5       6.876   0.120
-fe_sample7[6]      7    0      0   6 south M5     582.876   0.120  fe_sample[6]   south M5       7.452   0.120
-fe_sample7[7]      7    1      0   0 south M5     583.452   0.120  fe_sample[7]   south M5       8.028   0.120
-fe_sample7[8]      7    1      0   1 south M5     584.028   0.120  fe_sample[8]   south M5       8.604   0.120
-fe_sample7[9]      7    1      0   2 south M5     584.604   0.120  fe_sample[9]   south M5       9.180   0.120
-fe_sample7[10]     7    1      0   3 south M5     585.180   0.120  fe_sample[10]  south M5       9.756   0.120
-fe_sample7[11]     7    1      0   4 south M5     585.756   0.120  fe_sample[11]  south M5      10.332   0.120
-fe_sample7[12]     7    1      0   5 south M5     586.332   0.120  fe_sample[12]  south M5      10.908   0.120
-fe_sample7[13]     7    1      0   6 south M5     586.908   0.120  fe_sample[13]  south M5      11.484   0.120
-fe_sample7[14]     7    2      0   0 south M5     587.484   0.120  fe_sample[14]  south M5      12.060   0.120
-fe_sample7[15]     7    2      0   1 south M5     588.060   0.120  fe_sample[15]  south M5      12.636   0.120
-fe_sample7[16]     7    2      0   2 south M5     588.636   0.120  fe_sample[16]  south M5      13.212   0.120
-fe_sample7[17]     7    2      0   3 south M5     589.212   0.120  fe_sample[17]  south M5      13.788   0.120
-fe_sample7[18]     7    2      0   4 south M5     589.788   0.120  fe_sample[18]  south M5      14.364   0.120
-fe_sample7[19]     7    2      0   5 south M5     590.364   0.120  fe_sample[19]  south M5      14.940   0.120
-fe_sample7[20]     7    2      0   6 south M5     590.940   0.120  fe_sample[20]  south M5      15.516   0.120
-fe_sample7[21]     7    3      0   0 south M5     591.516   0.120  fe_sample[21]  south M5      16.092   0.120
-fe_sample7[22]     7    3      0   1 south M5     592.092   0.120  fe_sample[22]  south M5      16.668   0.120
-fe_sample7[23]     7    3      0   2 south M5     592.668   0.120  fe_sample[23]  south M5      17.244   0.120
-fe_sample7[24]     7    3      0   3 south M5     593.244   0.120  fe_sample[24]  south M5      17.820   0.120
-fe_sample7[25]     7    3      0   4 south M5     593.820   0.120  fe_sample[25]  south M5      18.396   0.120
-fe_sample7[26]     7    3      0   5 south M5     594.396   0.120  fe_sample[26]  south M5      18.972   0.120
-fe_sample7[27]     7    3      0   6 south M5     594.972   0.120  fe_sample[27]  south M5      19.548   0.120
-fe_sample7[28]     7    0      1   0 south M5     595.548   0.120  fe_sample[28]  south M5      20.124   0.120
-fe_sample7[29]     7    0      1   1 south M5     596.124   0.120  fe_sample[29]  south M5      20.700   0.120
-fe_sample7[30]     7    0      1   2 south M5     596.700   0.120  fe_sample[30]  south M5      21.276   0.120
-fe_sample7[31]     7    0      1   3 south M5     597.276   0.120  fe_sample[31]  south M5      21.852   0.120
-fe_sample7[32]     7    0      1   4 south M5     597.852   0.120  fe_sample[32]  south M5      22.428   0.120
-fe_sample7[33]     7    0      1   5 south M5     598.428   0.120  fe_sample[33]  south M5      23.004   0.120
-fe_sample7[34]     7    0      1   6 south M5     599.004   0.120  fe_sample[34]  south M5      23.580   0.120
-fe_sample7[35]     7    1      1   0 south M5     599.580   0.120  fe_sample[35]  south M5      24.156   0.120
-fe_sample7[36]     7    1      1   1 south M5     600.156   0.120  fe_sample[36]  south M5      24.732   0.120
-fe_sample7[37]     7    1      1   2 south M5     600.732   0.120  fe_sample[37]  south M5      25.308   0.120
-fe_sample7[38]     7    1      1   3 south M5     601.308   0.120  fe_sample[38]  south M5      25.884   0.120
-fe_sample7[39]     7    1      1   4 south M5     601.884   0.120  fe_sample[39]  south M5      26.460   0.120
-fe_sample7[40]     7    1      1   5 south M5     602.460   0.120  fe_sample[40]  south M5      27.036   0.120
-fe_sample7[41]     7    1      1   6 south M5     603.036   0.120  fe_sample[41]  south M5      27.612   0.120
-fe_sample7[42]     7    2      1   0 south M5     603.612   0.120  fe_sample[42]  south M5      28.188   0.120
-fe_sample7[43]     7    2      1   1 south M5     604.188   0.120  fe_sample[43]  south M5      28.764   0.120
-fe_sample7[44]     7    2      1   2 south M5     604.764   0.120  fe_sample[44]  south M5      29.340   0.120
-fe_sample7[45]     7    2      1   3 south M5     605.340   0.120  fe_sample[45]  south M5      29.916   0.120
-fe_sample7[46]     7    2      1   4 south M5     605.916   0.120  fe_sample[46]  south M5      30.492   0.120
-fe_sample7[47]     7    2      1   5 south M5     606.492   0.120  fe_sample[47]  south M5      31.068   0.120
-fe_sample7[48]     7    2      1   6 south M5     607.068   0.120  fe_sample[48]  south M5      31.644   0.120
-fe_sample7[49]     7    3      1   0 south M5     607.644   0.120  fe_sample[49]  south M5      32.220   0.120
-fe_sample7[50]     7    3      1   1 south M5     608.220   0.120  fe_sample[50]  south M5      32.796   0.120
-fe_sample7[51]     7    3      1   2 south M5     608.796   0.120  fe_sample[51]  south M5      33.372   0.120
-fe_sample7[52]     7    3      1   3 south M5     609.372   0.120  fe_sample[52]  south M5      33.948   0.120
-fe_sample7[53]     7    3      1   4 south M5     609.948   0.120  fe_sample[53]  south M5      34.524   0.120
-fe_sample7[54]     7    3      1   5 south M5     610.524   0.120  fe_sample[54]  south M5      35.100   0.120
-fe_sample7[55]     7    3      1   6 south M5     611.100   0.120  fe_sample[55]  south M5      35.676   0.120
-rclk7              7  n/a    n/a n/a south M5     611.676   0.120  rclk           south M5      36.252   0.120
-fe_sample7[56]     7    0      2   0 south M5     612.252   0.120  fe_sample[56]  south M5      36.828   0.120
-fe_sample7[57]     7    0      2   1 south M5     612.828   0.120  fe_sample[57]  south M5      37.404   0.120
-fe_sample7[58]     7    0      2   2 south M5     613.404   0.120  fe_sample[58]  south M5      37.980   0.120
-fe_sample7[59]     7    0      2   3 south M5     613.980   0.120  fe_sample[59]  south M5      38.556   0.120
-fe_sample7[60]     7    0      2   4 south M5     614.556   0.120  fe_sample[60]  south M5      39.132   0.120
-fe_sample7[61]     7    0      2   5 south M5     615.132   0.120  fe_sample[61]  south M5      39.708   0.120
-fe_sample7[62]     7    0      2   6 south M5     615.708   0.120  fe_sample[62]  south M5      40.284   0.120
-fe_sample7[63]     7    1      2   0 south M5     616.284   0.120  fe_sample[63]  south M5      40.860   0.120
-fe_sample7[64]     7    1      2   1 south M5     616.860   0.120  fe_sample[64]  south M5      41.436   0.120
-fe_sample7[65]     7    1      2   2 south M5     617.436   0.120  fe_sample[65]  south M5      42.012   0.120
-fe_sample7[66]     7    1      2   3 south M5     618.012   0.120  fe_sample[66]  south M5      42.588   0.120
-fe_sample7[67]     7    1      2   4 south M5     618.588   0.120  fe_sample[67]  south M5      43.164   0.120
-fe_sample7[68]     7    1      2   5 south M5     619.164   0.120  fe_sample[68]  south M5      43.740   0.120
-fe_sample7[69]     7    1      2   6 south M5     619.740   0.120  fe_sample[69]  south M5      44.316   0.120
-fe_sample7[70]     7    2      2   0 south M5     620.316   0.120  fe_sample[70]  south M5      44.892   0.120
-fe_sample7[71]     7    2      2   1 south M5     620.892   0.120  fe_sample[71]  south M5      45.468   0.120
-fe_sample7[72]     7    2      2   2 south M5     621.468   0.120  fe_sample[72]  south M5      46.044   0.120
-fe_sample7[73]     7    2      2   3 south M5     622.044   0.120  fe_sample[73]  south M5      46.620   0.120
-fe_sample7[74]     7    2      2   4 south M5     622.620   0.120  fe_sample[74]  south M5      47.196   0.120
-fe_sample7[75]     7    2      2   5 south M5     623.196   0.120  fe_sample[75]  south M5      47.772   0.120
-fe_sample7[76]     7    2      2   6 south M5     623.772   0.120  fe_sample[76]  south M5      48.348   0.120
-fe_sample7[77]     7    3      2   0 south M5     624.348   0.120  fe_sample[77]  south M5      48.924   0.120
-fe_sample7[78]     7    3      2   1 south M5     624.924   0.120  fe_sample[78]  south M5      49.500   0.120
-fe_sample7[79]     7    3      2   2 south M5     625.500   0.120  fe_sample[79]  south M5      50.076   0.120
-fe_sample7[80]     7    3      2   3 south M5     626.076   0.120  fe_sample[80]  south M5      50.652   0.120
-fe_sample7[81]     7    3      2   4 south M5     626.652   0.120  fe_sample[81]  south M5      51.228   0.120
-fe_sample7[82]     7    3      2   5 south M5     627.228   0.120  fe_sample[82]  south M5      51.804   0.120
-fe_sample7[83]     7    3      2   6 south M5     627.804   0.120  fe_sample[83]  south M5      52.380   0.120
-fe_sample7[84]     7    0      3   0 south M5     628.380   0.120  fe_sample[84]  south M5      52.956   0.120
-fe_sample7[85]     7    0      3   1 south M5     628.956   0.120  fe_sample[85]  south M5      53.532   0.120
-fe_sample7[86]     7    0      3   2 south M5     629.532   0.120  fe_sample[86]  south M5      54.108   0.120
-fe_sample7[87]     7    0      3   3 south M5     630.108   0.120  fe_sample[87]  south M5      54.684   0.120
-fe_sample7[88]     7    0      3   4 south M5     630.684   0.120  fe_sample[88]  south M5      55.260   0.120
-fe_sample7[89]     7    0      3   5 south M5     631.260   0.120  fe_sample[89]  south M5      55.836   0.120
-fe_sample7[90]     7    0      3   6 south M5     631.836   0.120  fe_sample[90]  south M5      56.412   0.120
-fe_sample7[91]     7    1      3   0 south M5     632.412   0.120  fe_sample[91]  south M5      56.988   0.120
-fe_sample7[92]     7    1      3   1 south M5     632.988   0.120  fe_sample[92]  south M5      57.564   0.120
-fe_sample7[93]     7    1      3   2 south M5     633.564   0.120  fe_sample[93]  south M5      58.140   0.120
-fe_sample7[94]     7    1      3   3 south M5     634.140   0.120  fe_sample[94]  south M5      58.716   0.120
-fe_sample7[95]     7    1      3   4 south M5     634.716   0.120  fe_sample[95]  south M5      59.292   0.120
-fe_sample7[96]     7    1      3   5 south M5     635.292   0.120  fe_sample[96]  south M5      59.868   0.120
-fe_sample7[97]     7    1      3   6 south M5     635.868   0.120  fe_sample[97]  south M5      60.444   0.120
-fe_sample7[98]     7    2      3   0 south M5     636.444   0.120  fe_sample[98]  south M5      61.020   0.120
-fe_sample7[99]     7    2      3   1 south M5     637.020   0.120  fe_sample[99]  south M5      61.596   0.120
-fe_sample7[100]    7    2      3   2 south M5     637.596   0.120  fe_sample[100] south M5      62.172   0.120
-fe_sample7[101]    7    2      3   3 south M5     638.172   0.120  fe_sample[101] south M5      62.748   0.120
-fe_sample7[102]    7    2      3   4 south M5     638.748   0.120  fe_sample[102] south M5      63.324   0.120
-fe_sample7[103]    7    2      3   5 south M5     639.324   0.120  fe_sample[103] south M5      63.900   0.120
-fe_sample7[104]    7    2      3   6 south M5     639.900   0.120  fe_sample[104] south M5      64.476   0.120
-fe_sample7[105]    7    3      3   0 south M5     640.476   0.120  fe_sample[105] south M5      65.052   0.120
-fe_sample7[106]    7    3      3   1 south M5     641.052   0.120  fe_sample[106] south M5      65.628   0.120
-fe_sample7[107]    7    3      3   2 south M5     641.628   0.120  fe_sample[107] south M5      66.204   0.120
-fe_sample7[108]    7    3      3   3 south M5     642.204   0.120  fe_sample[108] south M5      66.780   0.120
-fe_sample7[109]    7    3      3   4 south M5     642.780   0.120  fe_sample[109] south M5      67.356   0.120
-fe_sample7[110]    7    3      3   5 south M5     643.356   0.120  fe_sample[110] south M5      67.932   0.120
-fe_sample7[111]    7    3      3   6 south M5     643.932   0.120  fe_sample[111] south M5      68.508   0.120
+fe_sample4[0]      4    0      0   0 south M5     350.460   0.120  fe_sample[0]   south M5       3.996   0.120
+fe_sample4[1]      4    0      0   1 south M5     351.036   0.120  fe_sample[1]   south M5       4.572   0.120
+fe_sample4[2]      4    0      0   2 south M5     351.612   0.120  fe_sample[2]   south M5       5.148   0.120
+fe_sample4[3]      4    0      0   3 south M5     352.188   0.120  fe_sample[3]   south M5       5.724   0.120
+fe_sample4[4]      4    0      0   4 south M5     352.764   0.120  fe_sample[4]   south M5       6.300   0.120
+fe_sample4[5]      4    0      0   5 south M5     353.340   0.120  fe_sample[5]   south M5       6.876   0.120
+fe_sample4[6]      4    0      0   6 south M5     353.916   0.120  fe_sample[6]   south M5       7.452   0.120
+fe_sample4[7]      4    1      0   0 south M5     354.492   0.120  fe_sample[7]   south M5       8.028   0.120
+fe_sample4[8]      4    1      0   1 south M5     355.068   0.120  fe_sample[8]   south M5       8.604   0.120
+fe_sample4[9]      4    1      0   2 south M5     355.644   0.120  fe_sample[9]   south M5       9.180   0.120
+fe_sample4[10]     4    1      0   3 south M5     356.220   0.120  fe_sample[10]  south M5       9.756   0.120
+fe_sample4[11]     4    1      0   4 south M5     356.796   0.120  fe_sample[11]  south M5      10.332   0.120
+fe_sample4[12]     4    1      0   5 south M5     357.372   0.120  fe_sample[12]  south M5      10.908   0.120
+fe_sample4[13]     4    1      0   6 south M5     357.948   0.120  fe_sample[13]  south M5      11.484   0.120
+fe_sample4[14]     4    2      0   0 south M5     358.524   0.120  fe_sample[14]  south M5      12.060   0.120
+fe_sample4[15]     4    2      0   1 south M5     359.100   0.120  fe_sample[15]  south M5      12.636   0.120
+fe_sample4[16]     4    2      0   2 south M5     359.676   0.120  fe_sample[16]  south M5      13.212   0.120
+fe_sample4[17]     4    2      0   3 south M5     360.252   0.120  fe_sample[17]  south M5      13.788   0.120
+fe_sample4[18]     4    2      0   4 south M5     360.828   0.120  fe_sample[18]  south M5      14.364   0.120
+fe_sample4[19]     4    2      0   5 south M5     361.404   0.120  fe_sample[19]  south M5      14.940   0.120
+fe_sample4[20]     4    2      0   6 south M5     361.980   0.120  fe_sample[20]  south M5      15.516   0.120
+fe_sample4[21]     4    3      0   0 south M5     362.556   0.120  fe_sample[21]  south M5      16.092   0.120
+fe_sample4[22]     4    3      0   1 south M5     363.132   0.120  fe_sample[22]  south M5      16.668   0.120
+fe_sample4[23]     4    3      0   2 south M5     363.708   0.120  fe_sample[23]  south M5      17.244   0.120
+fe_sample4[24]     4    3      0   3 south M5     364.284   0.120  fe_sample[24]  south M5      17.820   0.120
+fe_sample4[25]     4    3      0   4 south M5     364.860   0.120  fe_sample[25]  south M5      18.396   0.120
+fe_sample4[26]     4    3      0   5 south M5     365.436   0.120  fe_sample[26]  south M5      18.972   0.120
+fe_sample4[27]     4    3      0   6 south M5     366.012   0.120  fe_sample[27]  south M5      19.548   0.120
+fe_sample4[28]     4    0      1   0 south M5     366.588   0.120  fe_sample[28]  south M5      20.124   0.120
+fe_sample4[29]     4    0      1   1 south M5     367.164   0.120  fe_sample[29]  south M5      20.700   0.120
+fe_sample4[30]     4    0      1   2 south M5     367.740   0.120  fe_sample[30]  south M5      21.276   0.120
+fe_sample4[31]     4    0      1   3 south M5     368.316   0.120  fe_sample[31]  south M5      21.852   0.120
+fe_sample4[32]     4    0      1   4 south M5     368.892   0.120  fe_sample[32]  south M5      22.428   0.120
+fe_sample4[33]     4    0      1   5 south M5     369.468   0.120  fe_sample[33]  south M5      23.004   0.120
+fe_sample4[34]     4    0      1   6 south M5     370.044   0.120  fe_sample[34]  south M5      23.580   0.120
+fe_sample4[35]     4    1      1   0 south M5     370.620   0.120  fe_sample[35]  south M5      24.156   0.120
+fe_sample4[36]     4    1      1   1 south M5     371.196   0.120  fe_sample[36]  south M5      24.732   0.120
+fe_sample4[37]     4    1      1   2 south M5     371.772   0.120  fe_sample[37]  south M5      25.308   0.120
+fe_sample4[38]     4    1      1   3 south M5     372.348   0.120  fe_sample[38]  south M5      25.884   0.120
+fe_sample4[39]     4    1      1   4 south M5     372.924   0.120  fe_sample[39]  south M5      26.460   0.120
+fe_sample4[40]     4    1      1   5 south M5     373.500   0.120  fe_sample[40]  south M5      27.036   0.120
+fe_sample4[41]     4    1      1   6 south M5     374.076   0.120  fe_sample[41]  south M5      27.612   0.120
+fe_sample4[42]     4    2      1   0 south M5     374.652   0.120  fe_sample[42]  south M5      28.188   0.120
+fe_sample4[43]     4    2      1   1 south M5     375.228   0.120  fe_sample[43]  south M5      28.764   0.120
+fe_sample4[44]     4    2      1   2 south M5     375.804   0.120  fe_sample[44]  south M5      29.340   0.120
+fe_sample4[45]     4    2      1   3 south M5     376.380   0.120  fe_sample[45]  south M5      29.916   0.120
+fe_sample4[46]     4    2      1   4 south M5     376.956   0.120  fe_sample[46]  south M5      30.492   0.120
+fe_sample4[47]     4    2      1   5 south M5     377.532   0.120  fe_sample[47]  south M5      31.068   0.120
+fe_sample4[48]     4    2      1   6 south M5     378.108   0.120  fe_sample[48]  south M5      31.644   0.120
+fe_sample4[49]     4    3      1   0 south M5     378.684   0.120  fe_sample[49]  south M5      32.220   0.120
+fe_sample4[50]     4    3      1   1 south M5     379.260   0.120  fe_sample[50]  south M5      32.796   0.120
+fe_sample4[51]     4    3      1   2 south M5     379.836   0.120  fe_sample[51]  south M5      33.372   0.120
+fe_sample4[52]     4    3      1   3 south M5     380.412   0.120  fe_sample[52]  south M5      33.948   0.120
+fe_sample4[53]     4    3      1   4 south M5     380.988   0.120  fe_sample[53]  south M5      34.524   0.120
+fe_sample4[54]     4    3      1   5 south M5     381.564   0.120  fe_sample[54]  south M5      35.100   0.120
+fe_sample4[55]     4    3      1   6 south M5     382.140   0.120  fe_sample[55]  south M5      35.676   0.120
+rclk4              4  n/a    n/a n/a south M5     382.716   0.120  rclk           south M5      36.252   0.120
+fe_sample4[56]     4    0      2   0 south M5     383.292   0.120  fe_sample[56]  south M5      36.828   0.120
+fe_sample4[57]     4    0      2   1 south M5     383.868   0.120  fe_sample[57]  south M5      37.404   0.120
+fe_sample4[58]     4    0      2   2 south M5     384.444   0.120  fe_sample[58]  south M5      37.980   0.120
+fe_sample4[59]     4    0      2   3 south M5     385.020   0.120  fe_sample[59]  south M5      38.556   0.120
+fe_sample4[60]     4    0      2   4 south M5     385.596   0.120  fe_sample[60]  south M5      39.132   0.120
+fe_sample4[61]     4    0      2   5 south M5     386.172   0.120  fe_sample[61]  south M5      39.708   0.120
+fe_sample4[62]     4    0      2   6 south M5     386.748   0.120  fe_sample[62]  south M5      40.284   0.120
+fe_sample4[63]     4    1      2   0 south M5     387.324   0.120  fe_sample[63]  south M5      40.860   0.120
+fe_sample4[64]     4    1      2   1 south M5     387.900   0.120  fe_sample[64]  south M5      41.436   0.120
+fe_sample4[65]     4    1      2   2 south M5     388.476   0.120  fe_sample[65]  south M5      42.012   0.120
+fe_sample4[66]     4    1      2   3 south M5     389.052   0.120  fe_sample[66]  south M5      42.588   0.120
+fe_sample4[67]     4    1      2   4 south M5     389.628   0.120  fe_sample[67]  south M5      43.164   0.120
+fe_sample4[68]     4    1      2   5 south M5     390.204   0.120  fe_sample[68]  south M5      43.740   0.120
+fe_sample4[69]     4    1      2   6 south M5     390.780   0.120  fe_sample[69]  south M5      44.316   0.120
+fe_sample4[70]     4    2      2   0 south M5     391.356   0.120  fe_sample[70]  south M5      44.892   0.120
+fe_sample4[71]     4    2      2   1 south M5     391.932   0.120  fe_sample[71]  south M5      45.468   0.120
+fe_sample4[72]     4    2      2   2 south M5     392.508   0.120  fe_sample[72]  south M5      46.044   0.120
+fe_sample4[73]     4    2      2   3 south M5     393.084   0.120  fe_sample[73]  south M5      46.620   0.120
+fe_sample4[74]     4    2      2   4 south M5     393.660   0.120  fe_sample[74]  south M5      47.196   0.120
+fe_sample4[75]     4    2      2   5 south M5     394.236   0.120  fe_sample[75]  south M5      47.772   0.120
+fe_sample4[76]     4    2      2   6 south M5     394.812   0.120  fe_sample[76]  south M5      48.348   0.120
+fe_sample4[77]     4    3      2   0 south M5     395.388   0.120  fe_sample[77]  south M5      48.924   0.120
+fe_sample4[78]     4    3      2   1 south M5     395.964   0.120  fe_sample[78]  south M5      49.500   0.120
+fe_sample4[79]     4    3      2   2 south M5     396.540   0.120  fe_sample[79]  south M5      50.076   0.120
+fe_sample4[80]     4    3      2   3 south M5     397.116   0.120  fe_sample[80]  south M5      50.652   0.120
+fe_sample4[81]     4    3      2   4 south M5     397.692   0.120  fe_sample[81]  south M5      51.228   0.120
+fe_sample4[82]     4    3      2   5 south M5     398.268   0.120  fe_sample[82]  south M5      51.804   0.120
+fe_sample4[83]     4    3      2   6 south M5     398.844   0.120  fe_sample[83]  south M5      52.380   0.120
+fe_sample4[84]     4    0      3   0 south M5     399.420   0.120  fe_sample[84]  south M5      52.956   0.120
+fe_sample4[85]     4    0      3   1 south M5     399.996   0.120  fe_sample[85]  south M5      53.532   0.120
+fe_sample4[86]     4    0      3   2 south M5     400.572   0.120  fe_sample[86]  south M5      54.108   0.120
+fe_sample4[87]     4    0      3   3 south M5     401.148   0.120  fe_sample[87]  south M5      54.684   0.120
+fe_sample4[88]     4    0      3   4 south M5     401.724   0.120  fe_sample[88]  south M5      55.260   0.120
+fe_sample4[89]     4    0      3   5 south M5     402.300   0.120  fe_sample[89]  south M5      55.836   0.120
+fe_sample4[90]     4    0      3   6 south M5     402.876   0.120  fe_sample[90]  south M5      56.412   0.120
+fe_sample4[91]     4    1      3   0 south M5     403.452   0.120  fe_sample[91]  south M5      56.988   0.120
+fe_sample4[92]     4    1      3   1 south M5     404.028   0.120  fe_sample[92]  south M5      57.564   0.120
+fe_sample4[93]     4    1      3   2 south M5     404.604   0.120  fe_sample[93]  south M5      58.140   0.120
+fe_sample4[94]     4    1      3   3 south M5     405.180   0.120  fe_sample[94]  south M5      58.716   0.120
+fe_sample4[95]     4    1      3   4 south M5     405.756   0.120  fe_sample[95]  south M5      59.292   0.120
+fe_sample4[96]     4    1      3   5 south M5     406.332   0.120  fe_sample[96]  south M5      59.868   0.120
+fe_sample4[97]     4    1      3   6 south M5     406.908   0.120  fe_sample[97]  south M5      60.444   0.120
+fe_sample4[98]     4    2      3   0 south M5     407.484   0.120  fe_sample[98]  south M5      61.020   0.120
+fe_sample4[99]     4    2      3   1 south M5     408.060   0.120  fe_sample[99]  south M5      61.596   0.120
+fe_sample4[100]    4    2      3   2 south M5     408.636   0.120  fe_sample[100] south M5      62.172   0.120
+fe_sample4[101]    4    2      3   3 south M5     409.212   0.120  fe_sample[101] south M5      62.748   0.120
+fe_sample4[102]    4    2      3   4 south M5     409.788   0.120  fe_sample[102] south M5      63.324   0.120
+fe_sample4[103]    4    2      3   5 south M5     410.364   0.120  fe_sample[103] south M5      63.900   0.120
+fe_sample4[104]    4    2      3   6 south M5     410.940   0.120  fe_sample[104] south M5      64.476   0.120
+fe_sample4[105]    4    3      3   0 south M5     411.516   0.120  fe_sample[105] south M5      65.052   0.120
+fe_sample4[106]    4    3      3   1 south M5     412.092   0.120  fe_sample[106] south M5      65.628   0.120
+fe_sample4[107]    4    3      3   2 south M5     412.668   0.120  fe_sample[107] south M5      66.204   0.120
+fe_sample4[108]    4    3      3   3 south M5     413.244   0.120  fe_sample[108] south M5      66.780   0.120
+fe_sample4[109]    4    3      3   4 south M5     413.820   0.120  fe_sample[109] south M5      67.356   0.120
+fe_sample4[110]    4    3      3   5 south M5     414.396   0.120  fe_sample[110] south M5      67.932   0.120
+fe_sample4[111]    4    3      3   6 south M5     414.972   0.120  fe_sample[111] south M5      68.508   0.120
+fe_sample5[0]      5    0      0   0 south M5     427.356   0.120  fe_sample[0]   south M5       3.996   0.120
+fe_sample5[1]      5    0      0   1 south M5     427.932   0.120  fe_sample[1]   south M5       4.572   0.120
+fe_sample5[2]      5    0      0   2 south M5     428.508   0.120  fe_sample[2]   south M5       5.148   0.120
+fe_sample5[3]      5    0      0   3 south M5     429.084   0.120  fe_sample[3]   south M5       5.724   0.120
+fe_sample5[4]      5    0      0   4 south M5     429.660   0.120  fe_sample[4]   south M5       6.300   0.120
+fe_sample5[5]      5    0      0   5 south M5     430.236   0.120  fe_sample[5]   south M5       6.876   0.120
+fe_sample5[6]      5    0      0   6 south M5     430.812   0.120  fe_sample[6]   south M5       7.452   0.120
+fe_sample5[7]      5    1      0   0 south M5     431.388   0.120  fe_sample[7]   south M5       8.028   0.120
+fe_sample5[8]      5    1      0   1 south M5     431.964   0.120  fe_sample[8]   south M5       8.604   0.120
+fe_sample5[9]      5    1      0   2 south M5     432.540   0.120  fe_sample[9]   south M5       9.180   0.120
+fe_sample5[10]     5    1      0   3 south M5     433.116   0.120  fe_sample[10]  south M5       9.756   0.120
+fe_sample5[11]     5    1      0   4 south M5     433.692   0.120  fe_sample[11]  south M5      10.332   0.120
+fe_sample5[12]     5    1      0   5 south M5     434.268   0.120  fe_sample[12]  south M5      10.908   0.120
+fe_sample5[13]     5    1      0   6 south M5     434.844   0.120  fe_sample[13]  south M5      11.484   0.120
+fe_sample5[14]     5    2      0   0 south M5     435.420   0.120  fe_sample[14]  south M5      12.060   0.120
+fe_sample5[15]     5    2      0   1 south M5     435.996   0.120  fe_sample[15]  south M5      12.636   0.120
+fe_sample5[16]     5    2      0   2 south M5     436.572   0.120  fe_sample[16]  south M5      13.212   0.120
+fe_sample5[17]     5    2      0   3 south M5     437.148   0.120  fe_sample[17]  south M5      13.788   0.120
+fe_sample5[18]     5    2      0   4 south M5     437.724   0.120  fe_sample[18]  south M5      14.364   0.120
+fe_sample5[19]     5    2      0   5 south M5     438.300   0.120  fe_sample[19]  south M5      14.940   0.120
+fe_sample5[20]     5    2      0   6 south M5     438.876   0.120  fe_sample[20]  south M5      15.516   0.120
+fe_sample5[21]     5    3      0   0 south M5     439.452   0.120  fe_sample[21]  south M5      16.092   0.120
+fe_sample5[22]     5    3      0   1 south M5     440.028   0.120  fe_sample[22]  south M5      16.668   0.120
+fe_sample5[23]     5    3      0   2 south M5     440.604   0.120  fe_sample[23]  south M5      17.244   0.120
+fe_sample5[24]     5    3      0   3 south M5     441.180   0.120  fe_sample[24]  south M5      17.820   0.120
+fe_sample5[25]     5    3      0   4 south M5     441.756   0.120  fe_sample[25]  south M5      18.396   0.120
+fe_sample5[26]     5    3      0   5 south M5     442.332   0.120  fe_sample[26]  south M5      18.972   0.120
+fe_sample5[27]     5    3      0   6 south M5     442.908   0.120  fe_sample[27]  south M5      19.548   0.120
+fe_sample5[28]     5    0      1   0 south M5     443.484   0.120  fe_sample[28]  south M5      20.124   0.120
+fe_sample5[29]     5    0      1   1 south M5     444.060   0.120  fe_sample[29]  south M5      20.700   0.120
+fe_sample5[30]     5    0      1   2 south M5     444.636   0.120  fe_sample[30]  south M5      21.276   0.120
+fe_sample5[31]     5    0      1   3 south M5     445.212   0.120  fe_sample[31]  south M5      21.852   0.120
+fe_sample5[32]     5    0      1   4 south M5     445.788   0.120  fe_sample[32]  south M5      22.428   0.120
+fe_sample5[33]     5    0      1   5 south M5     446.364   0.120  fe_sample[33]  south M5      23.004   0.120
+fe_sample5[34]     5    0      1   6 south M5     446.940   0.120  fe_sample[34]  south M5      23.580   0.120
+fe_sample5[35]     5    1      1   0 south M5     447.516   0.120  fe_sample[35]  south M5      24.156   0.120
+fe_sample5[36]     5    1      1   1 south M5     448.092   0.120  fe_sample[36]  south M5      24.732   0.120
+fe_sample5[37]     5    1      1   2 south M5     448.668   0.120  fe_sample[37]  south M5      25.308   0.120
+fe_sample5[38]     5    1      1   3 south M5     449.244   0.120  fe_sample[38]  south M5      25.884   0.120
+fe_sample5[39]     5    1      1   4 south M5     449.820   0.120  fe_sample[39]  south M5      26.460   0.120
+fe_sample5[40]     5    1      1   5 south M5     450.396   0.120  fe_sample[40]  south M5      27.036   0.120
+fe_sample5[41]     5    1      1   6 south M5     450.972   0.120  fe_sample[41]  south M5      27.612   0.120
+fe_sample5[42]     5    2      1   0 south M5     451.548   0.120  fe_sample[42]  south M5      28.188   0.120
+fe_sample5[43]     5    2      1   1 south M5     452.124   0.120  fe_sample[43]  south M5      28.764   0.120
+fe_sample5[44]     5    2      1   2 south M5     452.700   0.120  fe_sample[44]  south M5      29.340   0.120
+fe_sample5[45]     5    2      1   3 south M5     453.276   0.120  fe_sample[45]  south M5      29.916   0.120
+fe_sample5[46]     5    2      1   4 south M5     453.852   0.120  fe_sample[46]  south M5      30.492   0.120
+fe_sample5[47]     5    2      1   5 south M5     454.428   0.120  fe_sample[47]  south M5      31.068   0.120
+fe_sample5[48]     5    2      1   6 south M5     455.004   0.120  fe_sample[48]  south M5      31.644   0.120
+fe_sample5[49]     5    3      1   0 south M5     455.580   0.120  fe_sample[49]  south M5      32.220   0.120
+fe_sample5[50]     5    3      1   1 south M5     456.156   0.120  fe_sample[50]  south M5      32.796   0.120
+fe_sample5[51]     5    3      1   2 south M5     456.732   0.120  fe_sample[51]  south M5      33.372   0.120
+fe_sample5[52]     5    3      1   3 south M5     457.308   0.120  fe_sample[52]  south M5      33.948   0.120
+fe_sample5[53]     5    3      1   4 south M5     457.884   0.120  fe_sample[53]  south M5      34.524   0.120
+fe_sample5[54]     5    3      1   5 south M5     458.460   0.120  fe_sample[54]  south M5      35.100   0.120
+fe_sample5[55]     5    3      1   6 south M5     459.036   0.120  fe_sample[55]  south M5      35.676   0.120
+rclk5              5  n/a    n/a n/a south M5     459.612   0.120  rclk           south M5      36.252   0.120
+fe_sample5[56]     5    0      2   0 south M5     460.188   0.120  fe_sample[56]  south M5      36.828   0.120
+fe_sample5[57]     5    0      2   1 south M5     460.764   0.120  fe_sample[57]  south M5      37.404   0.120
+fe_sample5[58]     5    0      2   2 south M5     461.340   0.120  fe_sample[58]  south M5      37.980   0.120
+fe_sample5[59]     5    0      2   3 south M5     461.916   0.120  fe_sample[59]  south M5      38.556   0.120
+fe_sample5[60]     5    0      2   4 south M5     462.492   0.120  fe_sample[60]  south M5      39.132   0.120
+fe_sample5[61]     5    0      2   5 south M5     463.068   0.120  fe_sample[61]  south M5      39.708   0.120
+fe_sample5[62]     5    0      2   6 south M5     463.644   0.120  fe_sample[62]  south M5      40.284   0.120
+fe_sample5[63]     5    1      2   0 south M5     464.220   0.120  fe_sample[63]  south M5      40.860   0.120
+fe_sample5[64]     5    1      2   1 south M5     464.796   0.120  fe_sample[64]  south M5      41.436   0.120
+fe_sample5[65]     5    1      2   2 south M5     465.372   0.120  fe_sample[65]  south M5      42.012   0.120
+fe_sample5[66]     5    1      2   3 south M5     465.948   0.120  fe_sample[66]  south M5      42.588   0.120
+fe_sample5[67]     5    1      2   4 south M5     466.524   0.120  fe_sample[67]  south M5      43.164   0.120
+fe_sample5[68]     5    1      2   5 south M5     467.100   0.120  fe_sample[68]  south M5      43.740   0.120
+fe_sample5[69]     5    1      2   6 south M5     467.676   0.120  fe_sample[69]  south M5      44.316   0.120
+fe_sample5[70]     5    2      2   0 south M5     468.252   0.120  fe_sample[70]  south M5      44.892   0.120
+fe_sample5[71]     5    2      2   1 south M5     468.828   0.120  fe_sample[71]  south M5      45.468   0.120
+fe_sample5[72]     5    2      2   2 south M5     469.404   0.120  fe_sample[72]  south M5      46.044   0.120
+fe_sample5[73]     5    2      2   3 south M5     469.980   0.120  fe_sample[73]  south M5      46.620   0.120
+fe_sample5[74]     5    2      2   4 south M5     470.556   0.120  fe_sample[74]  south M5      47.196   0.120
+fe_sample5[75]     5    2      2   5 south M5     471.132   0.120  fe_sample[75]  south M5      47.772   0.120
+fe_sample5[76]     5    2      2   6 south M5     471.708   0.120  fe_sample[76]  south M5      48.348   0.120
+fe_sample5[77]     5    3      2   0 south M5     472.284   0.120  fe_sample[77]  south M5      48.924   0.120
+fe_sample5[78]     5    3      2   1 south M5     472.860   0.120  fe_sample[78]  south M5      49.500   0.120
+fe_sample5[79]     5    3      2   2 south M5     473.436   0.120  fe_sample[79]  south M5      50.076   0.120
+fe_sample5[80]     5    3      2   3 south M5     474.012   0.120  fe_sample[80]  south M5      50.652   0.120
+fe_sample5[81]     5    3      2   4 south M5     474.588   0.120  fe_sample[81]  south M5      51.228   0.120
+fe_sample5[82]     5    3      2   5 south M5     475.164   0.120  fe_sample[82]  south M5      51.804   0.120
+fe_sample5[83]     5    3      2   6 south M5     475.740   0.120  fe_sample[83]  south M5      52.380   0.120
+fe_sample5[84]     5    0      3   0 south M5     476.316   0.120  fe_sample[84]  south M5      52.956   0.120
+fe_sample5[85]     5    0      3   1 south M5     476.892   0.120  fe_sample[85]  south M5      53.532   0.120
+fe_sample5[86]     5    0      3   2 south M5     477.468   0.120  fe_sample[86]  south M5      54.108   0.120
+fe_sample5[87]     5    0      3   3 south M5     478.044   0.120  fe_sample[87]  south M5      54.684   0.120
+fe_sample5[88]     5    0      3   4 south M5     478.620   0.120  fe_sample[88]  south M5      55.260   0.120
+fe_sample5[89]     5    0      3   5 south M5     479.196   0.120  fe_sample[89]  south M5      55.836   0.120
+fe_sample5[90]     5    0      3   6 south M5     479.772   0.120  fe_sample[90]  south M5      56.412   0.120
+fe_sample5[91]     5    1      3   0 south M5     480.348   0.120  fe_sample[91]  south M5      56.988   0.120
+fe_sample5[92]     5    1      3   1 south M5     480.924   0.120  fe_sample[92]  south M5      57.564   0.120
+fe_sample5[93]     5    1      3   2 south M5     481.500   0.120  fe_sample[93]  south M5      58.140   0.120
+fe_sample5[94]     5    1      3   3 south M5     482.076   0.120  fe_sample[94]  south M5      58.716   0.120
+fe_sample5[95]     5    1      3   4 south M5     482.652   0.120  fe_sample[95]  south M5      59.292   0.120
+fe_sample5[96]     5    1      3   5 south M5     483.228   0.120  fe_sample[96]  south M5      59.868   0.120
+fe_sample5[97]     5    1      3   6 south M5     483.804   0.120  fe_sample[97]  south M5      60.444   0.120
+fe_sample5[98]     5    2      3   0 south M5     484.380   0.120  fe_sample[98]  south M5      61.020   0.120
+fe_sample5[99]     5    2      3   1 south M5     484.956   0.120  fe_sample[99]  south M5      61.596   0.120
+fe_sample5[100]    5    2      3   2 south M5     485.532   0.120  fe_sample[100] south M5      62.172   0.120
+fe_sample5[101]    5    2      3   3 south M5     486.108   0.120  fe_sample[101] south M5      62.748   0.120
+fe_sample5[102]    5    2      3   4 south M5     486.684   0.120  fe_sample[102] south M5      63.324   0.120
+fe_sample5[103]    5    2      3   5 south M5     487.260   0.120  fe_sample[103] south M5      63.900   0.120
+fe_sample5[104]    5    2      3   6 south M5     487.836   0.120  fe_sample[104] south M5      64.476   0.120
+fe_sample5[105]    5    3      3   0 south M5     488.412   0.120  fe_sample[105] south M5      65.052   0.120
+fe_sample5[106]    5    3      3   1 south M5     488.988   0.120  fe_sample[106] south M5      65.628   0.120
+fe_sample5[107]    5    3      3   2 south M5     489.564   0.120  fe_sample[107] south M5      66.204   0.120
+fe_sample5[108]    5    3      3   3 south M5     490.140   0.120  fe_sample[108] south M5      66.780   0.120
+fe_sample5[109]    5    3      3   4 south M5     490.716   0.120  fe_sample[109] south M5      67.356   0.120
+fe_sample5[110]    5    3      3   5 south M5     491.292   0.120  fe_sample[110] south M5      67.932   0.120
+fe_sample5[111]    5    3      3   6 south M5     491.868   0.120  fe_sample[111] south M5      68.508   0.120
+fe_sample6[0]      6    0      0   0 south M5     504.252   0.120  fe_sample[0]   south M5       3.996   0.120
+fe_sample6[1]      6    0      0   1 south M5     504.828   0.120  fe_sample[1]   south M5       4.572   0.120
+fe_sample6[2]      6    0      0   2 south M5     505.404   0.120  fe_sample[2]   south M5       5.148   0.120
+fe_sample6[3]      6    0      0   3 south M5     505.980   0.120  fe_sample[3]   south M5       5.724   0.120
+fe_sample6[4]      6    0      0   4 south M5     506.556   0.120  fe_sample[4]   south M5       6.300   0.120
+fe_sample6[5]      6    0      0   5 south M5     507.132   0.120  fe_sample[5]   south M5       6.876   0.120
+fe_sample6[6]      6    0      0   6 south M5     507.708   0.120  fe_sample[6]   south M5       7.452   0.120
+fe_sample6[7]      6    1      0   0 south M5     508.284   0.120  fe_sample[7]   south M5       8.028   0.120
+fe_sample6[8]      6    1      0   1 south M5     508.860   0.120  fe_sample[8]   south M5       8.604   0.120
+fe_sample6[9]      6    1      0   2 south M5     509.436   0.120  fe_sample[9]   south M5       9.180   0.120
+fe_sample6[10]     6    1      0   3 south M5     510.012   0.120  fe_sample[10]  south M5       9.756   0.120
+fe_sample6[11]     6    1      0   4 south M5     510.588   0.120  fe_sample[11]  south M5      10.332   0.120
+fe_sample6[12]     6    1      0   5 south M5     511.164   0.120  fe_sample[12]  south M5      10.908   0.120
+fe_sample6[13]     6    1      0   6 south M5     511.740   0.120  fe_sample[13]  south M5      11.484   0.120
+fe_sample6[14]     6    2      0   0 south M5     512.316   0.120  fe_sample[14]  south M5      12.060   0.120
+fe_sample6[15]     6    2      0   1 south M5     512.892   0.120  fe_sample[15]  south M5      12.636   0.120
+fe_sample6[16]     6    2      0   2 south M5     513.468   0.120  fe_sample[16]  south M5      13.212   0.120
+fe_sample6[17]     6    2      0   3 south M5     514.044   0.120  fe_sample[17]  south M5      13.788   0.120
+fe_sample6[18]     6    2      0   4 south M5     514.620   0.120  fe_sample[18]  south M5      14.364   0.120
+fe_sample6[19]     6    2      0   5 south M5     515.196   0.120  fe_sample[19]  south M5      14.940   0.120
+fe_sample6[20]     6    2      0   6 south M5     515.772   0.120  fe_sample[20]  south M5      15.516   0.120
+fe_sample6[21]     6    3      0   0 south M5     516.348   0.120  fe_sample[21]  south M5      16.092   0.120
+fe_sample6[22]     6    3      0   1 south M5     516.924   0.120  fe_sample[22]  south M5      16.668   0.120
+fe_sample6[23]     6    3      0   2 south M5     517.500   0.120  fe_sample[23]  south M5      17.244   0.120
+fe_sample6[24]     6    3      0   3 south M5     518.076   0.120  fe_sample[24]  south M5      17.820   0.120
+fe_sample6[25]     6    3      0   4 south M5     518.652   0.120  fe_sample[25]  south M5      18.396   0.120
+fe_sample6[26]     6    3      0   5 south M5     519.228   0.120  fe_sample[26]  south M5      18.972   0.120
+fe_sample6[27]     6    3      0   6 south M5     519.804   0.120  fe_sample[27]  south M5      19.548   0.120
+fe_sample6[28]     6    0      1   0 south M5     520.380   0.120  fe_sample[28]  south M5      20.124   0.120
+fe_sample6[29]     6    0      1   1 south M5     520.956   0.120  fe_sample[29]  south M5      20.700   0.120
+fe_sample6[30]     6    0      1   2 south M5     521.532   0.120  fe_sample[30]  south M5      21.276   0.120
+fe_sample6[31]     6    0      1   3 south M5     522.108   0.120  fe_sample[31]  south M5      21.852   0.120
+fe_sample6[32]     6    0      1   4 south M5     522.684   0.120  fe_sample[32]  south M5      22.428   0.120
+fe_sample6[33]     6    0      1   5 south M5     523.260   0.120  fe_sample[33]  south M5      23.004   0.120
+fe_sample6[34]     6    0      1   6 south M5     523.836   0.120  fe_sample[34]  south M5      23.580   0.120
+fe_sample6[35]     6    1      1   0 south M5     524.412   0.120  fe_sample[35]  south M5      24.156   0.120
+fe_sample6[36]     6    1      1   1 south M5     524.988   0.120  fe_sample[36]  south M5      24.732   0.120
+fe_sample6[37]     6    1      1   2 south M5     525.564   0.120  fe_sample[37]  south M5      25.308   0.120
+fe_sample6[38]     6    1      1   3 south M5     526.140   0.120  fe_sample[38]  south M5      25.884   0.120
+fe_sample6[39]     6    1      1   4 south M5     526.716   0.120  fe_sample[39]  south M5      26.460   0.120
+fe_sample6[40]     6    1      1   5 south M5     527.292   0.120  fe_sample[40]  south M5      27.036   0.120
+fe_sample6[41]     6    1      1   6 south M5     527.868   0.120  fe_sample[41]  south M5      27.612   0.120
+fe_sample6[42]     6    2      1   0 south M5     528.444   0.120  fe_sample[42]  south M5      28.188   0.120
+fe_sample6[43]     6    2      1   1 south M5     529.020   0.120  fe_sample[43]  south M5      28.764   0.120
+fe_sample6[44]     6    2      1   2 south M5     529.596   0.120  fe_sample[44]  south M5      29.340   0.120
+fe_sample6[45]     6    2      1   3 south M5     530.172   0.120  fe_sample[45]  south M5      29.916   0.120
+fe_sample6[46]     6    2      1   4 south M5     530.748   0.120  fe_sample[46]  south M5      30.492   0.120
+fe_sample6[47]     6    2      1   5 south M5     531.324   0.120  fe_sample[47]  south M5      31.068   0.120
+fe_sample6[48]     6    2      1   6 south M5     531.900   0.120  fe_sample[48]  south M5      31.644   0.120
+fe_sample6[49]     6    3      1   0 south M5     532.476   0.120  fe_sample[49]  south M5      32.220   0.120
+fe_sample6[50]     6    3      1   1 south M5     533.052   0.120  fe_sample[50]  south M5      32.796   0.120
+fe_sample6[51]     6    3      1   2 south M5     533.628   0.120  fe_sample[51]  south M5      33.372   0.120
+fe_sample6[52]     6    3      1   3 south M5     534.204   0.120  fe_sample[52]  south M5      33.948   0.120
+fe_sample6[53]     6    3      1   4 south M5     534.780   0.120  fe_sample[53]  south M5      34.524   0.120
+fe_sample6[54]     6    3      1   5 south M5     535.356   0.120  fe_sample[54]  south M5      35.100   0.120
+fe_sample6[55]     6    3      1   6 south M5     535.932   0.120  fe_sample[55]  south M5      35.676   0.120
+rclk6              6  n/a    n/a n/a south M5     536.508   0.120  rclk           south M5      36.252   0.120
+fe_sample6[56]     6    0      2   0 south M5     537.084   0.120  fe_sample[56]  south M5      36.828   0.120
+fe_sample6[57]     6    0      2   1 south M5     537.660   0.120  fe_sample[57]  south M5      37.404   0.120
+fe_sample6[58]     6    0      2   2 south M5     538.236   0.120  fe_sample[58]  south M5      37.980   0.120
+fe_sample6[59]     6    0      2   3 south M5     538.812   0.120  fe_sample[59]  south M5      38.556   0.120
+fe_sample6[60]     6    0      2   4 south M5     539.388   0.120  fe_sample[60]  south M5      39.132   0.120
+fe_sample6[61]     6    0      2   5 south M5     539.964   0.120  fe_sample[61]  south M5      39.708   0.120
+fe_sample6[62]     6    0      2   6 south M5     540.540   0.120  fe_sample[62]  south M5      40.284   0.120
+fe_sample6[63]     6    1      2   0 south M5     541.116   0.120  fe_sample[63]  south M5      40.860   0.120
+fe_sample6[64]     6    1      2   1 south M5     541.692   0.120  fe_sample[64]  south M5      41.436   0.120
+fe_sample6[65]     6    1      2   2 south M5     542.268   0.120  fe_sample[65]  south M5      42.012   0.120
+fe_sample6[66]     6    1      2   3 south M5     542.844   0.120  fe_sample[66]  south M5      42.588   0.120
+fe_sample6[67]     6    1      2   4 south M5     543.420   0.120  fe_sample[67]  south M5      43.164   0.120
+fe_sample6[68]     6    1      2   5 south M5     543.996   0.120  fe_sample[68]  south M5      43.740   0.120
+fe_sample6[69]     6    1      2   6 south M5     544.572   0.120  fe_sample[69]  south M5      44.316   0.120
+fe_sample6[70]     6    2      2   0 south M5     545.148   0.120  fe_sample[70]  south M5      44.892   0.120
+fe_sample6[71]     6    2      2   1 south M5     545.724   0.120  fe_sample[71]  south M5      45.468   0.120
+fe_sample6[72]     6    2      2   2 south M5     546.300   0.120  fe_sample[72]  south M5      46.044   0.120
+fe_sample6[73]     6    2      2   3 south M5     546.876   0.120  fe_sample[73]  south M5      46.620   0.120
+fe_sample6[74]     6    2      2   4 south M5     547.452   0.120  fe_sample[74]  south M5      47.196   0.120
+fe_sample6[75]     6    2      2   5 south M5     548.028   0.120  fe_sample[75]  south M5      47.772   0.120
+fe_sample6[76]     6    2      2   6 south M5     548.604   0.120  fe_sample[76]  south M5      48.348   0.120
+fe_sample6[77]     6    3      2   0 south M5     549.180   0.120  fe_sample[77]  south M5      48.924   0.120
+fe_sample6[78]     6    3      2   1 south M5     549.756   0.120  fe_sample[78]  south M5      49.500   0.120
+fe_sample6[79]     6    3      2   2 south M5     550.332   0.120  fe_sample[79]  south M5      50.076   0.120
+fe_sample6[80]     6    3      2   3 south M5     550.908   0.120  fe_sample[80]  south M5      50.652   0.120
+fe_sample6[81]     6    3      2   4 south M5     551.484   0.120  fe_sample[81]  south M5      51.228   0.120
+fe_sample6[82]     6    3      2   5 south M5     552.060   0.120  fe_sample[82]  south M5      51.804   0.120
+fe_sample6[83]     6    3      2   6 south M5     552.636   0.120  fe_sample[83]  south M5      52.380   0.120
+fe_sample6[84]     6    0      3   0 south M5     553.212   0.120  fe_sample[84]  south M5      52.956   0.120
+fe_sample6[85]     6    0      3   1 south M5     553.788   0.120  fe_sample[85]  south M5      53.532   0.120
+fe_sample6[86]     6    0      3   2 south M5     554.364   0.120  fe_sample[86]  south M5      54.108   0.120
+fe_sample6[87]     6    0      3   3 south M5     554.940   0.120  fe_sample[87]  south M5      54.684   0.120
+fe_sample6[88]     6    0      3   4 south M5     555.516   0.120  fe_sample[88]  south M5      55.260   0.120
+fe_sample6[89]     6    0      3   5 south M5     556.092   0.120  fe_sample[89]  south M5      55.836   0.120
+fe_sample6[90]     6    0      3   6 south M5     556.668   0.120  fe_sample[90]  south M5      56.412   0.120
+fe_sample6[91]     6    1      3   0 south M5     557.244   0.120  fe_sample[91]  south M5      56.988   0.120
+fe_sample6[92]     6    1      3   1 south M5     557.820   0.120  fe_sample[92]  south M5      57.564   0.120
+fe_sample6[93]     6    1      3   2 south M5     558.396   0.120  fe_sample[93]  south M5      58.140   0.120
+fe_sample6[94]     6    1      3   3 south M5     558.972   0.120  fe_sample[94]  south M5      58.716   0.120
+fe_sample6[95]     6    1      3   4 south M5     559.548   0.120  fe_sample[95]  south M5      59.292   0.120
+fe_sample6[96]     6    1      3   5 south M5     560.124   0.120  fe_sample[96]  south M5      59.868   0.120
+fe_sample6[97]     6    1      3   6 south M5     560.700   0.120  fe_sample[97]  south M5      60.444   0.120
+fe_sample6[98]     6    2      3   0 south M5     561.276   0.120  fe_sample[98]  south M5      61.020   0.120
+fe_sample6[99]     6    2      3   1 south M5     561.852   0.120  fe_sample[99]  south M5      61.596   0.120
+fe_sample6[100]    6    2      3   2 south M5     562.428   0.120  fe_sample[100] south M5      62.172   0.120
+fe_sample6[101]    6    2      3   3 south M5     563.004   0.120  fe_sample[101] south M5      62.748   0.120
+fe_sample6[102]    6    2      3   4 south M5     563.580   0.120  fe_sample[102] south M5      63.324   0.120
+fe_sample6[103]    6    2      3   5 south M5     564.156   0.120  fe_sample[103] south M5      63.900   0.120
+fe_sample6[104]    6    2      3   6 south M5     564.732   0.120  fe_sample[104] south M5      64.476   0.120
+fe_sample6[105]    6    3      3   0 south M5     565.308   0.120  fe_sample[105] south M5      65.052   0.120
+fe_sample6[106]    6    3      3   1 south M5     565.884   0.120  fe_sample[106] south M5      65.628   0.120
+fe_sample6[107]    6    3      3   2 south M5     566.460   0.120  fe_sample[107] south M5      66.204   0.120
+fe_sample6[108]    6    3      3   3 south M5     567.036   0.120  fe_sample[108] south M5      66.780   0.120
+fe_sample6[109]    6    3      3   4 south M5     567.612   0.120  fe_sample[109] south M5      67.356   0.120
+fe_sample6[110]    6    3      3   5 south M5     568.188   0.120  fe_sample[110] south M5      67.932   0.120
+fe_sample6[111]    6    3      3   6 south M5     568.764   0.120  fe_sample[111] south M5      68.508   0.120
+fe_sample7[0]      7    0      0   0 south M5     581.148   0.120  fe_sample[0]   south M5       3.996   0.120
+fe_sample7[1]      7    0      0   1 south M5     581.724   0.120  fe_sample[1]   south M5       4.572   0.120
+fe_sample7[2]      7    0      0   2 south M5     582.300   0.120  fe_sample[2]   south M5       5.148   0.120
+fe_sample7[3]      7    0      0   3 south M5     582.876   0.120  fe_sample[3]   south M5       5.724   0.120
+fe_sample7[4]      7    0      0   4 south M5     583.452   0.120  fe_sample[4]   south M5       6.300   0.120
+fe_sample7[5]      7    0      0   5 south M5     584.028   0.120  fe_sample[5]   south M5       6.876   0.120
+fe_sample7[6]      7    0      0   6 south M5     584.604   0.120  fe_sample[6]   south M5       7.452   0.120
+fe_sample7[7]      7    1      0   0 south M5     585.180   0.120  fe_sample[7]   south M5       8.028   0.120
+fe_sample7[8]      7    1      0   1 south M5     585.756   0.120  fe_sample[8]   south M5       8.604   0.120
+fe_sample7[9]      7    1      0   2 south M5     586.332   0.120  fe_sample[9]   south M5       9.180   0.120
+fe_sample7[10]     7    1      0   3 south M5     586.908   0.120  fe_sample[10]  south M5       9.756   0.120
+fe_sample7[11]     7    1      0   4 south M5     587.484   0.120  fe_sample[11]  south M5      10.332   0.120
+fe_sample7[12]     7    1      0   5 south M5     588.060   0.120  fe_sample[12]  south M5      10.908   0.120
+fe_sample7[13]     7    1      0   6 south M5     588.636   0.120  fe_sample[13]  south M5      11.484   0.120
+fe_sample7[14]     7    2      0   0 south M5     589.212   0.120  fe_sample[14]  south M5      12.060   0.120
+fe_sample7[15]     7    2      0   1 south M5     589.788   0.120  fe_sample[15]  south M5      12.636   0.120
+fe_sample7[16]     7    2      0   2 south M5     590.364   0.120  fe_sample[16]  south M5      13.212   0.120
+fe_sample7[17]     7    2      0   3 south M5     590.940   0.120  fe_sample[17]  south M5      13.788   0.120
+fe_sample7[18]     7    2      0   4 south M5     591.516   0.120  fe_sample[18]  south M5      14.364   0.120
+fe_sample7[19]     7    2      0   5 south M5     592.092   0.120  fe_sample[19]  south M5      14.940   0.120
+fe_sample7[20]     7    2      0   6 south M5     592.668   0.120  fe_sample[20]  south M5      15.516   0.120
+fe_sample7[21]     7    3      0   0 south M5     593.244   0.120  fe_sample[21]  south M5      16.092   0.120
+fe_sample7[22]     7    3      0   1 south M5     593.820   0.120  fe_sample[22]  south M5      16.668   0.120
+fe_sample7[23]     7    3      0   2 south M5     594.396   0.120  fe_sample[23]  south M5      17.244   0.120
+fe_sample7[24]     7    3      0   3 south M5     594.972   0.120  fe_sample[24]  south M5      17.820   0.120
+fe_sample7[25]     7    3      0   4 south M5     595.548   0.120  fe_sample[25]  south M5      18.396   0.120
+fe_sample7[26]     7    3      0   5 south M5     596.124   0.120  fe_sample[26]  south M5      18.972   0.120
+fe_sample7[27]     7    3      0   6 south M5     596.700   0.120  fe_sample[27]  south M5      19.548   0.120
+fe_sample7[28]     7    0      1   0 south M5     597.276   0.120  fe_sample[28]  south M5      20.124   0.120
+fe_sample7[29]     7    0      1   1 south M5     597.852   0.120  fe_sample[29]  south M5      20.700   0.120
+fe_sample7[30]     7    0      1   2 south M5     598.428   0.120  fe_sample[30]  south M5      21.276   0.120
+fe_sample7[31]     7    0      1   3 south M5     599.004   0.120  fe_sample[31]  south M5      21.852   0.120
+fe_sample7[32]     7    0      1   4 south M5     599.580   0.120  fe_sample[32]  south M5      22.428   0.120
+fe_sample7[33]     7    0      1   5 south M5     600.156   0.120  fe_sample[33]  south M5      23.004   0.120
+fe_sample7[34]     7    0      1   6 south M5     600.732   0.120  fe_sample[34]  south M5      23.580   0.120
+fe_sample7[35]     7    1      1   0 south M5     601.308   0.120  fe_sample[35]  south M5      24.156   0.120
+fe_sample7[36]     7    1      1   1 south M5     601.884   0.120  fe_sample[36]  south M5      24.732   0.120
+fe_sample7[37]     7    1      1   2 south M5     602.460   0.120  fe_sample[37]  south M5      25.308   0.120
+fe_sample7[38]     7    1      1   3 south M5     603.036   0.120  fe_sample[38]  south M5      25.884   0.120
+fe_sample7[39]     7    1      1   4 south M5     603.612   0.120  fe_sample[39]  south M5      26.460   0.120
+fe_sample7[40]     7    1      1   5 south M5     604.188   0.120  fe_sample[40]  south M5      27.036   0.120
+fe_sample7[41]     7    1      1   6 south M5     604.764   0.120  fe_sample[41]  south M5      27.612   0.120
+fe_sample7[42]     7    2      1   0 south M5     605.340   0.120  fe_sample[42]  south M5      28.188   0.120
+fe_sample7[43]     7    2      1   1 south M5     605.916   0.120  fe_sample[43]  south M5      28.764   0.120
+fe_sample7[44]     7    2      1   2 south M5     606.492   0.120  fe_sample[44]  south M5      29.340   0.120
+fe_sample7[45]     7    2      1   3 south M5     607.068   0.120  fe_sample[45]  south M5      29.916   0.120
+fe_sample7[46]     7    2      1   4 south M5     607.644   0.120  fe_sample[46]  south M5      30.492   0.120
+fe_sample7[47]     7    2      1   5 south M5     608.220   0.120  fe_sample[47]  south M5      31.068   0.120
+fe_sample7[48]     7    2      1   6 south M5     608.796   0.120  fe_sample[48]  south M5      31.644   0.120
+fe_sample7[49]     7    3      1   0 south M5     609.372   0.120  fe_sample[49]  south M5      32.220   0.120
+fe_sample7[50]     7    3      1   1 south M5     609.948   0.120  fe_sample[50]  south M5      32.796   0.120
+fe_sample7[51]     7    3      1   2 south M5     610.524   0.120  fe_sample[51]  south M5      33.372   0.120
+fe_sample7[52]     7    3      1   3 south M5     611.100   0.120  fe_sample[52]  south M5      33.948   0.120
+fe_sample7[53]     7    3      1   4 south M5     611.676   0.120  fe_sample[53]  south M5      34.524   0.120
+fe_sample7[54]     7    3      1   5 south M5     612.252   0.120  fe_sample[54]  south M5      35.100   0.120
+fe_sample7[55]     7    3      1   6 south M5     612.828   0.120  fe_sample[55]  south M5      35.676   0.120
+rclk7              7  n/a    n/a n/a south M5     613.404   0.120  rclk           south M5      36.252   0.120
+fe_sample7[56]     7    0      2   0 south M5     613.980   0.120  fe_sample[56]  south M5      36.828   0.120
+fe_sample7[57]     7    0      2   1 south M5     614.556   0.120  fe_sample[57]  south M5      37.404   0.120
+fe_sample7[58]     7    0      2   2 south M5     615.132   0.120  fe_sample[58]  south M5      37.980   0.120
+fe_sample7[59]     7    0      2   3 south M5     615.708   0.120  fe_sample[59]  south M5      38.556   0.120
+fe_sample7[60]     7    0      2   4 south M5     616.284   0.120  fe_sample[60]  south M5      39.132   0.120
+fe_sample7[61]     7    0      2   5 south M5     616.860   0.120  fe_sample[61]  south M5      39.708   0.120
+fe_sample7[62]     7    0      2   6 south M5     617.436   0.120  fe_sample[62]  south M5      40.284   0.120
+fe_sample7[63]     7    1      2   0 south M5     618.012   0.120  fe_sample[63]  south M5      40.860   0.120
+fe_sample7[64]     7    1      2   1 south M5     618.588   0.120  fe_sample[64]  south M5      41.436   0.120
+fe_sample7[65]     7    1      2   2 south M5     619.164   0.120  fe_sample[65]  south M5      42.012   0.120
+fe_sample7[66]     7    1      2   3 south M5     619.740   0.120  fe_sample[66]  south M5      42.588   0.120
+fe_sample7[67]     7    1      2   4 south M5     620.316   0.120  fe_sample[67]  south M5      43.164   0.120
+fe_sample7[68]     7    1      2   5 south M5     620.892   0.120  fe_sample[68]  south M5      43.740   0.120
+fe_sample7[69]     7    1      2   6 south M5     621.468   0.120  fe_sample[69]  south M5      44.316   0.120
+fe_sample7[70]     7    2      2   0 south M5     622.044   0.120  fe_sample[70]  south M5      44.892   0.120
+fe_sample7[71]     7    2      2   1 south M5     622.620   0.120  fe_sample[71]  south M5      45.468   0.120
+fe_sample7[72]     7    2      2   2 south M5     623.196   0.120  fe_sample[72]  south M5      46.044   0.120
+fe_sample7[73]     7    2      2   3 south M5     623.772   0.120  fe_sample[73]  south M5      46.620   0.120
+fe_sample7[74]     7    2      2   4 south M5     624.348   0.120  fe_sample[74]  south M5      47.196   0.120
+fe_sample7[75]     7    2      2   5 south M5     624.924   0.120  fe_sample[75]  south M5      47.772   0.120
+fe_sample7[76]     7    2      2   6 south M5     625.500   0.120  fe_sample[76]  south M5      48.348   0.120
+fe_sample7[77]     7    3      2   0 south M5     626.076   0.120  fe_sample[77]  south M5      48.924   0.120
+fe_sample7[78]     7    3      2   1 south M5     626.652   0.120  fe_sample[78]  south M5      49.500   0.120
+fe_sample7[79]     7    3      2   2 south M5     627.228   0.120  fe_sample[79]  south M5      50.076   0.120
+fe_sample7[80]     7    3      2   3 south M5     627.804   0.120  fe_sample[80]  south M5      50.652   0.120
+fe_sample7[81]     7    3      2   4 south M5     628.380   0.120  fe_sample[81]  south M5      51.228   0.120
+fe_sample7[82]     7    3      2   5 south M5     628.956   0.120  fe_sample[82]  south M5      51.804   0.120
+fe_sample7[83]     7    3      2   6 south M5     629.532   0.120  fe_sample[83]  south M5      52.380   0.120
+fe_sample7[84]     7    0      3   0 south M5     630.108   0.120  fe_sample[84]  south M5      52.956   0.120
+fe_sample7[85]     7    0      3   1 south M5     630.684   0.120  fe_sample[85]  south M5      53.532   0.120
+fe_sample7[86]     7    0      3   2 south M5     631.260   0.120  fe_sample[86]  south M5      54.108   0.120
+fe_sample7[87]     7    0      3   3 south M5     631.836   0.120  fe_sample[87]  south M5      54.684   0.120
+fe_sample7[88]     7    0      3   4 south M5     632.412   0.120  fe_sample[88]  south M5      55.260   0.120
+fe_sample7[89]     7    0      3   5 south M5     632.988   0.120  fe_sample[89]  south M5      55.836   0.120
+fe_sample7[90]     7    0      3   6 south M5     633.564   0.120  fe_sample[90]  south M5      56.412   0.120
+fe_sample7[91]     7    1      3   0 south M5     634.140   0.120  fe_sample[91]  south M5      56.988   0.120
+fe_sample7[92]     7    1      3   1 south M5     634.716   0.120  fe_sample[92]  south M5      57.564   0.120
+fe_sample7[93]     7    1      3   2 south M5     635.292   0.120  fe_sample[93]  south M5      58.140   0.120
+fe_sample7[94]     7    1      3   3 south M5     635.868   0.120  fe_sample[94]  south M5      58.716   0.120
+fe_sample7[95]     7    1      3   4 south M5     636.444   0.120  fe_sample[95]  south M5      59.292   0.120
+fe_sample7[96]     7    1      3   5 south M5     637.020   0.120  fe_sample[96]  south M5      59.868   0.120
+fe_sample7[97]     7    1      3   6 south M5     637.596   0.120  fe_sample[97]  south M5      60.444   0.120
+fe_sample7[98]     7    2      3   0 south M5     638.172   0.120  fe_sample[98]  south M5      61.020   0.120
+fe_sample7[99]     7    2      3   1 south M5     638.748   0.120  fe_sample[99]  south M5      61.596   0.120
+fe_sample7[100]    7    2      3   2 south M5     639.324   0.120  fe_sample[100] south M5      62.172   0.120
+fe_sample7[101]    7    2      3   3 south M5     639.900   0.120  fe_sample[101] south M5      62.748   0.120
+fe_sample7[102]    7    2      3   4 south M5     640.476   0.120  fe_sample[102] south M5      63.324   0.120
+fe_sample7[103]    7    2      3   5 south M5     641.052   0.120  fe_sample[103] south M5      63.900   0.120
+fe_sample7[104]    7    2      3   6 south M5     641.628   0.120  fe_sample[104] south M5      64.476   0.120
+fe_sample7[105]    7    3      3   0 south M5     642.204   0.120  fe_sample[105] south M5      65.052   0.120
+fe_sample7[106]    7    3      3   1 south M5     642.780   0.120  fe_sample[106] south M5      65.628   0.120
+fe_sample7[107]    7    3      3   2 south M5     643.356   0.120  fe_sample[107] south M5      66.204   0.120
+fe_sample7[108]    7    3      3   3 south M5     643.932   0.120  fe_sample[108] south M5      66.780   0.120
+fe_sample7[109]    7    3      3   4 south M5     644.508   0.120  fe_sample[109] south M5      67.356   0.120
+fe_sample7[110]    7    3      3   5 south M5     645.084   0.120  fe_sample[110] south M5      67.932   0.120
+fe_sample7[111]    7    3      3   6 south M5     645.660   0.120  fe_sample[111] south M5      68.508   0.120
 =============== ==== ==== ====== === ===== ===== ======== =======  ============== ===== ===== ======== =======
