@@ -16,7 +16,7 @@ LANE_RESULTS = $(ORFS_WORK)/results/asap7/rxmd_lane/base
 LANE_LOGS = $(ORFS_WORK)/logs/asap7/rxmd_lane/base
 LANE_REPORTS = $(ORFS_WORK)/reports/asap7/rxmd_lane/base
 
-.PHONY: proofs views views-lane views-top fe-pin-order fe-pin-order-write signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report exception-endpoints xprop ci ci-function-lane ci-function-top ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane pictures
+.PHONY: bench-runs proofs views views-lane views-top fe-pin-order fe-pin-order-write signoff power-sources shift-hold-lane scan-shift-lane scan-shift-top flat-timing level-timing clock-report gray-report exception-endpoints xprop ci ci-function-lane ci-function-top ci-physical early-top ci-flow synth-lane floorplan-lane place-lane cts-lane route-lane shift-hold-grt-lane finish-lane early-lane picture-lane pictures
 
 # CI: sign-off's function checks of each level beside the physical chain, at pinned core counts
 CI_FUNCTION_CORES = 4
@@ -219,6 +219,10 @@ exception-endpoints:
 
 xprop:
 	tests/xprop.sh
+
+# own top bench runs and unit benches outside the sign-off list (tests/bench_runs.txt), four at a time
+bench-runs:
+	tests/bench_runs.sh
 
 # equivalence proofs for two mutants that no bench run can catch, outside CI
 proofs:

@@ -100,6 +100,7 @@ module rxmd_top_tb;
   string run_name = "";
   int seed = 1;
   bit trace = 1'b0;
+  realtime watchdog_time = 200us;
 
   task automatic fail(input string message);
     $display("BENCH FAIL %s: %s at %0t", run_name, message, $realtime);
@@ -181,6 +182,7 @@ module rxmd_top_tb;
   longint lane_edge [LANES];
   int corrupt_lane = -1;
   longint corrupt_symbol = -1;
+  int corrupt_count = 1;
   bit corrupt_every_marker = 1'b0;
   realtime corrupt_time = 0.0;
 
@@ -232,14 +234,51 @@ module rxmd_top_tb;
     return packed_levels;
   endfunction
 
+  // corrupt_count markers in a row from corrupt_symbol on
+  function automatic bit corrupted(input longint symbol);
+    longint distance;
+    distance = symbol - corrupt_symbol;
+    return distance >= 0 && distance % (4 * MARKER_PERIOD) == 0 && distance < corrupt_count * 4 * MARKER_PERIOD;
+  endfunction
+
+  // Long marker periods. From far-end symbol long_start on, every lane sends
+  // the marker every long_period words and random words between them. A data
+  // word carries symbol 7 only in its first position, so that no window across
+  // two words can read as the marker.
+  longint long_start = -1;
+  int long_period = 0;
+
+  function automatic logic [11:0] long_word(input int lane, input longint word);
+    longint unsigned mixed;
+    logic [11:0] value;
+    if (word % long_period == 0)
+      return MARKER;
+    mixed = longint'(word) * 64'h9E37_79B9_7F4A_7C15 + longint'(lane + 1) * 64'hBF58_476D_1CE4_E5B9;
+    mixed = (mixed ^ (mixed >> 31)) * 64'h94D0_49BB_1331_11EB;
+    mixed = mixed ^ (mixed >> 29);
+    value = mixed[11:0];
+    for (int position = 1; position < 4; position++)
+      if (value[3*position +: 3] == 3'd7)
+        value[3*position +: 3] = 3'(mixed[12 + position]);
+    if (value == MARKER)
+      value[2:0] = 3'd6;
+    return value;
+  endfunction
+
   function automatic logic [111:0] lane_samples(input int lane, input longint edge_number);
     logic [111:0] word;
     longint symbol;
     logic [35:0] entry;
+    logic [11:0] long_value;
     for (int position = 0; position < 4; position++) begin
       symbol = 4 * edge_number + lane_skew[lane] + position;
+      if (long_start >= 0 && symbol >= long_start) begin
+        long_value = long_word(lane, (symbol - long_start) / 4);
+        word[28*position +: 28] = clean_levels(long_value[3*((symbol - long_start) % 4) +: 3]);
+        continue;
+      end
       entry = stream[lane * STREAM_SYMBOLS + wrap_symbol(symbol)];
-      if (lane == corrupt_lane && (corrupt_every_marker ? symbol % (4 * MARKER_PERIOD) == 1 : symbol == corrupt_symbol)) begin
+      if (lane == corrupt_lane && (corrupt_every_marker ? symbol % (4 * MARKER_PERIOD) == 1 : corrupted(symbol))) begin
         word[28*position +: 28] = clean_levels(entry[34:32] ^ 3'b001);
         corrupt_time = $realtime;
       end
@@ -260,6 +299,9 @@ module rxmd_top_tb;
   int lane_owed [LANES];
   realtime lane_repay_time [LANES];
 
+  // lane_retime moves a lane's next rising edge later, to lane_phase modulo its period
+  bit lane_retime [LANES];
+
   for (genvar lane = 0; lane < LANES; lane++) begin : driver
     realtime next_edge = 0.0;
     initial begin
@@ -268,6 +310,11 @@ module rxmd_top_tb;
       lane_edge[lane] = 0;
       sample_bus[lane] = lane_samples(lane, 0);
       forever begin
+        if (lane_retime[lane]) begin
+          next_edge = next_edge + lane_period[lane] * (1.0 - ((next_edge - lane_phase[lane]) / lane_period[lane] -
+                                                        $floor((next_edge - lane_phase[lane]) / lane_period[lane])));
+          lane_retime[lane] = 1'b0;
+        end
         #(next_edge - $realtime);
         if (lane_fast[lane] > 0) begin
           lane_fast[lane] = lane_fast[lane] - 1;
@@ -417,9 +464,56 @@ module rxmd_top_tb;
       $display("%0.1f ns: bad word, %s", $realtime, message);
   endtask
 
+  // stream check of the long-period far end: the marker word first, then
+  // the words after one of the recent markers, in order
+  bit long_checking = 1'b0;
+  bit long_tracking = 1'b0;
+  longint long_next = 0;
+
+  function automatic logic [95:0] long_data(input longint word);
+    logic [95:0] value;
+    for (int lane = 0; lane < LANES; lane++)
+      value[12*lane +: 12] = long_word(lane, word);
+    return value;
+  endfunction
+
+  task automatic long_accept(input logic [95:0] data, input logic [7:0] flags);
+    longint newest;
+    if (flags != 8'h00)
+      fail($sformatf("flags %02h on the clean channel of the long-period far end", flags));
+    if (!long_tracking && stream_state == STREAM_WAIT_MARKER) begin
+      if (data != MARKER_WORD)
+        fail($sformatf("first word after alignment is %024h, not the marker word", data));
+      stream_state = STREAM_PENDING;
+      last_alignment_time = $realtime;
+      return;
+    end
+    if (!long_tracking) begin
+      newest = (4 * lane_edge[0] + lane_skew[0] - long_start) / 4 / long_period;
+      for (longint marker = newest; marker >= 0 && marker > newest - 4; marker--)
+        if (data == long_data(marker * long_period + 1))
+          long_next = marker * long_period + 1;
+      if (long_next == 0)
+        fail($sformatf("word after the aligned marker %024h follows none of the last four markers", data));
+      long_tracking = 1'b1;
+      stream_state = STREAM_TRACK;
+      stream_alignments++;
+      $display("%0.1f ns: aligned on long-period marker %0d", last_alignment_time, long_next / long_period);
+    end
+    if (data != long_data(long_next))
+      fail($sformatf("aligned word %0d of the long-period far end is %024h, %024h sent", long_next, data,
+                     long_data(long_next)));
+    long_next++;
+    stream_checked++;
+  endtask
+
   task automatic accept_word(input logic [95:0] data, input logic [7:0] flags);
     int found;
     stream_accepted++;
+    if (long_checking) begin
+      long_accept(data, flags);
+      return;
+    end
     probe_word(flags);
     if (level_probe)
       flags = 8'h00;
@@ -859,11 +953,11 @@ module rxmd_top_tb;
 
   int bench_skews [LANES] = '{0, 20, 7, 13, 2, 17, 11, 5};
 
-  task automatic start_bench(input string name, input int ppm);
+  task automatic start_bench(input string name, input int ppm, input bit clocks_on = 1'b1);
     load_case(name);
     for (int lane = 0; lane < LANES; lane++) begin
       lane_skew[lane] = bench_skews[lane];
-      lane_clock_on[lane] = 1'b1;
+      lane_clock_on[lane] = clocks_on;
       flagged_words[lane] = 0;
     end
     set_lane_clocks(ppm);
@@ -931,6 +1025,98 @@ module rxmd_top_tb;
       peak_writes();
     else
       peak_core_resets();
+  endtask
+
+  // First alignment at -300 ppm with up to 20 symbols of skew. The bench
+  // moves data by whole symbols, so the skews of the reported bring-up
+  // (12.98, 10.70, 16.82, 3.46, 19.44, 20.00, 5.62 and 0.00 symbols) are
+  // rounded, and its clock phases are kept.
+  int reported_skews [LANES] = '{13, 11, 17, 3, 19, 20, 6, 0};
+  realtime reported_phases [LANES] = '{1.004, 0.221, 0.565, 0.789, 0.869, 0.691, 0.328, 0.406};
+
+  // checks after a first alignment, which count a miss instead of failing
+  task automatic first_alignment_checks(input string name, inout int misses, inout string missed);
+    logic [31:0] status;
+    logic [31:0] overrun;
+    logic [31:0] drops;
+    logic [4:0] peaks [LANES];
+    string text;
+    bit miss;
+    wait_stream_words(stream_checked + 600, 6000.0);
+    apb_read(ADDR_STATUS, status);
+    apb_read(ADDR_OVERRUN, overrun);
+    apb_read(ADDR_ALIGN_DROPS, drops);
+    read_peaks(peaks);
+    text = "";
+    miss = status[17:0] != 18'h3FFFF || overrun[7:0] != 0 || drops != 0 || stream_bad_words != 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      text = {text, $sformatf(" %0d", peaks[lane])};
+      if (peaks[lane] > 13)
+        miss = 1'b1;
+    end
+    $display("%s: STATUS %08h OVERRUN %02h ALIGN_DROPS %0d bad words %0d, peaks%s%s", name, status, overrun[7:0], drops,
+             stream_bad_words, text, miss ? ", missed" : "");
+    if (miss) begin
+      misses++;
+      missed = {missed, missed == "" ? " " : ", ", name};
+    end
+  endtask
+
+  // +bringups=N bring-ups by rst_n follow the reported one, each with random
+  // skews (0 and 20 symbols on two lanes) and random clock phases
+  task automatic run_first_align();
+    int bringups;
+    int misses;
+    string missed;
+    int early;
+    int late;
+    bringups = 8;
+    void'($value$plusargs("bringups=%d", bringups));
+    misses = 0;
+    missed = "";
+    stream_gap_allowed = 1'b1;
+    stream_marker_gaps = 1'b1;
+    stream_count_bad = 1'b1;
+
+    step("reported bring-up from power-up: rst_n 120 ns, presetn 60 ns");
+    load_case("clean");
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_skew[lane] = reported_skews[lane];
+      lane_clock_on[lane] = 1'b1;
+      lane_period[lane] = NOMINAL_PERIOD / (1.0 - 300.0e-6);
+      lane_phase[lane] = reported_phases[lane];
+    end
+    pclk_phase = real'($urandom_range(9999)) / 1000.0;
+    clocks_go = 1'b1;
+    drivers_go = 1'b1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(60.0);
+    presetn = 1'b1;
+    #(60.0);
+    rst_n = 1'b1;
+    first_alignment_checks("reported bring-up", misses, missed);
+
+    for (int index = 0; index < bringups; index++) begin
+      early = $urandom_range(LANES - 1);
+      late = (early + 1 + $urandom_range(LANES - 2)) % LANES;
+      // the skews move once the core is in reset, so that no aligned word slips
+      rst_n = 1'b0;
+      wait_ns(50.0);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_skew[lane] = lane == early ? 20 : lane == late ? 0 : $urandom_range(20);
+        lane_phase[lane] = lane_period[lane] * real'($urandom_range(999)) / 1000.0;
+        lane_retime[lane] = 1'b1;
+      end
+      step($sformatf("bring-up %0d: skews %0d %0d %0d %0d %0d %0d %0d %0d", index + 1, lane_skew[0], lane_skew[1],
+                     lane_skew[2], lane_skew[3], lane_skew[4], lane_skew[5], lane_skew[6], lane_skew[7]));
+      wait_ns(50.0);
+      rst_n = 1'b1;
+      stream_bad_words = 0;
+      first_alignment_checks($sformatf("bring-up %0d", index + 1), misses, missed);
+    end
+    if (misses > 0)
+      fail($sformatf("%0d of %0d first alignments missed:%s", misses, bringups + 1, missed));
   endtask
 
   // elastic-buffer peaks
@@ -1150,7 +1336,23 @@ module rxmd_top_tb;
     logic [31:0] data;
     bit error;
     int alignments;
-    start_bench("clean", 0);
+    int idle;
+    start_bench("clean", 0, 1'b0);
+
+    // a lane in reset is not frozen, whatever its recovered-clock flops hold
+    step("no rclk edge since power-up");
+    wait_ns(3000.0);
+    apb_read(ADDR_STATUS, data);
+    if (data[7:0] != 8'h00)
+      fail($sformatf("STATUS %08h with no rclk edge", data));
+    expect_register(ADDR_FROZEN, 32'h0, "FROZEN with no rclk edge since power-up");
+    idle = $urandom_range(LANES - 1);
+    step($sformatf("every rclk but rclk%0d", idle));
+    for (int lane = 0; lane < LANES; lane++)
+      lane_clock_on[lane] = lane != idle;
+    wait_status(32'hFF, 32'hFF & ~(32'h1 << idle), 3000.0);
+    expect_register(ADDR_FROZEN, 32'h0, $sformatf("FROZEN with rclk%0d never run", idle));
+    lane_clock_on[idle] = 1'b1;
     wait_stream_words(400, 6000.0);
 
     step("presetn alone");
@@ -1353,6 +1555,79 @@ module rxmd_top_tb;
         fail($sformatf("COEF_DATA_LO reads %08h after presetn at pclk cycle %0d of a write", data, offset));
       expect_register(ADDR_ID, 32'h52584D44, "ID after presetn");
       pclk_stretch = real'($urandom_range(9999)) / 1000.0;
+    end
+
+    presetn_while_core_waits();
+    resets_apart_during_access();
+  endtask
+
+  // A COEF_CMD write starts right after rst_n and waits in the core for the
+  // default fill. presetn meets it, and the next access starts in the first
+  // pclk cycle after the release: a read of ID, then a write of MARKER_PERIOD.
+  task automatic presetn_while_core_waits();
+    logic [31:0] data;
+    bit error;
+    for (int kind = 0; kind < 2; kind++) begin
+      step($sformatf("presetn during a COEF_CMD write that waits for the fill, then a %s",
+                     kind ? "MARKER_PERIOD write" : "ID read"));
+      pulse_rst_n(100.0);
+      fork
+        apb_access(1'b1, ADDR_COEF_CMD, 32'd1, data, error);
+        begin
+          @(posedge apb_psel);
+          wait_ns(100.0);
+          pulse_presetn(4);
+        end
+      join
+      if (kind == 0) begin
+        apb_access(1'b0, ADDR_ID, 32'h0, data, error);
+        if (data != 32'h52584D44 || error)
+          fail($sformatf("ID reads %08h (pslverr %0b) in the first access after presetn met a waiting access", data,
+                         error));
+      end
+      else begin
+        apb_access(1'b1, ADDR_MARKER_PERIOD, 32'd72, data, error);
+        if (error)
+          fail("pslverr on a MARKER_PERIOD write in the first access after presetn met a waiting access");
+        expect_register(ADDR_MARKER_PERIOD, 32'd72, "MARKER_PERIOD written in the first access after presetn");
+        apb_write(ADDR_MARKER_PERIOD, 32'd64);
+      end
+    end
+  endtask
+
+  // rst_n and presetn at their minimum lengths during an access, presetn
+  // from 300 ns before to 300 ns after rst_n, then ID in the first access
+  // after both releases
+  task automatic resets_apart_during_access();
+    logic [31:0] data;
+    bit error;
+    int apart [7] = '{-300, -120, -40, 0, 40, 120, 300};
+    foreach (apart[index]) begin
+      step($sformatf("presetn %0d ns after rst_n during a %s", apart[index], index % 2 ? "COEF_CMD write" : "read"));
+      fork
+        if (index % 2)
+          apb_access(1'b1, ADDR_COEF_CMD, 32'd1, data, error);
+        else
+          apb_access(1'b0, ADDR_STATUS, 32'h0, data, error);
+        begin
+          @(posedge apb_psel);
+          wait_ns(15.0);
+          fork
+            begin
+              wait_ns(apart[index] < 0 ? real'(-apart[index]) : 0.0);
+              pulse_rst_n(100.0);
+            end
+            begin
+              wait_ns(apart[index] > 0 ? real'(apart[index]) : 0.0);
+              pulse_presetn(4);
+            end
+          join
+        end
+      join
+      apb_access(1'b0, ADDR_ID, 32'h0, data, error);
+      if (data != 32'h52584D44 || error)
+        fail($sformatf("ID reads %08h (pslverr %0b) in the first access after rst_n and presetn %0d ns apart", data,
+                       error, apart[index]));
     end
   endtask
 
@@ -2204,6 +2479,7 @@ module rxmd_top_tb;
     wait_realigned(alignments + 1, 3000.0);
     wait_stream_words(stream_checked + 300, 1000.0);
 
+    stop_in_realignment();
     all_clocks_stop();
     skew_beyond_hold();
   endtask
@@ -2253,6 +2529,37 @@ module rxmd_top_tb;
     end
     if (misses > 0)
       fail($sformatf("a lane overran in the relock of lanes%s", missed));
+  endtask
+
+  // Two markers of lane 2 corrupted in a row drop the alignment, and lane 2
+  // searches for two periods. Halfway through the second, with every other
+  // lane locked again, rclk4 stops for 1.5 us, so the deskew that starts with
+  // the lock of lane 2 never gets the marker of lane 4. No running lane may
+  // overrun, and the alignment must return after the restart.
+  task automatic stop_in_realignment();
+    logic [31:0] data;
+    longint first_marker;
+    int alignments;
+    step("two markers of lane 2 corrupted, then rclk4 stopped for 1.5 us");
+    apb_write(ADDR_OVERRUN, 32'hFF);
+    alignments = stream_alignments;
+    first_marker = ((4 * lane_edge[2] + lane_skew[2]) / (4 * MARKER_PERIOD) + 2) * 4 * MARKER_PERIOD;
+    corrupt_symbol = first_marker + 1;
+    corrupt_count = 2;
+    corrupt_lane = 2;
+    wait (4 * lane_edge[2] + lane_skew[2] >= first_marker + 10 * MARKER_PERIOD);
+    lane_clock_on[4] = 1'b0;
+    apb_read(ADDR_STATUS, data);
+    $display("STATUS %08h as rclk4 stopped", data);
+    wait_ns(1500.0);
+    lane_clock_on[4] = 1'b1;
+    corrupt_lane = -1;
+    corrupt_count = 1;
+    wait_realigned(alignments + 1, 3000.0);
+    wait_stream_words(stream_checked + 300, 1000.0);
+    apb_read(ADDR_OVERRUN, data);
+    $display("OVERRUN %02h after rclk4 stopped in the realignment", data[7:0]);
+    expect_no_overrun(8'hEF);
   endtask
 
   // no lane has a word for 12 cycles, so the idle timer alone drops the alignment
@@ -2319,6 +2626,74 @@ module rxmd_top_tb;
     expect_register(ADDR_OVERRUN, 32'd0, "OVERRUN after the clear");
     wait_stream_words(stream_checked + 300, 1000.0);
     expect_no_overrun(8'hFF);
+  endtask
+
+  // Aligned at period 64, then MARKER_PERIOD and the far end move to
+  // +period=N (4095 unless given). The alignment must drop and return within
+  // long_bound periods of the switch, with every lane rotated.
+  real long_bound = 4.0;
+
+  task automatic run_long_period();
+    logic [31:0] data;
+    longint position;
+    realtime switch_time;
+    realtime limit;
+    real periods;
+    int ppm;
+    int skews [LANES] = '{1, 21, 6, 11, 15, 2, 19, 7};
+    long_period = 4095;
+    void'($value$plusargs("period=%d", long_period));
+    ppm = 0;
+    void'($value$plusargs("ppm=%d", ppm));
+    // skews between 1 and 21 symbols, none a whole word, so that every lane
+    // needs a rotation; lanes 0 and 1 keep the 20 symbols between them
+    for (int lane = 2; lane < LANES; lane++) begin
+      skews[lane] = 1 + $urandom_range(20);
+      if (skews[lane] % 4 == 0)
+        skews[lane]++;
+    end
+    bench_skews = skews;
+    watchdog_time = 200us + 1.2 * (long_bound + 2.0) * real'(long_period) * NOMINAL_PERIOD * 1ns;
+    start_bench("clean", ppm);
+    wait_stream_words(400, 6000.0);
+    expect_register(ADDR_ALIGN_DROPS, 32'd0, "ALIGN_DROPS at period 64");
+
+    step($sformatf("MARKER_PERIOD %0d and the far end with it", long_period));
+    stream_checking = 1'b0;
+    apb_write(ADDR_MARKER_PERIOD, 32'(long_period));
+    position = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (4 * lane_edge[lane] + lane_skew[lane] > position)
+        position = 4 * lane_edge[lane] + lane_skew[lane];
+    long_start = 4 * (position / 4 + 8);
+    switch_time = $realtime + 8.0 * NOMINAL_PERIOD;
+    wait_status(32'h0001_0000, 32'h0000_0000, 2000.0);
+    expect_register(ADDR_ALIGN_DROPS, 32'd1, "ALIGN_DROPS after the far end changed");
+    // words of the old alignment still in the receive buffer leave first
+    wait_ns(300.0);
+    stream_state = STREAM_WAIT_MARKER;
+    long_checking = 1'b1;
+    stream_checking = 1'b1;
+
+    limit = long_bound * real'(long_period) * NOMINAL_PERIOD + 500.0;
+    while (!long_tracking) begin
+      wait_ns(100.0);
+      if ($realtime - switch_time > limit) begin
+        show_state();
+        fail($sformatf("no alignment within %0.1f periods of %0d words", long_bound, long_period));
+      end
+    end
+    periods = (last_alignment_time - switch_time) / (real'(long_period) * NOMINAL_PERIOD);
+    $display("FIGURE long_period_alignment_periods %0.2f", periods);
+    $display("aligned %0.2f periods of %0d words after the switch", periods, long_period);
+
+    // the next marker must be checked too
+    wait_stream_words(stream_checked + long_period + 100, real'(long_period + 400) * NOMINAL_PERIOD * 1.2);
+    apb_read(ADDR_STATUS, data);
+    if (data[17:0] != 18'h3FFFF)
+      fail($sformatf("STATUS %08h after a marker period at %0d", data, long_period));
+    expect_no_overrun(8'hFF);
+    expect_register(ADDR_ALIGN_DROPS, 32'd1, "ALIGN_DROPS after the long-period alignment");
   endtask
 
   // drains: a case that misses is reported and the next one still runs
@@ -2518,6 +2893,7 @@ module rxmd_top_tb;
       lane_fast[lane] = 0;
       lane_owed[lane] = 0;
       lane_repay_time[lane] = 0.0;
+      lane_retime[lane] = 1'b0;
       probe_state[lane] = PROBE_OFF;
       probe_seen[lane] = 1'b0;
       probe_settled[lane] = 1'b0;
@@ -2550,6 +2926,8 @@ module rxmd_top_tb;
       "fixed": run_fixed();
       "marker_stop": run_marker_stop();
       "relock": run_relock();
+      "long_period": run_long_period();
+      "first_align": run_first_align();
       "drain", "drain_stop", "drain_overrun", "drain_twice": run_drain(run_name);
       default: fail($sformatf("unknown run %s", run_name));
     endcase
@@ -2559,6 +2937,8 @@ module rxmd_top_tb;
 
   initial begin
     #(200us);
+    while ($realtime < watchdog_time)
+      #(10us);
     fail("watchdog");
   end
 
