@@ -926,6 +926,24 @@ A run that misses is listed in ``signoff/pending`` with its figure.
        acknowledged again, the live set is the loaded one, and
        ``adapt_frozen`` falls when the freeze is lifted.
      - pass
+   * - ``presetn`` during an access that waits in the core
+     - top ``reset_transfer``
+     - A ``COEF_CMD`` write starts in the first pclk cycle after ``rst_n``
+       rises and waits for the default fill. ``presetn`` falls 100 ns later
+       for 4 pclk cycles, and the next access starts in the first pclk cycle
+       after its release: a read of ``ID`` must return the ID with no error,
+       and a write of ``MARKER_PERIOD`` must read back. Then ``rst_n`` and
+       ``presetn`` at their minimum lengths during a read or a ``COEF_CMD``
+       write, ``presetn`` from 300 ns before to 300 ns after ``rst_n`` (seven
+       points), and ``ID`` read in the first access after both releases.
+     - see Own runs
+   * - a lane in reset from a random start
+     - top ``resets``
+     - No ``rclk`` edge from power-up to 3 us after the release of ``rst_n``,
+       then every ``rclk`` but one until seven lanes are up. ``FROZEN`` must
+       read 0 both times and ``STATUS`` no lane up at first. Seed 5 starts
+       from random flop state.
+     - see Own runs
 
 Not covered: ``presetn`` in each cycle of a read (only of a write), a
 retrain in each cycle of a load or save at the top (two points, and each
@@ -973,6 +991,77 @@ runs out and lane 0 gains seven more words each time, until it overruns
 and the drain restarts the alignment. The alignment then returns, and no
 bad word leaves. The cause was read in the RTL and in the levels of a
 debug copy of the bench, which reaches inside the design.
+
+Run ``marker_stop`` also corrupts two markers of lane 2 in a row, which
+drops the alignment and keeps lane 2 searching for two periods. Halfway
+through the second, when every other lane is locked again, ``rclk4`` stops
+for 1.5 us, so the deskew that starts with the lock of lane 2 never gets the
+marker of lane 4. No running lane may overrun (``OVERRUN`` bits other than
+4), and the stream must align again within 3 us of the restart. Its step
+with lane 5 skewed beyond the hold bound expects no overrun, because a hold
+that runs out drains every lane. A burst of 24 words on lane 5 then
+overruns that lane for the check of the clear bits of ``OVERRUN``.
+
+Own runs
+~~~~~~~~
+
+Runs that take too long for the sign-off list, and the unit benches, are
+listed in ``tests/bench_runs.txt`` and run by ``make bench-runs``
+(``tests/bench_runs.sh``). It builds the top bench with Verilator from the
+files and timescale of the design's JSON file, runs four at a time and keeps
+each log in ``build/bench-runs``. A run passes when its last line is
+``BENCH PASS`` and its log has no ``BENCH FAIL`` or error. A missing tool,
+a failed build or a crash fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - run
+     - seeds
+     - what is driven and checked
+   * - top ``relock``
+     - 1 to 24
+     - As described above. Every seed must pass.
+   * - top ``first_align``
+     - 1 to 4
+     - Every lane at -300 ppm on the clean channel, ``ll_ready`` high. The
+       first bring-up is from power-up with ``rst_n`` low for 120 ns and
+       ``presetn`` for 60 ns, skews of 13, 11, 17, 3, 19, 20, 6 and 0
+       symbols and ``rclk`` phases of 1,004, 221, 565, 789, 869, 691, 328
+       and 406 ps on lanes 0 to 7. Eight bring-ups by ``rst_n`` follow, each
+       with random skews (0 and 20 symbols on two random lanes) and random
+       phases. After each, 600 words must match the model, ``STATUS`` must
+       read every lane up, locked and aligned, ``OVERRUN`` and
+       ``ALIGN_DROPS`` 0, and no ``EB_PEAK`` above 13. The run counts the
+       misses and lists them at the end.
+   * - top ``long_period``
+     - 1 to 5, one period each
+     - Aligned at period 64 with skews from 1 to 21 symbols, none a whole
+       word, so that every lane needs a rotation. ``MARKER_PERIOD`` is then
+       written to N (``+period=N``) and the far end sends the marker every N
+       words with random words between them, none equal to the marker. The
+       alignment must drop once and return within B periods of the change
+       (``+bound=B``), and hold over the next marker, with every word checked
+       against the far end, no overrun and ``STATUS`` all set. B is the
+       largest lock time of the Alignment table for the nearest period,
+       rounded up, plus one period: 10 at 16 and 4,095 words, 11 at 257, 8 at
+       32,768 and 5 at 65,535.
+   * - unit ``save_after_save``
+     - 1 to 4
+     - ``rxmd_coef_store`` with one ``rxmd_lane``, as at the top, the lane up
+       and adapting every group on random samples. Pairs of saves of the lane,
+       the second reaching the store 1 to 6 core cycles after the first has
+       ended, four rounds. At the ports, a save may issue a live-byte address
+       only after ``adapt_frozen`` has been low since the last freeze was
+       lifted and high again, and ``adapt_frozen`` and the freeze must stay
+       high while a byte is read.
+
+A second save right after the first cannot be placed at the top's ports. A
+``SAVE`` bit written while its save runs is ignored, and the end of a save
+shows only through an APB read, so the second request cannot be made to
+reach the store within six core cycles of the first one's end. The unit
+bench therefore checks the rule at the ports of the two units.
 
 Adaptation groups
 ~~~~~~~~~~~~~~~~~

@@ -242,9 +242,8 @@ module rxmd_top_tb;
   endfunction
 
   // Long marker periods. From far-end symbol long_start on, every lane sends
-  // the marker every long_period words and random words between them. A data
-  // word carries symbol 7 only in its first position, so that no window across
-  // two words can read as the marker.
+  // the marker every long_period words and random words between them, none
+  // of which equals the marker.
   longint long_start = -1;
   int long_period = 0;
 
@@ -257,9 +256,6 @@ module rxmd_top_tb;
     mixed = (mixed ^ (mixed >> 31)) * 64'h94D0_49BB_1331_11EB;
     mixed = mixed ^ (mixed >> 29);
     value = mixed[11:0];
-    for (int position = 1; position < 4; position++)
-      if (value[3*position +: 3] == 3'd7)
-        value[3*position +: 3] = 3'(mixed[12 + position]);
     if (value == MARKER)
       value[2:0] = 3'd6;
     return value;
@@ -2584,8 +2580,8 @@ module rxmd_top_tb;
   endtask
 
   // lane 5 about twelve words behind lane 1: every hold runs out and no word
-  // may leave, and the lanes that were held gain more words than they lose
-  // between markers, so some of them overrun outside alignment
+  // may leave. A hold that runs out drains every lane, so no lane overruns.
+  // A burst on lane 5 then overruns it for the clear bits of OVERRUN.
   task automatic skew_beyond_hold();
     logic [31:0] data;
     logic [31:0] overrun;
@@ -2608,6 +2604,8 @@ module rxmd_top_tb;
       fail($sformatf("%0d words left with lane 5 skewed beyond the hold bound", stream_accepted - accepted));
     apb_read(ADDR_OVERRUN, overrun);
     $display("OVERRUN %02h with lane 5 skewed beyond the hold bound", overrun[7:0]);
+    if (overrun[7:0] != 8'h00)
+      fail($sformatf("OVERRUN %02h while the holds ran out", overrun[7:0]));
 
     step("lane 5 back in skew");
     stream_state = STREAM_WAIT_MARKER;
@@ -2617,9 +2615,17 @@ module rxmd_top_tb;
     lane_skew[5] = bench_skews[5];
     wait_realigned(alignments + 1, 3000.0);
     wait_stream_words(stream_checked + 300, 1000.0);
+
+    step("burst of 24 words on lane 5");
+    alignments = stream_alignments;
+    lane_repay_time[5] = $realtime + 50.0;
+    lane_fast[5] = 8;
+    wait (lane_fast[5] == 0);
+    wait_ns(100.0);
     apb_read(ADDR_OVERRUN, overrun);
     if (overrun[7:0] == 8'h00)
-      fail("no lane overran while the holds ran out");
+      fail("no lane overran after a burst of 24 words on lane 5");
+    wait_realigned(alignments + 1, 3000.0);
     apb_write(ADDR_OVERRUN, {24'h0, ~overrun[7:0]});
     expect_register(ADDR_OVERRUN, overrun, "OVERRUN after a write of the clear bits");
     apb_write(ADDR_OVERRUN, overrun);
@@ -2630,8 +2636,8 @@ module rxmd_top_tb;
 
   // Aligned at period 64, then MARKER_PERIOD and the far end move to
   // +period=N (4095 unless given). The alignment must drop and return within
-  // long_bound periods of the switch, with every lane rotated.
-  real long_bound = 4.0;
+  // +bound=B periods of the switch, with every lane rotated.
+  real long_bound = 10.0;
 
   task automatic run_long_period();
     logic [31:0] data;
@@ -2645,6 +2651,7 @@ module rxmd_top_tb;
     void'($value$plusargs("period=%d", long_period));
     ppm = 0;
     void'($value$plusargs("ppm=%d", ppm));
+    void'($value$plusargs("bound=%f", long_bound));
     // skews between 1 and 21 symbols, none a whole word, so that every lane
     // needs a rotation; lanes 0 and 1 keep the 20 symbols between them
     for (int lane = 2; lane < LANES; lane++) begin
