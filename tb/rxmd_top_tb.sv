@@ -386,6 +386,7 @@ module rxmd_top_tb;
   int flagged_words [LANES];
   realtime last_alignment_time = 0.0;
   realtime pending_marker_time = 0.0;
+  realtime track_time = 0.0;
   int last_alignment_marker = -1;
   realtime first_measure_time = 0.0;
   realtime last_accept_time = 0.0;
@@ -547,8 +548,10 @@ module rxmd_top_tb;
           stream_gap_pending = -1;
           return;
         end
-        // a marker inside a gap-free stream is no new alignment
-        if (stream_gap_pending >= 0 && wrap_word(found - 1 - stream_gap_pending) != 0) begin
+        // a marker inside a gap-free stream is no new alignment; a gap of
+        // whole stream lengths shows only in time
+        if (stream_gap_pending >= 0 && (wrap_word(found - 1 - stream_gap_pending) != 0 ||
+            pending_marker_time - track_time > real'(STREAM_WORDS) * NOMINAL_PERIOD / 2.0)) begin
           stream_gaps++;
           stream_gap_words += wrap_word(found - 1 - stream_gap_pending);
           stream_alignments++;
@@ -573,6 +576,7 @@ module rxmd_top_tb;
         else if (word_matches(stream_word, data, flags)) begin
           stream_word = wrap_word(stream_word + 1);
           stream_checked++;
+          track_time = $realtime;
         end
         else if (stream_gap_allowed && !stream_marker_gaps) begin
           found = -1;
