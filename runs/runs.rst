@@ -73,7 +73,8 @@ Records: :doc:`lane_size` (the first three rows), :doc:`lane_place`,
 :doc:`own_checks`, :doc:`closure`, :doc:`top_rerun`, :doc:`endpoint_timing`, :doc:`handoff_reports`,
 :doc:`handoff_views` (views and pin order, no flow run), :doc:`exception_change`
 (``closure-1-rebuild``, the lane of ``5fe02aa`` and the top of ``4048a37``
-rebuilt to trace the top's exception counts).
+rebuilt to trace the top's exception counts), :doc:`bench_repairs` (bench
+tests of the aligner, bridge, store and freeze repairs, no flow run).
 
 (4) The flow's figure after the repair at global routing.
 (5) ``make level-timing`` on the final netlist and SPEF (func, core_clk, SS

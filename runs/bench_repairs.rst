@@ -1,0 +1,88 @@
+Bench tests for seven defects of the top
+========================================
+
+Each defect has a test that is written from the specification and the
+defect's description and was run on the RTL of commit ``936b3fd`` (before
+the repairs) and on a scratch merge of that commit with the aligner repair
+(``c014923``, ``34d7f0f``), the store, bridge and freeze repairs
+(``d8cb2a3``, ``e3fb307``, ``d31e82b``) and the bench. The short tests sit
+in runs of the sign-off list. The long ones and the unit bench are own runs
+(``tests/bench_runs.txt``, ``make bench-runs``), described in the
+specification, section Verification.
+
+The sign-off runs were run by ``signoff run signoff/rxmd_top.toml --only
+design,bench -j 4``. The own runs were run with the bench binary of those
+sign-off builds (the same sources), two at a time, and the unit bench was
+built on its own with Verilator. ``make bench-runs`` itself builds the top
+bench in more than 30 minutes on this machine, against about 3 for the
+sign-off build of the same files, so it was not run to its end, and its
+failure on the unrepaired RTL is shown only by the runs below.
+
+Results
+-------
+
+=========================  ===============================  ==========================================  ==============================
+defect                     run and seed                     ``936b3fd``                                 repaired RTL
+=========================  ===============================  ==========================================  ==============================
+first alignment overruns   own ``first_align``, seeds 1-4   miss in all four: ``OVERRUN 08``, peak 14   no overrun and no peak above
+                                                            on lane 3 (seed 1, bring-ups 2, 3 and 6),   13; seeds 3 and 4 still drop
+                                                            ``OVERRUN 40`` (seeds 2, 3), ``OVERRUN      the alignment (see below)
+                                                            10`` (seed 4)
+relock overruns            own ``relock``, seeds 1-24       12 of 24 miss (``a lane overran in the      24 of 24 pass
+                                                            relock of lanes 1``, seed 10)
+clock stopped in a         ``marker_stop`` seed 12          ``OVERRUN reads 6a``                        the step passes; the run then
+realignment                                                                                             misses at a later step
+long marker periods        own ``long_period``, 16, 257,    4,095, 32,768 and 65,535 miss (``no         257, 4,095, 32,768 and 65,535
+                           4,095, 32,768, 65,535 words      alignment within 10.0 periods of 4095       pass, aligned 3.0 to 3.1
+                                                            words``); 257 passes in 4.1 periods         periods after the change
+``presetn`` during a       ``reset_transfer`` seed 6        ``ID reads 00000000 (pslverr 0) in the      pass
+waiting access                                              first access after presetn met a waiting
+                                                            access``
+``FROZEN`` of a lane in    ``resets`` seed 5 (random        ``FROZEN with no rclk edge since power-up   pass
+reset                      start)                           reads 0000007d``
+save right after a save    own unit ``save_after_save``,    all four: ``acknowledge 0 and freeze 1      all four pass, 1,536 bytes
+                           seeds 1-4                        while byte 3 is read``                      read, none early
+=========================  ===============================  ==========================================  ==============================
+
+The run ``long_period`` at 16 words missed on both RTLs at first because the
+alignment returned before the bench had read the drop. The check now starts
+at the first marker word after the drop. That version was run on the
+repaired RTL only (see below).
+
+The reported bring-up of the first alignment (skews rounded to whole
+symbols, the reported phases) passes on ``936b3fd`` with peaks of 8 at most,
+so the rounding does not reproduce the report. The random bring-ups of the
+same run do.
+
+Sign-off runs on the repaired RTL
+---------------------------------
+
+Eleven of the twelve runs pass. Run ``marker_stop`` misses at step "every
+rclk stopped for 200 ns" with seeds 3, 5, 7 and 12 and passes with seed 21::
+
+    BENCH FAIL marker_stop: no alignment within 3000 ns (5 alignments, stream state 2)
+    STATUS 0002fdff OVERRUN 00 ALIGN_DROPS 5
+
+Lane 1 stays unlocked for the whole 3 us. The step passed on the repaired
+aligner before the stopped-clock step was placed ahead of it, so the state
+that the realignment with a stopped clock leaves behind is the suspect. It
+is listed in ``tb/pending``. Two bench faults that the repaired aligner's
+timing showed were mended on the way: a realignment whose gap is a whole
+number of 512-word stream lengths is now told by time, and the step with
+lane 5 beyond the hold bound now expects the drain of a run-out hold, with
+a burst on lane 5 to check the clear bits of ``OVERRUN``.
+
+The twelve runs took 45 s together on ``936b3fd`` before the new cases and
+51 s on the repaired RTL with them (``reset_transfer`` 13.6 s, from
+11.3 s). Both are over the 40 s that sign-off asks for.
+
+Not checked
+-----------
+
+``first_align`` seeds 3 and 4 on the repaired RTL drop the alignment during
+the first alignment with a peak of 11 on one lane (``ALIGN_DROPS`` 1 to 11)
+and seed 4 stops producing words in bring-up 8. Seed 3 bring-up 8 drops
+the same way on ``936b3fd``. Whether these drops are the level bound of 11
+acting on a lane that is within the skew that the specification allows was
+not traced. The reported skews with their fractions were not driven,
+because the bench moves data by whole symbols.
