@@ -47,7 +47,10 @@ save right after a save    own unit ``save_after_save``,    all four: ``acknowle
 The run ``long_period`` at 16 words missed on both RTLs at first because the
 alignment returned before the bench had read the drop. The check now starts
 at the first marker word after the drop. That version was run on the
-repaired RTL only (see below).
+repaired RTL only, where it passes with the alignment 12.5 periods after the
+change. At 16 words that figure includes the APB read of the drop, about 8
+periods, and the run's limit has 500 ns of margin over the bound, so the run
+does not hold the repaired RTL to 10 periods at this length.
 
 The reported bring-up of the first alignment (skews rounded to whole
 symbols, the reported phases) passes on ``936b3fd`` with peaks of 8 at most,
@@ -72,9 +75,11 @@ number of 512-word stream lengths is now told by time, and the step with
 lane 5 beyond the hold bound now expects the drain of a run-out hold, with
 a burst on lane 5 to check the clear bits of ``OVERRUN``.
 
-The twelve runs took 45 s together on ``936b3fd`` before the new cases and
-51 s on the repaired RTL with them (``reset_transfer`` 13.6 s, from
-11.3 s). Both are over the 40 s that sign-off asks for.
+On ``936b3fd`` the bench check passed 22 of 25 items, and the three runs
+that miss are those with the new cases, at the lines in the table. The
+twelve runs took 45 s together on ``936b3fd`` before the new cases and 49 s
+on the repaired RTL with them (``reset_transfer`` 12.3 s, from 11.3 s). Both
+are over the 40 s that sign-off asks for.
 
 Not checked
 -----------
