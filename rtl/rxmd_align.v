@@ -167,6 +167,11 @@ module rxmd_align (
       // requests in flight take the next places
       wire [2:0] entry_place = 3'd2 + {2'd0, eb_pop[lane]} + {2'd0, pop_2[lane]} + {2'd0, pop_3[lane]};
 
+      // a rotation that wraps past 3 puts the marker in this word, not the
+      // previous one, so this word is place 0
+      wire [2:0] rotation_sum = {1'b0, sym_rot[2*lane +: 2]} + {1'b0, offset};
+      wire [2:0] confirm_place = entry_place - {2'd0, rotation_sum[2]};
+
       // a new marker place drops the marker requests still in flight
       wire check = (mode == CONFIRM) && marker_due[lane];
       assign rephase[lane] = ((mode == SEARCH) || (mode == CONFIRM)) &&
@@ -204,11 +209,11 @@ module rxmd_align (
           case (mode)
             SEARCH, CONFIRM: begin
               if (check && confirmed) begin
-                sym_rot[2*lane +: 2]    <= sym_rot[2*lane +: 2] + offset;
+                sym_rot[2*lane +: 2]    <= rotation_sum[1:0];
                 ignore[6*lane +: 6]     <= 6'd32;
                 previous_valid[lane]    <= 1'b0;
                 lane_state[2*lane +: 2] <= VERIFY;
-                position[16*lane +: 16] <= {13'd0, entry_place};
+                position[16*lane +: 16] <= {13'd0, confirm_place};
               end else if (looking && found_marker) begin
                 lane_state[2*lane +: 2] <= VERIFY;
                 position[16*lane +: 16] <= {13'd0, entry_place};

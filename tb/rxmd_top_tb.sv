@@ -309,6 +309,9 @@ module rxmd_top_tb;
         if (lane_retime[lane]) begin
           next_edge = next_edge + lane_period[lane] * (1.0 - ((next_edge - lane_phase[lane]) / lane_period[lane] -
                                                         $floor((next_edge - lane_phase[lane]) / lane_period[lane])));
+          // the edge count follows the time of the edge, so that lanes at one
+          // rate differ only by their skews and phases
+          lane_edge[lane] = longint'($floor((next_edge - lane_phase[lane]) / lane_period[lane] + 0.5));
           lane_retime[lane] = 1'b0;
         end
         #(next_edge - $realtime);
