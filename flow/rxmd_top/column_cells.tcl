@@ -99,3 +99,36 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
 }
 puts "cells outside the column: $outside, moved into it with their registers: [dict size $candidates]"
+
+# Only the sample ports' input buffers, added later, belong in the strip under the lanes. Logic that
+# global placement leaves there reaches the column only past the keep-out's corner, where the lanes
+# and the keep-out leave no routing tracks (494 overflows at global routing of the 43.200 um column).
+# Such cells go into the column just above the keep-out, at their own x as far as the column allows.
+set lane_y [dict get $::top_plan lane_y]
+set strip_moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE" || [in_column $inst]} {
+    continue
+  }
+  lassign [cell_centre $inst] x y
+  if {$y >= $lane_y} {
+    continue
+  }
+  set port 0
+  foreach net [signal_nets $inst] {
+    if {[llength [$net getBTerms]]} {
+      set port 1
+      break
+    }
+  }
+  if {$port} {
+    continue
+  }
+  set y [expr {$keepout_y2 + $margin}]
+  set west [expr {max($column_x + $margin, [strip_west $y [$master getHeight]])}]
+  set x [expr {min(max($x - [$master getWidth] / 2.0, $west), $east_x - $margin - [$master getWidth])}]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  incr strip_moved
+}
+puts "cells moved out of the strip under the lanes: $strip_moved"

@@ -108,13 +108,6 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 # lanes are a few sites wide, and no M5 strap need cross them, so their rails could miss the grid.
 blockage $column_x $y1 $east_x $y2
 
-# south strip under the lanes, for the input buffers of the sample ports only
-# Column logic that global placement spills there can reach the column only past the keep-out's
-# corner, where the lanes and the keep-out leave no routing tracks.
-foreach span [list [list 0 $column_x] [list $east_x $die_width]] {
-  blockage [lindex $span 0] 0 [lindex $span 1] $lane_y soft
-}
-
 # north band, routing only outside the repeater islands
 set band_y [dict get $::top_plan band_y]
 foreach span [list [list 0 $column_x] [list $east_x $die_width]] {
