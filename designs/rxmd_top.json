@@ -120,7 +120,8 @@
    "+run=invalid +seed=10",
    "+run=fixed +seed=11",
    "+run=marker_stop +seed=12",
-   "+run=drain +seed=13"
+   "+run=drain +seed=13",
+   "+run=first_align +seed=1"
   ],
   "timescale": "1ns/1ps"
  },

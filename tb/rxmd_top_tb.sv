@@ -1047,6 +1047,11 @@ module rxmd_top_tb;
     logic [4:0] peaks [LANES];
     string text;
     bit miss;
+    realtime up_time;
+    realtime lock_time;
+    realtime lock_bound;
+    wait_status(32'h0000_00FF, 32'h0000_00FF, 3000.0);
+    up_time = $realtime;
     wait_stream_words(stream_checked + 600, 6000.0);
     apb_read(ADDR_STATUS, status);
     apb_read(ADDR_OVERRUN, overrun);
@@ -1054,13 +1059,23 @@ module rxmd_top_tb;
     read_peaks(peaks);
     text = "";
     miss = status[17:0] != 18'h3FFFF || overrun[7:0] != 0 || drops != 0 || stream_bad_words != 0;
+
+    // The case's data holds the marker's symbols only at the markers, so no
+    // find is false. From any rotation the last lane to come up locks within
+    // three periods and the alignment forms on the next marker. The bound adds
+    // the deskew hold, the reset words and the output path. STATUS shows the
+    // lanes up after they are, so the measured time is the shorter.
+    lock_time = last_alignment_time - up_time;
+    lock_bound = 4 * MARKER_PERIOD * lane_period[0] + 30.0;
+    if (lock_time > lock_bound)
+      miss = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       text = {text, $sformatf(" %0d", peaks[lane])};
       if (peaks[lane] > 13)
         miss = 1'b1;
     end
-    $display("%s: STATUS %08h OVERRUN %02h ALIGN_DROPS %0d bad words %0d, peaks%s%s", name, status, overrun[7:0], drops,
-             stream_bad_words, text, miss ? ", missed" : "");
+    $display("%s: STATUS %08h OVERRUN %02h ALIGN_DROPS %0d bad words %0d, aligned %0.1f ns after every lane up (at most %0.1f), peaks%s%s",
+             name, status, overrun[7:0], drops, stream_bad_words, lock_time, lock_bound, text, miss ? ", missed" : "");
     if (miss) begin
       misses++;
       missed = {missed, missed == "" ? " " : ", ", name};
