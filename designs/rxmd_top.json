@@ -110,7 +110,7 @@
   "seconds": 10,
   "plusargs": [
    "+run=align_m300 +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-   "+run=align_p300 +seed=3",
+   "+run=align_p300 +seed=3 +first_align_seed=1",
    "+run=workload +seed=1",
    "+run=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
    "+run=reset_transfer +seed=6",
@@ -120,8 +120,7 @@
    "+run=invalid +seed=10",
    "+run=fixed +seed=11",
    "+run=marker_stop +seed=12",
-   "+run=drain +seed=13",
-   "+run=first_align +seed=1"
+   "+run=drain +seed=13"
   ],
   "timescale": "1ns/1ps"
  },

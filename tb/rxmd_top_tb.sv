@@ -99,6 +99,7 @@ module rxmd_top_tb;
 
   string run_name = "";
   int seed = 1;
+  int first_align_seed;
   bit trace = 1'b0;
   realtime watchdog_time = 200us;
 
@@ -2940,7 +2941,16 @@ module rxmd_top_tb;
 
     case (run_name)
       "align_m300": run_align(-300);
-      "align_p300": run_align(300);
+      "align_p300": begin
+        run_align(300);
+        // the sign-off list holds twelve runs, so first_align can follow
+        // here with a seed of its own
+        if ($value$plusargs("first_align_seed=%d", first_align_seed)) begin
+          void'($urandom(first_align_seed));
+          step($sformatf("first_align seed %0d", first_align_seed));
+          run_first_align();
+        end
+      end
       "align": begin
         run_align(-300);
         run_align(300, 1'b0);
