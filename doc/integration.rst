@@ -9,14 +9,13 @@ layer and the core clock on the north edge, and APB on the east edge. Ports
 and registers are described in :doc:`interface`, and the behaviour behind them
 in :doc:`specification`.
 
-The figures below come from run ``make-signoff-5``, one ``make signoff``
-from a clean clone at commit ``c953c8a``, unless they name another run. In
-it the lane gives SIGNOFF PASS, and the top passed every sign-off check but
-``record``, the comparison of its figures with those recorded on an earlier
-build of the top; run ``record-1`` then recorded them. Run ``make-signoff-6`` at
-commit ``0e3ec9a`` rebuilt both levels from a clean clone to the same
-layout and gives SIGNOFF PASS at both levels, and so does ``signoff run
---release`` (run ``release-2``). The
+The figures below come from run ``make-signoff-5``, the layout of release
+1.0 (one ``make signoff`` from a clean clone at commit ``c953c8a``), unless
+they name another run. The current RTL, with the alignment, bridge,
+``FROZEN`` and save repairs and the elastic-buffer peak registers, is laid
+out in run ``make-signoff-9`` with the 43.200 um column (outline below). Its
+sign-off figures are in the README and runs/make_signoff_9.rst, and the
+figures below that it does not repeat are those of the older layouts. The
 release state is given in the README and in `Open items`_.
 
 Outline
@@ -412,27 +411,14 @@ Open items
 
 * Not measured: current density in the mesh, and the drop with the chip's own
   bump plan.
-* The top of run ``make-signoff-8`` delivers the lanes' ``scan_clk`` pins
-  -127.8 to -7.4 ps against their ``core_clk`` pins (-127.8 ps at SS), beyond
-  the -120 ps of the lane's shift and capture constraints, so ``make
-  clock-report`` fails on that item. Flat capture timing on the real arrivals
-  holds +34.2 ps at SS and +2.9 ps at FF. The lane window is to be widened.
-* No ``make signoff`` at one commit has yet passed every own check: in
-  ``make-signoff-8`` the front-end pin order of the release 1.0 outline
-  failed, and it was written again afterwards.
 * Figures that rest on the memories' typical-only models are estimates (see
   `Estimates`_).
-* Mutants 2, 19 and 22 of the top survive the sign-off's mutant check (run
-  ``top-mutants-2``). 19 is proved equivalent, 22 only within ``rxmd_adapt``,
-  and 2 changes nothing that a port shows. The specification's verification
-  section gives the reasons. The check's bars are met.
-* The project's own top run ``relock`` misses in 12 of 21 seeds: lane 0
-  overruns its buffer after another lane relocks, a limit of the deskew of
-  the locked RTL. The alignment returns after the drain and no bad word
-  leaves. It stands in ``signoff/pending``.
-* The release 1.1 ECO top (elastic-buffer peak registers) is not signed off:
-  run ``eco-1`` on the release 1.0 top misses setup at SS by 19.3 ps and its
-  new clock leaf breaks the slew limit (runs/eco_top.rst).
+* Mutants 2, 19, 22, 25 and 26 of the top survive the sign-off's mutant check.
+  19 is proved equivalent, 22 only within ``rxmd_adapt``, and 2 changes
+  nothing that a port shows. 25 and 26 only delay the first alignment within
+  the bound that the bench checks. The specification's verification section
+  gives the reasons of the first three.
+OPEN_RUN
 
 Front-end pin order
 -------------------

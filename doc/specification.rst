@@ -599,7 +599,9 @@ an overrun, a lane goes down, a lane's ``eb_level`` reaches 11, or no
 aligned read happens for 12 core cycles. The level bound catches a stopped
 recovered clock on another lane in time. Aligned, an early lane's
 ``eb_level`` reads at most 9 (see Occupancy), so the bound lies two above any
-level of aligned traffic. Once the reads stop, the read side does not yet
+level of steady aligned traffic. In the first few cycles after a deskew,
+before the requests of the released lanes show in their levels, an early
+lane can read one more, 10, and the bound lies one above that. Once the reads stop, the read side does not yet
 see the four entries that Occupancy counts, so the buffer holds at most 15
 entries when the aligner sees 11, one short of full. The 12-cycle timer
 alone would let the early lanes overrun. On a drop the aligner stops writing
@@ -992,12 +994,12 @@ Lane alignment is tested at 20 symbols of skew between lanes and at both
 rate limits. Top runs ``align_m300`` and ``align_p300`` start every lane at
 -300 and +300 ppm, the first from a random start state. Each checks 1,500
 words against the model, ``STATUS`` (all lanes up, locked and aligned), no
-overrun and no dropped alignment or word, and 500 more words. Lane run ``dr7`` holds back a lane six words as an
+overrun and no dropped alignment or word, and 500 more words. Run
+``align_p300`` then runs ``first_align`` with its seed 1 (see Own runs). Lane run ``dr7`` holds back a lane six words as an
 early lane is held, at -300 and +300 ppm, and asserts every word once and
 in order, no overrun, and a peak ``eb_level`` of at most 13 and at least 6.
 
-Top run ``relock`` (``+run=relock +seed=N``, not one of the twelve runs of
-the sign-off list) corrupts symbol 1 of every marker of each lane in turn
+Top run ``relock`` (``+run=relock +seed=N``, not in the sign-off list) corrupts symbol 1 of every marker of each lane in turn
 for 800 ns while the other lanes stay locked, and then restores it. While
 the lane is unlocked, ``STATUS`` must show the other seven lanes locked and
 no alignment, and no word may leave. After the lane relocks, the stream must
@@ -1035,7 +1037,7 @@ a failed build or a crash fails the target.
      - 1 to 24
      - As described above. Every seed must pass.
    * - top ``first_align``
-     - 1 to 4
+     - 1 to 4 (seed 1 also follows sign-off run ``align_p300``)
      - Every lane at -300 ppm on the clean channel, ``ll_ready`` high. The
        first bring-up is from power-up with ``rst_n`` low for 120 ns and
        ``presetn`` for 60 ns, skews of 13, 11, 17, 3, 19, 20, 6 and 0
@@ -1044,8 +1046,13 @@ a failed build or a crash fails the target.
        with random skews (0 and 20 symbols on two random lanes) and random
        phases. After each, 600 words must match the model, ``STATUS`` must
        read every lane up, locked and aligned, ``OVERRUN`` and
-       ``ALIGN_DROPS`` 0, and no ``EB_PEAK`` above 13. The run counts the
-       misses and lists them at the end.
+       ``ALIGN_DROPS`` 0, and no ``EB_PEAK`` above 13. The first aligned
+       word must leave within four marker periods and 30 ns of the first
+       ``STATUS`` read that shows every lane up: the case's data holds the
+       marker's symbols only at the markers, so no find is false, the last
+       lane locks within three periods from any rotation, and the 30 ns
+       cover the deskew hold, the reset words and the output path. The run
+       counts the misses and lists them at the end.
    * - top ``long_period``
      - 1 to 5, one period each
      - Aligned at period 64 with skews from 1 to 21 symbols, none a whole

@@ -20,46 +20,28 @@ column with the memories in one stack above the PLL keep-out, and the band along
 edge. runs/ holds the routed lane, and the clock trees and placement density
 of both levels.
 
-**Status: release 1.0.1 candidate (commit `eb70fed` and later, which change
-only docs and runs/, on the databases of `make-signoff-8`).** Both levels sign
-off with the capture mode timed. It is not tagged, because the one clean
-`make signoff` (`make-signoff-8`) failed one own check, `fe-pin-order`, on a
-pin order written for the release 1.0 outline.
+**Status: repairs of the alignment, the APB bridge, `FROZEN` and
+back-to-back saves, in a new layout of both levels (run `make-signoff-9`);
+not tagged.** The elastic-buffer peak registers (`EB_PEAK_LO`, `EB_PEAK_HI`)
+that release 1.1 added to the routed top as an ECO are now part of the RTL,
+so the top is laid out anew, with its column widened to 43.200 um for them.
 
-* `make signoff` from a clean clone at commit `e516060` (run `make-signoff-8`)
-  built both levels to GDS with capture mode and the column sized for the
-  release 1.1 ECO. The lane gives **SIGNOFF PASS** (28 checks, worst hold
-  +3.7 ps) and the top **SIGNOFF PASS** (30 checks, setup +34.8 ps, hold
-  +2.9 ps). The lane took 63 min to GDS and the top 52 min. The own checks
-  that the run reached passed, except `fe-pin-order`: the column is 0.432 um
-  wider, so the pins of lanes 4 to 7 moved east of the committed order. The
-  order was written again from these databases (commit `eb70fed`), and
-  `make fe-pin-order` then passes. The session ended before the run's own
-  checks had all run, so `level-timing`, `clock-report` and `gray-report`
-  were run beside it on the same databases from commit `eb70fed`. Level
-  timing and the Gray report pass. The clock report fails on one item: the
-  top delivers the lanes' `scan_clk` pins -127.8 to -7.4 ps against their
-  `core_clk` pins, 7.8 ps beyond the -120 ps that the lane's constraints
-  state at SS. Flat capture timing on the real arrivals passes.
-* `signoff run --release` on the same databases (run `release-3`): the lane
-  gives **SIGNOFF PASS** at commit `5b1a5ce` (28 checks), and the top
-  **SIGNOFF PASS** at commit `ffe8b79` (30 checks, mutants and DRC included,
-  88 min).
-* `make views` at commit `ffe8b79` wrote every view of both levels, the capture
-  SDC included (run `handoff-3`, 26 min).
-* A clean `make signoff` took 2 h 4 min to 2 h 21 min on an idle machine of
-  this kind (release 1.0), 4 h 16 min on another such machine, and
-  over 2 h 40 min for `make-signoff-8` beside other builds. Start it early.
-* Release 1.0 is tag `v1.0` at commit `cdd81c7`, built from commit `0e3ec9a`.
-  Its figures stay in runs/ as history.
+* Run `make-signoff-9` built the lane and the top from commit `e8c1d70` and
+  later (commits that change no lane input, and for the top only the bench),
+  with the recipe of `make signoff`. The lane gives **SIGNOFF PASS**
+  (28 checks). STATUS_TOP
+* The ECO of release 1.1 is no longer part of the build. Its scripts and
+  patches stay in `eco/`, outside the build and CI, and run at commit
+  `4218047` (`make eco-synth eco-top eco-checks` there, described in
+  `eco/README.rst`). Release 1.1 was not signed off: run `eco-1` missed
+  setup at SS by 19.3 ps and clock slew on its new leaf (runs/eco_top.rst).
+* Release 1.0 is tag `v1.0` at commit `cdd81c7`, built from commit `0e3ec9a`,
+  and the top of release 1.0.1 (run `make-signoff-8`) gave SIGNOFF PASS at both
+  levels under `--release` (run `release-3`). Their figures stay in runs/ as
+  history.
 
-runs/release.rst and runs/capture.rst record these runs.
-
-The RTL was frozen at commit `125bbbd`. Since then it changed for review
-findings DR-11 (acknowledged drain, commit `aa8b269`) and DR-13 (reset
-synchronizer segments, `8f1375f`), and for the lane bench run `reset_cycles`
-(`5c98079`). Every later change must cite a report, a review finding or a
-failing test.
+runs/bench_repairs.rst and runs/make_signoff_9.rst record the repairs and
+the new layout.
 
 ## Closed and open
 
@@ -67,25 +49,22 @@ Closed, each by the run named:
 
 | item | outcome | run |
 |---|---|---|
-| capture mode at both levels, no exception between registers | SIGNOFF PASS with capture timed at SS, TT and FF; lane capture hold +3.7 ps, top +2.9 ps (FF) | `make-signoff-8` |
-| lane hold into synchronizer first stages under the top's scan_clk window (DR-16) | -59.7 ps before the repair, +3.7 ps worst in the lane after it | `capture-trial-1`, `make-signoff-7`, `make-signoff-8` (runs/capture.rst) |
-| column sized for the release 1.1 ECO (DR-15) | 41.472 um, 1,985 of 3,955 um2 (50.2%); 51.5% with the ECO's synthesized area | `make-signoff-8` |
-| top mutant 28 | caught by the level probe of run `invalid` | `top-mutants-2` |
-| top mutant 19 | shown equivalent | `make proofs` at `d84edf8` |
-| exception change between `closure-1` and `make-signoff-5` | three lockup latches and their scan crossings moved with the new lane views; no functional endpoint moved (runs/exception_change.rst) | `closure-1-rebuild`, `make-signoff-5` |
-| clock report at SS, TT and FF | limits met at every corner in release 1.0 | `make clock-report` on `make-signoff-5` |
+| deskew: a hold that runs out leaves no backlog, and no lane overruns in deskew | a failed hold drains every lane; own run `relock` passes 24 of 24 seeds, `first_align` 32 of 32 seeds (288 bring-ups) with no overrun and peaks of 10 at most | own runs (runs/bench_repairs.rst) |
+| search at long marker periods | a find at offset 1 to 3 is confirmed one period later; own runs `long_period` at 16, 257, 4,095, 32,768 and 65,535 words pass | own runs |
+| a confirmed find whose rotation wraps past 3 | the verify place counts from the current word; sign-off run `marker_stop` seed 12 passes | sign-off `bench` |
+| `presetn` during an access that waits in the core | an access cut by `presetn` is never answered; `reset_transfer` passes | sign-off `bench` |
+| `FROZEN` of a lane whose `rclk` never ran | masked while the lane's recovered-clock domain is in reset; `resets` seed 5 passes | sign-off `bench` |
+| a save right after a save of the same lane | a save waits for a freeze acknowledge that follows its own freeze; unit bench `save_after_save` passes 4 of 4 seeds | own runs |
+| scan_clk window of the top inside the lane's (DR-14) | the lane's shift and capture constraints state -130 to 0 ps, from the -127.8 to -7.4 ps of `make-signoff-8` | CLOCK_ROW |
 | release 1.0 | SIGNOFF PASS at both levels, tag `v1.0` at `cdd81c7` | `make-signoff-6`, `release-2` |
 
 Open, with their runs, described in the integration notes, section 'Open
-items', and the design review:
+items':
 
 | item | state | run |
 |---|---|---|
-| one clean `make signoff` at the release commit with every own check passing | `fe-pin-order` failed on the old outline's pin order, since written again | `make-signoff-8` |
-| scan_clk window of the 1.0.1 top inside the lane's (DR-14) | -127.8 ps at SS against -120 ps; the lane window is to be widened and the lane rebuilt | `make clock-report` on `make-signoff-8` |
-| release 1.1 ECO top (DR-17) | built on the release 1.0 top; `frozen`, `equiv`, `placement` and `routing` pass; setup -19.3 ps at SS and clock slew 95.6 ps on the new leaf; not run on the 1.0.1 top | `eco-1` (runs/eco_top.rst) |
-| top mutants 2 and 22 | 2 changes nothing that a port shows; 22 proved only within `rxmd_adapt`, its `test_mode` part asserted at the top | `top-mutants-2` |
-| lane 0 overruns after another lane relocks | project run `relock` misses in 12 of 21 seeds, a limit of the locked RTL's deskew | `top-bench-2` |
+OPEN_ROWS
+| top mutants 2, 19, 22, 25 and 26 | 19 shown equivalent, 22 proved only within `rxmd_adapt`, 2 changes nothing that a port shows; 25 and 26 change only the lock time within the bound that the bench checks | sign-off `mutants` |
 | current density in the mesh, drop with the chip's own bump plan | no run | none |
 | memory power and drop on typical-only models | estimates | `make-signoff-8` |
 
@@ -174,16 +153,6 @@ its signal ports in yellow. At the top, core_clk is cyan, pclk magenta and the
 rclk nets red. `PICTURE_LANE_RESULTS` and `PICTURE_TOP_RESULTS` point it at
 another build, and `PICTURE_RUN` names the run in each picture's comment. The
 pictures in runs/ are those of run `make-signoff-8`, except runs/rxmd_top_place.png (placement of an earlier run) and the ECO column picture.
-
-    make eco-synth eco-top eco-checks
-
-builds the ECO top of release 1.1 (the elastic-buffer peak registers) on the
-released top's final database: the patched RTL is synthesized as the
-reference, its new registers and their fan-in are copied into the routed top,
-and the result is routed incrementally and written to
-`build/orfs/results/asap7/rxmd_top/eco/6_final.*`. `ECO_START_ODB` names
-another released top. `signoff/rxmd_top_eco.toml` signs it off, and
-`eco/README.rst` describes the stage.
 
 The project needs the tools of this machine: OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
