@@ -2946,6 +2946,10 @@ module rxmd_top_tb;
         // the sign-off list holds twelve runs, so first_align can follow
         // here with a seed of its own
         if ($value$plusargs("first_align_seed=%d", first_align_seed)) begin
+          // the core goes into reset before the far end's words change, so
+          // that no word of this run meets the next case's model
+          rst_n = 1'b0;
+          wait_ns(100.0);
           void'($urandom(first_align_seed));
           step($sformatf("first_align seed %0d", first_align_seed));
           run_first_align();
