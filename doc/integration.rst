@@ -418,7 +418,10 @@ Open items
   nothing that a port shows. 25 and 26 only delay the first alignment within
   the bound that the bench checks. The specification's verification section
   gives the reasons of the first three.
-OPEN_RUN
+* The top of run ``make-signoff-9`` (the current RTL) passes 29 of its 30
+  sign-off checks and failed ``record``, whose figures were those of the
+  release 1.0 top. The new figures are recorded, and a full sign-off run of
+  the top is still to be made.
 
 Front-end pin order
 -------------------

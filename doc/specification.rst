@@ -1273,6 +1273,13 @@ In run ``top-bench-2`` (``signoff run`` with the lock, design and bench
 checks) every run passes, and the twelve runs take 21.6 s of simulation
 together.
 
+The repaired aligner draws other mutants. In run ``make-signoff-9`` the
+check catches 26 of 30 over all modules and 20 of 20 in control logic. The
+survivors are 19 and 22 as above, 25 (deskew starts while lane 4 is not
+locked) and 26 (lane 2's held marker is not kept in deskew). Both of the
+latter only delay the first alignment, within the bound that run
+``first_align`` checks, and no port shows more.
+
 Size and floorplan
 ------------------
 

@@ -37,9 +37,48 @@ does not show whether the hook cures the first top's spill.
 Results
 -------
 
-RESULTS
+=================================  ===========================================================
+item                               result
+=================================  ===========================================================
+lane sign-off                      SIGNOFF PASS, 28 checks, hold +4.2 ps, cell area 6,471 um2,
+                                   power 10.81 mW (the lane flow took 40 min)
+top sign-off                       29 of 30 checks pass; ``record`` fails (figures of the
+                                   release 1.0 top); setup +39.7 ps, hold +4.8 ps,
+                                   mutants 26 of 30, power 118.4 mW, cell area 2,473 um2
+top global route                   no overflow; detailed route clean, 0 antenna violations
+``check-floorplan-routed``         pass; column 51.2% (2,149 of 4,201 um2), lane 57.7%
+``fe-pin-order``                   pass, 904 pins in the committed order
+``check-test-controls``            pass
+``scan-shift-lane``, ``-top``      pass, 4 and 16 chains
+``level-timing``                   pass; top core_clk +39.7 ps setup (SS), +7.5 ps hold (FF);
+                                   lane core_clk +104.1 / +4.2 ps (runs/slack_make-signoff-9.txt)
+``clock-report``                   pass; scan_clk window -129.1 to -7.5 ps against -130 to 0
+                                   (runs/clock_report.txt)
+``gray-report``                    pass, 270.0 to 349.1 ps, spread at most 27.9 ps
+                                   (runs/gray_report.txt)
+``flat-timing``                    func and shift pass at SS, TT and FF (core_clk +39.7 ps
+                                   setup at SS, +7.5 ps hold at FF); capture not finished
+``xprop``                          pass
+=================================  ===========================================================
+
+The recipe runs the own checks one after another beside the top's
+sign-off. ``level-timing``, ``clock-report``, ``gray-report`` and ``xprop``
+were started beside that sequence on the same databases, so that they
+finished within the session.
+
+The first top sign-off of the run failed its bench: run ``align_p300``, which
+now holds ``first_align`` seed 1, checked words still in flight from its
+first part against the new case's model (9 bad words). Commit ``e3dfc80``
+puts the core in reset first, and the top's sign-off was run again. Its
+mutant check catches 26 of 30 top mutants and 20 of 20 in control logic.
 
 Not checked
 -----------
 
-NOT_CHECKED
+* The steps of ``make signoff`` were not run as one command from a clean
+  clone: the lane flow ran at ``4270371`` and the rest by a script with the
+  same steps, in a clone that moved forward with the commits named above.
+* The scan_clk window lies 0.9 ps inside the lane's -130 ps at SS.
+* ``bench-runs`` was not run as a make target. Its runs were run with a
+  bench binary of the same sources (runs/bench_repairs.rst).
+* No ``signoff run --release`` and no ``make views`` on this layout.

@@ -54,6 +54,8 @@ run                        level       stage reached   clock     WNS (ps)     TN
                            rxmd_top    GDS, sign-off   all       +34.8        0         +2.9      0    2,310 um2
 ``release-3``              rxmd_lane   sign-off        all       0.0          0.0       +3.7      0    6,474 um2
                            rxmd_top    sign-off        all       +34.8        0         +2.9      0    2,310 um2
+``make-signoff-9`` (10)    rxmd_lane   GDS, sign-off   all       0.0          0.0       +4.2      0    6,471 um2
+                           rxmd_top    GDS, sign-off   all       +39.7        0         +4.8      0    2,473 um2
 =========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
 
 (1) The hold figure of the ``make-signoff-2`` top is the flat run's func FF
@@ -94,3 +96,6 @@ time; the worst setup to a flop is in runs/slack_make-signoff-5.txt.
 stopped after the lane. The rows ``make-signoff-7`` to ``release-3`` are
 recorded in runs/capture.rst and runs/release.rst. Their hold is of every
 mode at FF, capture included.
+
+(10) The repaired RTL in a new layout, recorded in runs/make_signoff_9.rst,
+with the bench tests of the repairs in runs/bench_repairs.rst.

@@ -29,7 +29,16 @@ so the top is laid out anew, with its column widened to 43.200 um for them.
 * Run `make-signoff-9` built the lane and the top from commit `e8c1d70` and
   later (commits that change no lane input, and for the top only the bench),
   with the recipe of `make signoff`. The lane gives **SIGNOFF PASS**
-  (28 checks). STATUS_TOP
+  (28 checks). The top passes 29 of its 30 checks (setup +39.7 ps at SS,
+  hold +4.8 ps at FF, mutants 26 of 30) and fails `record` alone: its
+  figures were compared with those recorded for the release 1.0 top, which
+  the new RTL and column move by up to 8%. Run `record-2` recorded the new
+  figures (`signoff run --record` with the checks that make them), and no
+  full sign-off of the top followed within the session, so the top is not
+  yet signed off. The own checks passed where they ran: `check-floorplan-routed`,
+  `fe-pin-order`, `check-test-controls`, `scan-shift-lane`, `scan-shift-top`,
+  `level-timing`, `clock-report` (the scan_clk window now inside the
+  lane's), `gray-report` and `xprop`; `flat-timing` passed func and shift at SS, TT and FF (core_clk +39.7 ps setup at SS, +7.5 ps hold at FF) and had not finished capture mode when the session closed.
 * The ECO of release 1.1 is no longer part of the build. Its scripts and
   patches stay in `eco/`, outside the build and CI, and run at commit
   `4218047` (`make eco-synth eco-top eco-checks` there, described in
@@ -55,7 +64,7 @@ Closed, each by the run named:
 | `presetn` during an access that waits in the core | an access cut by `presetn` is never answered; `reset_transfer` passes | sign-off `bench` |
 | `FROZEN` of a lane whose `rclk` never ran | masked while the lane's recovered-clock domain is in reset; `resets` seed 5 passes | sign-off `bench` |
 | a save right after a save of the same lane | a save waits for a freeze acknowledge that follows its own freeze; unit bench `save_after_save` passes 4 of 4 seeds | own runs |
-| scan_clk window of the top inside the lane's (DR-14) | the lane's shift and capture constraints state -130 to 0 ps, from the -127.8 to -7.4 ps of `make-signoff-8` | CLOCK_ROW |
+| scan_clk window of the top inside the lane's (DR-14) | the lane's shift and capture constraints state -130 to 0 ps, from the -127.8 to -7.4 ps of `make-signoff-8`; the new top delivers -129.1 to -7.5 ps | `make clock-report`, `make-signoff-9` |
 | release 1.0 | SIGNOFF PASS at both levels, tag `v1.0` at `cdd81c7` | `make-signoff-6`, `release-2` |
 
 Open, with their runs, described in the integration notes, section 'Open
@@ -63,41 +72,44 @@ items':
 
 | item | state | run |
 |---|---|---|
-OPEN_ROWS
+| top sign-off of the new layout | 29 of 30 checks pass, `record` failed on the old figures; recorded, a full run to follow | `make-signoff-9`, `record-2` |
+| one `make signoff` as a single command from a clean clone at one commit | the run's steps ran at the commits named in runs/make_signoff_9.rst | `make-signoff-9` |
 | top mutants 2, 19, 22, 25 and 26 | 19 shown equivalent, 22 proved only within `rxmd_adapt`, 2 changes nothing that a port shows; 25 and 26 change only the lock time within the bound that the bench checks | sign-off `mutants` |
 | current density in the mesh, drop with the chip's own bump plan | no run | none |
 | memory power and drop on typical-only models | estimates | `make-signoff-8` |
 
 ## Targets and results
 
-Figures come from run `make-signoff-8` (a clean clone at commit `e516060`)
-unless the row names another run. Slacks are the worst per class from
+Figures come from run `make-signoff-8` (a clean clone at commit `e516060`,
+the layout of release 1.0.1) unless the row names another run. Rows that
+name `make-signoff-9` are of the current layout, from
+runs/slack_make-signoff-9.txt and the run's own checks. Slacks are the worst per class from
 `make level-timing` and `make flat-timing` (runs/slack_make-signoff-8.txt),
 in which lockup latches are reported apart from flop, memory and port
 endpoints. Hold is worst at FF in every row.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks in func, shift and capture; setup 0.0 (a borrowing lockup latch), hold +3.7 ps | `make-signoff-8`, `release-3` |
-| top, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks in func, shift and capture; setup +34.8 ps (func, SS), hold +2.9 ps (FF) | `make-signoff-8` |
-| lane alone, func | SS, TT and FF, 5% OCV | core_clk flops +123.3 ps setup (SS), +3.7 ps hold (FF); rclk flops +24.3 ps setup (SS), +7.1 ps hold (FF); rclk lockup latches 0.0 setup (borrowing), +27.4 ps hold | `make level-timing` |
+| lane, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks in func, shift and capture; setup 0.0 (a borrowing lockup latch), hold +4.2 ps | `make-signoff-9` |
+| top, every check | SIGNOFF PASS | SIGNOFF FAIL on `record` alone (figures of the release 1.0 top, since recorded by run `record-2`); 29 checks pass in func, shift and capture; setup +39.7 ps (func, SS), hold +4.8 ps (FF) | `make-signoff-9` |
+| lane alone, func | SS, TT and FF, 5% OCV | core_clk flops +104.1 ps setup (SS), +4.2 ps hold (FF); rclk flops +8.2 ps setup (SS), +6.5 ps hold (FF); rclk lockup latches 0.0 setup (borrowing), +24.6 ps hold | `make level-timing`, `make-signoff-9` |
 | lane alone, shift and capture | 100 MHz | scan_clk flops at least +4,257.5 ps setup (SS), hold +4.7 ps in shift and +3.7 ps in capture (FF); scan_clk_pin flops +1,983.4 ps / +7.1 ps; lockup latches 0.0 setup (borrowing), at least +26.1 ps hold | `make level-timing` |
-| top alone | as above | core_clk flops +35.2 ps (SS) / +2.9 ps (FF); rclk0..7 +180.0 / +303.9 ps; pclk +3,928.3 / +10.8 ps; asynchronous +788.8 / +33.2 ps; shift and capture +4,257.5 / +2.9 ps | `make level-timing` |
+| top alone | as above | core_clk flops +39.7 ps (SS) / +7.5 ps (FF); rclk0..7 +178.6 / +305.3 ps; pclk +3,874.1 / +4.8 ps; asynchronous +802.5 / +27.4 ps; shift and capture +4,257.5 / +4.8 ps | `make level-timing`, `make-signoff-9` |
 | flat | as above | core_clk flops +42.2 ps (SS) / +2.9 ps (FF); rclk0..7 flops +24.4 / +7.1 ps, lockup latches 0.0 / +27.4 ps; pclk +3,928.3 / +10.8 ps; shift and capture flops +4,253.4 / +2.9 ps, lockup latches 0.0 / +26.1 ps | `make flat-timing` |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
-| testbenches | every run passes | 12 lane runs and 12 top runs pass on the RTL, and every run of the gate-level builds (24 items at each level) | sign-off `bench`, `gatesim` |
+| testbenches | every run passes | 12 lane runs and 12 top runs pass on the RTL, and every run of the gate-level builds (24 items at each level); run `align_p300` holds `first_align` seed 1 | sign-off `bench`, `gatesim`, `make-signoff-9` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| mutants | 85% of all, 70% in control | lane 30 of 30 and 20 of 20; top 27 of 30 and 20 of 20 in run `top-mutants-2` (28 caught by the level probe of run `invalid`; survivor 19 shown equivalent by `make proofs`; 22 proved equivalent only within `rxmd_adapt`, its reset condition asserted at the top only where the bench drives it; 2 open, with its reason in the specification) | sign-off `mutants` |
+| mutants | 85% of all, 70% in control | lane 30 of 30 and 20 of 20; top 26 of 30 and 20 of 20 (survivor 19 shown equivalent by `make proofs`; 22 proved equivalent only within `rxmd_adapt`; 25 and 26 delay the first alignment within the bound that run `first_align` checks, runs/bench_repairs.rst) | sign-off `mutants`, `make-signoff-9` |
 | lane cells | about 50,000 a lane as the plan was corrected after the first synthesis; sign-off reads the planned size as 44,000 (twice the first estimate of 22,000), an estimate that the synthesized count may exceed by half (66,000) | 50,200 synthesized | sign-off `design` |
 | lane outline | die at most 11,600 um2 | 72.576 x 157.95 um, 11,463 um2 | sign-off `goals` |
-| top outline | die at most 113,200 um2 | 648.000 x 172.26 um, 111,624 um2 | sign-off `goals` |
-| utilization | lane 57% to 58%; column at most 52%, and 51% to 52% with the release 1.1 ECO | lane 57.7%; column 50.2% (1,985 of 3,955 um2) | `make check-floorplan-routed` |
+| top outline | die at most 113,200 um2 | 649.728 x 172.26 um, 111,922 um2 | sign-off `goals`, `make-signoff-9` |
+| utilization | lane 57% to 58%; column at most 52% | lane 57.7%; column 51.2% (2,149 of 4,201 um2) | `make check-floorplan-routed`, `make-signoff-9` |
 | SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
 | channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` |
-| rclk insertion and skew | 350 ps, 80 ps at every corner | 206.8 to 271.1 ps from each lane's rclk pin, skew 28.1 ps (SS); 151.1 to 196.4 ps, 19.7 ps (TT); 119.8 to 155.0 ps, 16.0 ps (FF); all eight lanes, flat | `make clock-report` (runs/clock_report.txt) |
-| core_clk insertion and skew | 595 ps, 100 ps at every corner | 423.3 to 532.6 ps from the top pin, skew 48.2 ps across all registers of the block (SS); 303.2 to 388.1 ps, 41.6 ps (TT); 235.6 to 307.3 ps, 38.8 ps (FF) | `make clock-report` |
-| scan_clk window at the lanes' clock pins | inside the -120 to 0 ps of the lane's shift and capture constraints | -127.8 to -31.1 ps (SS), -88.2 to -15.7 ps (TT), -66.2 to -7.4 ps (FF): **miss at SS by 7.8 ps**, measured at the first cell behind each pin; flat capture hold, on the real arrivals, is +34.2 ps at SS | `make clock-report` |
-| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 284.7 to 333.3 ps, spread at most 33.8 ps | `make gray-report` (runs/gray_report.txt) |
+| rclk insertion and skew | 350 ps, 80 ps at every corner | 204.6 to 272.9 ps from each lane's rclk pin, skew 32.6 ps (SS); 149.7 to 197.4 ps, 22.3 ps (TT); 119.0 to 155.6 ps, 17.4 ps (FF); all eight lanes, flat | `make clock-report`, `make-signoff-9` (runs/clock_report.txt) |
+| core_clk insertion and skew | 595 ps, 100 ps at every corner | 440.6 to 544.3 ps from the top pin, skew 33.3 ps across all registers of the block (SS); 321.2 to 401.0 ps, 32.8 ps (TT); 249.2 to 323.8 ps, 39.7 ps (FF) | `make clock-report`, `make-signoff-9` |
+| scan_clk window at the lanes' clock pins | inside the -130 to 0 ps of the lane's shift and capture constraints | -129.1 to -29.0 ps (SS), -90.3 to -14.7 ps (TT), -68.9 to -7.5 ps (FF), at the first cell behind each pin; 0.9 ps inside the limit at SS | `make clock-report`, `make-signoff-9` |
+| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 270.0 to 349.1 ps, spread at most 27.9 ps | `make gray-report`, `make-signoff-9` (runs/gray_report.txt) |
 | clock slew at TT | 60 ps | lane 18.6 ps, top 23.3 ps | sign-off `clocks` |
 | static IR drop | 1.0% lane, 2.0% top | lane 0.27%; top 1.63% (VDD 1.57%, VSS 1.63%) at the bumps of this outline | sign-off `ir` |
 | power, workload at SS | none | top 117.8 mW (112.0 mW of it in the memories, an estimate on typical-only models), lane 10.77 mW | sign-off `power` |
