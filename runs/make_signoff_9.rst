@@ -71,6 +71,13 @@ now holds ``first_align`` seed 1, checked words still in flight from its
 first part against the new case's model (9 bad words). Commit ``e3dfc80``
 puts the core in reset first, and the top's sign-off was run again. Its
 mutant check catches 26 of 30 top mutants and 20 of 20 in control logic.
+It failed ``record`` alone, whose figures were those of the release 1.0 top
+(cell area 2,472.7 against 2,325.1 um2, synthesized cells 15,974 against
+14,842, wire length 216,310 against 207,280 um, timed endpoints 17,473
+against 17,062). Run ``record-2`` (``signoff run --record --only
+design,bench,size,placement,routing,slack,exceptions,constrained,power``)
+wrote this run's figures to runs/signoff.csv, the same values. No full
+sign-off of the top ran after it within the session.
 
 Not checked
 -----------
