@@ -1015,6 +1015,15 @@ with lane 5 skewed beyond the hold bound expects no overrun, because a hold
 that runs out drains every lane. A burst of 24 words on lane 5 then
 overruns that lane for the check of the clear bits of ``OVERRUN``.
 
+Its last step checks that the held markers leave as one aligned word when
+the early lanes get their markers back before the last lane stops. Seven
+lanes run 20 symbols (five words) ahead of lane 0, and then of lane 1, so
+that every lane is an early one once. After a corrupted marker on lane 3 the
+lanes search at their rotations, verify on the next marker and lock on the
+one after, so the alignment must form on the third marker after the
+corrupted one (192 words at period 64), as at the bench's skews. A lane
+whose held marker is lost delays it by one period (256 words).
+
 Own runs
 ~~~~~~~~
 
@@ -1275,10 +1284,19 @@ together.
 
 The repaired aligner draws other mutants. In run ``make-signoff-9`` the
 check catches 26 of 30 over all modules and 20 of 20 in control logic. The
-survivors are 19 and 22 as above, 25 (deskew starts while lane 4 is not
-locked) and 26 (lane 2's held marker is not kept in deskew). Both of the
-latter only delay the first alignment, within the bound that run
-``first_align`` checks, and no port shows more.
+survivors are 19 and 22 as above, 25 and 26. Mutant 25 is the change of
+mutant 2 at its place in the repaired aligner (lane 4's lock ignored in the
+move from acquire to deskew), and the answer of mutant 2 stands for it.
+Mutant 26 inverts lane 2's stopped bit where deskew keeps a returned
+marker, so a lane that stops and gets its marker back before the last lane
+stops loses its held marker, and the alignment forms one period later. At
+the bench's skews lane 2 stops within four words of the last lane, its
+marker comes back after the deskew has ended, and the mutant changes
+nothing. The last step of run ``marker_stop`` (see Alignment) puts seven
+lanes five words ahead of the eighth. Made by hand in ``rxmd_align``, the
+mutant fails that step with the alignment 256 words after the corrupted
+marker, against 192, with seeds 1, 2, 3 and 12; without it, the twelve runs
+of the sign-off list pass, and ``marker_stop`` with seeds 1 to 24.
 
 Size and floorplan
 ------------------

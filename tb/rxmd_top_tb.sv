@@ -2437,6 +2437,24 @@ module rxmd_top_tb;
     expect_no_overrun(8'hFF);
   endtask
 
+  // Symbol 1 of lane 3's marker after next is corrupted, so the alignment
+  // drops there. The lanes search at their rotations, verify on the next
+  // marker and lock on the one after, and the alignment must form on the
+  // third marker after the corrupted one.
+  task automatic corrupted_marker_relock(input string name, output int relock);
+    int alignments;
+    alignments = stream_alignments;
+    corrupt_symbol = (4 * lane_edge[3] + lane_skew[3]) / (4 * MARKER_PERIOD);
+    corrupt_symbol = (corrupt_symbol + 2) * 4 * MARKER_PERIOD + 1;
+    corrupt_lane = 3;
+    wait_realigned(alignments + 1, 3000.0);
+    relock = relock_words(corrupt_symbol / 4, corrupt_time);
+    $display("%s: aligned again on the marker %0d words after the corrupted one", name, relock);
+    if (relock > 3 * MARKER_PERIOD)
+      fail($sformatf("%s: aligned again on the marker %0d words after the corrupted one, more than three periods",
+                     name, relock));
+  endtask
+
   task automatic run_marker_stop();
     logic [31:0] data;
     realtime restart_time;
@@ -2449,20 +2467,11 @@ module rxmd_top_tb;
 
     step("corrupted marker on lane 3");
     stream_gap_allowed = 1'b1;
-    alignments = stream_alignments;
-    // symbol 1 of the marker after next
-    corrupt_symbol = (4 * lane_edge[3] + lane_skew[3]) / (4 * MARKER_PERIOD);
-    corrupt_symbol = (corrupt_symbol + 2) * 4 * MARKER_PERIOD + 1;
-    corrupt_lane = 3;
-    wait_realigned(alignments + 1, 3000.0);
-    relock = relock_words(corrupt_symbol / 4, corrupt_time);
+    corrupted_marker_relock("bench skews", relock);
     $display("FIGURE relock_after_marker_words %0d", relock);
     $display("aligned marker out %0.1f ns after the corrupted marker reached the pins",
              last_alignment_time - corrupt_time);
     expect_register(ADDR_ALIGN_DROPS, 32'd1, "ALIGN_DROPS after a corrupted marker");
-    if (relock > 3 * MARKER_PERIOD)
-      fail($sformatf("aligned again on the marker %0d words after the corrupted one, more than three periods",
-                     relock));
     wait_stream_words(stream_checked + 300, 1000.0);
 
     step("rclk6 stopped for 1 us");
@@ -2503,6 +2512,7 @@ module rxmd_top_tb;
     stop_in_realignment();
     all_clocks_stop();
     skew_beyond_hold();
+    early_lanes_relock();
   endtask
 
   // Every lane in turn loses its markers while the others stay locked, and
@@ -2656,6 +2666,46 @@ module rxmd_top_tb;
     apb_write(ADDR_OVERRUN, overrun);
     expect_register(ADDR_OVERRUN, 32'd0, "OVERRUN after the clear");
     wait_stream_words(stream_checked + 300, 1000.0);
+    expect_no_overrun(8'hFF);
+  endtask
+
+  // The held markers leave as one aligned word. Here seven lanes lead the
+  // eighth by 20 symbols, so each of them stops and gets its marker back
+  // before the last lane stops. The late lane is lane 0 and then lane 1, so
+  // every lane is an early one once. A corrupted marker on lane 3 must then
+  // realign as at the bench's skews. A held marker that is lost shows as an
+  // alignment a period later.
+  task automatic early_lanes_relock();
+    int alignments;
+    int relock;
+    int accepted;
+    bit quiet;
+    for (int late = 0; late < 2; late++) begin
+      step($sformatf("lanes 20 symbols ahead of lane %0d, then a corrupted marker on lane 3", late));
+      // the skews move at once, so the words up to the drop at the next
+      // marker are not checked; the search after the drop takes a period at
+      // least, and the next word out is the marker of the new alignment
+      stream_checking = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        lane_skew[lane] = lane == late ? 0 : 20;
+      quiet = 0;
+      for (int index = 0; index < 100 && !quiet; index++) begin
+        accepted = stream_accepted;
+        wait_ns(20.0);
+        quiet = stream_accepted == accepted;
+      end
+      if (!quiet)
+        fail($sformatf("the alignment did not drop after the skews moved ahead of lane %0d", late));
+      stream_state = STREAM_WAIT_MARKER;
+      stream_gap_pending = -1;
+      stream_checking = 1'b1;
+      alignments = stream_alignments;
+      wait_realigned(alignments + 1, 3000.0);
+      wait_stream_words(stream_checked + 300, 1000.0);
+
+      corrupted_marker_relock($sformatf("lanes ahead of lane %0d", late), relock);
+      wait_stream_words(stream_checked + 300, 1000.0);
+    end
     expect_no_overrun(8'hFF);
   endtask
 
