@@ -82,7 +82,8 @@ export work
 start=$SECONDS
 xargs -P "$jobs" -L 1 bash -c 'run_one "$@"' _ < "$work/runs.txt"
 
-# a run passes when its last line is BENCH PASS, with no BENCH FAIL or error
+# a run passes when its last line is BENCH PASS, with no BENCH FAIL or error;
+# Verilator's own notice of the $finish that ends the run is not the bench's
 status=0
 passed=0
 failed=0
@@ -90,7 +91,7 @@ while read -r kind first second _; do
   name=$first
   [ "$kind" = unit ] && name=$second
   log="$work/$name.log"
-  last=$(grep -v '^$' "$log" 2> /dev/null | tail -n 1)
+  last=$(grep -v -e '^$' -e '^- [^ ]*:[0-9]*: Verilog \$finish$' "$log" 2> /dev/null | tail -n 1)
   if [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|\$error|Assertion failed' "$log"; then
     echo "pass  $name ($(cat "$work/$name.exit"))"
     passed=$((passed + 1))
