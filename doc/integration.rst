@@ -13,10 +13,12 @@ The figures below come from run ``make-signoff-5``, the layout of release
 1.0 (one ``make signoff`` from a clean clone at commit ``c953c8a``), unless
 they name another run. The current RTL, with the alignment, bridge,
 ``FROZEN`` and save repairs and the elastic-buffer peak registers, is laid
-out in run ``make-signoff-9`` with the 43.200 um column (outline below). Its
-sign-off figures are in the README and runs/make_signoff_9.rst, and the
-figures below that it does not repeat are those of the older layouts. The
-release state is given in the README and in `Open items`_.
+out with the 43.200 um column (outline below) and signed off at both levels
+in run ``make-signoff-10`` (one ``make signoff`` from a clean clone at commit
+``95af7c6``). Its sign-off figures are in the README and
+runs/make_signoff_10.rst, and the figures below that it does not repeat are
+those of the older layouts. The release state is given in the README and in
+`Open items`_.
 
 Outline
 -------
@@ -382,18 +384,20 @@ process corner, so one SPEF per level serves SS, TT and FF. The written SDC
 depends on the corner only through the choice of each reference register,
 which is made at SS.
 
-=============  =============  =================================  ======================================
-level          run            databases                          state
-=============  =============  =================================  ======================================
-``rxmd_lane``  ``handoff-2``  final lane of ``make-signoff-5``   written, every file present
-``rxmd_top``   ``handoff-2``  final top of ``make-signoff-5``    written, every file present, the SDC of
-                                                                 both modes with propagated clocks
-=============  =============  =================================  ======================================
+==============  ====================  ==================================  ======================================
+level           run                   databases                           state
+==============  ====================  ==================================  ======================================
+``rxmd_lane``   ``make-signoff-10``   final lane of ``make-signoff-10``   written, every file present
+``rxmd_top``    ``make-signoff-10``   final top of ``make-signoff-10``    written, every file present, the SDC of
+                                                                          all three modes with propagated clocks
+==============  ====================  ==================================  ======================================
 
 ``make views`` checks that every file above exists and is not empty and that
-the written SDC of both modes holds propagated clocks, and it records the
-checksums of the databases that it read. Run ``handoff-2`` took 7 min with
-2 threads, at commit ``0e3ec9a``. The databases equal those of ``make-signoff-6``.
+the written SDC of each mode holds propagated clocks, and it records the
+checksums of the databases that it read. On the databases of
+``make-signoff-10`` at commit ``95af7c6``, ``make views-lane`` took 6 min and
+``make views-top`` 3 min, with 2 threads each. The views of the release 1.0
+layout were written by run ``handoff-2``.
 
 Estimates
 ---------
@@ -413,15 +417,10 @@ Open items
   bump plan.
 * Figures that rest on the memories' typical-only models are estimates (see
   `Estimates`_).
-* Mutants 2, 19, 22, 25 and 26 of the top survive the sign-off's mutant check.
-  19 is proved equivalent, 22 only within ``rxmd_adapt``, and 2 changes
-  nothing that a port shows. 25 and 26 only delay the first alignment within
-  the bound that the bench checks. The specification's verification section
-  gives the reasons of the first three.
-* The top of run ``make-signoff-9`` (the current RTL) passes 29 of its 30
-  sign-off checks and failed ``record``, whose figures were those of the
-  release 1.0 top. The new figures are recorded, and a full sign-off run of
-  the top is still to be made.
+* Mutants 19, 22 and 25 of the top survive the sign-off's mutant check.
+  19 is proved equivalent, 22 only within ``rxmd_adapt``, and 25 changes
+  nothing that a port shows. The specification's verification section gives
+  the reasons.
 
 Front-end pin order
 -------------------

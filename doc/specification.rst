@@ -1031,8 +1031,9 @@ Runs that take too long for the sign-off list, and the unit benches, are
 listed in ``tests/bench_runs.txt`` and run by ``make bench-runs``
 (``tests/bench_runs.sh``). It builds the top bench with Verilator from the
 files and timescale of the design's JSON file, runs four at a time and keeps
-each log in ``build/bench-runs``. A run passes when its last line is
-``BENCH PASS`` and its log has no ``BENCH FAIL`` or error. A missing tool,
+each log in ``build/bench-runs``. A run passes when its last line, apart
+from Verilator's notice of the ``$finish`` that ends it, is ``BENCH PASS``
+and its log has no ``BENCH FAIL`` or error. A missing tool,
 a failed build or a crash fails the target.
 
 .. list-table::

@@ -21,24 +21,27 @@ edge. runs/ holds the routed lane, and the clock trees and placement density
 of both levels.
 
 **Status: repairs of the alignment, the APB bridge, `FROZEN` and
-back-to-back saves, in a new layout of both levels (run `make-signoff-9`);
-not tagged.** The elastic-buffer peak registers (`EB_PEAK_LO`, `EB_PEAK_HI`)
-that release 1.1 added to the routed top as an ECO are now part of the RTL,
-so the top is laid out anew, with its column widened to 43.200 um for them.
+back-to-back saves, in a new layout of both levels, signed off at both
+levels (run `make-signoff-10`); not tagged.** The elastic-buffer peak
+registers (`EB_PEAK_LO`, `EB_PEAK_HI`) that release 1.1 added to the routed
+top as an ECO are now part of the RTL, so the top is laid out anew, with its
+column widened to 43.200 um for them.
 
-* Run `make-signoff-9` built the lane and the top from commit `e8c1d70` and
-  later (commits that change no lane input, and for the top only the bench),
-  with the recipe of `make signoff`. The lane gives **SIGNOFF PASS**
-  (28 checks). The top passes 29 of its 30 checks (setup +39.7 ps at SS,
-  hold +4.8 ps at FF, mutants 26 of 30) and fails `record` alone: its
-  figures were compared with those recorded for the release 1.0 top, which
-  the new RTL and column move by up to 8%. Run `record-2` recorded the new
-  figures (`signoff run --record` with the checks that make them), and no
-  full sign-off of the top followed within the session, so the top is not
-  yet signed off. The own checks passed where they ran: `check-floorplan-routed`,
-  `fe-pin-order`, `check-test-controls`, `scan-shift-lane`, `scan-shift-top`,
-  `level-timing`, `clock-report` (the scan_clk window now inside the
-  lane's), `gray-report` and `xprop`; `flat-timing` passed func and shift at SS, TT and FF (core_clk +39.7 ps setup at SS, +7.5 ps hold at FF) and had not finished capture mode when the session closed.
+* Run `make-signoff-10` is one `make signoff` in a fresh clone at commit
+  `95af7c6`, 3 h in all beside other runs. The lane gives **SIGNOFF PASS**
+  (28 checks) and the top **SIGNOFF PASS** (30 checks; setup +39.7 ps at SS,
+  hold +4.8 ps at FF, mutants 26 of 30 and 20 of 20). Every own check
+  passes: `check-floorplan-routed`, `fe-pin-order`, `check-test-controls`,
+  `scan-shift-lane`, `scan-shift-top`, `flat-timing` (func, shift and
+  capture at SS, TT and FF), `level-timing`, `clock-report`, `gray-report`
+  and `xprop`. Its figures equal those of run `make-signoff-9`, whose steps
+  had run at several commits. `make views` wrote the hand-off views of both
+  levels from its databases.
+* Commit `3071c35` adds a step to the top bench's run `marker_stop` that
+  catches top mutant 26 when it is made by hand. Run `make-signoff-11`
+  repeats `make signoff` in a fresh clone at that commit, and
+  runs/make_signoff_10.rst gives its result once it has ended; until then
+  the sign-off's own count of that mutant with the new step is not known.
 * The ECO of release 1.1 is no longer part of the build. Its scripts and
   patches stay in `eco/`, outside the build and CI, and run at commit
   `4218047` (`make eco-synth eco-top eco-checks` there, described in
@@ -49,8 +52,8 @@ so the top is laid out anew, with its column widened to 43.200 um for them.
   levels under `--release` (run `release-3`). Their figures stay in runs/ as
   history.
 
-runs/bench_repairs.rst and runs/make_signoff_9.rst record the repairs and
-the new layout.
+runs/bench_repairs.rst, runs/make_signoff_9.rst and runs/make_signoff_10.rst
+record the repairs, the new layout and its sign-off.
 
 ## Closed and open
 
@@ -65,6 +68,9 @@ Closed, each by the run named:
 | `FROZEN` of a lane whose `rclk` never ran | masked while the lane's recovered-clock domain is in reset; `resets` seed 5 passes | sign-off `bench` |
 | a save right after a save of the same lane | a save waits for a freeze acknowledge that follows its own freeze; unit bench `save_after_save` passes 4 of 4 seeds | own runs |
 | scan_clk window of the top inside the lane's (DR-14) | the lane's shift and capture constraints state -130 to 0 ps, from the -127.8 to -7.4 ps of `make-signoff-8`; the new top delivers -129.1 to -7.5 ps | `make clock-report`, `make-signoff-9` |
+| sign-off of the new layout | SIGNOFF PASS at both levels (lane 28 checks, top 30), every own check passes, flat timing in func, shift and capture | `make-signoff-10` |
+| one `make signoff` from a clean clone at one commit | ran as one command at `95af7c6`, 3 h | `make-signoff-10` |
+| top mutant 26 (lane 2's held marker lost in deskew) | run `marker_stop` ends with seven lanes five words ahead of the eighth; made by hand, the mutant fails it | own build of the bench (runs/make_signoff_10.rst) |
 | release 1.0 | SIGNOFF PASS at both levels, tag `v1.0` at `cdd81c7` | `make-signoff-6`, `release-2` |
 
 Open, with their runs, described in the integration notes, section 'Open
@@ -72,9 +78,7 @@ items':
 
 | item | state | run |
 |---|---|---|
-| top sign-off of the new layout | 29 of 30 checks pass, `record` failed on the old figures; recorded, a full run to follow | `make-signoff-9`, `record-2` |
-| one `make signoff` as a single command from a clean clone at one commit | the run's steps ran at the commits named in runs/make_signoff_9.rst | `make-signoff-9` |
-| top mutants 2, 19, 22, 25 and 26 | 19 shown equivalent, 22 proved only within `rxmd_adapt`, 2 changes nothing that a port shows; 25 and 26 change only the lock time within the bound that the bench checks | sign-off `mutants` |
+| top mutants 19, 22 and 25 | 19 shown equivalent, 22 proved only within `rxmd_adapt`, 25 (the change of mutant 2 of the older draws) changes nothing that a port shows | sign-off `mutants` |
 | current density in the mesh, drop with the chip's own bump plan | no run | none |
 | memory power and drop on typical-only models | estimates | `make-signoff-8` |
 
@@ -82,34 +86,37 @@ items':
 
 Figures come from run `make-signoff-8` (a clean clone at commit `e516060`,
 the layout of release 1.0.1) unless the row names another run. Rows that
-name `make-signoff-9` are of the current layout, from
-runs/slack_make-signoff-9.txt and the run's own checks. Slacks are the worst per class from
+name `make-signoff-10` are of the current layout, from the run's sign-off,
+its own checks, runs/slack_make-signoff-10.txt (flat timing), and the level
+timing, clock and Gray reports of run `make-signoff-9`
+(runs/slack_make-signoff-9.txt, runs/clock_report.txt, runs/gray_report.txt),
+which run `make-signoff-10` repeats line for line. Slacks are the worst per class from
 `make level-timing` and `make flat-timing` (runs/slack_make-signoff-8.txt),
 in which lockup latches are reported apart from flop, memory and port
 endpoints. Hold is worst at FF in every row.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lane, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks in func, shift and capture; setup 0.0 (a borrowing lockup latch), hold +4.2 ps | `make-signoff-9` |
-| top, every check | SIGNOFF PASS | SIGNOFF FAIL on `record` alone (figures of the release 1.0 top, since recorded by run `record-2`); 29 checks pass in func, shift and capture; setup +39.7 ps (func, SS), hold +4.8 ps (FF) | `make-signoff-9` |
-| lane alone, func | SS, TT and FF, 5% OCV | core_clk flops +104.1 ps setup (SS), +4.2 ps hold (FF); rclk flops +8.2 ps setup (SS), +6.5 ps hold (FF); rclk lockup latches 0.0 setup (borrowing), +24.6 ps hold | `make level-timing`, `make-signoff-9` |
+| lane, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks in func, shift and capture; setup 0.0 (a borrowing lockup latch), hold +4.2 ps | `make-signoff-10` |
+| top, every check | SIGNOFF PASS | SIGNOFF PASS, 30 checks in func, shift and capture; setup +39.7 ps (func, SS), hold +4.8 ps (FF) | `make-signoff-10` |
+| lane alone, func | SS, TT and FF, 5% OCV | core_clk flops +104.1 ps setup (SS), +4.2 ps hold (FF); rclk flops +8.2 ps setup (SS), +6.5 ps hold (FF); rclk lockup latches 0.0 setup (borrowing), +24.6 ps hold | `make level-timing`, `make-signoff-10` |
 | lane alone, shift and capture | 100 MHz | scan_clk flops at least +4,257.5 ps setup (SS), hold +4.7 ps in shift and +3.7 ps in capture (FF); scan_clk_pin flops +1,983.4 ps / +7.1 ps; lockup latches 0.0 setup (borrowing), at least +26.1 ps hold | `make level-timing` |
-| top alone | as above | core_clk flops +39.7 ps (SS) / +7.5 ps (FF); rclk0..7 +178.6 / +305.3 ps; pclk +3,874.1 / +4.8 ps; asynchronous +802.5 / +27.4 ps; shift and capture +4,257.5 / +4.8 ps | `make level-timing`, `make-signoff-9` |
-| flat | as above | core_clk flops +42.2 ps (SS) / +2.9 ps (FF); rclk0..7 flops +24.4 / +7.1 ps, lockup latches 0.0 / +27.4 ps; pclk +3,928.3 / +10.8 ps; shift and capture flops +4,253.4 / +2.9 ps, lockup latches 0.0 / +26.1 ps | `make flat-timing` |
+| top alone | as above | core_clk flops +39.7 ps (SS) / +7.5 ps (FF); rclk0..7 +178.6 / +305.3 ps; pclk +3,874.1 / +4.8 ps; asynchronous +802.5 / +27.4 ps; shift and capture +4,257.5 / +4.8 ps | `make level-timing`, `make-signoff-10` |
+| flat | as above | core_clk flops +39.7 ps (SS) / +7.5 ps (FF); rclk0..7 flops +8.2 / +6.5 ps, lockup latches 0.0 / +24.6 ps; pclk +3,874.1 / +4.8 ps; asynchronous +802.5 / +27.4 ps; shift and capture flops +4,236.9 / +4.8 ps, lockup latches 0.0 / +24.1 ps | `make flat-timing`, `make-signoff-10` |
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
-| testbenches | every run passes | 12 lane runs and 12 top runs pass on the RTL, and every run of the gate-level builds (24 items at each level); run `align_p300` holds `first_align` seed 1 | sign-off `bench`, `gatesim`, `make-signoff-9` |
+| testbenches | every run passes | 12 lane runs and 12 top runs pass on the RTL, and every run of the gate-level builds (24 items at each level); run `align_p300` holds `first_align` seed 1 | sign-off `bench`, `gatesim`, `make-signoff-10` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| mutants | 85% of all, 70% in control | lane 30 of 30 and 20 of 20; top 26 of 30 and 20 of 20 (survivor 19 shown equivalent by `make proofs`; 22 proved equivalent only within `rxmd_adapt`; 25 and 26 delay the first alignment within the bound that run `first_align` checks, runs/bench_repairs.rst) | sign-off `mutants`, `make-signoff-9` |
+| mutants | 85% of all, 70% in control | lane 30 of 30 and 20 of 20; top 26 of 30 and 20 of 20 (survivor 19 shown equivalent by `make proofs`; 22 proved equivalent only within `rxmd_adapt`; 25 changes nothing that a port shows; 26 fails the last step of run `marker_stop`, which commit `3071c35` adds, when made by hand) | sign-off `mutants`, `make-signoff-10` |
 | lane cells | about 50,000 a lane as the plan was corrected after the first synthesis; sign-off reads the planned size as 44,000 (twice the first estimate of 22,000), an estimate that the synthesized count may exceed by half (66,000) | 50,200 synthesized | sign-off `design` |
 | lane outline | die at most 11,600 um2 | 72.576 x 157.95 um, 11,463 um2 | sign-off `goals` |
-| top outline | die at most 113,200 um2 | 649.728 x 172.26 um, 111,922 um2 | sign-off `goals`, `make-signoff-9` |
-| utilization | lane 57% to 58%; column at most 52% | lane 57.7%; column 51.2% (2,149 of 4,201 um2) | `make check-floorplan-routed`, `make-signoff-9` |
+| top outline | die at most 113,200 um2 | 649.728 x 172.26 um, 111,922 um2 | sign-off `goals`, `make-signoff-10` |
+| utilization | lane 57% to 58%; column at most 52% | lane 57.7%; column 51.2% (2,149 of 4,201 um2) | `make check-floorplan-routed`, `make-signoff-10` |
 | SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
 | channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` |
-| rclk insertion and skew | 350 ps, 80 ps at every corner | 204.6 to 272.9 ps from each lane's rclk pin, skew 32.6 ps (SS); 149.7 to 197.4 ps, 22.3 ps (TT); 119.0 to 155.6 ps, 17.4 ps (FF); all eight lanes, flat | `make clock-report`, `make-signoff-9` (runs/clock_report.txt) |
-| core_clk insertion and skew | 595 ps, 100 ps at every corner | 440.6 to 544.3 ps from the top pin, skew 33.3 ps across all registers of the block (SS); 321.2 to 401.0 ps, 32.8 ps (TT); 249.2 to 323.8 ps, 39.7 ps (FF) | `make clock-report`, `make-signoff-9` |
-| scan_clk window at the lanes' clock pins | inside the -130 to 0 ps of the lane's shift and capture constraints | -129.1 to -29.0 ps (SS), -90.3 to -14.7 ps (TT), -68.9 to -7.5 ps (FF), at the first cell behind each pin; 0.9 ps inside the limit at SS | `make clock-report`, `make-signoff-9` |
-| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 270.0 to 349.1 ps, spread at most 27.9 ps | `make gray-report`, `make-signoff-9` (runs/gray_report.txt) |
+| rclk insertion and skew | 350 ps, 80 ps at every corner | 204.6 to 272.9 ps from each lane's rclk pin, skew 32.6 ps (SS); 149.7 to 197.4 ps, 22.3 ps (TT); 119.0 to 155.6 ps, 17.4 ps (FF); all eight lanes, flat | `make clock-report`, `make-signoff-10` (runs/clock_report.txt) |
+| core_clk insertion and skew | 595 ps, 100 ps at every corner | 440.6 to 544.3 ps from the top pin, skew 33.3 ps across all registers of the block (SS); 321.2 to 401.0 ps, 32.8 ps (TT); 249.2 to 323.8 ps, 39.7 ps (FF) | `make clock-report`, `make-signoff-10` |
+| scan_clk window at the lanes' clock pins | inside the -130 to 0 ps of the lane's shift and capture constraints | -129.1 to -29.0 ps (SS), -90.3 to -14.7 ps (TT), -68.9 to -7.5 ps (FF), at the first cell behind each pin; 0.9 ps inside the limit at SS | `make clock-report`, `make-signoff-10` |
+| Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 270.0 to 349.1 ps, spread at most 27.9 ps | `make gray-report`, `make-signoff-10` (runs/gray_report.txt) |
 | clock slew at TT | 60 ps | lane 18.6 ps, top 23.3 ps | sign-off `clocks` |
 | static IR drop | 1.0% lane, 2.0% top | lane 0.27%; top 1.63% (VDD 1.57%, VSS 1.63%) at the bumps of this outline | sign-off `ir` |
 | power, workload at SS | none | top 117.8 mW (112.0 mW of it in the memories, an estimate on typical-only models), lane 10.77 mW | sign-off `power` |
@@ -142,7 +149,10 @@ idle machine: 40 min for the lane to GDS, 59 min for the top to GDS beside
 the lane's sign-off, and 23 min for the top's sign-off beside the own checks.
 Run `make-signoff-8`, beside other builds, took 63 min for the lane, 52 min
 for the top and 26 min for the top's sign-off, and its flat timing in three
-modes took 37 min beside it. A clean run of release 1.0 took 4 h 16 min
+modes took 37 min beside it. Run `make-signoff-10`, beside another `make
+signoff` and bench builds, took 3 h 21 min: 63 min for the lane, 52 min for
+the top, 31 min for the top's sign-off, and 84 min for the own checks one
+after another. A clean run of release 1.0 took 4 h 16 min
 on another machine of this kind. The stages can be run alone:
 `make place-lane cts-lane route-lane finish-lane`, `make abstract-lane`,
 `make place-top cts-top finish-top`.
