@@ -1297,7 +1297,10 @@ nothing. The last step of run ``marker_stop`` (see Alignment) puts seven
 lanes five words ahead of the eighth. Made by hand in ``rxmd_align``, the
 mutant fails that step with the alignment 256 words after the corrupted
 marker, against 192, with seeds 1, 2, 3 and 12; without it, the twelve runs
-of the sign-off list pass, and ``marker_stop`` with seeds 1 to 24.
+of the sign-off list pass, and ``marker_stop`` with seeds 1 to 24. In run
+``make-signoff-11``, the first with that step, the mutant check catches
+27 of 30 over all modules (26 by ``marker_stop``) and 20 of 20 in control
+logic, and the survivors are 19, 22 and 25.
 
 Size and floorplan
 ------------------

@@ -74,5 +74,30 @@ empty.
 Run make-signoff-11
 -------------------
 
-Started at 19:50 at commit ``3071c35``; its results are not yet recorded
-here.
+=================================  ===========================================================
+step                               time and result
+=================================  ===========================================================
+lane to GDS                        19:50 to 20:41 (51 min)
+lane sign-off                      20:41 to 20:55, SIGNOFF PASS, 28 checks
+top to GDS, supply bumps           20:43 to 21:49 (66 min)
+top sign-off                       21:49 to 22:18 (29 min, DRC 1,738 s), SIGNOFF PASS,
+                                   30 checks
+=================================  ===========================================================
+
+Both levels give the figures of ``make-signoff-10``, the bench's included
+(``relock_after_marker_words`` 192). The top's mutant check draws the same
+30 and 20 mutants and catches 27 of 30 and 20 of 20 in control logic. Run
+``marker_stop`` seed 12 now catches mutant 26; the survivors are 19, 22 and
+25, whose answers are in the specification's section on mutants.
+
+Other runs at these commits
+---------------------------
+
+* ``make bench-runs`` at ``eb312cd``, in a fresh clone, with the committed
+  list and one more line that names an unknown run (``RUNS=``): the 37 runs
+  of the list pass (15 s of runs, four at a time, after a 33 min build
+  beside the sign-off runs), and the unknown run fails the target. The
+  same target at ``3071c35`` had failed every run, because it took
+  Verilator's notice of ``$finish`` for the last line of each log.
+* ``.ci/run`` in a fresh clone at ``c50d205`` with an empty HOME: passed in
+  1,229 s, beside the runs above (run ``ci-trial-5``).

@@ -38,10 +38,10 @@ column widened to 43.200 um for them.
   had run at several commits. `make views` wrote the hand-off views of both
   levels from its databases.
 * Commit `3071c35` adds a step to the top bench's run `marker_stop` that
-  catches top mutant 26 when it is made by hand. Run `make-signoff-11`
-  repeats `make signoff` in a fresh clone at that commit, and
-  runs/make_signoff_10.rst gives its result once it has ended; until then
-  the sign-off's own count of that mutant with the new step is not known.
+  catches top mutant 26. Run `make-signoff-11`, `make signoff` in a fresh
+  clone at that commit, gives **SIGNOFF PASS** at both levels with the same
+  figures, and its mutant check catches 27 of 30 top mutants (26 by
+  `marker_stop`) and 20 of 20 in control logic (runs/make_signoff_10.rst).
 * The ECO of release 1.1 is no longer part of the build. Its scripts and
   patches stay in `eco/`, outside the build and CI, and run at commit
   `4218047` (`make eco-synth eco-top eco-checks` there, described in
@@ -70,7 +70,7 @@ Closed, each by the run named:
 | scan_clk window of the top inside the lane's (DR-14) | the lane's shift and capture constraints state -130 to 0 ps, from the -127.8 to -7.4 ps of `make-signoff-8`; the new top delivers -129.1 to -7.5 ps | `make clock-report`, `make-signoff-9` |
 | sign-off of the new layout | SIGNOFF PASS at both levels (lane 28 checks, top 30), every own check passes, flat timing in func, shift and capture | `make-signoff-10` |
 | one `make signoff` from a clean clone at one commit | ran as one command at `95af7c6`, 3 h | `make-signoff-10` |
-| top mutant 26 (lane 2's held marker lost in deskew) | run `marker_stop` ends with seven lanes five words ahead of the eighth; made by hand, the mutant fails it | own build of the bench (runs/make_signoff_10.rst) |
+| top mutant 26 (lane 2's held marker lost in deskew) | run `marker_stop` ends with seven lanes five words ahead of the eighth, and the mutant fails it | sign-off `mutants`, `make-signoff-11` |
 | release 1.0 | SIGNOFF PASS at both levels, tag `v1.0` at `cdd81c7` | `make-signoff-6`, `release-2` |
 
 Open, with their runs, described in the integration notes, section 'Open
@@ -106,7 +106,7 @@ endpoints. Hold is worst at FF in every row.
 | stream throughput | 90 Gb/s (bench at least 89.9) | 90.05 Gb/s | top bench run `workload` |
 | testbenches | every run passes | 12 lane runs and 12 top runs pass on the RTL, and every run of the gate-level builds (24 items at each level); run `align_p300` holds `first_align` seed 1 | sign-off `bench`, `gatesim`, `make-signoff-10` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` |
-| mutants | 85% of all, 70% in control | lane 30 of 30 and 20 of 20; top 26 of 30 and 20 of 20 (survivor 19 shown equivalent by `make proofs`; 22 proved equivalent only within `rxmd_adapt`; 25 changes nothing that a port shows; 26 fails the last step of run `marker_stop`, which commit `3071c35` adds, when made by hand) | sign-off `mutants`, `make-signoff-10` |
+| mutants | 85% of all, 70% in control | lane 30 of 30 and 20 of 20; top 27 of 30 and 20 of 20 (survivor 19 shown equivalent by `make proofs`; 22 proved equivalent only within `rxmd_adapt`; 25 changes nothing that a port shows; 26 caught by run `marker_stop`) | sign-off `mutants`, `make-signoff-11` |
 | lane cells | about 50,000 a lane as the plan was corrected after the first synthesis; sign-off reads the planned size as 44,000 (twice the first estimate of 22,000), an estimate that the synthesized count may exceed by half (66,000) | 50,200 synthesized | sign-off `design` |
 | lane outline | die at most 11,600 um2 | 72.576 x 157.95 um, 11,463 um2 | sign-off `goals` |
 | top outline | die at most 113,200 um2 | 649.728 x 172.26 um, 111,922 um2 | sign-off `goals`, `make-signoff-10` |
@@ -133,8 +133,8 @@ at both levels, the lane's flow through global placement with its constraint
 and placement checks, `signoff run --early` at both levels, the floorplan
 check and the test-control check. The function checks of lane and top run
 beside the physical chain, each with 4 cores. A clean-clone trial of `.ci/run`
-with an empty HOME passed in 19 minutes (1,151 s) on this machine at commit
-`5b1a5ce`, beside two sign-off runs and a build (run `ci-trial-3`).
+with an empty HOME passed in 21 minutes (1,229 s) on this machine at commit
+`c50d205`, beside a sign-off run and a bench build (run `ci-trial-5`).
 Builds go to `build/`, which should be a link to a folder under `/var/cache`.
 
     make signoff
@@ -193,6 +193,7 @@ own checks cover what it does not check:
 | `scripts/gray_report.tcl` | `make gray-report` | launch-to-synchronizer delay of every Gray bit and spread of every bus per lane (the hand-off report), a missing lane, bus or bit |
 | `scripts/exception_endpoints.tcl` | `make exception-endpoints` | an exception of the top that covers no endpoint, or a false path on setup, whose paths it cannot count (it lists the endpoints under each exception and every timed endpoint) |
 | `scripts/fe_pin_order.tcl` | `make fe-pin-order` | a front-end pin of the routed top or lane whose place differs from the committed order (`scripts/fe_pin_order.txt`, written by `make fe-pin-order-write`) |
+| `tests/bench_runs.sh` | `make bench-runs` (outside CI, about 35 minutes with its build) | a run of `tests/bench_runs.txt` (the top bench's `relock`, `first_align` and `long_period` seeds, unit bench `save_after_save`) whose last line is not `BENCH PASS` or whose log shows `BENCH FAIL` or an error; a failed build or a missing tool |
 | `tests/xprop.sh` | `make xprop` | an unknown control output after reset in a four-state simulation |
 | `tests/rbuf_write_edge/run.sh`, `tests/adapt_gate_open/run.sh` | `make proofs` (outside CI, about 7 minutes) | an output of `rxmd_rbuf` that changes when its low memory is written on the falling edge, or of `rxmd_adapt` that changes when its clock gate is forced open while every reset lasts two edges (equivalence proofs for two mutants that no bench run can catch) |
 
