@@ -9,16 +9,14 @@ layer and the core clock on the north edge, and APB on the east edge. Ports
 and registers are described in :doc:`interface`, and the behaviour behind them
 in :doc:`specification`.
 
-The figures below come from run ``make-signoff-5``, the layout of release
-1.0 (one ``make signoff`` from a clean clone at commit ``c953c8a``), unless
-they name another run. The current RTL, with the alignment, bridge,
-``FROZEN`` and save repairs and the elastic-buffer peak registers, is laid
-out with the 43.200 um column (outline below) and signed off at both levels
-in run ``make-signoff-10`` (one ``make signoff`` from a clean clone at commit
-``95af7c6``). Its sign-off figures are in the README and
-runs/make_signoff_10.rst, and the figures below that it does not repeat are
-those of the older layouts. The release state is given in the README and in
-`Open items`_.
+The current RTL, with the alignment, bridge, ``FROZEN`` and save repairs and
+the elastic-buffer peak registers, is laid out with the 43.200 um column
+(outline below) and signed off at both levels in runs ``make-signoff-10``
+and ``make-signoff-11``, each one ``make signoff`` from a clean clone (at
+commits ``95af7c6`` and ``3071c35``, which differ only in the bench). Both
+give the same layout figures, and each figure below names the run that made
+it. Their sign-off figures are in the README and runs/make_signoff_10.rst.
+The release state is given in the README and in `Open items`_.
 
 Outline
 -------
@@ -87,7 +85,7 @@ PLL keep-out
 
 The reference PLL of the port sits in a keep-out of 40 x 30 um, centred on the
 south edge at the foot of the centre column, between lanes 3 and 4. In run
-``make-signoff-5`` it spans x 303.784 to 343.784 um and y 0 to 30.000 um. It
+``make-signoff-10`` it spans x 304.864 to 344.864 um and y 0 to 30.000 um. It
 carries a hard placement blockage, routing blockages on M1 to M7 and no rows,
 so the block has no cell and no signal wire inside it. The rows beside it are
 cut over the full column width. Only the M8 and M9 straps of the power mesh
@@ -113,15 +111,16 @@ clocks are asynchronous to one another.
 =====================================  ==================  ==================  ==================  ======
 figure, flat timing, func mode         SS                  TT                  FF                  limit
 =====================================  ==================  ==================  ==================  ======
-core_clk, top pin to any register      416.2 to 528.5 ps   298.1 to 384.5 ps   231.4 to 304.1 ps   595 ps
-core_clk skew across partitions        52.2 ps             43.7 ps             40.2 ps             100 ps
-rclk, lane pin to any register         207.0 to 271.3 ps   151.2 to 196.3 ps   120.0 to 155.0 ps   350 ps
-rclk, top pin to any register          236.0 to 303.8 ps   170.8 to 218.3 ps   134.4 to 171.2 ps
-rclk skew in each lane                 28.1 ps             19.5 ps             15.7 ps             80 ps
+core_clk, top pin to any register      440.6 to 544.3 ps   321.2 to 401.0 ps   249.2 to 323.8 ps   595 ps
+core_clk skew across partitions        33.3 ps             32.8 ps             39.7 ps             100 ps
+rclk, lane pin to any register         204.6 to 272.9 ps   149.7 to 197.4 ps   119.0 to 155.6 ps   350 ps
+rclk, top pin to any register          234.7 to 306.8 ps   170.1 to 220.4 ps   134.2 to 172.8 ps
+rclk skew in each lane                 32.6 ps             22.3 ps             17.4 ps             80 ps
 =====================================  ==================  ==================  ==================  ======
 
-These figures are from ``make clock-report`` on run ``make-signoff-5``
-(runs/clock_report.txt, which gives them lane by lane). The limits hold at
+These figures are from ``make clock-report`` on run ``make-signoff-10``
+(runs/clock_report.txt, which gives them lane by lane; run ``make-signoff-9``
+wrote the same file). The limits hold at
 every corner, because the link layer balances against core_clk at each of
 them.
 
@@ -134,29 +133,29 @@ pin) for every lane, from the early and from the late arrivals:
 ======  ==================  ==================
 corner  lanes 0 to 3        lanes 4 to 7
 ======  ==================  ==================
-SS      -79.0 to -63.0 ps   -75.0 to -59.0 ps
-TT      -53.8 to -40.9 ps   -50.5 to -37.0 ps
-FF      -39.4 to -28.5 ps   -36.5 to -24.8 ps
+SS      -122.6 to -29.0 ps  -129.1 to -32.0 ps
+TT      -84.5 to -14.7 ps   -90.3 to -17.3 ps
+FF      -63.6 to -7.5 ps    -68.9 to -9.4 ps
 ======  ==================  ==================
 
 A lane timed alone in shift or capture must therefore give its ``scan_clk``
-port a source latency that covers -79.0 to -24.8 ps against ``core_clk``.
+port a source latency that covers -129.1 to -7.5 ps against ``core_clk``.
 The report prints this window as ``set_clock_latency -source`` lines and
-fails when the window falls outside the one that
-``constraints/rxmd_lane_capture.sdc`` states. That file does not yet exist,
-so the comparison was not made on ``make-signoff-5``.
+fails when the window falls outside the -130 to 0 ps that
+``constraints/rxmd_lane_capture.sdc`` and the lane's shift constraints
+state. At SS the window lies 0.9 ps inside that limit.
 
 The link layer's registers must be balanced to the core_clk insertion inside
 the block, because the stream budgets count from the mean arrival of core_clk
 at the top's registers and not from the core_clk pin. The written SDC names
 the register nearest that mean with ``-reference_pin``. In the routed top of
-run ``make-signoff-5`` the mean is 480.8 ps at SS (reference register
-``u_rbuf/prefetch[8]``), that of pclk 158.0 ps (``u_apb/prdata[7]``) and
-that of scan_clk in shift mode 536.3 ps (``u_regs/lane_cfg_adapt[8]``), as
-printed by ``make views`` (run ``handoff-2``).
-Sign-off of ``make-signoff-5`` found the port registers within 12.3 ps of
-core_clk's mean arrival of 480.8 ps at SS, and within 4.9 ps of pclk's mean
-of 158.0 ps.
+run ``make-signoff-10`` the mean is 496.3 ps at SS (reference register
+``u_regs/store_request``), that of pclk 233.0 ps (``u_apb/prdata[21]``) and
+that of scan_clk in shift mode 546.1 ps (``u_align/data_q[59]``), as
+printed by ``make views`` on that run.
+Sign-off of ``make-signoff-11`` found the port registers within 14.3 ps of
+core_clk's mean arrival of 496.3 ps at SS, and within 15.5 ps of pclk's mean
+of 233.0 ps.
 
 The front end needs no such balance. Its window is counted from the
 ``rclkk`` pin itself, and the lane's tree insertion is absorbed inside the
@@ -231,8 +230,8 @@ The clock muxes are held by ``set_case_analysis`` on ``test_mode`` and
 recovered clocks are held at 0 in shift and capture. The APB bridge crossings between pclk and core_clk are bounded to one
 core cycle and cut for hold, with their reason in the source constraints.
 
-In ``make-signoff-5`` sign-off passed every budget above, with a worst setup
-slack of +45.5 ps (func, SS) and a worst hold slack of +6.6 ps (func, FF). Slacks
+In ``make-signoff-11`` sign-off passed every budget above, with a worst setup
+slack of +39.7 ps (func, SS) and a worst hold slack of +4.8 ps (func, FF). Slacks
 on paths through the memories rest on their typical-only models and are
 estimates.
 
@@ -263,8 +262,8 @@ their drops add.
 ===========  =====  ========  =============================
 level        share  measured  run
 ===========  =====  ========  =============================
-lane         1.0%   0.27%     ``make-signoff-5``
-top          2.0%   1.64%     ``make-signoff-5``
+lane         1.0%   0.28%     ``make-signoff-11``
+top          2.0%   1.64%     ``make-signoff-11``
 ===========  =====  ========  =============================
 
 The top's drop was analysed with the supply fed at bump positions, which are
@@ -273,23 +272,24 @@ alternate every 25 um along a row, so each rail has a bump every 50 um in
 both directions. Each bump sits on the nearest M9 strap of its rail, with four
 feed points on that strap under the bump. ``make power-sources`` places the
 bumps by this rule on the final top's grid and writes them into the sign-off
-configuration. On the routed top of ``make-signoff-8`` (648.000 x 172.26 um)
-it gives 52 bumps per rail, at these centres (um), and the drop above was
-analysed with them (VDD 1.54%, VSS 1.64%):
+configuration (``signoff/rxmd_top_power.toml``). On the routed top of
+``make-signoff-11`` (649.728 x 172.26 um) it gives 52 bumps per rail, at
+these centres (um), and the drop above was analysed with them (VDD 1.50%,
+VSS 1.64%):
 
 ====  ======  ==========================================================================
 rail  y       x
 ====  ======  ==========================================================================
-VDD   11.13   14.4, 64.8, 108.0, 158.4, 208.8, 259.2, 309.6, 360.0, 410.4, 460.8, 511.2,
+VDD   11.13   14.4, 64.8, 115.2, 165.6, 208.8, 259.2, 309.6, 360.0, 410.4, 460.8, 511.2,
               561.6, 612.0
 VDD   61.13   36.0, 86.4, 136.8, 187.2, 237.6, 288.0, 338.4, 388.8, 439.2, 489.6, 540.0,
-              583.2, 633.6
+              590.4, 640.8
 VDD   111.13  as at 11.13
 VDD   161.13  as at 61.13
-VSS   11.13   40.0, 83.2, 133.6, 184.0, 234.4, 284.8, 335.2, 385.6, 436.0, 486.4, 536.8,
+VSS   11.13   40.0, 90.4, 140.8, 184.0, 234.4, 284.8, 335.2, 385.6, 436.0, 486.4, 536.8,
               587.2, 637.6
-VSS   61.13   11.2, 61.6, 112.0, 162.4, 212.8, 263.2, 313.6, 364.0, 414.4, 464.8, 508.0,
-              558.4, 608.8
+VSS   61.13   11.2, 61.6, 112.0, 162.4, 212.8, 263.2, 313.6, 364.0, 414.4, 464.8, 515.2,
+              565.6, 608.8
 VSS   111.13  as at 11.13
 VSS   161.13  as at 61.13
 ====  ======  ==========================================================================
@@ -299,10 +299,10 @@ again.
 
 Each memory is assumed to draw 4 mW for the static drop analysis, which
 sign-off adds to every memory instance. Sign-off's power analysis of the
-workload gave 117.9 mW for the top in ``make-signoff-5`` at SS, 112.0 mW of it
-in the memories, and 10.77 mW for a lane. The memories' figure rests on their
-typical-only models and is an estimate, and so is the top's drop of 1.64%,
-which it feeds.
+workload gave 118.4 mW for the top in ``make-signoff-11`` at SS, and
+10.81 mW for a lane. In its instance list the three memories draw 13.9 mW
+from their typical-only models, which is an estimate, and so is the top's
+drop of 1.64%, which they feed.
 
 Scan
 ----
@@ -317,14 +317,14 @@ item                 value
 ===================  ===========================================================
 chains               16, from ``scan_in[k]`` to ``scan_out[k]``
 content of a chain   two lane chains, then top flops
-length               1,882 or 1,883 flops and synchronizer stages, shifted
-                     in 1,881 to 1,883 cycles
-lockup latches       5 on chains 0 to 14 and 6 on chain 15, 4 of them in the
-                     two lane chains of each, 17 at the top in all
-                     (``DLLx1`` to ``DLLx3``)
+length               1,886 or 1,887 flops and synchronizer stages, shifted
+                     in 1,885 to 1,887 cycles
+lockup latches       5 on chains 0 to 7 and 11 to 14, 6 on chains 8, 9, 10
+                     and 15, 4 of them in the two lane chains of each, 20 at
+                     the top in all (``DLLx1`` to ``DLLx3``)
 reset synchronizers  in the chains, each passed from its scan mux through
                      its stages in order: ``u_lanek/u_rclk_reset`` on chain
-                     2k, ``u_core_reset/u_reset_sync`` on chain 10 and
+                     2k, ``u_core_reset/u_reset_sync`` on chain 14 and
                      ``u_pclk_reset`` on chain 15
 shift clock          ``scan_clk``, 10 ns, rising edge
 chain ends           3 ns outside on each side of the shift clock's mean arrival
@@ -332,9 +332,9 @@ chain ends           3 ns outside on each side of the shift clock's mean arrival
 
 The chains invert, because the kit's scan flop has only an inverted output
 and the reset synchronizers' scan mux inverts as well. The figures are traced
-on the final netlists of ``make-signoff-5`` by ``make scan-shift-top``, which
+on the final netlists of ``make-signoff-11`` by ``make scan-shift-top``, which
 then shifted a pattern through every chain of that netlist and compared every
-bit (1,947 to 1,949 a chain); all 16 chains passed.
+bit (1,951 to 1,953 a chain); all 16 chains passed.
 
 Capture (``test_mode`` high, ``scan_en`` low, one ``scan_clk`` pulse at 10 ns)
 is a timed mode of its own, with ``constraints/rxmd_top_capture.sdc`` and
@@ -432,7 +432,8 @@ written by ``make fe-pin-order-write`` from the top and lane databases, as is
 ``scripts/fe_pin_order.txt``, and ``make fe-pin-order`` fails when the
 databases' order differs from either. This table was written from the placed
 top and lane of run ``plan-trial-9`` (the 43.200 um column), and ``make
-fe-pin-order`` finds all 904 pins of those databases in this order.
+fe-pin-order`` finds all 904 pins of those databases, and of the routed ones
+of runs ``make-signoff-10`` and ``make-signoff-11``, in this order.
 
 =============== ==== ==== ====== === ===== ===== ======== =======  ============== ===== ===== ======== =======
 port            lane wire sample bit edge  layer     x_um    y_um  lane_pin       edge  layer     x_um    y_um

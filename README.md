@@ -111,15 +111,15 @@ endpoints. Hold is worst at FF in every row.
 | lane outline | die at most 11,600 um2 | 72.576 x 157.95 um, 11,463 um2 | sign-off `goals` |
 | top outline | die at most 113,200 um2 | 649.728 x 172.26 um, 111,922 um2 | sign-off `goals`, `make-signoff-10` |
 | utilization | lane 57% to 58%; column at most 52% | lane 57.7%; column 51.2% (2,149 of 4,201 um2) | `make check-floorplan-routed`, `make-signoff-10` |
-| SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan` |
-| channels between partitions | 12 um at most | 4.32 um | `make check-floorplan` |
+| SLVT share | 25% of cells at most | 0% at both levels | `make check-floorplan-routed`, `make-signoff-11` |
+| channels between partitions | 12 um at most | 4.32 um | `make check-floorplan-routed`, `make-signoff-11` |
 | rclk insertion and skew | 350 ps, 80 ps at every corner | 204.6 to 272.9 ps from each lane's rclk pin, skew 32.6 ps (SS); 149.7 to 197.4 ps, 22.3 ps (TT); 119.0 to 155.6 ps, 17.4 ps (FF); all eight lanes, flat | `make clock-report`, `make-signoff-10` (runs/clock_report.txt) |
 | core_clk insertion and skew | 595 ps, 100 ps at every corner | 440.6 to 544.3 ps from the top pin, skew 33.3 ps across all registers of the block (SS); 321.2 to 401.0 ps, 32.8 ps (TT); 249.2 to 323.8 ps, 39.7 ps (FF) | `make clock-report`, `make-signoff-10` |
 | scan_clk window at the lanes' clock pins | inside the -130 to 0 ps of the lane's shift and capture constraints | -129.1 to -29.0 ps (SS), -90.3 to -14.7 ps (TT), -68.9 to -7.5 ps (FF), at the first cell behind each pin; 0.9 ps inside the limit at SS | `make clock-report`, `make-signoff-10` |
 | Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 270.0 to 349.1 ps, spread at most 27.9 ps | `make gray-report`, `make-signoff-10` (runs/gray_report.txt) |
-| clock slew at TT | 60 ps | lane 18.6 ps, top 23.3 ps | sign-off `clocks` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.27%; top 1.63% (VDD 1.57%, VSS 1.63%) at the bumps of this outline | sign-off `ir` |
-| power, workload at SS | none | top 117.8 mW (112.0 mW of it in the memories, an estimate on typical-only models), lane 10.77 mW | sign-off `power` |
+| clock slew at TT | 60 ps | lane 19.3 ps, top 32.1 ps | sign-off `clocks`, `make-signoff-11` |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.28%; top 1.64% (VDD 1.50%, VSS 1.64%) at the bumps of this outline | sign-off `ir`, `make-signoff-11` |
+| power, workload at SS | none | top 118.4 mW (the three memories 13.9 mW of it, an estimate on typical-only models), lane 10.81 mW | sign-off `power`, `make-signoff-11` |
 | shift-mode hold buffers | none planned | in the lane 1,367 from the repair on the clock tree, 26 that pad the synchronizer inputs from the scan_clk pin to 35 ps, and 51 from the repair at global routing; the cause and why they stay are in runs/outline.rst and runs/capture.rst | flow logs of the lane, `make-signoff-8` |
 
 ## Build and test
@@ -174,7 +174,7 @@ its south pin, its core_clk tree in cyan from its north pin, and the cells on
 its signal ports in yellow. At the top, core_clk is cyan, pclk magenta and the
 rclk nets red. `PICTURE_LANE_RESULTS` and `PICTURE_TOP_RESULTS` point it at
 another build, and `PICTURE_RUN` names the run in each picture's comment. The
-pictures in runs/ are those of run `make-signoff-8`, except runs/rxmd_top_place.png (placement of an earlier run) and the ECO column picture.
+pictures in runs/ are those of run `make-signoff-9`, and `make pictures` on the databases of run `make-signoff-11` drew the same pixels; runs/rxmd_top_place.png (placement of an earlier run) and the ECO column picture are older.
 
 The project needs the tools of this machine: OpenROAD-flow-scripts
 (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator 5, Icarus Verilog,
