@@ -300,9 +300,11 @@ again.
 Each memory is assumed to draw 4 mW for the static drop analysis, which
 sign-off adds to every memory instance. Sign-off's power analysis of the
 workload gave 118.4 mW for the top in ``make-signoff-11`` at SS, and
-10.81 mW for a lane. In its instance list the three memories draw 13.9 mW
-from their typical-only models, which is an estimate, and so is the top's
-drop of 1.64%, which they feed.
+10.81 mW for a lane. The top's figure counts each lane at that 10.81 mW
+(86.5 mW), the three memories at 25.9 mW (13.9 mW from their typical-only
+models and the 4 mW each above) and the top's own cells at 6.0 mW. The
+memories' share is an estimate, and so is the top's drop of 1.64%, which it
+feeds.
 
 Scan
 ----

@@ -10,9 +10,10 @@ with Verilator builds of the top bench.
   status 0. This is the RTL,
   flow and bench of run ``make-signoff-9``, whose steps had run at several
   commits.
-* ``make-signoff-11``: commit ``3071c35``, started at 19:50. It differs from
-  ``95af7c6`` only in the top bench (the last step of run ``marker_stop``) and
-  the specification, which the layout does not read.
+* ``make-signoff-11``: commit ``3071c35``, 19:50 to 23:11 (3 h 21 min), exit
+  status 0. It differs from ``95af7c6`` only in the top bench (the last step
+  of run ``marker_stop``) and the specification, which the layout does not
+  read.
 
 Run make-signoff-10
 -------------------
@@ -82,6 +83,9 @@ lane sign-off                      20:41 to 20:55, SIGNOFF PASS, 28 checks
 top to GDS, supply bumps           20:43 to 21:49 (66 min)
 top sign-off                       21:49 to 22:18 (29 min, DRC 1,738 s), SIGNOFF PASS,
                                    30 checks
+own checks, one after another      21:49 to 23:11, all pass; the flat and level slack
+                                   tables, the clock report and the Gray report equal those
+                                   of ``make-signoff-10`` line for line
 =================================  ===========================================================
 
 Both levels give the figures of ``make-signoff-10``, the bench's included
@@ -92,6 +96,11 @@ Both levels give the figures of ``make-signoff-10``, the bench's included
 
 Other runs at these commits
 ---------------------------
+
+* ``release-4``: ``signoff run --release`` on the databases of
+  ``make-signoff-11`` at ``3071c35``, each level with its own ``--out``.
+  Lane 22:36 to 22:42 and top 22:36 to 22:57, beside the own checks of that
+  run: **SIGNOFF PASS** at both levels (28 and 30 checks).
 
 * ``make bench-runs`` at ``eb312cd``, in a fresh clone, with the committed
   list and one more line that names an unknown run (``RUNS=``): the 37 runs

@@ -60,6 +60,8 @@ run                        level       stage reached   clock     WNS (ps)     TN
                            rxmd_top    GDS, sign-off   all       +39.7        0         +4.8      0    2,473 um2
 ``make-signoff-11`` (11)   rxmd_lane   GDS, sign-off   all       0.0          0.0       +4.2      0    6,471 um2
                            rxmd_top    GDS, sign-off   all       +39.7        0         +4.8      0    2,473 um2
+``release-4`` (11)         rxmd_lane   sign-off        all       0.0          0.0       +4.2      0    6,471 um2
+                           rxmd_top    sign-off        all       +39.7        0         +4.8      0    2,473 um2
 =========================  ==========  ==============  ========  ===========  ========  ========  ===  ===========
 
 (1) The hold figure of the ``make-signoff-2`` top is the flat run's func FF
@@ -105,5 +107,6 @@ mode at FF, capture included.
 with the bench tests of the repairs in runs/bench_repairs.rst.
 
 (11) One ``make signoff`` each from a clean clone, at commits ``95af7c6``
-and ``3071c35`` (the bench's new step), SIGNOFF PASS at both levels,
-recorded in runs/make_signoff_10.rst.
+and ``3071c35`` (the bench's new step), SIGNOFF PASS at both levels with
+every own check passing, and ``signoff run --release`` on the databases of
+the second, recorded in runs/make_signoff_10.rst.

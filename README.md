@@ -22,7 +22,7 @@ of both levels.
 
 **Status: repairs of the alignment, the APB bridge, `FROZEN` and
 back-to-back saves, in a new layout of both levels, signed off at both
-levels (run `make-signoff-10`); not tagged.** The elastic-buffer peak
+levels (runs `make-signoff-10`, `make-signoff-11` and `release-4`); not tagged.** The elastic-buffer peak
 registers (`EB_PEAK_LO`, `EB_PEAK_HI`) that release 1.1 added to the routed
 top as an ECO are now part of the RTL, so the top is laid out anew, with its
 column widened to 43.200 um for them.
@@ -40,8 +40,10 @@ column widened to 43.200 um for them.
 * Commit `3071c35` adds a step to the top bench's run `marker_stop` that
   catches top mutant 26. Run `make-signoff-11`, `make signoff` in a fresh
   clone at that commit, gives **SIGNOFF PASS** at both levels with the same
-  figures, and its mutant check catches 27 of 30 top mutants (26 by
-  `marker_stop`) and 20 of 20 in control logic (runs/make_signoff_10.rst).
+  figures, every own check passes, and its mutant check catches 27 of 30
+  top mutants (26 by `marker_stop`) and 20 of 20 in control logic. Run
+  `release-4` (`signoff run --release` on its databases) gives SIGNOFF PASS
+  at both levels (runs/make_signoff_10.rst).
 * The ECO of release 1.1 is no longer part of the build. Its scripts and
   patches stay in `eco/`, outside the build and CI, and run at commit
   `4218047` (`make eco-synth eco-top eco-checks` there, described in
@@ -119,7 +121,7 @@ endpoints. Hold is worst at FF in every row.
 | Gray pointer buses | 150 ps spread, 600 ps to first synchronizer | in every lane: launch to first synchronizer 270.0 to 349.1 ps, spread at most 27.9 ps | `make gray-report`, `make-signoff-10` (runs/gray_report.txt) |
 | clock slew at TT | 60 ps | lane 19.3 ps, top 32.1 ps | sign-off `clocks`, `make-signoff-11` |
 | static IR drop | 1.0% lane, 2.0% top | lane 0.28%; top 1.64% (VDD 1.50%, VSS 1.64%) at the bumps of this outline | sign-off `ir`, `make-signoff-11` |
-| power, workload at SS | none | top 118.4 mW (the three memories 13.9 mW of it, an estimate on typical-only models), lane 10.81 mW | sign-off `power`, `make-signoff-11` |
+| power, workload at SS | none | top 118.4 mW: eight lanes at the 10.81 mW of the lane's own run, the three memories 25.9 mW (13.9 mW from their typical-only models and the 4 mW each that the configuration adds, an estimate), the top's cells 6.0 mW | sign-off `power`, `make-signoff-11` |
 | shift-mode hold buffers | none planned | in the lane 1,367 from the repair on the clock tree, 26 that pad the synchronizer inputs from the scan_clk pin to 35 ps, and 51 from the repair at global routing; the cause and why they stay are in runs/outline.rst and runs/capture.rst | flow logs of the lane, `make-signoff-8` |
 
 ## Build and test
