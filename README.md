@@ -28,7 +28,7 @@ top as an ECO are now part of the RTL, so the top is laid out anew, with its
 column widened to 43.200 um for them.
 
 * Run `make-signoff-10` is one `make signoff` in a fresh clone at commit
-  `95af7c6`, 3 h in all beside other runs. The lane gives **SIGNOFF PASS**
+  `95af7c6`, 3 h 21 min beside other runs. The lane gives **SIGNOFF PASS**
   (28 checks) and the top **SIGNOFF PASS** (30 checks; setup +39.7 ps at SS,
   hold +4.8 ps at FF, mutants 26 of 30 and 20 of 20). Every own check
   passes: `check-floorplan-routed`, `fe-pin-order`, `check-test-controls`,
@@ -70,8 +70,8 @@ Closed, each by the run named:
 | `FROZEN` of a lane whose `rclk` never ran | masked while the lane's recovered-clock domain is in reset; `resets` seed 5 passes | sign-off `bench` |
 | a save right after a save of the same lane | a save waits for a freeze acknowledge that follows its own freeze; unit bench `save_after_save` passes 4 of 4 seeds | own runs |
 | scan_clk window of the top inside the lane's (DR-14) | the lane's shift and capture constraints state -130 to 0 ps, from the -127.8 to -7.4 ps of `make-signoff-8`; the new top delivers -129.1 to -7.5 ps | `make clock-report`, `make-signoff-9` |
-| sign-off of the new layout | SIGNOFF PASS at both levels (lane 28 checks, top 30), every own check passes, flat timing in func, shift and capture | `make-signoff-10` |
-| one `make signoff` from a clean clone at one commit | ran as one command at `95af7c6`, 3 h | `make-signoff-10` |
+| sign-off of the new layout | SIGNOFF PASS at both levels (lane 28 checks, top 30), also under `--release`; every own check passes, flat timing in func, shift and capture | `make-signoff-10`, `make-signoff-11`, `release-4` |
+| one `make signoff` from a clean clone at one commit | ran as one command at `95af7c6` and again at `3071c35`, 3 h 21 min each | `make-signoff-10`, `make-signoff-11` |
 | top mutant 26 (lane 2's held marker lost in deskew) | run `marker_stop` ends with seven lanes five words ahead of the eighth, and the mutant fails it | sign-off `mutants`, `make-signoff-11` |
 | release 1.0 | SIGNOFF PASS at both levels, tag `v1.0` at `cdd81c7` | `make-signoff-6`, `release-2` |
 
