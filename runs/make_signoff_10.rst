@@ -110,3 +110,5 @@ Other runs at these commits
   Verilator's notice of ``$finish`` for the last line of each log.
 * ``.ci/run`` in a fresh clone at ``c50d205`` with an empty HOME: passed in
   1,229 s, beside the runs above (run ``ci-trial-5``).
+* ``.ci/run`` in a fresh clone at ``a4077e0`` with an empty HOME: passed in
+  857 s (run ``ci-trial-6``).

@@ -135,8 +135,9 @@ at both levels, the lane's flow through global placement with its constraint
 and placement checks, `signoff run --early` at both levels, the floorplan
 check and the test-control check. The function checks of lane and top run
 beside the physical chain, each with 4 cores. A clean-clone trial of `.ci/run`
-with an empty HOME passed in 21 minutes (1,229 s) on this machine at commit
-`c50d205`, beside a sign-off run and a bench build (run `ci-trial-5`).
+with an empty HOME passed in 14 minutes (857 s) on this machine at commit
+`a4077e0` (run `ci-trial-6`), and in 21 minutes at `c50d205` beside a
+sign-off run and a bench build (run `ci-trial-5`).
 Builds go to `build/`, which should be a link to a folder under `/var/cache`.
 
     make signoff
