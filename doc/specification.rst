@@ -452,11 +452,14 @@ the default set into all 256 words of the coefficient store. Then
    the writer starts writing once it sees the read side released. It writes
    what the datapath holds, reset contents included: its first write comes
    at the eighth ``rclk`` edge after the domain has left reset at the
-   earliest, and the first word decided from samples reaches it at the
-   eleventh, because stage 9 keeps its reset value until eight edges have
-   passed. Up to three words of reset contents (data 0xFFF, flag clear) are
-   therefore written first, and a fourth that is partly reset contents when
-   ``sym_rot`` is not 0. The top drops them while it searches.
+   earliest (the sixth when ``eb_rd_rst_n`` is released in the cycle after
+   ``rclk_rst_ack`` is seen), and the first word decided from samples
+   reaches it at the twelfth, after a partly reset word at the eleventh when
+   ``sym_rot`` is not 0, because stage 9 keeps its reset value until eight
+   edges have passed. Up to four words of reset contents (data 0xFFF, flag
+   clear), six at the lane's own pins, are therefore written first, one
+   fewer and then the partly reset word when ``sym_rot`` is not 0. The top
+   drops them while it searches.
 
 A lane whose ``rclk`` never runs stays in step 3. A retrain, requested by
 register, lowers both requests of its lane alone and repeats steps 2 to 5.
@@ -770,8 +773,8 @@ lane's ``core_clk`` pin by an amount that changes along the band. In the
 lane's shift and capture constraints the ``scan_clk`` pin therefore carries
 a clock of its own, ``scan_clk_pin``, whose source latency spans -130 to 0 ps
 against the ``core_clk`` pin. That is the window that the routed top of run
-``make-signoff-5`` delivers over all eight lanes at SS, TT and FF (-117.1 to
--1.6 ps), widened to the next 5 ps. The lane's hold repair works against the
+``make-signoff-8`` delivers over all eight lanes at SS, TT and FF (-127.8 to
+-7.4 ps), widened to the next 5 ps. The lane's hold repair works against the
 whole window, and the top's clock report fails when a lane's pins fall
 outside it.
 
